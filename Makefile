@@ -57,15 +57,18 @@ saft_focus_rtl = $(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/saft_focus.json)
 saft_focus_synth_files = designs/saft_focus.json $(saft_focus_rtl) constraints/saft_focus.func.sdc \
   flow/scripts/synth_keep_gates.tcl flow/scripts/synth_report.tcl
-saft_focus_floorplan_files = flow/scripts/tracks.tcl flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl \
+saft_focus_floorplan_files = flow/scripts/fastroute.tcl flow/scripts/tracks.tcl flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl \
   flow/scripts/pin_place.tcl flow/scripts/rows.tcl flow/scripts/pdn.tcl flow/scripts/pdn_pins.tcl
 saft_focus_place_files = flow/scripts/band_regions.tcl flow/scripts/place_restore.tcl flow/scripts/scan_stitch.tcl flow/scripts/band_adopt.tcl \
-  flow/scripts/place_supplies.tcl
+  flow/scripts/place_supplies.tcl flow/scripts/spares.tcl
 $(eval $(call orfs_level,saft_focus,focus))
 
 focus: focus-place focus-timing
 
 focus_placed = $(saft_focus_results)/3_place.odb
+focus_routed = $(saft_focus_results)/5_route.odb
+focus_final = $(saft_focus_results)/6_final.odb
+focus_gds = $(saft_focus_results)/saft_focus_fill.gds
 focus_reports = build/saft_focus/reports
 focus_modes = func shift bist
 cell_libs = $(FLOW_HOME)/platforms/$(PLATFORM)/lib
@@ -108,10 +111,25 @@ focus-congestion: $(focus_placed)
 	  > $(focus_reports)/congestion.log 2>&1
 	sed -n '/Final congestion report/,/Total wirelength/p' $(focus_reports)/congestion.log
 
-# LEF and Liberty of the placed partition for the top, one corner a session
-focus-abstract: $(focus_placed)
+# LEF and Liberty for the top, one corner a session, from the finished partition, or from the
+# placed one where the top is to start early (CI)
+FOCUS_VIEWS_FROM ?= final
+focus_view_db = $(if $(filter placed,$(FOCUS_VIEWS_FROM)),$(focus_placed),$(focus_final))
+focus_view_spef = $(if $(filter placed,$(FOCUS_VIEWS_FROM)),,$(saft_focus_results)/6_final.spef)
+check_libs_typ = $(cell_libs)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(sram_libs)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(sram_libs)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+focus-abstract: $(focus_view_db) flow/scripts/abstract.tcl
+	@mkdir -p $(focus_reports)
 	for corner in slow typ fast; do \
-	  $(saft_focus_orfs) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
+	  DB=$(focus_view_db) SPEF=$(focus_view_spef) CORNER=$$corner SDC=constraints/saft_focus.func.sdc \
+	  VIEW_SDC=$(focus_reports)/view_$$corner.sdc RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
+	  LIBS="$$(case $$corner in slow) echo $(check_libs_slow);; typ) echo $(check_libs_typ);; fast) echo $(check_libs_fast);; esac)" \
+	  LIBRARY=saft_focus LIB_OUT=$(saft_focus_results)/saft_focus_$$corner.lib \
+	  LEF_OUT=$$([ $$corner = slow ] && echo $(saft_focus_results)/saft_focus.lef) \
+	  $(openroad_run) flow/scripts/abstract.tcl > $(focus_reports)/abstract_$$corner.log 2>&1 || \
+	  { tail -20 $(focus_reports)/abstract_$$corner.log; exit 1; }; \
+	  grep FLW-0951 $(focus_reports)/abstract_$$corner.log; \
 	done
 
 # picture of the placed partition
@@ -147,6 +165,35 @@ focus-cts-timing: $(focus_tree)
 	exit $$status
 
 
+# routing, with boundary diodes, decap and filler before detailed routing
+saft_focus_route_files = flow/scripts/fastroute.tcl flow/scripts/route_prepare.tcl flow/scripts/route_fill.tcl \
+  flow/scripts/route_finish.tcl
+$(eval $(call stage_hash,saft_focus,route,$(saft_focus_route_files),libraries routing,cts))
+
+$(focus_routed): build/saft_focus/stamps/route.sha $(focus_tree)
+	$(saft_focus_orfs) do-route
+
+# metal fill, final report, netlist, parasitics and GDS, then front-end fill in the GDS
+saft_focus_final_files = flow/scripts/fill_density.py
+$(eval $(call stage_hash,saft_focus,final,$(saft_focus_final_files),libraries finishing,route))
+# the kit's SRAM GDS has empty cells beyond the platform's list
+gds_allow_empty = 'RM_IHPSG13_.P_BITKIT_16x2_.*'
+
+$(focus_final) $(focus_gds) &: build/saft_focus/stamps/final.sha $(focus_routed)
+	python3 -c 'import json, sys; config = json.load(open(sys.argv[1])); del config["layers"]["TopMetal2"]; \
+	  json.dump(config, open(sys.argv[2], "w"), indent=2)' $(FLOW_HOME)/platforms/$(PLATFORM)/fill.json \
+	  build/saft_focus/fill.json
+	$(saft_focus_orfs) do-finish
+	$(saft_focus_orfs) do-gds GDS_ALLOW_EMPTY=$(gds_allow_empty)
+	klayout -b -r flow/scripts/fill_density.py -rd in_gds=$(saft_focus_results)/6_final.gds \
+	  -rd out_gds=$(focus_gds) -rd top_cell=saft_focus \
+	  -rd die="$$(awk '/^DIEAREA/ {print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit}' $(saft_focus_results)/6_final.def)"
+
+.PHONY: focus-route focus-final
+focus-route: $(focus_routed)
+focus-final: $(focus_final) $(focus_gds)
+
+
 # saft_top, the top level
 saft_top_config = flow/saft_top/config.mk
 # the top reads the partition's abstract, so its stages follow the partition's views
@@ -156,7 +203,7 @@ saft_top_synth_files = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/saft_
 saft_top_floorplan_files = $(wildcard flow/saft_top/*.tcl)
 saft_top_place_files = $(wildcard flow/saft_top/*.tcl)
 $(eval $(call orfs_level,saft_top,top))
-$(saft_top_views) &: $(focus_placed)
+$(saft_top_views) &: $(focus_view_db)
 	$(MAKE) focus-abstract
 build/saft_top/stamps/synth.sha build/saft_top/stamps/floorplan.sha: $(saft_top_views)
 
@@ -194,17 +241,21 @@ top-early: $(top_placed)
 # continuous integration: vectors, function checks of both levels, the partition placed and held to
 # its floorplan, and sign-off's early checks on both levels
 SIGNOFF_CORES ?= 3
-.PHONY: ci ci-model ci-function-top ci-function-focus
-ci: ci-model ci-function-top ci-function-focus focus-ci top-early-synth
+.PHONY: ci ci-model ci-function-top ci-function-focus ci-top-early
+ci: ci-model ci-function-top ci-function-focus focus-ci ci-top-early
+
+# the top starts from the placed partition's views in CI, so that CI stays short
+ci-top-early:
+	$(MAKE) --no-print-directory top-early-synth FOCUS_VIEWS_FROM=placed
 
 ci-model:
 	python3 model/gen_cases.py --check
 
 ci-function-top:
-	signoff run signoff/saft_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/saft_top.function
+	signoff run signoff/saft_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/saft_top.function
 
 ci-function-focus:
-	signoff run signoff/saft_focus.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/saft_focus.function
+	signoff run signoff/saft_focus.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/saft_focus.function
 
 
 # the project's own netlist checks, on netlists written from the placed databases unless netlists

@@ -10,9 +10,10 @@ import sys
 
 # floorplan targets, from north to south
 STACK = [("u_sample0", "R0"), ("u_sample1", "MX"), ("u_voxel0", "R0"), ("u_voxel1", "MX"), ("u_table", "R0")]
-HEIGHT_UM = 1330.0
-SOUTH_BAND_UM = 50.0
-BAND_UM = 80.0
+HEIGHT_UM = 1410.0
+SOUTH_BAND_UM = 90.0
+# band above each MX macro
+BAND_UM = {"u_voxel1": 110.0, "u_sample1": 90.0}
 CHANNEL_UM = 20.0
 HALO_UM = 10.0
 UTILIZATION_PCT = 52.0
@@ -192,7 +193,7 @@ def main():
             south_to_north, south_to_north[1:], list(reversed(STACK)), list(reversed(STACK))[1:]):
         gap = upper[3] - (lower[3] + lower[6])
         facing = orient_names.get(lower[4], lower[4]) == "MX"
-        target = BAND_UM if facing else CHANNEL_UM
+        target = BAND_UM[lower_name] if facing else CHANNEL_UM
         label = "band" if facing else "plain channel"
         check.figure(f"{label} {lower_name} to {upper_name} (um)", f"{gap:.2f}", abs(gap - target) < TOLERANCE_UM,
                      f"{target:.0f}")

@@ -40,9 +40,11 @@ export CELL_ESTIMATE = 15000
 # The width follows from the vertical wiring beside the table, not from utilization: the measured
 # cells would fill 52% at 790 um, inside the table's own width and halo. A column of 205 um beside
 # the table carries the 340 wires that pass it; at 155 um (950 um wide) it was global routing's worst spot.
+# The height follows from the bands (macro_place.tcl): 185 nets leave the south band for the
+# column, 233 the voxel band and 190 the sample band, which took bands of 90, 110 and 90 um.
 FOCUS_WIDTH ?= 1000
 export FOCUS_COLUMN_FLOOR_UM = 205
-FOCUS_HEIGHT ?= 1330
+FOCUS_HEIGHT ?= 1410
 # the first row starts one row up, so that its ground rail stays inside the die
 FOCUS_CORE_SOUTH = 3.78
 export DIE_AREA = 0 0 $(FOCUS_WIDTH) $(FOCUS_HEIGHT)
@@ -71,6 +73,8 @@ export POST_GLOBAL_PLACE_TCL = $(FOCUS_SCRIPTS)/place_restore.tcl
 export ENABLE_DPO = 0
 export PRE_DETAIL_PLACE_TCL = $(FOCUS_SCRIPTS)/band_adopt.tcl
 export POST_DETAIL_PLACE_TCL = $(FOCUS_SCRIPTS)/place_supplies.tcl
+export SPARE_REACH_UM = 250
+export SPARE_SHARE = 0.01
 
 # clock tree
 # Liberty's fanout limit of 8 holds on clock nets too, so a leaf takes at most 8 sinks.
@@ -80,8 +84,22 @@ export PRE_CTS_TCL = $(FOCUS_SCRIPTS)/cts_detach_srams.tcl
 export POST_CTS_TCL = $(FOCUS_SCRIPTS)/cts_repair.tcl
 export FOCUS_CTS_SDC = $(PROJECT_DIR)/constraints/saft_focus.func.sdc
 export FOCUS_SRAM_LEAD = 0.4
+export FOCUS_COLUMN_HALO = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.03
 
 # routing
 export FASTROUTE_TCL = $(FOCUS_SCRIPTS)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FOCUS_SCRIPTS)/route_prepare.tcl
+export BOUNDARY_DIODES = 1
+export PRE_DETAIL_ROUTE_TCL = $(FOCUS_SCRIPTS)/route_fill.tcl
+export POST_DETAIL_ROUTE_TCL = $(FOCUS_SCRIPTS)/route_finish.tcl
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 \
+  -drc_report_iter_step 5 -verbose 1
+export SKIP_REPORT_METRICS = 1
+
+# finishing
+# Metal fill by the platform's rules, less TopMetal2: the partition has none, and the top's
+# TopMetal2 straps and fill run over it. The Makefile writes the copy.
+export USE_FILL = 1
+export FILL_CONFIG = $(PROJECT_DIR)/build/saft_focus/fill.json

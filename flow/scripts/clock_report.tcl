@@ -11,7 +11,8 @@ estimate_parasitics -placement
 
 proc rise_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
+  # a register with no clock (a spare flop) has an infinite arrival
+  if {![string is double -strict $arrival] || abs($arrival) > 1e30} {
     return ""
   }
   return $arrival

@@ -8,7 +8,8 @@ set halo 12.0
 # the rise arrival of a pin at the latest corner, in ns
 proc rise_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
+  # a register with no clock (a spare flop) has an infinite arrival
+  if {![string is double -strict $arrival] || abs($arrival) > 1e30} {
     return ""
   }
   return $arrival
@@ -29,6 +30,68 @@ proc register_mean {} {
 proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# The tree is built without regard to the SRAMs, and a tree net with ends in two bands and none
+# east of the macros can only be routed across them, where no vertical track is. The driver of
+# such a net moves into the column, so that the net runs along its bands and up the column; the
+# net that feeds it then ends in the column too.
+set macro_boxes {}
+set column_x 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$box xMax] [$box yMin] [$box yMax]]
+  set column_x [expr {max($column_x, [$box xMax] + [ord::microns_to_dbu $::env(FOCUS_COLUMN_HALO)])}]
+}
+
+# the column (with the strip beside the narrower macros), or the gap between macros, counted
+# from the south, that a point lies in
+proc clock_zone {x y} {
+  if {$x >= $::column_x} {
+    return column
+  }
+  set gap 0
+  foreach box $::macro_boxes {
+    lassign $box east south north
+    if {$y >= $north} {
+      incr gap
+    } elseif {$y >= $south} {
+      # beside a narrower macro lies the strip, open to the column
+      return [expr {$x <= $east ? "macro" : "column"}]
+    }
+  }
+  return "band$gap"
+}
+
+set moved 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set moved_now 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set zones {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [center [[$iterm getInst] getBBox]] x y
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend ys $y
+      }
+      lappend zones [clock_zone $x $y]
+    }
+    set zones [lsort -unique $zones]
+    if {$driver eq "" || "column" in $zones || [llength $zones] < 2} continue
+    if {![string match clkbuf_* [$driver getName]]} continue
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $driver setLocation [expr {$column_x + [ord::microns_to_dbu 2.0]}] $y
+    incr moved_now
+  }
+  incr moved $moved_now
+  if {!$moved_now} break
+}
+detailed_placement
+utl::info FLW 954 "$moved clock buffers moved into the column"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

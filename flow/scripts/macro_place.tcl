@@ -2,8 +2,9 @@
 # An MX macro has its pins on top and faces the macro above it across a band. An R0 macro turns its
 # back to the macro above it, across a plain channel. u_table faces the south band.
 set stack {u_table R0 u_voxel1 MX u_voxel0 R0 u_sample1 MX u_sample0 R0}
-set south_band 50.0
-set band 80.0
+set south_band 90.0
+# band above each MX macro: 233 nets leave the voxel band for the column, 190 the sample band
+set bands {u_voxel1 110.0 u_sample1 90.0}
 set channel 20.0
 set halo 10.0
 
@@ -34,7 +35,7 @@ foreach {name orientation} $stack {
   place_macro -macro_name [$inst getName] -location [list $core_x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   utl::info FLW 911 [format "%s %s %s at %.2f %.2f" $name [[$inst getMaster] getName] $orientation $core_x $y]
-  set gap [expr {$orientation eq "MX" ? $band : $channel}]
+  set gap [expr {$orientation eq "MX" ? [dict get $bands $name] : $channel}]
   set top [expr {$y + $height}]
   set y [expr {$top + $gap}]
 }

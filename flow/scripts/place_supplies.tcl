@@ -5,3 +5,4 @@ estimate_parasitics -placement
 
 # cells added since the grid (port, repair and scan buffers) join the supplies
 global_connect
+source [file join [file dirname [info script]] spares.tcl]

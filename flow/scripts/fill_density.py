@@ -1,0 +1,71 @@
+import time
+
+import pya
+
+started = time.time()
+
+layout = pya.Layout()
+layout.read(in_gds)
+top = layout.cell(top_cell)
+if top is None:
+    raise RuntimeError(f"no cell {top_cell} in {in_gds}")
+dbu = layout.dbu
+
+if "die" in globals():
+    die = pya.DBox(*[float(value) for value in die.split()]).to_itype(dbu)
+else:
+    die = top.bbox()
+tile = round(float(globals().get("tile", 250)) / dbu)
+
+# Activ filler 3.4 um square with a GatPoly filler bar above it. The pitch keeps 1.6 um between
+# Activ fillers, 0.8 um between GatPoly fillers and 1.1 um between the two.
+fill_cell = layout.create_cell(f"{top_cell}_FILL_ACTIV")
+fill_cell.shapes(layout.layer(1, 22)).insert(pya.DBox(0.0, 0.0, 3.4, 3.4))
+fill_cell.shapes(layout.layer(5, 22)).insert(pya.DBox(-0.4, 4.5, 3.8, 5.5))
+footprint = fill_cell.bbox()
+row_step = pya.Vector(round(5.0 / dbu), 0)
+column_step = pya.Vector(0, round(6.6 / dbu))
+gap = pya.Vector(row_step.x - footprint.width(), column_step.y - footprint.height())
+
+# front-end layers that fill keeps 1.5 um from (AFil.c, AFil.d, AFil.i, GFil.d, GFil.e), nofill too
+guard_layers = [(1, 0), (1, 2), (1, 20), (1, 22), (1, 23), (5, 0), (5, 2), (5, 22), (5, 23), (6, 0), (7, 0),
+                (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (46, 21)]
+guard = [layout.find_layer(layer, datatype) for layer, datatype in guard_layers]
+guard = [index for index in guard if index is not None]
+space = round(1.5 / dbu)
+
+# a child cell that draws on a guard layer keeps its whole outline, plus the space, free
+keepout = pya.Region()
+uses_guard = {}
+for instance in top.each_inst():
+    child = instance.cell_index
+    if child not in uses_guard:
+        uses_guard[child] = any(not layout.cell(child).bbox(index).empty() for index in guard)
+    if uses_guard[child]:
+        keepout.insert(instance.bbox())
+for index in guard:
+    keepout.insert(top.shapes(index))
+keepout.size(space)
+keepout.merge()
+area = pya.Region(die.enlarged(-space, -space)) - keepout
+
+# Each pass chooses the fill origin of each polygon and fills what earlier passes left, so that
+# narrow halos get fill too. Tiles and passes keep the pattern's gap between fill cells.
+for x in range(die.left, die.right, tile):
+    for y in range(die.bottom, die.top, tile):
+        part = area & pya.Region(pya.Box(x, y, x + tile - gap.x, y + tile - gap.y))
+        for attempt in range(4):
+            if part.is_empty():
+                break
+            remaining = pya.Region()
+            top.fill_region(part, fill_cell.cell_index(), footprint, row_step, column_step, None, remaining, gap)
+            if remaining.area() == part.area():
+                break
+            part = remaining
+
+count = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == fill_cell.cell_index())
+print(f"fill: {count} cells, {count * 3.4 * 3.4:.0f} um2 of Activ, {count * 4.2 * 1.0:.0f} um2 of GatPoly "
+      f"in {area.area() * dbu * dbu:.0f} um2 free")
+
+layout.write(out_gds)
+print(f"fill done in {time.time() - started:.1f} s")
