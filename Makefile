@@ -148,30 +148,41 @@ focus_tree = $(saft_focus_results)/4_cts.odb
 $(focus_tree): build/saft_focus/stamps/cts.sha $(focus_placed)
 	$(saft_focus_orfs) do-cts
 
-.PHONY: focus-cts focus-cts-timing
+.PHONY: focus-cts focus-cts-timing focus-final-timing focus-tree-report
 focus-cts: $(focus_tree)
 
-# timing of every mode at both corners with the tree's own clock arrivals, and the tree itself
+# timing of every mode at both corners with the tree's own clock arrivals, and the tree itself,
+# on the tree's database with placement parasitics or on the final one with its own
 focus-cts-timing: $(focus_tree)
+	$(MAKE) --no-print-directory focus-tree-report TREE_DB=$(focus_tree) TREE_SPEF= TREE_TAG=cts
+
+focus-final-timing: $(focus_final)
+	$(MAKE) --no-print-directory focus-tree-report TREE_DB=$(focus_final) \
+	  TREE_SPEF=$(saft_focus_results)/6_final.spef TREE_TAG=final
+
+focus-tree-report:
 	@mkdir -p $(focus_reports)
 	@status=0; $(foreach corner,slow fast, \
-	  DB=$(focus_tree) CORNER=$(corner) SDC=constraints/saft_focus.func.sdc LIBS="$(check_libs_$(corner))" \
-	  RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl REPORT=$(focus_reports)/clock_$(corner).txt \
+	  DB=$(TREE_DB) SPEF=$(TREE_SPEF) CORNER=$(corner) SDC=constraints/saft_focus.func.sdc LIBS="$(check_libs_$(corner))" \
+	  RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl REPORT=$(focus_reports)/clock_$(TREE_TAG)_$(corner).txt \
 	  $(openroad_run) flow/scripts/clock_report.tcl | grep -E "^(CLOCK|Error)" || status=1; \
 	  $(foreach mode,$(focus_modes), \
-	  DB=$(focus_tree) MODE=$(mode) SDC=constraints/saft_focus.$(mode).sdc LIBS="$(check_libs_$(corner))" CLOCK_TREE=1 \
-	  RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl REPORT=$(focus_reports)/cts_timing_$(mode)_$(corner).txt \
+	  DB=$(TREE_DB) SPEF=$(TREE_SPEF) MODE=$(mode) SDC=constraints/saft_focus.$(mode).sdc LIBS="$(check_libs_$(corner))" CLOCK_TREE=1 \
+	  RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl REPORT=$(focus_reports)/$(TREE_TAG)_timing_$(mode)_$(corner).txt \
 	  $(openroad_run) flow/scripts/report_modes.tcl | sed -n 's/^TIMING/TIMING $(corner)/p' | grep . || status=1;)) \
 	exit $$status
 
 
 # routing, with boundary diodes, decap and filler before detailed routing
-saft_focus_route_files = flow/scripts/fastroute.tcl flow/scripts/route_prepare.tcl flow/scripts/route_fill.tcl \
-  flow/scripts/route_finish.tcl
+saft_focus_route_files = flow/scripts/fastroute.tcl flow/scripts/route_prepare.tcl flow/scripts/route_antennas.tcl \
+  flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/route_antenna_eco.tcl
 $(eval $(call stage_hash,saft_focus,route,$(saft_focus_route_files),libraries routing,cts))
 
 $(focus_routed): build/saft_focus/stamps/route.sha $(focus_tree)
 	$(saft_focus_orfs) do-route
+	DB=$@ BLOCK_TOP_METAL1=1 $(openroad_run) flow/scripts/route_antenna_eco.tcl > $(focus_reports)/route_antenna_eco.log 2>&1 || \
+	  { grep -E "FLW|Error" $(focus_reports)/route_antenna_eco.log; rm -f $@; exit 1; }
+	grep FLW-0961 $(focus_reports)/route_antenna_eco.log
 
 # metal fill, final report, netlist, parasitics and GDS, then front-end fill in the GDS
 saft_focus_final_files = flow/scripts/fill_density.py
@@ -200,12 +211,76 @@ saft_top_config = flow/saft_top/config.mk
 saft_top_views = $(addprefix $(saft_focus_results)/,saft_focus.lef saft_focus_slow.lib saft_focus_typ.lib saft_focus_fast.lib)
 saft_top_synth_files = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/saft_top.*) $(saft_top_views) \
   flow/scripts/synth_keep_gates.tcl flow/scripts/synth_report.tcl
-saft_top_floorplan_files = $(wildcard flow/saft_top/*.tcl)
-saft_top_place_files = $(wildcard flow/saft_top/*.tcl)
+saft_top_floorplan_files = $(addprefix flow/saft_top/,floorplan.tcl macros.tcl pdn.tcl post_pdn.tcl scan_replace.tcl \
+  fastroute.tcl) flow/scripts/tracks.tcl
+saft_top_place_files = $(addprefix flow/saft_top/,place.tcl scan_stitch.tcl supplies.tcl) flow/scripts/spares.tcl
 $(eval $(call orfs_level,saft_top,top))
 $(saft_top_views) &: $(focus_view_db)
 	$(MAKE) focus-abstract
 build/saft_top/stamps/synth.sha build/saft_top/stamps/floorplan.sha: $(saft_top_views)
+
+# the partition's clock latency, which the top's tree allows for
+focus_clock_report = $(focus_reports)/clock_final_slow.txt
+$(focus_clock_report): $(focus_final)
+	$(MAKE) --no-print-directory focus-final-timing
+
+top_tree = $(saft_top_results)/4_cts.odb
+top_routed = $(saft_top_results)/5_route.odb
+top_final = $(saft_top_results)/6_final.odb
+top_gds = $(saft_top_results)/saft_top_fill.gds
+saft_top_cts_files = $(addprefix flow/saft_top/,cts_detach.tcl cts_balance.tcl) constraints/saft_top.func.sdc \
+  $(focus_clock_report)
+$(eval $(call stage_hash,saft_top,cts,$(saft_top_cts_files),libraries clock,place))
+saft_top_route_files = $(addprefix flow/saft_top/,fastroute.tcl route_prepare.tcl) flow/scripts/route_antennas.tcl \
+  flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/route_antenna_eco.tcl
+$(eval $(call stage_hash,saft_top,route,$(saft_top_route_files),libraries routing,cts))
+saft_top_final_files = flow/scripts/fill_density.py $(focus_gds)
+$(eval $(call stage_hash,saft_top,final,$(saft_top_final_files),libraries finishing,route))
+
+$(top_tree): build/saft_top/stamps/cts.sha $(top_placed)
+	$(saft_top_orfs) FOCUS_CLOCK_REPORT=$(CURDIR)/$(focus_clock_report) do-cts
+
+$(top_routed): build/saft_top/stamps/route.sha $(top_tree)
+	$(saft_top_orfs) do-route
+	DB=$@ BLOCK_TOP_METAL1=0 $(openroad_run) flow/scripts/route_antenna_eco.tcl > $(top_reports)/route_antenna_eco.log 2>&1 || \
+	  { grep -E "FLW|Error" $(top_reports)/route_antenna_eco.log; rm -f $@; exit 1; }
+	grep FLW-0961 $(top_reports)/route_antenna_eco.log
+
+$(top_final) $(top_gds) &: build/saft_top/stamps/final.sha $(top_routed)
+	$(saft_top_orfs) do-finish
+	$(saft_top_orfs) do-gds FOCUS_GDS=$(CURDIR)/$(focus_gds) GDS_ALLOW_EMPTY=$(gds_allow_empty)
+	klayout -b -r flow/scripts/fill_density.py -rd in_gds=$(saft_top_results)/6_final.gds \
+	  -rd out_gds=$(top_gds) -rd top_cell=saft_top \
+	  -rd die="$$(awk '/^DIEAREA/ {print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit}' $(saft_top_results)/6_final.def)"
+
+.PHONY: top-cts top-route top-final top-cts-timing top-final-timing top-tree-report
+top-cts: $(top_tree)
+top-route: $(top_routed)
+top-final: $(top_final) $(top_gds)
+
+# the top's tree per clock, the partitions' clk pins with their own tree against the registers,
+# and timing of every mode at both corners, on the tree's database or the final one
+top_fast_libs = $(cell_libs)/sg13g2_stdcell_fast_1p32V_m40C.lib $(saft_focus_results)/saft_focus_fast.lib
+top-cts-timing: $(top_tree)
+	$(MAKE) --no-print-directory top-tree-report TREE_DB=$(top_tree) TREE_SPEF= TREE_TAG=cts
+
+top-final-timing: $(top_final)
+	$(MAKE) --no-print-directory top-tree-report TREE_DB=$(top_final) \
+	  TREE_SPEF=$(saft_top_results)/6_final.spef TREE_TAG=final
+
+top-tree-report:
+	@mkdir -p $(top_reports)
+	@status=0; $(foreach corner,slow fast, \
+	  DB=$(TREE_DB) SPEF=$(TREE_SPEF) CORNER=$(corner) SDC=constraints/saft_top.func.sdc LIBS="$(top_$(corner)_libs)" \
+	  FOCUS_CLOCK_REPORT=$(focus_reports)/clock_final_$(corner).txt RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
+	  REPORT=$(top_reports)/clock_$(TREE_TAG)_$(corner).txt \
+	  $(openroad_run) flow/saft_top/clock_report.tcl | grep -E "^(CLOCK|Error)" || status=1; \
+	  $(foreach mode,$(focus_modes), \
+	  DB=$(TREE_DB) SPEF=$(TREE_SPEF) MODE=$(mode) SDC=constraints/saft_top.$(mode).sdc LIBS="$(top_$(corner)_libs)" \
+	  CLOCK_TREE=1 RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
+	  REPORT=$(top_reports)/$(TREE_TAG)_timing_$(mode)_$(corner).txt \
+	  $(openroad_run) flow/scripts/report_modes.tcl | sed -n 's/^TIMING/TIMING $(corner)/p' | grep . || status=1;)) \
+	exit $$status
 
 
 top: top-place top-timing
@@ -309,4 +384,37 @@ flat-timing:
 	  CLOCKS=$(CHECK_CLOCKS) REPORT=$(flat_dir)/$(mode)_$(corner).rpt \
 	  sta -no_splash -exit -threads 1 scripts/flat_timing.tcl > $(flat_dir)/$(mode)_$(corner).log 2>&1 || status=1; \
 	  grep -h -E "^(FLAT|flat_timing|Error)" $(flat_dir)/$(mode)_$(corner).log;)) \
+	exit $$status
+
+# Sign-off from a clean checkout: both levels through every stage to the filled GDS, signoff at
+# each level in every mode, and the project's own checks on the final netlists and layouts.
+# Every part runs, and the target fails if any failed.
+FINAL_CHECK_DIR = build/checks/final
+.PHONY: signoff signoff-focus signoff-top final-checks
+signoff: $(focus_final) $(focus_gds) $(top_final) $(top_gds)
+	@status=0; for target in signoff-focus signoff-top final-checks; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status
+
+signoff-focus: $(focus_final) $(focus_gds)
+	signoff run signoff/saft_focus.toml -j $(SIGNOFF_CORES)
+
+signoff-top: $(top_final) $(top_gds)
+	signoff run signoff/saft_top.toml -j $(SIGNOFF_CORES)
+
+final-checks: $(focus_final) $(top_final)
+	@mkdir -p $(FINAL_CHECK_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks CHECK_DIR=$(FINAL_CHECK_DIR) \
+	  CHECK_TOP_NETLIST=$(saft_top_results)/6_final.v CHECK_TOP_SPEF=$(saft_top_results)/6_final.spef \
+	  CHECK_FOCUS_NETLIST=$(saft_focus_results)/6_final.v CHECK_FOCUS_SPEF=$(saft_focus_results)/6_final.spef \
+	  || status=1; \
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) python3 scripts/check_floorplan.py \
+	  --def $(saft_focus_results)/6_final.def --config $(saft_focus_config) \
+	  --synth-report $(focus_reports)/$(PLATFORM)/saft_focus/base/synth_cells.txt || status=1; \
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) python3 scripts/check_layout.py --level saft_focus \
+	  --def $(saft_focus_results)/6_final.def --pending signoff/pending || status=1; \
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) python3 scripts/check_layout.py --level saft_top \
+	  --def $(saft_top_results)/6_final.def --lef '$$FLOW_HOME/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef' \
+	  $(saft_focus_results)/saft_focus.lef --pending signoff/pending || status=1; \
 	exit $$status

@@ -101,8 +101,9 @@ check that covers it.
      - The 52% utilization held only with halos that the plan did not state, and the logic
        column beside the table was narrower than stated.
      - minor
-     - A 10 um halo is stated, the partition is 1,060 x 1,330 um, and the logic column is
-       364.5 um and 265.5 um wide.
+     - A 10 um halo is stated. The partition was 1,060 x 1,330 um with logic columns of 364.5
+       and 265.5 um, and routing has since set it to 1,000 x 1,410 um with a 205.5 um column
+       (plan, Floorplan).
      - ``scripts/check_floorplan.py`` in CI
    * - R13
      - TopMetal2 runs east to west, so the edge taps reach the middle of the die only through

@@ -160,10 +160,11 @@ assertion checks the five edges for every column.
 Floorplan
 ---------
 
-The outline follows from the partitions. Four partitions of 1,000 x 1,330 um sit in a row with
+The outline follows from the partitions. Four partitions of 1,000 x 1,410 um sit in a row with
 30 um plain channels between them, 20 um above a 150 um spine on the south edge, with a 20 um
 margin round the core. The plan started from 1,060 um partitions and a 4,370 um die. The
-partition width was then set by routing, as the utilization section below explains.
+partition width was then set by routing, as the utilization section below explains, and its
+height by the nets that leave the bands (``runs/saft_focus_route.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -173,12 +174,12 @@ partition width was then set by routing, as the utilization section below explai
      - um
    * - width, 20 + 4 x 1,000 + 3 x 30 + 20
      - 4,130
-   * - height, 20 + 150 + 20 + 1,330 + 20
-     - 1,540
+   * - height, 20 + 150 + 20 + 1,410 + 20
+     - 1,620
    * - aspect ratio
-     - 2.68 to 1
+     - 2.55 to 1
    * - die area
-     - 6.36 mm2
+     - 6.69 mm2
    * - spine, x 20 to 4,110, y 20 to 170
      - 4,090 x 150
    * - partition p, lower left corner
@@ -209,38 +210,38 @@ face a band, and the backs of two macros face each other across a 20 um plain ch
      - y to (um)
    * - south band
      - 0
-     - 50.00
+     - 90.00
    * - ``u_table`` (R0)
-     - 50.00
-     - 241.34
+     - 90.00
+     - 281.34
    * - channel
-     - 241.34
-     - 261.34
+     - 281.34
+     - 301.34
    * - ``u_voxel1`` (MX)
-     - 261.34
-     - 481.11
+     - 301.34
+     - 521.11
    * - voxel band
-     - 481.11
-     - 561.11
+     - 521.11
+     - 631.11
    * - ``u_voxel0`` (R0)
-     - 561.11
-     - 780.88
+     - 631.11
+     - 850.88
    * - channel
-     - 780.88
-     - 800.88
+     - 850.88
+     - 870.88
    * - ``u_sample1`` (MX)
-     - 800.88
-     - 1,020.65
+     - 870.88
+     - 1,090.65
    * - sample band
-     - 1,020.65
-     - 1,100.65
+     - 1,090.65
+     - 1,180.65
    * - ``u_sample0`` (R0)
-     - 1,100.65
-     - 1,320.42
+     - 1,180.65
+     - 1,400.42
 
 The stack leaves 9.58 um between ``u_sample0`` and the north edge, which holds no rows. Every
-other macro edge that faces placeable area has a 10 um halo, so each 80 um band has 60 um of
-rows. East of the macros a logic column runs the full height from the table's halo, x = 794.48
+other macro edge that faces placeable area has a 10 um halo, so the voxel band has 90 um of rows
+and the sample band 70 um. East of the macros a logic column runs the full height from the table's halo, x = 794.48
 um, so its west edge is straight and 205.5 um wide. The vertical buses run in that column. The
 99 um strip between the two-port macros' halos and the column has rows, but no cell is placed
 there at first, and the bands run east to the column.
@@ -287,16 +288,16 @@ the two-port macros and their halo, 695.49 um.
 
    * - area
      - um2
-   * - core, 1,000 x 1,330
-     - 1,330,000
+   * - core, 1,000 x 1,410
+     - 1,410,000
    * - macros, halos and plain channels
      - 835,634
    * - placeable
-     - 494,366
-   * - cells at first synthesis
-     - 111,974
+     - 574,366
+   * - cells at synthesis, with the memory BIST collars
+     - 117,724
    * - starting utilization
-     - 22.7%
+     - 20.5%
 
 The plan's 52% rested on the estimate of 0.30 mm2 of cells. The first synthesis gave 0.112 mm2,
 and 52% of that would need a placeable area of 215,335 um2, which is a partition 790 um wide.
@@ -305,13 +306,15 @@ vanish. It is the only vertical path past the table, since Metal1 to Metal4 stop
 Metal5 runs east to west and the partition's signals stay below TopMetal1. About 340 nets cross
 the table's height. Global routing of the placed partition at 950 um put its worst spot in that
 column, and at 1,000 um and 1,060 um the worst spots were at the SRAM edges. The partition is
-therefore 1,000 um wide, with 205.5 um of column beside the table, and the starting
-utilization is 22.7% (23.8% with the memory BIST collars, 117,724 um2). The 52% target is not met and stays an open item, because the SRAM stack
-and not the logic sets the outline.
+therefore 1,000 um wide, with 205.5 um of column beside the table. Its height grew from 1,330
+to 1,410 um when the bands grew for routing, and the starting utilization fell from 23.8% to
+20.5%. The 52% target is not met and stays an open item, because the SRAM stack and its bands,
+not the logic, set the outline.
 
 The project's floorplan check script, ``scripts/check_floorplan.py``, measures utilization,
 halos, channel widths, pin sides, macro orientation, routing layers and scan chains on the placed
-design. Spare-cell reach is not measured yet, because no spare cells are placed before routing.
+design. ``scripts/check_layout.py`` measures decap and filler use, spare-cell share and reach
+and the diodes at the partition's inputs on the final layout.
 
 Partition pins are all on the south edge at the foot of the logic column, between the table's
 halo and the east edge, grouped from west to east: table writes, sweep, memory BIST, scan,
@@ -613,3 +616,12 @@ the specification. Its runs are these.
      - instructions, IDCODE, BYPASS and engine status
 
 RTL assertions check the ``BIST_EN`` rule at every macro and the egress latency of every column.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen. Its files last changed at commit 1635fe5 (the memory BIST collars), and the
+routing, clock tree and finishing of both levels since then asked for no RTL change. An RTL
+change now needs a reason from a report, a review finding or a failing test, named in its commit.
+The bench covers the frozen RTL above the 90% line and branch bars at both levels, and CI runs
+``signoff run --only lock,design,bench,coverage,mutants`` on every commit.

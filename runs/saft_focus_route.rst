@@ -25,8 +25,8 @@ and the SRAMs obstruct Metal1 to Metal4. With Metal5 as the top layer it therefo
 Metal5 track over the five macros, although Metal5 there is free but for the supply straps.
 ``flow/scripts/fastroute.tcl`` now gives FastRoute Metal2 to TopMetal1, and
 ``route_prepare.tcl`` lays a routing obstruction on TopMetal1 over the whole die, so TopMetal1
-has no capacity and carries no signal. Detailed routing stops at Metal5
-(``DETAILED_ROUTE_ARGS``), and ``route_finish.tcl`` removes the obstruction after it. A region
+has no capacity and carries no signal. Detailed routing takes the same layers from the database
+and keeps off TopMetal1 for the same obstruction, which ``route_finish.tcl`` removes after it. A region
 adjustment of 1.0 on TopMetal1 left 1,952 tracks along the die edge, and a layer adjustment
 on TopMetal1 was not applied at all, so the obstruction was kept.
 
@@ -120,3 +120,46 @@ to 1,000 x 1,410 um.
 The last eight edges lay at the mouth of the voxel band, where its cells end and its nets turn
 into the column. With Metal3 at 0.4 in place of 0.5 global routing ends with no overflow and
 1,122,796 um of wire; 100 congestion iterations at 0.5 had not cleared them after 66.
+
+Antenna repair at global route
+------------------------------
+
+Global routing leaves about 88 nets over the antenna ratio, long Metal3 runs between a band and
+the column:
+
+.. code-block:: text
+
+   Net: _00029_
+     Pin:   u_table_load.table_din\[36\]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+       Layer: Metal3
+         Cumulative area ratio:  314.01
+         Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+The stage's repair put layer jumpers on about 30 of them and diodes on the rest, and the
+incremental route after the diodes stopped twice:
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 84 diodes.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Once with the stage's timing repair at global route, and once without it. The same repair on
+the same tree in a separate session (50 overflow iterations) ended clean: 87 violations, 27
+jumpers, 94, 23 and 1 diodes, none left and no overflow. The stage's route had 30 overflow
+iterations, which the incremental route also takes. With 100 (``GLOBAL_ROUTE_ARGS``) the stage
+ended with no violation and no overflow. Timing is not repaired at global route
+(``SKIP_INCREMENTAL_REPAIR``): the clock tree stage repairs it, and the routed database is
+repaired by ECO where sign-off's extraction shows a miss.
+
+Detailed routing then ended with no violation after 7 iterations (3,782, 73, 5, 3, 3, 1, 1, 0),
+but 17 nets broke the antenna rule again on their detailed routes, and the stage's diodes found
+no row space, since decap and filler fill every free site before detailed routing:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 17 antenna violations.
+   [ERROR DPL-0036] Detailed placement failed.
+
+The repair at global route now keeps a margin of 20% on the ratio
+(``flow/scripts/route_antennas.tcl``), and after detailed routing only layer jumpers are used,
+which need no row space (``flow/scripts/route_finish.tcl``).

@@ -10,7 +10,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [files]
 synth = "build/saft_focus/results/ihp-sg13g2/saft_focus/base/1_2_yosys.v"
 odb = "build/saft_focus/results/ihp-sg13g2/saft_focus/base/6_final.odb"
-gds = "build/saft_focus/results/ihp-sg13g2/saft_focus/base/6_final.gds"
+gds = "build/saft_focus/results/ihp-sg13g2/saft_focus/base/saft_focus_fill.gds"
 
 [[mode]]
 name = "func"

@@ -19,7 +19,7 @@ gds = "build/saft_top/results/ihp-sg13g2/saft_top/base/6_final.gds"
 [[macro]]
 name = "saft_focus"
 lef = "$focus/saft_focus.lef"
-gds = "$focus/6_final.gds"
+gds = "$focus/saft_focus_fill.gds"
 lib = { slow = "$focus/saft_focus_slow.lib", typical = "$focus/saft_focus_typ.lib", fast = "$focus/saft_focus_fast.lib" }
 
 [[mode]]

@@ -92,10 +92,21 @@ export HOLD_SLACK_MARGIN = 0.03
 export FASTROUTE_TCL = $(FOCUS_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FOCUS_SCRIPTS)/route_prepare.tcl
 export BOUNDARY_DIODES = 1
+# Repair at global route left the voxel band too full for the antenna diodes' incremental route
+# (GRT-0232). Timing is repaired after the clock tree, and the routed database by ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
+# The antenna diodes' incremental route takes its overflow iterations from here; with the
+# platform's 30 it stopped with overflow near the voxel band, with 100 it routes clean.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+# antenna repair with a margin at global route, and jumpers only after detailed routing
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FOCUS_SCRIPTS)/route_antennas.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_DETAIL_ROUTE_TCL = $(FOCUS_SCRIPTS)/route_fill.tcl
 export POST_DETAIL_ROUTE_TCL = $(FOCUS_SCRIPTS)/route_finish.tcl
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 \
-  -drc_report_iter_step 5 -verbose 1
+# Detailed routing takes its layers from the database (fastroute.tcl), and the obstruction keeps
+# it off TopMetal1; this OpenROAD refuses -top_routing_layer (DRT-0509).
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 export SKIP_REPORT_METRICS = 1
 
 # finishing

@@ -53,6 +53,8 @@ export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/post_pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+# routing tracks on the cells' grid, which took pin access at global route from 4 minutes down
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/scripts/tracks.tcl
 
 # placement
 # pins go where the floorplan's constraints put them; regions hold the spine in data-flow order
@@ -61,3 +63,50 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/place.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/supplies.tcl
+export SPARE_REACH_UM = 250
+export SPARE_SHARE = 0.01
+
+# clock tree
+# Liberty's fanout limit of 8 holds on clock nets too, so a leaf takes at most 8 sinks.
+export CTS_CLUSTER_SIZE = 8
+# Repeaters every 200 um rather than 100 along the 4 mm spine halve the delay buffers that the
+# tree builder adds to balance it (28 against 54).
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/cts_detach.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_balance.tcl
+export TOP_CTS_SDC = $(PROJECT_DIR)/constraints/saft_top.func.sdc
+# the partition's views include its own tree, so its clk pins are clocked early by its mean
+# register arrival, read from the partition's clock report
+export FOCUS_CLOCK_REPORT ?= $(PROJECT_DIR)/build/saft_focus/reports/clock_final_slow.txt
+# cts_balance.tcl repairs timing itself, once the constraints count from the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.03
+
+# routing
+export FASTROUTE_TCL = $(TOP_SCRIPTS)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/route_prepare.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_fill.tcl
+# detailed_route takes Metal2 to TopMetal1 from set_routing_layers in fastroute.tcl, which the
+# database keeps; this OpenROAD refuses -bottom_routing_layer and -top_routing_layer (DRT-0509)
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+# as in the partition: antenna repair with a margin at global route, whose incremental route
+# takes 100 overflow iterations, and only layer jumpers after detailed routing, since decap and
+# filler leave no row space for diodes then
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_antennas.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_finish.tcl
+# as in the partition, since the stock metrics cost about half a minute a stage
+export SKIP_REPORT_METRICS = 1
+
+# finishing
+export USE_FILL = 1
+# The partition's layout goes into the top's GDS, and the merge stops if the file is missing.
+# Before it exists, FOCUS_GDS= on the command line streams the top with empty partitions, which
+# the merge accepts only then.
+export FOCUS_GDS ?= $(FOCUS_RESULTS)/6_final.gds
+export ADDITIONAL_GDS = $(FOCUS_GDS)
+ifeq ($(strip $(FOCUS_GDS)),)
+override export GDS_ALLOW_EMPTY = saft_focus$$
+endif

@@ -4,10 +4,22 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(DB)
 source $::env(RC)
-estimate_parasitics -placement
+
+# extracted parasitics of a routed database where SPEF names them, else placement estimates
+proc load_parasitics {} {
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    if {![info exists ::spef_read]} {
+      read_spef $::env(SPEF)
+      set ::spef_read 1
+    }
+  } else {
+    estimate_parasitics -placement
+  }
+}
+load_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-estimate_parasitics -placement
+load_parasitics
 
 proc rise_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]

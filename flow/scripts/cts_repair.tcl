@@ -35,13 +35,14 @@ proc center {box} {
 # east of the macros can only be routed across them, where no vertical track is. The driver of
 # such a net moves into the column, so that the net runs along its bands and up the column; the
 # net that feeds it then ends in the column too.
-set macro_boxes {}
-set column_x 0
+# hook scripts run inside a procedure, so the zone procedure reads these as globals
+set ::macro_boxes {}
+set ::column_x 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  lappend macro_boxes [list [$box xMax] [$box yMin] [$box yMax]]
-  set column_x [expr {max($column_x, [$box xMax] + [ord::microns_to_dbu $::env(FOCUS_COLUMN_HALO)])}]
+  lappend ::macro_boxes [list [$box xMax] [$box yMin] [$box yMax]]
+  set ::column_x [expr {max($::column_x, [$box xMax] + [ord::microns_to_dbu $::env(FOCUS_COLUMN_HALO)])}]
 }
 
 # the column (with the strip beside the narrower macros), or the gap between macros, counted
@@ -84,7 +85,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {$driver eq "" || "column" in $zones || [llength $zones] < 2} continue
     if {![string match clkbuf_* [$driver getName]]} continue
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $driver setLocation [expr {$column_x + [ord::microns_to_dbu 2.0]}] $y
+    $driver setLocation [expr {$::column_x + [ord::microns_to_dbu 2.0]}] $y
     incr moved_now
   }
   incr moved $moved_now

@@ -8,7 +8,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # FastRoute blocks the top routing layer over a macro whose obstruction covers the layer below
 # it, so with Metal5 on top it took every Metal5 track over the SRAMs, which are free but for
 # the supply straps. TopMetal1 joins the range only to lift that: a routing obstruction over the
-# whole die keeps signals off it (route_prepare.tcl), and detailed routing stops at Metal5.
+# whole die keeps signals off it in global and detailed routing (route_prepare.tcl).
 set_routing_layers -signal Metal2-TopMetal1
 
 proc block_top_metal1 {} {

@@ -5,16 +5,28 @@ foreach lib $::env(LIBS) {
 read_db $::env(DB)
 source $::env(RC)
 
+# extracted parasitics of a routed database where SPEF names them, else placement estimates
+proc load_parasitics {} {
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    if {![info exists ::spef_read]} {
+      read_spef $::env(SPEF)
+      set ::spef_read 1
+    }
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 # With the tree built, the constraints count from the registers' mean arrival, which needs the
 # wires estimated before they are read.
 set tree [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)}]
 if {$tree} {
   set ::clock_tree_built 1
-  estimate_parasitics -placement
+  load_parasitics
 }
 set ::env(SIGNOFF_MODE) $::env(MODE)
 read_sdc $::env(SDC)
-estimate_parasitics -placement
+load_parasitics
 
 set report [open $::env(REPORT) w]
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]

@@ -1,0 +1,329 @@
+# A partition's views time it through its own clock tree, so its clk pin must be clocked ahead of
+# the top's registers by that tree's mean insertion delay, or hold and setup across the boundary
+# lose it. The four clk pins get a balanced branch of their own from the clock root, and delay
+# cells at the root of the register tree make up the rest.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set branch_master [$db findMaster sg13g2_buf_16]
+set repeater_distance 300.0
+set balance_tolerance 0.04
+# The top's register tree shrinks more than the partition's from the slow to the fast corner (to
+# 0.46 of its slow delay, against 0.52), so the registers are held 0.1 ns late at the slow corner,
+# which leaves the fast corner about 0.2 ns the other way instead of 0.3.
+set register_lag 0.10
+
+# the partition tree's mean register arrival at the slow corner
+set report [open $::env(FOCUS_CLOCK_REPORT)]
+set latency ""
+foreach line [split [read $report] \n] {
+  if {[regexp {^CLOCK slow registers \d+\s+mean ([0-9.]+)} $line -> latency]} break
+}
+close $report
+if {$latency eq ""} {
+  utl::error FLW 962 "no slow register mean in $::env(FOCUS_CLOCK_REPORT)"
+}
+
+# the rise arrival of a pin at the latest corner, in ns
+proc ::rise_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
+proc ::mean_arrival {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [::rise_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 963 "no clock arrival at [llength $pins] pins"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc ::center_microns {box} {
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ::place_cell {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [$block micronsToDbu [expr {$x - [ord::dbu_to_microns [$master getWidth]] / 2}]] \
+    [$block micronsToDbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Liberty's fanout limit of 8 holds at the roots too, where the tree builder left up to 16 loads
+# on a compact tree's first buffer. Such a buffer is cloned, and the clone takes the eastern half
+# of its loads, so that no level is added.
+set cloned 0
+set crowded 1
+while {$crowded} {
+  set crowded 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    set loads [lsearch -all -inline -not [lmap iterm [[$output getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : ""}
+    }] ""]
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -command {apply {{a b} {
+      expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+    }}} $loads]
+    set east [lrange $loads [expr {[llength $loads] / 2}] end]
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone"]
+    set net [odb::dbNet_create $block "[[$output getNet] getName]_clone"]
+    $net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm X] connect $net
+    set xs [lmap iterm $east {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $east {lindex [$iterm getAvgXY] 2}]
+    $clone setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $clone setPlacementStatus PLACED
+    foreach iterm $east {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr cloned
+    set crowded 1
+  }
+}
+utl::info FLW 971 "$cloned tree buffers cloned for fanout"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set root [$block findNet [lindex $::focus_clock_pins 0 2]]
+set root_driver ""
+foreach iterm [$root getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_driver $iterm
+  }
+}
+if {$root_driver eq ""} {
+  utl::error FLW 964 "clock root [$root getName] has no driver"
+}
+
+# the top's own registers, partitions aside
+set blocks [lsort -unique [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
+}]]
+set registers {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $blocks} continue
+  lappend registers $pin
+}
+
+# partition branch
+# A binary tree of buffers, which halves the pins sorted west to east at each level, so that every
+# pin sees the same number of buffers and the same length of wire. It runs along the spine's top
+# row, and every edge is repeated at most every 300 um.
+set branch_y [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]]
+set pins {}
+foreach entry $::focus_clock_pins {
+  lassign $entry name pin
+  set iterm [[$block findInst $name] findITerm $pin]
+  lassign [::center_microns [$iterm getBBox]] x
+  lappend pins [list $x $iterm]
+}
+set pins [lsort -real -index 0 $pins]
+
+set ::branch_count 0
+proc ::branch_edge {net x0 y0 x1 y1 distance master} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / $distance)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+    set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+    set buffer [::place_cell $master "focus_clock_buffer_$::branch_count" $x $y]
+    set output [odb::dbNet_create [ord::get_db_block] "focus_clock_$::branch_count"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set net $output
+    incr ::branch_count
+  }
+  return $net
+}
+
+proc ::branch_node {net x0 y0 pins y distance master} {
+  if {[llength $pins] == 1} {
+    lassign [lindex $pins 0] x iterm
+    $iterm connect [::branch_edge $net $x0 $y0 $x $y $distance $master]
+    return
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / [llength $pins]}]
+  set node [::branch_edge $net $x0 $y0 $x $y $distance $master]
+  set half [expr {[llength $pins] / 2}]
+  ::branch_node $node $x $y [lrange $pins 0 [expr {$half - 1}]] $y $distance $master
+  ::branch_node $node $x $y [lrange $pins $half end] $y $distance $master
+}
+
+lassign [::center_microns [$root_driver getBBox]] root_x root_y
+::branch_node $root $root_x $root_y $pins $branch_y $repeater_distance $branch_master
+estimate_parasitics -placement
+set pin_paths [lmap pin $pins {get_pins [[[lindex $pin 1] getInst] getName]/[[[lindex $pin 1] getMTerm] getName]}]
+lassign [::mean_arrival $pin_paths] pin_mean pin_min pin_max
+utl::info FLW 965 [format "partition branch: %d buffers, clk pins at %.3f to %.3f ns" $::branch_count $pin_min $pin_max]
+
+# register tree delay
+# Delay cells between the clock root and the tree's first buffer hold the registers back until
+# their mean arrival is the partition pins' mean plus the partition's own insertion delay.
+set delay_masters {
+  sg13g2_dlygate4sd3_1 0.65
+  sg13g2_dlygate4sd2_1 0.38
+  sg13g2_dlygate4sd1_1 0.30
+  sg13g2_buf_4 0.17
+}
+set tree_loads {}
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal] && ![string match focus_clock_buffer_* [[$iterm getInst] getName]]} {
+    lappend tree_loads $iterm
+  }
+}
+
+# the set of delay cells whose nominal sum comes nearest to the delay wanted
+proc ::compose_delay {delay masters} {
+  lassign [dict values $masters] long medium short buffer
+  set best {}
+  for {set longs 0} {$longs * $long <= $delay + $long} {incr longs} {
+    foreach mediums {0 1 2} {
+      foreach shorts {0 1 2} {
+        foreach buffers {0 1 2} {
+          set sum [expr {$longs * $long + $mediums * $medium + $shorts * $short + $buffers * $buffer}]
+          set cells [expr {$longs + $mediums + $shorts + $buffers}]
+          set score [expr {abs($sum - $delay) + 0.001 * $cells}]
+          if {$best eq "" || $score < [lindex $best 0]} {
+            set best [list $score $longs $mediums $shorts $buffers]
+          }
+        }
+      }
+    }
+  }
+  set chain {}
+  foreach master [dict keys $masters] count [lrange $best 1 end] {
+    lappend chain {*}[lrepeat $count $master]
+  }
+  return $chain
+}
+
+proc ::build_delay {prefix chain root loads x y} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match ${prefix}_* [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set net $root
+  set index 0
+  foreach master $chain {
+    set inst [::place_cell [[ord::get_db] findMaster $master] "${prefix}_$index" $x $y]
+    set output [odb::dbNet_create $block "${prefix}_$index"]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    set net $output
+    incr index
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# The sinks' mean arrival is brought to the reference pins' mean plus an offset. A chain is
+# composed for the delay still wanted, and the error measured with it corrects the next one, four
+# times at most; the best chain stands.
+proc ::balance_delay {prefix root loads sinks reference offset masters tolerance} {
+  lassign [::center_microns [[[lindex $loads 0] getInst] getBBox]] x y
+  lassign [::mean_arrival $sinks] undelayed
+  lassign [::mean_arrival $reference] reference_mean
+  set wanted [expr {$reference_mean + $offset - $undelayed}]
+  set best {}
+  for {set round 0} {$round < 4} {incr round} {
+    set chain [::compose_delay $wanted $masters]
+    ::build_delay $prefix $chain $root $loads $x $y
+    estimate_parasitics -placement
+    lassign [::mean_arrival $sinks] mean
+    lassign [::mean_arrival $reference] reference_mean
+    set error [expr {$mean - $reference_mean - $offset}]
+    utl::info FLW 966 [format "%s: %d cells, mean arrival %.3f ns, %+.3f ns off the target" \
+      $prefix [llength $chain] $mean $error]
+    if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+      set best [list $error $chain]
+    }
+    if {abs($error) < $tolerance} break
+    set wanted [expr {$wanted - $error}]
+  }
+  if {[lindex $best 1] ne $chain} {
+    ::build_delay $prefix [lindex $best 1] $root $loads $x $y
+    estimate_parasitics -placement
+  }
+}
+
+::balance_delay clock_delay $root $tree_loads $registers $pin_paths [expr {$latency + $register_lag}] \
+  $delay_masters $balance_tolerance
+lassign [::mean_arrival $registers] mean
+lassign [::mean_arrival $pin_paths] pin_mean pin_min pin_max
+utl::info FLW 967 [format "clk pins %.3f to %.3f ns plus %.3f ns inside against a register mean of %.3f ns" \
+  $pin_min $pin_max $latency $mean]
+
+# test port delay
+# In shift the core registers take tck through the clock mux and the register tree, long after
+# the test port's own registers, which would break hold between the two. Delay cells at the root
+# of the test port's tree hold its registers back to the core registers' arrival through the mux.
+set mux [[$root_driver getInst] getName]
+set test_port [lindex [get_property [get_clocks tck] sources] 0]
+set test_root [[$block findBTerm [get_full_name $test_port]] getNet]
+# the load of the port's net that leads to the clock mux stays on it
+set keep [[$root_driver getInst] findITerm A1]
+while {[$keep getNet] ne $test_root} {
+  set keep [[[[$keep getNet] getFirstOutput] getInst] findITerm A]
+}
+set test_registers {}
+foreach pin [all_registers -clock [get_clocks tck] -edge_triggered -clock_pins] {
+  set arrival [::rise_arrival $pin]
+  if {$arrival eq "" || $pin in $registers} continue
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $blocks} continue
+  lappend test_registers $pin
+}
+set test_loads {}
+foreach iterm [$test_root getITerms] {
+  if {[$iterm isInputSignal] && $iterm ne $keep} {
+    lappend test_loads $iterm
+  }
+}
+set mux_offset [expr {[::rise_arrival [get_pins $mux/A1]] - [::rise_arrival [get_pins $mux/A0]]}]
+::balance_delay test_clock_delay $test_root $test_loads $test_registers $registers $mux_offset \
+  $delay_masters $balance_tolerance
+
+# Port budgets count from the registers' mean clock arrival, which exists only now: the
+# constraints are read again with the tree built, and timing is repaired after that.
+set ::clock_tree_built 1
+source $::env(TOP_CTS_SDC)
+estimate_parasitics -placement
+
+set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
+repair_timing_helper -setup
+repair_timing_helper -hold
+set hold_buffers [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]] - $hold_buffers}]
+utl::info FLW 968 "$hold_buffers hold buffers"
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement

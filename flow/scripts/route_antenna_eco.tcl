@@ -1,0 +1,33 @@
+# Antennas that detailed routing left, by ECO on the routed database: the rows are full of decap
+# and filler, so these go, diodes are placed where the checker asks, the touched nets are routed
+# again, and decap and filler return to every free site.
+read_db $::env(DB)
+source [file join [file dirname [info script]] fastroute.tcl]
+if {$::env(BLOCK_TOP_METAL1)} {
+  block_top_metal1
+}
+
+set rounds 0
+set found [check_antennas]
+utl::info FLW 960 "$found nets over the antenna rule after detailed routing"
+if {$found} {
+  remove_fillers
+  while {$found && $rounds < 3} {
+    repair_antennas -iterations 1
+    detailed_route -droute_end_iter 64 -verbose 1
+    set found [check_antennas]
+    incr rounds
+  }
+  filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+}
+
+if {$::env(BLOCK_TOP_METAL1)} {
+  unblock_top_metal1
+}
+write_db $::env(DB)
+utl::info FLW 961 "$found nets over the antenna rule after $rounds rounds of repair"
+if {$found} {
+  utl::error FLW 962 "antenna repair left $found nets"
+}
