@@ -185,15 +185,14 @@ $(focus_routed): build/saft_focus/stamps/route.sha $(focus_tree)
 	grep FLW-0961 $(focus_reports)/route_antenna_eco.log
 
 # metal fill, final report, netlist, parasitics and GDS, then front-end fill in the GDS
-saft_focus_final_files = flow/scripts/fill_density.py
+saft_focus_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py
 $(eval $(call stage_hash,saft_focus,final,$(saft_focus_final_files),libraries finishing,route))
 # the kit's SRAM GDS has empty cells beyond the platform's list
 gds_allow_empty = 'RM_IHPSG13_.P_BITKIT_16x2_.*'
 
 $(focus_final) $(focus_gds) &: build/saft_focus/stamps/final.sha $(focus_routed)
-	python3 -c 'import json, sys; config = json.load(open(sys.argv[1])); del config["layers"]["TopMetal2"]; \
-	  json.dump(config, open(sys.argv[2], "w"), indent=2)' $(FLOW_HOME)/platforms/$(PLATFORM)/fill.json \
-	  build/saft_focus/fill.json
+	python3 flow/scripts/fill_config.py $(FLOW_HOME)/platforms/$(PLATFORM)/fill.json build/saft_focus/fill.json \
+	  --drop TopMetal2
 	$(saft_focus_orfs) do-finish
 	$(saft_focus_orfs) do-gds GDS_ALLOW_EMPTY=$(gds_allow_empty)
 	klayout -b -r flow/scripts/fill_density.py -rd in_gds=$(saft_focus_results)/6_final.gds \
@@ -224,6 +223,7 @@ focus_clock_report = $(focus_reports)/clock_final_slow.txt
 $(focus_clock_report): $(focus_final)
 	$(MAKE) --no-print-directory focus-final-timing
 
+top_placed = $(saft_top_results)/3_place.odb
 top_tree = $(saft_top_results)/4_cts.odb
 top_routed = $(saft_top_results)/5_route.odb
 top_final = $(saft_top_results)/6_final.odb
@@ -234,8 +234,11 @@ $(eval $(call stage_hash,saft_top,cts,$(saft_top_cts_files),libraries clock,plac
 saft_top_route_files = $(addprefix flow/saft_top/,fastroute.tcl route_prepare.tcl) flow/scripts/route_antennas.tcl \
   flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/route_antenna_eco.tcl
 $(eval $(call stage_hash,saft_top,route,$(saft_top_route_files),libraries routing,cts))
-saft_top_final_files = flow/scripts/fill_density.py $(focus_gds)
+saft_top_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py $(focus_gds)
 $(eval $(call stage_hash,saft_top,final,$(saft_top_final_files),libraries finishing,route))
+
+build/saft_top/stamps/cts.sha: $(focus_clock_report)
+build/saft_top/stamps/final.sha: $(focus_gds)
 
 $(top_tree): build/saft_top/stamps/cts.sha $(top_placed)
 	$(saft_top_orfs) FOCUS_CLOCK_REPORT=$(CURDIR)/$(focus_clock_report) do-cts
@@ -247,6 +250,7 @@ $(top_routed): build/saft_top/stamps/route.sha $(top_tree)
 	grep FLW-0961 $(top_reports)/route_antenna_eco.log
 
 $(top_final) $(top_gds) &: build/saft_top/stamps/final.sha $(top_routed)
+	python3 flow/scripts/fill_config.py $(FLOW_HOME)/platforms/$(PLATFORM)/fill.json build/saft_top/fill.json
 	$(saft_top_orfs) do-finish
 	$(saft_top_orfs) do-gds FOCUS_GDS=$(CURDIR)/$(focus_gds) GDS_ALLOW_EMPTY=$(gds_allow_empty)
 	klayout -b -r flow/scripts/fill_density.py -rd in_gds=$(saft_top_results)/6_final.gds \
@@ -292,7 +296,6 @@ top-image: $(top_placed)
 	  -rd png_file=runs/saft_top_place.png -rd lef_files="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(saft_focus_results)/saft_focus.lef"
 
-top_placed = $(saft_top_results)/3_place.odb
 top_reports = build/saft_top/reports
 top_slow_libs = $(cell_libs)/sg13g2_stdcell_slow_1p08V_125C.lib $(saft_focus_results)/saft_focus_slow.lib
 
@@ -418,3 +421,13 @@ final-checks: $(focus_final) $(top_final)
 	  --def $(saft_top_results)/6_final.def --lef '$$FLOW_HOME/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef' \
 	  $(saft_focus_results)/saft_focus.lef --pending signoff/pending || status=1; \
 	exit $$status
+
+# pictures of the finished levels, from their filled GDS
+.PHONY: focus-final-image top-final-image
+focus-final-image: $(focus_gds)
+	klayout -zz -r flow/scripts/gds_image.py -rd gds_file=$(focus_gds) -rd top_cell=saft_focus \
+	  -rd png_file=runs/saft_focus_final.png -rd width=900
+
+top-final-image: $(top_gds)
+	klayout -zz -r flow/scripts/gds_image.py -rd gds_file=$(top_gds) -rd top_cell=saft_top \
+	  -rd png_file=runs/saft_top_final.png -rd width=1600

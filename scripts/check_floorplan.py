@@ -290,7 +290,7 @@ def main():
     chained = []
 
     def next_on_chain(net, port):
-        """The scan input or scan_out pin that net reaches, through buffers only."""
+        """The scan input or scan_out pin that net reaches, through buffers and hold delay cells only."""
         found = []
         queue = [net]
         while queue:
@@ -300,7 +300,8 @@ def main():
             for inst, pin in loads[current]:
                 if pin == "SCD":
                     found.append((inst, pin))
-                elif components[inst][0].startswith("sg13g2_buf") and pin == "A" and (inst, "X") in net_of:
+                elif components[inst][0].startswith(("sg13g2_buf", "sg13g2_dlygate")) and pin == "A" and \
+                        (inst, "X") in net_of:
                     queue.append(net_of[(inst, "X")])
         return found
 

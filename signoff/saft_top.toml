@@ -126,6 +126,6 @@ fails = "bench:run/test=mbist"
 from_ns = "window_from_ns"
 to_ns = "window_to_ns"
 sources.VDD = [["TopMetal2", 688.0, 62.68], ["TopMetal2", 2065.0, 62.68], ["TopMetal2", 3442.0, 62.68],
-               ["TopMetal2", 688.0, 1502.68], ["TopMetal2", 2065.0, 1502.68], ["TopMetal2", 3442.0, 1502.68]]
+               ["TopMetal2", 688.0, 1562.68], ["TopMetal2", 2065.0, 1562.68], ["TopMetal2", 3442.0, 1562.68]]
 sources.VSS = [["TopMetal2", 688.0, 32.68], ["TopMetal2", 2065.0, 32.68], ["TopMetal2", 3442.0, 32.68],
-               ["TopMetal2", 688.0, 1532.68], ["TopMetal2", 2065.0, 1532.68], ["TopMetal2", 3442.0, 1532.68]]
+               ["TopMetal2", 688.0, 1592.68], ["TopMetal2", 2065.0, 1592.68], ["TopMetal2", 3442.0, 1592.68]]

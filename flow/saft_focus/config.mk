@@ -111,6 +111,7 @@ export SKIP_REPORT_METRICS = 1
 
 # finishing
 # Metal fill by the platform's rules, less TopMetal2: the partition has none, and the top's
-# TopMetal2 straps and fill run over it. The Makefile writes the copy.
+# TopMetal2 straps and fill run over it. The Makefile writes the settings
+# (flow/scripts/fill_config.py); the platform sets its own after this file, hence override.
 export USE_FILL = 1
-export FILL_CONFIG = $(PROJECT_DIR)/build/saft_focus/fill.json
+override export FILL_CONFIG = $(PROJECT_DIR)/build/saft_focus/fill.json

@@ -101,7 +101,10 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_finish.tcl
 export SKIP_REPORT_METRICS = 1
 
 # finishing
+# metal fill settings written by the Makefile (flow/scripts/fill_config.py); the platform sets
+# its own after this file, hence override
 export USE_FILL = 1
+override export FILL_CONFIG = $(PROJECT_DIR)/build/saft_top/fill.json
 # The partition's layout goes into the top's GDS, and the merge stops if the file is missing.
 # Before it exists, FOCUS_GDS= on the command line streams the top with empty partitions, which
 # the merge accepts only then.

@@ -69,24 +69,35 @@ The test command, which `.ci/run` calls, is
     make -j 4 ci
 
 It checks that the committed vectors are what the model generates, runs `signoff run --only
-lock,design,bench,mutants` at both levels, places the partition and holds it to its floorplan and
-scan targets (`scripts/check_floorplan.py` and `flow/scripts/ci_checks.tcl`), and runs `signoff
-run --early` on the placed partition and on the top's synthesized netlist.
+lock,design,bench,coverage,mutants` at both levels, places the partition and holds it to its
+floorplan and scan targets (`scripts/check_floorplan.py` and `flow/scripts/ci_checks.tcl`), and
+runs `signoff run --early` on the placed partition and on the top's synthesized netlist, which
+CI builds from the placed partition's views.
+
+Sign-off of both levels from a clean checkout is
+
+    make signoff NUM_CORES=8 SIGNOFF_CORES=4
+
+It builds the partition and then the top through every stage to the filled GDS, runs `signoff
+run` at both levels in all three modes, and runs the project's own checks on the final netlists
+and layouts (`make final-checks`). It takes about three hours on 8 cores.
 
 | target | what it builds |
 |---|---|
 | `make focus-synth`, `focus-floorplan`, `focus-place` | the partition's ORFS stages in build/saft_focus |
-| `make focus-timing` | placed timing of every mode at the slow corner |
-| `make focus-abstract` | the partition's LEF and Liberty (slow, typ, fast, one session each) |
+| `make focus-cts`, `focus-route`, `focus-final` | its clock tree, routing (with the antenna ECO) and finishing, to the filled GDS `saft_focus_fill.gds` |
+| `make focus-timing`, `focus-cts-timing`, `focus-final-timing` | timing of every mode, placed, after the tree and on the final database with its extracted parasitics, with the tree's arrivals |
+| `make focus-abstract` | the partition's LEF and Liberty (slow, typ, fast, one session each) from the final database, or from placement with `FOCUS_VIEWS_FROM=placed` |
 | `make focus-congestion` | a global route of the placed partition, to read congestion |
-| `make focus-image`, `top-image` | the placement pictures in runs/ |
-| `make focus-cts`, `focus-cts-timing` | the partition's clock tree, and its timing and arrivals at both corners |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-timing` | the same for the top |
+| `make top-synth` to `top-final`, `top-cts-timing`, `top-final-timing` | the same stages and reports for the top, with the four partitions |
+| `make focus-image`, `top-image`, `focus-final-image`, `top-final-image` | the pictures in runs/ |
 | `make top-early`, `top-early-synth` | sign-off's early checks on the top |
 | `make scan-shift` | a pattern shifted through all eight scan chains of the netlists in Icarus, with each chain's length |
 | `make xcheck` | four-state simulation of reset and idle, with no control output or partition output unknown |
 | `make flat-timing` | setup and hold of the top and its four partitions linked flat, every mode at both corners |
 | `make own-checks` | `scan-shift`, `xcheck` and `flat-timing`, on the placed databases unless `CHECK_*_NETLIST` and `CHECK_*_SPEF` are given |
+| `make final-checks` | `own-checks` on the final netlists and parasitics, and the floorplan and layout checks on the final DEFs |
+| `make signoff` | everything above to the GDS, then `signoff run` at both levels and `final-checks` |
 | `make ci` | the continuous integration checks |
 
 A stage reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
