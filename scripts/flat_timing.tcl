@@ -201,6 +201,8 @@ proc bounded {direction object} {
 
 foreach flag {-no_clock -generated_clocks -loops} {
   foreach name [listed $flag] {
+    # spare flops hold their clock pin low until a metal change uses them
+    if {$flag eq "-no_clock" && [regexp {(^|/)spare_[0-9]+_dfrbp_1/CLK$} $name]} continue
     fail "check_setup $flag: $name"
   }
 }

@@ -232,7 +232,7 @@ proc ::build_delay {prefix chain root loads x y} {
   set index 0
   foreach master $chain {
     set inst [::place_cell [[ord::get_db] findMaster $master] "${prefix}_$index" $x $y]
-    set output [odb::dbNet_create $block "${prefix}_$index"]
+    set output [odb::dbNet_create $block "${prefix}_net_$index"]
     $output setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $output

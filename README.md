@@ -16,40 +16,49 @@ where requests meet), [doc/plan.rst](doc/plan.rst) (structure, floorplan, clocki
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the testbench, the constraints of
-every mode and the flow through placement are in place at both levels, with the project's own
-scan, four-state and flat timing checks, and the partition's clock tree is built. The top's tree,
-routing, finishing, GDS and a full `signoff run` are not done yet, so the checks that need them
-have no figure. Closed: the bench, coverage, throughput, memory BIST length, cell ceilings, placed
-setup at both levels, scan chains, the four-state check, and setup and hold of the partition after
-its clock tree. Open: the mutant bars at both levels, the partition's 52% utilization, its global
-route overflow and register skew, flat hold across the levels (read before the trees), and every
-step after the partition's clock tree.
+The design is **not signed off**. Both levels have been taken through the whole flow once: the
+partition and the top are placed, clocked, routed with no DRC marker and no antenna violation,
+filled and streamed to GDS, the top's GDS holds the four partitions, and `signoff run` has run at
+both levels in all three modes. The RTL is frozen (doc/plan.rst, RTL freeze). What failed is listed
+in [signoff/pending](signoff/pending) with its figure and cause, and the table below gives every
+target with its measured figure.
+
+At the partition (signoff-focus-2), 23 checks pass, among them LVS, routing, antenna, grid, IR
+drop (0.43% against 0.8%), power, equivalence, gate-level simulation and coverage. Open there:
+setup and recovery at the slow corner (-0.62 ns at the SRAM enables, -0.31 ns on the reset
+fanout) and a 6 ps hold miss at the fast corner, slew at 95 SRAM input pins, clock slew at six
+registers, TopMetal2 density (the partition has no TopMetal2 of its own), the 52% utilization and
+the mutant bar. The repair that these need after routing is written (`flow/scripts/eco_timing.tcl`)
+but not yet part of the flow: tried once on a copy, it took setup to +0.45 ns with global-route
+estimates but left hold at -0.38 ns and 6 routing markers (eco-1). The top's results are in the
+table and in [runs/saft_top_signoff.rst](runs/saft_top_signoff.rst).
+
+![saft_focus routed](runs/saft_focus_final.png)
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, `bench_ascan_cycles` | at most 1,100 cycles | 1,100 | fn-2, 1635fe5 |
-| memory BIST, `bench_mbist_cycles` | at most 50,000 cycles | 36,034 | fn-2, 1635fe5 |
-| bench runs | all pass, under 40 s together | 10 of 10 pass at both levels, 8.7 s | fn-2, 1635fe5 |
-| line and branch coverage | 90%, 90% | top 98.8%, 94.1%; partition 100%, 100% | fn-2, 1635fe5 |
+| throughput, `bench_ascan_cycles` | at most 1,100 cycles | 1,100 | signoff-focus-2, a957312 |
+| memory BIST, `bench_mbist_cycles` | at most 50,000 cycles | 36,034 | signoff-focus-2, a957312 |
+| egress latency, `bench_egress_cycles` | as specified, 17 cycles | 17 | signoff-focus-2, a957312 |
+| bench runs | all pass, under 40 s together | 10 of 10 pass at both levels, and on the final netlists (gatesim) | signoff-focus-2, a957312 |
+| line and branch coverage | 90%, 90% | partition passes (coverage check); top see below | signoff-focus-2, a957312 |
 | mutants, `saft_top` | 85% of 30, 70% of 20 | 70% (21 of 30, open), 75% | fn-2, 1635fe5 |
-| mutants, `saft_focus` | 85% of 30, 70% of 20 | 83% (25 of 30, open), 75% | fn-2, 1635fe5 |
-| cells, `saft_top` own | ceiling 22,000 (estimate 11,000) | 7,267 synthesized, 10,058 placed | place-6, 1635fe5 |
-| cells, `saft_focus` each | ceiling 30,000 (estimate 15,000) | 6,989 synthesized, 10,043 placed | place-6, 1635fe5 |
-| cells, all levels | estimate 71,000 | 35,223 synthesized, 50,230 placed | place-6, 1635fe5 |
-| partition starting utilization | 52% | 23.8% (open) | place-6, 1635fe5 |
-| top starting utilization (synthesized area over the spine's rows) | none stated | 22.5%, 30.0% placed | place-6, 1635fe5 |
-| partition outline | about 1,060 x 1,330 um | 1,000 x 1,330 um | place-6, 1635fe5 |
-| die | about 4,370 x 1,540 um, about 3:1 | 4,130 x 1,540 um, 2.68:1 | place-6, 1635fe5 |
-| placed setup, `saft_focus`, slow corner | WNS no worse than -0.42 ns | func +0.143 / TNS 0, shift +19.715 / 0, bist +0.143 / 0 ns | place-6, 1635fe5 |
-| placed setup, `saft_top`, slow corner | WNS no worse than -0.42 ns | func +0.774 / TNS 0, shift +4.144 / 0, bist +0.774 / 0 ns | place-6, 1635fe5 |
-| global route of the placed partition | no overflow | 2,997 (FastRoute, open) | place-6, 1635fe5 |
-| scan chains through both levels (`make scan-shift`) | 8 chains intact | 8 chains of 887 to 889 flops intact | own-2, 1635fe5 |
-| no control output unknown after reset (`make xcheck`) | none | 23 of 23 known | own-2, 1635fe5 |
-| flat timing across the hierarchy (`make flat-timing`) | no setup or hold miss | setup met at both corners; hold -0.707 ns slow, -0.294 ns fast before the clock tree (open) | own-2, 1635fe5 |
-| partition clock tree, slow and fast corners | setup and hold met, SRAMs about 0.4 ns early | setup +0.046 ns, hold +0.032 / +0.031 ns, SRAMs 0.45 to 0.52 ns early (slow), register skew 0.715 ns | cts-1, 8940e75 |
-| sign-off timing, IR drop, DRC, LVS, antenna, fill, decap, spares | the limits files | not run | |
-
+| mutants, `saft_focus` | 85% of 30, 70% of 20 | 83% (25 of 30, open) | signoff-focus-2, a957312 |
+| cells, `saft_focus` each | ceiling 30,000 (estimate 15,000) | 7,386 synthesized, 11,074 placed without fill, decap and spares | signoff-focus-2, own-3, a957312 |
+| partition outline | about 1,060 x 1,330 um | 1,000 x 1,410 um | signoff-focus-2, a957312 |
+| partition starting utilization | 52% | 20.5% (open) | own-3, a957312 |
+| die | about 4,370 x 1,540 um, about 3:1 | 4,130 x 1,620 um, 2.55:1, 6.69 mm2 | top-final-1, a957312 tree |
+| partition global route | no overflow | 0 (from 2,997) | focus-route-1, ad83442 |
+| partition detailed route, antennas | no marker, no violation | 0 markers after 13 iterations, 0 antenna violations after the ECO (17 before) | focus-route-1, ad83442 |
+| partition clock tree, slow corner | SRAMs about 0.4 ns ahead of the register mean | 0.473 to 0.516 ns ahead, register skew 0.755 ns, mean 1.563 ns | focus-final-1, ad83442 |
+| partition setup / hold, sign-off | not negative | setup -0.621 ns, recovery -0.312 ns (slow), hold -0.006 ns (fast) (open) | signoff-focus-2, a957312 |
+| partition slew, capacitance, clock slew | Liberty and SDC limits | 95 SRAM pins over in slew, 2 in capacitance, 6 clock pins (open) | signoff-focus-2, a957312 |
+| partition IR drop | at most 0.8% | 0.434% | signoff-focus-2, a957312 |
+| partition power in the workload window | none stated | 27.28 mW (SRAMs 12.05, clock 8.68) | signoff-focus-2, a957312 |
+| partition DRC and LVS | no marker | LVS passes; DRC only TM2.c, TopMetal2 density (open) | signoff-focus-2, a957312 |
+| partition decap, filler, spares, boundary diodes | free sites decap, filler only where decap will not fit, spares 1% within 250 um | 0 empty sites, widest filler run 1.44 um, 1.49% spares within 221 um, 116 of 119 input diodes within 50 um (open) | own-3, a957312 |
+| scan chains through both levels (`make scan-shift`) | 8 chains intact | 8 chains of 887 to 889 flops intact on the final netlists | own-3, a957312 tree |
+| no control output unknown after reset (`make xcheck`) | none | 23 of 23 known on the final netlists | own-3, a957312 tree |
 
 The runs are listed in [runs/README.rst](runs/README.rst). Placed timing uses placement
 parasitics and ideal clocks, with scan flops, clock gates, 5% derates and 0.25 ns setup
