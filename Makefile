@@ -322,8 +322,9 @@ SIGNOFF_CORES ?= 3
 .PHONY: ci ci-model ci-function-top ci-function-focus ci-top-early
 ci: ci-model ci-function-top ci-function-focus focus-ci ci-top-early
 
-# the top starts from the placed partition's views in CI, so that CI stays short
-ci-top-early:
+# the top starts from the placed partition's views in CI, so that CI stays short; the placed
+# partition comes first, so that two makes never build it at once
+ci-top-early: $(focus_placed)
 	$(MAKE) --no-print-directory top-early-synth FOCUS_VIEWS_FROM=placed
 
 ci-model:

@@ -83,17 +83,21 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   } $command]
 }
+# parasitics of each level, the partitions' under their instance, ahead of the constraints:
+# with the trees built, the port budgets count from the registers' mean arrival
+read_spef $::env(TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path $partition $::env(FOCUS_SPEF)
+}
+
 set ::env(SIGNOFF_MODE) $mode
+if {$clocks eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc [setting SDC]
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command {}
   rename ::flat_$command ::$command
-}
-
-# parasitics of each level, the partitions' under their instance
-read_spef $::env(TOP_SPEF)
-foreach partition $partitions {
-  read_spef -path $partition $::env(FOCUS_SPEF)
 }
 
 # every driver with a load has its net's parasitics

@@ -86,10 +86,10 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_focus*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the core clock's flops before the power grid, and the eight chains are stitched after global placement, each through a lockup latch into its partition's chain"
+reason = "scan flops replace the core clock's flops before the power grid, and the eight chains are stitched after global placement, each through a lockup latch into its partition's scan_in, which the synthesized netlist ties low and which only shift mode uses"
 
 [[allow]]
 what = "latch"
