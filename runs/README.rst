@@ -201,6 +201,78 @@ was then committed as that commit with the same flow inputs.
      - not run
      - 10,857 cells, 586 tree and 211 hold buffers, register skew 0.715 ns, SRAMs 0.45 to 0.52 ns
        ahead; saft_focus_cts.rst
+   * - route-8
+     - 8d4aa1d tree
+     - saft_focus
+     - global route
+     - not read
+     - not read
+     - not run
+     - 2,997 to 0
+     - not run
+     - Metal5 freed over the SRAMs, bands of 90, 110 and 90 um, Metal3 at 0.4, tree nets off
+       the macros; saft_focus_route.rst
+   * - focus-route-1
+     - ad83442
+     - saft_focus
+     - detailed route, antenna ECO
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 markers
+     - 13 iterations, 916,700 um, 17 antenna nets mended by 23 diodes; saft_focus_signoff.rst
+   * - focus-final-1
+     - ad83442
+     - saft_focus
+     - finished, flow's extraction
+     - -0.137 (recovery)
+     - -0.547
+     - +0.013 slow, +0.005 fast
+     - 0
+     - 0 markers
+     - SRAMs 0.473 to 0.516 ns ahead, register skew 0.755 ns; saft_focus_signoff.rst
+   * - signoff-focus-1, -2
+     - ad83442 tree, a957312
+     - saft_focus
+     - sign-off
+     - -0.621
+     - not read
+     - -0.006 fast
+     - 0
+     - M2.j, then TM2.c
+     - 23 checks pass in -2, IR 0.434%, 27.28 mW; saft_focus_signoff.rst
+   * - eco-1
+     - a957312 tree
+     - saft_focus
+     - ECO on a copy of the routed partition
+     - +0.452 (estimates)
+     - not read
+     - -0.375
+     - 0
+     - 6 markers
+     - eco_timing.tcl against signoff-focus-2's extraction, slew misses 95 to 22; not applied
+   * - top-final-1
+     - a957312 tree
+     - saft_top
+     - finished, flow's extraction
+     - -0.184
+     - -0.184
+     - +0.031 slow, -0.025 fast
+     - 0
+     - 0 markers
+     - die 4,130 x 1,620 um, partitions -0.078 to +0.075 ns from the register mean; saft_top_signoff.rst
+   * - own-3, own-4
+     - 6f90288 tree, 6b7b9ca tree
+     - both
+     - final netlists and DEFs
+     - -0.676 flat
+     - -35.478 flat
+     - -0.405 shift, -0.025 fast
+     - 
+     - 
+     - scan-shift 8 chains intact, xcheck 23 of 23, layout checks (spares and diodes open at the
+       top); saft_focus_signoff.rst, saft_top_signoff.rst
    * - ci-2, ci-3
      - 8c22979, b14b60b
      - both
@@ -213,4 +285,5 @@ was then committed as that commit with the same flow inputs.
      - clean checkouts with an empty HOME, 8 min 28 s and 8 min 16 s; bench, mutants (open at both
        levels), check_floorplan (utilization open) and early checks pass
 
-The placement pictures are saft_focus_place.png and saft_top_place.png.
+The placement pictures are saft_focus_place.png and saft_top_place.png, and the pictures of the
+finished levels, drawn from their filled GDS, are saft_focus_final.png and saft_top_final.png.

@@ -37,9 +37,18 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 # constraints: no unconstrained endpoint, clock or input
 set ::env(SIGNOFF_MODE) $::env(MODE)
 read_sdc $::env(SDC)
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
+if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
       -multiple_clock -generated_clocks -loops]} {
   fail "check_setup in mode $::env(MODE)"
+}
+# spare flops hold their clock pin low until a metal change uses them
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set unclocked [sta::redirect_string_end]
+foreach line [split $unclocked "\n"] {
+  set name [string trim $line]
+  if {![regexp {/CLK$} $name] || [regexp {(^|/)spare_[0-9]+_dfrbp_1/CLK$} $name]} continue
+  fail "unclocked register in mode $::env(MODE): $name"
 }
 
 # macros: inside the core, on the manufacturing grid, apart, with pins to the north or south
