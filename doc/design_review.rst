@@ -110,7 +110,10 @@ check that covers it.
        the partitions' TopMetal1 straps, which no partition run loads with that current.
      - minor
      - The partitions' TopMetal1 straps cover at least 10% of their width for each rail, and
-       the first top-level drop run shows whether current passes through partition pins.
+       the top has TopMetal1 straps of its own in the channels. The first top-level drop run
+       (signoff-top-rest) does carry current through the partitions' pins: each partition
+       draws its own run's 27.28 mW at its TopMetal1 pins, and the drop from the six TopMetal2
+       taps of each rail is 0.173% (VDD) and 0.16% (VSS), on top of the partition's own 0.434%.
      - signoff ir at the top
    * - S1
      - A column reused after a retire kept the retired column's value in every voxel whose write

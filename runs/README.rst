@@ -273,6 +273,17 @@ was then committed as that commit with the same flow inputs.
      - 
      - scan-shift 8 chains intact, xcheck 23 of 23, layout checks (spares and diodes open at the
        top); saft_focus_signoff.rst, saft_top_signoff.rst
+   * - signoff-top-3, signoff-top-rest
+     - 6b7b9ca tree
+     - saft_top
+     - sign-off
+     - -0.530
+     - not read
+     - -0.019 fast, -0.144 shift
+     - 0
+     - running (extra rules)
+     - electrical, slack, clocks, LVS of the partition's GDS, gatesim on the synthesized netlist,
+       levels open; IR 0.173%, 123.42 mW; saft_top_signoff.rst
    * - ci-2, ci-3
      - 8c22979, b14b60b
      - both

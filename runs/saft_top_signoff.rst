@@ -71,3 +71,56 @@ and Icarus refuse in a netlist:
 
 ``cts_balance.tcl`` now names the nets ``*_net_N``. The built tree and routed databases were
 renamed the same way by a short script, which changes no cell or wire, and finishing ran again.
+
+Sign-off
+--------
+
+signoff-top-3 is the whole run on the finished top with ``--record``; its design rule check with
+the kit's extra rules was still running at the time of this record (it started 1 h before), so
+gate-level simulation, power, IR drop, the mutants, the levels, the faults and the goals were run
+beside it in signoff-top-rest (``--only gatesim,power,ir,mutants,levels,goals,faults --out
+build/signoff/saft_top.rest``). A first whole run stopped on the equivalence of the partitions'
+``scan_in`` pins, which the synthesized netlist ties low; ``[[inserted]]`` now holds them at 0
+with the top's ``scan_en``.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, placement, design, antenna, crossings, grid, parasitics, macros,
+         corners, equiv, coverage, constrained, exceptions, sdc, bench, routing
+   FAIL  electrical   13 of 28 items passed
+           fail slew/func/slow_1p08V_125C: 6 pins over; worst u_sequencer.u_fail_gate.u_cell/GATE 4.765 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 16 pins over; worst place4869/X 463.1 fF (at most 300)
+   FAIL  slack        51 of 60 items passed
+           fail setup/func/slow_1p08V_125C: -0.53012 ns (at least 0), u_core_reset.stage2$_DFF_PN0_/Q to u_focus2/rst_n; 1 of 3746 endpoints miss
+           fail hold/func/fast_1p32V_m40C: -0.018753 ns (at least 0), u_sequencer.readout_column[1]$_DFF_PN0_/Q to u_sequencer.sweep_retire[2]$_DFF_P_/SCD; 4 of 3731 endpoints miss
+           fail hold/shift/slow_1p08V_125C: -0.1443 ns (at least 0), scan_in[2] to u_position.high_product[19]$_DFF_P_/SCD; 4 of 5314 endpoints miss
+   FAIL  clocks       18 of 21 items passed
+           fail slew/func/typ_1p20V_25C: 228.06 ps (at most 150), u_sequencer.pend_half$_DFF_P_/CLK; 1 of 1681 pins over
+   ERROR lvs          10 of 11 items passed
+           error inside/saft_focus: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+signoff-top-rest:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed
+           note: each saft_focus counts with the 27.28 mW of its own run
+   FAIL  gatesim      17 of 20 items passed
+           fail synth/test=mbist: fails from seed2: %Error: saft_focus.sv:662: Assertion failed in saft_tb.dut.u_u_focus0.g_men_check[0]
+   PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VSS at the 6 points of power.sources; VDD at the 6 points of power.sources
+   OPEN  mutants      1 of 2 items passed
+   FAIL  levels       0 of 1 items passed
+           fail saft_focus: build/signoff/saft_focus/report.json says FAIL
+   PASS  faults       1 of 1 items passed
+
+Power in the workload window is 123.42 mW, of which the four partitions draw 109.11 mW. The static
+drop from the three north and three south TopMetal2 taps of each rail is 0.173% on VDD (2.08 mV)
+and 0.16% on VSS, with each partition's current drawn at its TopMetal1 pins, which answers R13 of
+the design review. The goals of the partial run had no bench figures, since its bench did not run;
+the whole run's bench passes and measures them.
+
+The electrical and timing misses have one cause with the partition's: nothing repairs the routed
+database yet. The clock gate ``u_sequencer.u_fail_gate`` was moved by the tree builder about 1 mm
+from its enable logic, and its enable wire alone breaks the slew limit. Hold in shift mode is
+repaired only through the functional constraints.

@@ -7,8 +7,6 @@ stream as finished image. It is built in IHP SG13G2 at 120 MHz as a top level, `
 hardened partition, `saft_focus`, placed four times, with 20 SRAMs, full scan, clock gating and
 memory BIST through an IEEE 1149.1 test access port.
 
-![saft_top placed](runs/saft_top_place.png)
-
 The specification is [doc/interface.rst](doc/interface.rst) (ports, registers, packets, outcomes
 where requests meet), [doc/plan.rst](doc/plan.rst) (structure, floorplan, clocking and budgets),
 [doc/design_review.rst](doc/design_review.rst) (review findings and what covers them) and
@@ -30,8 +28,18 @@ fanout) and a 6 ps hold miss at the fast corner, slew at 95 SRAM input pins, clo
 registers, TopMetal2 density (the partition has no TopMetal2 of its own), the 52% utilization and
 the mutant bar. The repair that these need after routing is written (`flow/scripts/eco_timing.tcl`)
 but not yet part of the flow: tried once on a copy, it took setup to +0.45 ns with global-route
-estimates but left hold at -0.38 ns and 6 routing markers (eco-1). The top's results are in the
-table and in [runs/saft_top_signoff.rst](runs/saft_top_signoff.rst).
+estimates but left hold at -0.38 ns and 6 routing markers (eco-1).
+
+At the top (signoff-top-3 and signoff-top-rest), routing, grid, antenna, equivalence, crossings,
+coverage, the bench, power and IR drop pass (0.17% from six TopMetal2 taps a rail, with each
+partition's current drawn at its pins). Open there: setup -0.53 ns on the reset into a partition,
+hold misses of up to 0.14 ns in shift and 0.02 ns in func, slew at a clock gate's enable and 16
+drivers over 300 fF, one clock pin's slew, the partitions' GDS in LVS (it waits on the
+partition's DRC), gate-level simulation of the synthesized top from one random start, the levels
+check and the mutant bar. The top's DRC with the kit's extra rules had not finished when these
+records were written. Details are in [runs/saft_top_signoff.rst](runs/saft_top_signoff.rst).
+
+![saft_top finished](runs/saft_top_final.png)
 
 ![saft_focus routed](runs/saft_focus_final.png)
 
@@ -57,6 +65,18 @@ table and in [runs/saft_top_signoff.rst](runs/saft_top_signoff.rst).
 | partition power in the workload window | none stated | 27.28 mW (SRAMs 12.05, clock 8.68) | signoff-focus-2, a957312 |
 | partition DRC and LVS | no marker | LVS passes; DRC only TM2.c, TopMetal2 density (open) | signoff-focus-2, a957312 |
 | partition decap, filler, spares, boundary diodes | free sites decap, filler only where decap will not fit, spares 1% within 250 um | 0 empty sites, widest filler run 1.44 um, 1.49% spares within 221 um, 116 of 119 input diodes within 50 um (open) | own-3, a957312 |
+| cells, `saft_top` own | ceiling 22,000 (estimate 11,000) | 7,267 synthesized, 11,037 placed without fill and decap | top-final-1, own-3, 6f90288 tree |
+| cells, all levels | estimate 71,000 | 36,811 synthesized, about 55,300 placed without fill, decap and spares | signoff-focus-2, own-3 |
+| top global and detailed route | no overflow, no marker | 0 overflow, 0 markers after 5 iterations, 11 antenna nets mended by the ECO | top-final-1, a957312 tree |
+| top clock tree, partitions' latency allowed for | partitions' registers at the top's register mean | clk pins plus the partition's tree -0.078 to -0.057 ns (slow), +0.064 to +0.075 ns (fast) from the mean; register skew 0.770 ns | top-final-1, a957312 tree |
+| top setup / hold, sign-off | not negative | setup -0.530 ns at 1 endpoint (reset into a partition), hold -0.019 ns (func, fast), -0.144 ns (shift) (open) | signoff-top-3, 6b7b9ca tree |
+| top slew, capacitance, clock slew | Liberty and SDC limits | 6 pins over in slew (a clock gate's enable), 16 drivers over 300 fF, 1 clock pin (open) | signoff-top-3, 6b7b9ca tree |
+| top LVS, routing, grid, antenna, equivalence | pass | routing, grid, antenna, equiv pass; LVS passes but for the partition's GDS, which waits on the partition's DRC (open) | signoff-top-3, 6b7b9ca tree |
+| top spares and boundary diodes | 1% within 250 um; a diode at each partition input and each gate a partition drives | 0.94% within 227 um (open); 459 of 476 partition inputs (open), 299 of 299 gates | own-3, 6f90288 tree |
+| flat timing across the hierarchy (`make flat-timing`) | no setup or hold miss | setup -0.676 ns at 141 endpoints (the partitions' reset recovery), hold -0.405 ns in shift (slow), -0.025 ns in func (fast) (open) | own-4, 6b7b9ca tree |
+| top IR drop, 6 TopMetal2 taps a rail | at most 0.8% | 0.173% VDD, 0.16% VSS, each partition drawing its own 27.28 mW at its TopMetal1 pins | signoff-top-rest, 6b7b9ca tree |
+| top power in the workload window | none stated | 123.42 mW, of which the four partitions 109.11 | signoff-top-rest, 6b7b9ca tree |
+| gate-level bench, top | every run passes on the synthesized and final netlists | final netlist passes; synthesized netlist fails mbist, reset_tap, bist_traffic from one random start (open) | signoff-top-rest, 6b7b9ca tree |
 | scan chains through both levels (`make scan-shift`) | 8 chains intact | 8 chains of 887 to 889 flops intact on the final netlists | own-3, a957312 tree |
 | no control output unknown after reset (`make xcheck`) | none | 23 of 23 known on the final netlists | own-3, a957312 tree |
 
