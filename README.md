@@ -48,9 +48,9 @@ records were written. Details are in [runs/saft_top_signoff.rst](runs/saft_top_s
 | throughput, `bench_ascan_cycles` | at most 1,100 cycles | 1,100 | signoff-focus-2, a957312 |
 | memory BIST, `bench_mbist_cycles` | at most 50,000 cycles | 36,034 | signoff-focus-2, a957312 |
 | egress latency, `bench_egress_cycles` | as specified, 17 cycles | 17 | signoff-focus-2, a957312 |
-| bench runs | all pass, under 40 s together | 10 of 10 pass at both levels, and on the final netlists (gatesim) | signoff-focus-2, a957312 |
-| line and branch coverage | 90%, 90% | partition passes (coverage check); top see below | signoff-focus-2, a957312 |
-| mutants, `saft_top` | 85% of 30, 70% of 20 | 70% (21 of 30, open), 75% | fn-2, 1635fe5 |
+| bench runs | all pass, under 40 s together | 10 of 10 pass at both levels; at gate level all pass on the partition's netlists and the top's final netlist, 3 fail on the synthesized top from one random start (open) | signoff-focus-2, signoff-top-rest |
+| line and branch coverage | 90%, 90% | partition 100% (376 of 376), 100% (142 of 142); top passes the check | signoff-focus-2, signoff-top-3 |
+| mutants, `saft_top` | 85% of 30, 70% of 20 | 70% (21 of 30, open), 75% | signoff-top-rest, 6b7b9ca tree |
 | mutants, `saft_focus` | 85% of 30, 70% of 20 | 83% (25 of 30, open) | signoff-focus-2, a957312 |
 | cells, `saft_focus` each | ceiling 30,000 (estimate 15,000) | 7,386 synthesized, 11,074 placed without fill, decap and spares | signoff-focus-2, own-3, a957312 |
 | partition outline | about 1,060 x 1,330 um | 1,000 x 1,410 um | signoff-focus-2, a957312 |
