@@ -295,6 +295,18 @@ was then committed as that commit with the same flow inputs.
      - not run
      - clean checkouts with an empty HOME, 8 min 28 s and 8 min 16 s; bench, mutants (open at both
        levels), check_floorplan (utilization open) and early checks pass
+   * - ci-4, ci-5, ci-6
+     - 6f90288, 6b7b9ca, bf7a755
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkouts with an empty HOME. ci-4 failed: two makes synthesized the partition at once
+       (mv: cannot stat 1_synth.tmp.log). ci-5 failed: the constraint check listed the spare flops
+       as unclocked. ci-6 passed in 9 min 39 s, with coverage at both levels
 
 The placement pictures are saft_focus_place.png and saft_top_place.png, and the pictures of the
 finished levels, drawn from their filled GDS, are saft_focus_final.png and saft_top_final.png.
