@@ -308,5 +308,7 @@ was then committed as that commit with the same flow inputs.
        (mv: cannot stat 1_synth.tmp.log). ci-5 failed: the constraint check listed the spare flops
        as unclocked. ci-6 passed in 9 min 39 s, with coverage at both levels
 
-The placement pictures are saft_focus_place.png and saft_top_place.png, and the pictures of the
+``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
+--record`` writes it, and the record check compares later runs with it. The placement pictures are
+saft_focus_place.png and saft_top_place.png, and the pictures of the
 finished levels, drawn from their filled GDS, are saft_focus_final.png and saft_top_final.png.
