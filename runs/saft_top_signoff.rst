@@ -75,8 +75,10 @@ renamed the same way by a short script, which changes no cell or wire, and finis
 Sign-off
 --------
 
-signoff-top-3 is the whole run on the finished top with ``--record``; its design rule check with
-the kit's extra rules was still running at the time of this record (it started 1 h before), so
+signoff-top-3 is the whole run on the finished top with ``--record``. Its design rule check did
+not finish: 70 minutes in, four of the six parts of the kit's extra rules were still running and
+the main rules had not started, and the run ended with the session, so it wrote no report and no
+record. While it ran,
 gate-level simulation, power, IR drop, the mutants, the levels, the faults and the goals were run
 beside it in signoff-top-rest (``--only gatesim,power,ir,mutants,levels,goals,faults --out
 build/signoff/saft_top.rest``). A first whole run stopped on the equivalence of the partitions'

@@ -36,8 +36,9 @@ partition's current drawn at its pins). Open there: setup -0.53 ns on the reset 
 hold misses of up to 0.14 ns in shift and 0.02 ns in func, slew at a clock gate's enable and 16
 drivers over 300 fF, one clock pin's slew, the partitions' GDS in LVS (it waits on the
 partition's DRC), gate-level simulation of the synthesized top from one random start, the levels
-check and the mutant bar. The top's DRC with the kit's extra rules had not finished when these
-records were written. Details are in [runs/saft_top_signoff.rst](runs/saft_top_signoff.rst).
+check and the mutant bar. The top's DRC did not finish: after 70 minutes four of the six parts
+of the kit's extra rules were still running and the main rules had not started, and the run ended
+with the session, so the top has no DRC figure and no recorded row in runs/signoff.csv. Details are in [runs/saft_top_signoff.rst](runs/saft_top_signoff.rst).
 
 ![saft_top finished](runs/saft_top_final.png)
 
