@@ -8,7 +8,7 @@ all: focus
 # A stage reruns when the hash of its inputs changes: the files it reads, its own section of the
 # level's config.mk, the previous stage's hash and the variables given on the command line. Dates
 # play no part, and ORFS's do- targets then run the stage unconditionally.
-stage_overrides = $(filter-out NUM_CORES=% SIGNOFF_CORES=%,$(MAKEOVERRIDES))
+stage_overrides = $(filter-out NUM_CORES=% SIGNOFF_CORES=% SIGNOFF_ARGS=%,$(MAKEOVERRIDES))
 
 # $(1) level, $(2) stage, $(3) files, $(4) config sections, $(5) previous stage
 define stage_hash
@@ -392,7 +392,8 @@ flat-timing:
 
 # Sign-off from a clean checkout: both levels through every stage to the filled GDS, signoff at
 # each level in every mode, and the project's own checks on the final netlists and layouts.
-# Every part runs, and the target fails if any failed.
+# Every part runs, and the target fails if any failed. SIGNOFF_ARGS=--record writes each level's
+# figures to runs/signoff.csv.
 FINAL_CHECK_DIR = build/checks/final
 .PHONY: signoff signoff-focus signoff-top final-checks
 signoff: $(focus_final) $(focus_gds) $(top_final) $(top_gds)
@@ -401,10 +402,10 @@ signoff: $(focus_final) $(focus_gds) $(top_final) $(top_gds)
 	done; exit $$status
 
 signoff-focus: $(focus_final) $(focus_gds)
-	signoff run signoff/saft_focus.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/saft_focus.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-top: $(top_final) $(top_gds)
-	signoff run signoff/saft_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/saft_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 final-checks: $(focus_final) $(top_final)
 	@mkdir -p $(FINAL_CHECK_DIR)
