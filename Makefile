@@ -60,7 +60,7 @@ saft_focus_synth_files = designs/saft_focus.json $(saft_focus_rtl) constraints/s
 saft_focus_floorplan_files = flow/scripts/fastroute.tcl flow/scripts/tracks.tcl flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl \
   flow/scripts/pin_place.tcl flow/scripts/rows.tcl flow/scripts/pdn.tcl flow/scripts/pdn_pins.tcl
 saft_focus_place_files = flow/scripts/band_regions.tcl flow/scripts/place_restore.tcl flow/scripts/scan_stitch.tcl flow/scripts/band_adopt.tcl \
-  flow/scripts/place_supplies.tcl flow/scripts/spares.tcl
+  flow/scripts/place_supplies.tcl flow/scripts/spares.tcl flow/scripts/set_rc.tcl
 $(eval $(call orfs_level,saft_focus,focus))
 
 focus: focus-place focus-timing
@@ -185,7 +185,7 @@ $(focus_routed): build/saft_focus/stamps/route.sha $(focus_tree)
 	grep FLW-0961 $(focus_reports)/route_antenna_eco.log
 
 # metal fill, final report, netlist, parasitics and GDS, then front-end fill in the GDS
-saft_focus_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py
+saft_focus_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py flow/scripts/final_extraction.tcl
 $(eval $(call stage_hash,saft_focus,final,$(saft_focus_final_files),libraries finishing,route))
 # the kit's SRAM GDS has empty cells beyond the platform's list
 gds_allow_empty = 'RM_IHPSG13_.P_BITKIT_16x2_.*'
@@ -212,7 +212,7 @@ saft_top_synth_files = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/saft_
   flow/scripts/synth_keep_gates.tcl flow/scripts/synth_report.tcl
 saft_top_floorplan_files = $(addprefix flow/saft_top/,floorplan.tcl macros.tcl pdn.tcl post_pdn.tcl scan_replace.tcl \
   fastroute.tcl) flow/scripts/tracks.tcl
-saft_top_place_files = $(addprefix flow/saft_top/,place.tcl scan_stitch.tcl supplies.tcl) flow/scripts/spares.tcl
+saft_top_place_files = $(addprefix flow/saft_top/,place.tcl scan_stitch.tcl supplies.tcl) flow/scripts/spares.tcl flow/scripts/set_rc.tcl
 $(eval $(call orfs_level,saft_top,top))
 $(saft_top_views) &: $(focus_view_db)
 	$(MAKE) focus-abstract
@@ -234,7 +234,7 @@ $(eval $(call stage_hash,saft_top,cts,$(saft_top_cts_files),libraries clock,plac
 saft_top_route_files = $(addprefix flow/saft_top/,fastroute.tcl route_prepare.tcl) flow/scripts/route_antennas.tcl \
   flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/route_antenna_eco.tcl
 $(eval $(call stage_hash,saft_top,route,$(saft_top_route_files),libraries routing,cts))
-saft_top_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py $(focus_gds)
+saft_top_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py flow/scripts/final_extraction.tcl $(focus_gds)
 $(eval $(call stage_hash,saft_top,final,$(saft_top_final_files),libraries finishing,route))
 
 build/saft_top/stamps/cts.sha: $(focus_clock_report)

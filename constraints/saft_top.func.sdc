@@ -49,8 +49,15 @@ set_false_path -hold -from [get_ports {rst_n trst_n}]
 
 # scan ports
 # scan_en is 0 here, so scan_in is never captured and scan_out carries nothing. Shift times both on tck.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_max_delay 8.333 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+} else {
+  # In the flow, scan_in and scan_en get shift's earliest arrival (0 ns after the mean) against
+  # clk, to whose tree the test clock's is balanced, so that hold repair sees the shift paths
+  # from the ports; with no latest arrival they have no setup check here.
+  set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_in[*]}]
+}
 set_max_delay 8.333 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 

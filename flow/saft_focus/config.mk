@@ -62,6 +62,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
+# estimates with the capacitance that sign-off extracts after routing (set_rc.tcl), and slew and
+# capacitance repaired with a margin of 20%
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export LAYER_PARASITICS_FILE = $(FOCUS_SCRIPTS)/set_rc.tcl
 export PLACE_DENSITY = 0.62
 # Timing-driven placement buffers nets with cells that belong to no region, for which only the
 # strip beside the two-port macros and the south row are left, and it diverged. Setup is
@@ -86,7 +91,10 @@ export FOCUS_CTS_SDC = $(PROJECT_DIR)/constraints/saft_focus.func.sdc
 export FOCUS_SRAM_LEAD = 0.4
 export FOCUS_COLUMN_HALO = 10
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.03
+# Routing adds about 0.4 ns to the worst setup paths over the estimates of the clock tree stage
+# (runs/saft_focus_closure.rst), and a hold margin of 0.03 ns left a 6 ps miss at sign-off.
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.06
 
 # routing
 export FASTROUTE_TCL = $(FOCUS_SCRIPTS)/fastroute.tcl
@@ -114,4 +122,7 @@ export SKIP_REPORT_METRICS = 1
 # TopMetal2 straps and fill run over it. The Makefile writes the settings
 # (flow/scripts/fill_config.py); the platform sets its own after this file, hence override.
 export USE_FILL = 1
+# the final extraction scaled to sign-off's (final_extraction.tcl)
+export PRE_FINAL_REPORT_TCL = $(FOCUS_SCRIPTS)/final_extraction.tcl
+export RCX_CAP_SCALE = 1.12
 override export FILL_CONFIG = $(PROJECT_DIR)/build/saft_focus/fill.json

@@ -57,6 +57,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/scripts/tracks.tcl
 
 # placement
+# estimates with the capacitance that sign-off extracts after routing (set_rc.tcl), and slew and
+# capacitance repaired with a margin of 20%
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
 # pins go where the floorplan's constraints put them; regions hold the spine in data-flow order
 export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/place.tcl
@@ -80,7 +85,10 @@ export TOP_CTS_SDC = $(PROJECT_DIR)/constraints/saft_top.func.sdc
 export FOCUS_CLOCK_REPORT ?= $(PROJECT_DIR)/build/saft_focus/reports/clock_final_slow.txt
 # cts_balance.tcl repairs timing itself, once the constraints count from the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.03
+# Routing adds about 0.4 ns to the worst setup paths over the estimates of the clock tree stage
+# (runs/saft_focus_closure.rst), and a hold margin of 0.03 ns left a 6 ps miss at sign-off.
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.06
 
 # routing
 export FASTROUTE_TCL = $(TOP_SCRIPTS)/fastroute.tcl
@@ -104,6 +112,9 @@ export SKIP_REPORT_METRICS = 1
 # metal fill settings written by the Makefile (flow/scripts/fill_config.py); the platform sets
 # its own after this file, hence override
 export USE_FILL = 1
+# the final extraction scaled to sign-off's (final_extraction.tcl)
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_extraction.tcl
+export RCX_CAP_SCALE = 1.12
 override export FILL_CONFIG = $(PROJECT_DIR)/build/saft_top/fill.json
 # The partition's layout goes into the top's GDS, and the merge stops if the file is missing.
 # Before it exists, FOCUS_GDS= on the command line streams the top with empty partitions, which

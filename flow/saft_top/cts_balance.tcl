@@ -317,6 +317,9 @@ set ::clock_tree_built 1
 source $::env(TOP_CTS_SDC)
 estimate_parasitics -placement
 
+# slew and capacitance first: the tree builder moves clock gates away from their enable logic
+repair_design_helper
+estimate_parasitics -placement
 set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
 repair_timing_helper -setup
 repair_timing_helper -hold

@@ -65,6 +65,7 @@ proc clock_zone {x y} {
 }
 
 set moved 0
+set moved_master [[ord::get_db] findMaster sg13g2_buf_16]
 for {set pass 0} {$pass < 4} {incr pass} {
   set moved_now 0
   foreach net [$block getNets] {
@@ -86,6 +87,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {![string match clkbuf_* [$driver getName]]} continue
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     $driver setLocation [expr {$::column_x + [ord::microns_to_dbu 2.0]}] $y
+    # its net now runs from the column across a band, which at the tree's own size left 243 ps
+    # of clock slew at the far registers (typical corner)
+    $driver swapMaster $moved_master
     incr moved_now
   }
   incr moved $moved_now
@@ -226,6 +230,9 @@ estimate_parasitics -placement
 source $::env(FOCUS_CTS_SDC)
 estimate_parasitics -placement
 
+# slew and capacitance first: the repairs at placement saw no tree and no SRAM clock buffers
+repair_design_helper
+estimate_parasitics -placement
 set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]
 repair_timing_helper -setup
 repair_timing_helper -hold
