@@ -45,12 +45,14 @@ module saft_mbist_collar #(
     pattern = word[WIDTH-1:0] ^ {WIDTH{flip}};
   endfunction
 
-  // the clock runs from the command's bist_en until the collar has followed it down
+  // The clock runs from the command's bist_en until the collar has followed it down, and
+  // throughout reset. A reset that is already low at power-up gives these registers no edge
+  // in a two-state simulation, so without the clock a random MEN would meet the next bist_en.
   logic collar_clk;
 
   saft_clock_gate u_gate (
     .clk         (clk),
-    .enable      (bist_en | pin_bist_en),
+    .enable      (bist_en | pin_bist_en | !rst_n),
     .test_enable (test_enable),
     .gated_clk   (collar_clk)
   );
