@@ -65,6 +65,7 @@
       "+test=reset_core",
       "+test=reset_tap",
       "+test=mbist",
+      "+test=mbist_faults",
       "+test=bist_traffic",
       "+test=tap"
     ]

@@ -610,6 +610,9 @@ the specification. Its runs are these.
      - test reset in memory BIST and in a shift
    * - mbist
      - memory BIST through the test access port, cycles and fail bits
+   * - mbist_faults
+     - memory BIST with faults in the macro models (a bridge within a word in every macro, then a
+       coupling between words in every other one), each named by its fail bit, then a clean run
    * - bist_traffic
      - memory BIST requested during a sweep, then functional traffic
    * - tap

@@ -663,6 +663,19 @@ def mbist():
     return case
 
 
+def mbist_faults():
+    case = Case('mbist_faults', 11)
+
+    # the testbench sets faults in the memory models for the first two runs
+    case.reset(8)
+    case.release()
+    for run in range(3):
+        case.bist()
+        case.idle(16)
+    case.finish()
+    return case
+
+
 def bist_traffic():
     case = Case('bist_traffic', 8)
 
@@ -745,7 +758,7 @@ def tap():
     return case
 
 
-CASE_BUILDERS = [workload, jumps, table, framing, restart, reset_core, mbist, bist_traffic, reset_tap, tap]
+CASE_BUILDERS = [workload, jumps, table, framing, restart, reset_core, mbist, mbist_faults, bist_traffic, reset_tap, tap]
 
 
 def write_lines(path, lines):

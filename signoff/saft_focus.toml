@@ -3,9 +3,11 @@ design = "designs/saft_focus.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/saft_sram_2p_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/saft_sram_1p_model.sv"]
 
 [files]
 synth = "build/saft_focus/results/ihp-sg13g2/saft_focus/base/1_2_yosys.v"

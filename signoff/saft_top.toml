@@ -3,9 +3,11 @@ design = "designs/saft_top.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/saft_sram_2p_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/saft_sram_1p_model.sv"]
 
 [vars]
 stage = "6_final"

@@ -1,3 +1,45 @@
+// faults that the testbench switches on in the memory models of the macros
+package saft_fault;
+
+  typedef enum logic [1:0] {
+    NONE,
+    COUPLING,
+    BRIDGE
+  } kind_t;
+
+  string macros[5] = '{"u_voxel0", "u_voxel1", "u_sample0", "u_sample1", "u_table"};
+
+  // by bist_fail bit: 5 x partition + macro
+  kind_t kind [20] = '{default: NONE};
+  bit placed [20] = '{default: 1'b0};
+  int models = 0;
+
+  function automatic int position(input string text, input string part);
+    for (int index = 0; index + part.len() <= text.len(); index++)
+      if (text.substr(index, index + part.len() - 1) == part)
+        return index;
+    return -1;
+  endfunction
+
+  // a model finds its partition and macro in its instance name, and -1 when it cannot
+  function automatic int place(input string path);
+    int at = position(path, "u_focus");
+    int partition = -1;
+    int macro = -1;
+    if (at >= 0 && at + 7 < path.len() && path.getc(at + 7) >= "0" && path.getc(at + 7) <= "3")
+      partition = path.getc(at + 7) - "0";
+    foreach (macros[index])
+      if (position(path, macros[index]) >= 0)
+        macro = index;
+    if (partition < 0 || macro < 0)
+      return -1;
+    placed[5 * partition + macro] = 1'b1;
+    models++;
+    return 5 * partition + macro;
+  endfunction
+
+endpackage
+
 module saft_tb;
 
   localparam logic [3:0] OP_WORD = 4'h1;
@@ -479,13 +521,40 @@ module saft_tb;
   endtask
 
   function automatic string fail_list(input logic [19:0] fail_bits);
-    string macros[5] = '{"u_voxel0", "u_voxel1", "u_sample0", "u_sample1", "u_table"};
     string text = "";
     for (int index = 0; index < 20; index++)
       if (fail_bits[index])
-        text = {text, $sformatf(" u_focus%0d/%s", index / 5, macros[index % 5])};
-    return text;
+        text = {text, text == "" ? "" : " ", $sformatf("u_focus%0d/%s", index / 5, saft_fault::macros[index % 5])};
+    return text == "" ? "none" : text;
   endfunction
+
+  // fail bits that the next run must report, from the faults switched on in the models
+  logic [19:0] expected_fail = '0;
+
+  task automatic check_fault_models();
+    if (saft_fault::models != 20)
+      fail($sformatf("%0d memory models take faults, expected 20 (tb/saft_sram_2p_model.sv and tb/saft_sram_1p_model.sv)",
+                     saft_fault::models));
+    foreach (saft_fault::placed[index])
+      if (!saft_fault::placed[index])
+        fail($sformatf("no memory model took the faults of u_focus%0d/%s", index / 5, saft_fault::macros[index % 5]));
+  endtask
+
+  // a bridge in every macro, then a coupling in every other one, then no fault
+  task automatic set_faults(input int run);
+    check_fault_models();
+    for (int partition = 0; partition < 4; partition++)
+      for (int macro = 0; macro < 5; macro++) begin
+        saft_fault::kind_t kind = saft_fault::NONE;
+        if (run == 0)
+          kind = saft_fault::BRIDGE;
+        else if (run == 1 && (partition + macro) % 2 == 0)
+          kind = saft_fault::COUPLING;
+        saft_fault::kind[5 * partition + macro] = kind;
+        expected_fail[5 * partition + macro] = kind != saft_fault::NONE;
+      end
+    $display("memory BIST run %0d with faults in %s", run + 1, fail_list(expected_fail));
+  endtask
 
   task automatic wait_bist_busy(output real busy_ns);
     mbist_status_t status;
@@ -532,8 +601,9 @@ module saft_tb;
     if (!busy_seen)
       fail("MBIST_STATUS never showed busy before done");
 
-    if (status.fail_bits != '0)
-      fail($sformatf("memory BIST fail bits %h:%s", status.fail_bits, fail_list(status.fail_bits)));
+    if (status.fail_bits !== expected_fail)
+      fail($sformatf("memory BIST fail bits %h, expected %h (not reported %s, reported in error %s)", status.fail_bits,
+                     expected_fail, fail_list(expected_fail & ~status.fail_bits), fail_list(status.fail_bits & ~expected_fail)));
     if (cycles < BIST_MIN_CYCLES)
       fail($sformatf("memory BIST done %0d clk cycles after REQUEST was written, a run takes at least %0d", cycles, BIST_MIN_CYCLES));
     if (cycles > BIST_LIMIT_CYCLES)
@@ -876,6 +946,8 @@ module saft_tb;
           end else if (test_name == "reset_tap" && bist_tap_resets == 0) begin
             run_bist_with_tap_reset();
           end else begin
+            if (test_name == "mbist_faults")
+              set_faults(bist_runs);
             run_bist(test_name == "mbist" && bist_runs == 0);
           end
         end
@@ -931,6 +1003,9 @@ module saft_tb;
       "mbist":
         if (bist_runs < 2 || open_requests == 0)
           fail("the case needs a memory BIST run with the west stream idle (op 8) and one requested in traffic (ops a and b)");
+      "mbist_faults":
+        if (bist_runs != 3)
+          fail($sformatf("the case needs three memory BIST runs (op 8) for its faults, not %0d", bist_runs));
       "bist_traffic":
         if (bist_aborts == 0 || bist_runs == 0)
           fail("the case needs a memory BIST run cut by a core reset (op 8 followed by op 6) and a full run");
