@@ -55,7 +55,7 @@ endef
 saft_focus_config = flow/saft_focus/config.mk
 saft_focus_rtl = $(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/saft_focus.json)
-saft_focus_synth_files = designs/saft_focus.json $(saft_focus_rtl) constraints/saft_focus.func.sdc \
+saft_focus_synth_files = $(saft_focus_rtl) constraints/saft_focus.func.sdc \
   flow/scripts/synth_keep_gates.tcl flow/scripts/synth_report.tcl
 saft_focus_floorplan_files = flow/scripts/fastroute.tcl flow/scripts/tracks.tcl flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl \
   flow/scripts/pin_place.tcl flow/scripts/rows.tcl flow/scripts/pdn.tcl flow/scripts/pdn_pins.tcl
@@ -126,7 +126,7 @@ focus-abstract: $(focus_view_db) flow/scripts/abstract.tcl
 	  VIEW_SDC=$(focus_reports)/view_$$corner.sdc RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
 	  LIBS="$$(case $$corner in slow) echo $(check_libs_slow);; typ) echo $(check_libs_typ);; fast) echo $(check_libs_fast);; esac)" \
 	  LIBRARY=saft_focus LIB_OUT=$(saft_focus_results)/saft_focus_$$corner.lib \
-	  LEF_OUT=$$([ $$corner = slow ] && echo $(saft_focus_results)/saft_focus.lef) \
+	  LEF_OUT=$$([ $$corner = slow ] && echo $(saft_focus_results)/saft_focus.lef) TM2_LANES="$(focus_tm2_lanes)" \
 	  $(openroad_run) flow/scripts/abstract.tcl > $(focus_reports)/abstract_$$corner.log 2>&1 || \
 	  { tail -20 $(focus_reports)/abstract_$$corner.log; exit 1; }; \
 	  grep FLW-0951 $(focus_reports)/abstract_$$corner.log; \
@@ -173,9 +173,34 @@ focus-tree-report:
 	exit $$status
 
 
-# routing, with boundary diodes, decap and filler before detailed routing
+# routing, with boundary diodes, decap and filler before detailed routing, then an ECO for what
+# misses on the routed database's own extraction (eco_timing.tcl), scaled as the final report's
+# misses on the routed database's own extraction (eco_timing.tcl), scaled as the final report's.
+# $(1) reports folder, $(2) the level's settings. The extraction runs in a session of its own;
+# the repaired database replaces the routed one only when the ECO ran clean, and a stage that
+# fails leaves no routed database.
+eco_environment = PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) RC=$(CURDIR)/flow/scripts/set_rc.tcl \
+  RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules \
+  RCX_CAP_SCALE=$(shell sed -n 's/^export RCX_CAP_SCALE = //p' $(saft_focus_config)) HOLD_MARGIN=0.03
+define eco_stage
+rm -f $@.eco
+$(eco_environment) STEP=extract DB=$@ SPEF=$(1)/eco_routed.spef $(openroad_run) flow/scripts/eco_timing.tcl \
+  > $(1)/eco_extract.log 2>&1 || { tail -5 $(1)/eco_extract.log; rm -f $@; exit 1; }
+$(eco_environment) $(2) STEP=repair DB=$@ DB_OUT=$@.eco SPEF=$(1)/eco_routed.spef \
+  $(openroad_run) flow/scripts/eco_timing.tcl > $(1)/eco_timing.log 2>&1 || \
+  { grep -E "FLW|Error" $(1)/eco_timing.log; rm -f $@ $@.eco; exit 1; }
+grep -E "FLW-098[0-2]" $(1)/eco_timing.log
+if [ -f $@.eco ]; then \
+  mv $@.eco $@ && \
+  $(eco_environment) STEP=extract DB=$@ SPEF=$(1)/eco_repaired.spef $(openroad_run) flow/scripts/eco_timing.tcl \
+    > $(1)/eco_extract_repaired.log 2>&1 && \
+  $(eco_environment) $(2) STEP=report DB=$@ SPEF=$(1)/eco_repaired.spef $(openroad_run) flow/scripts/eco_timing.tcl \
+    > $(1)/eco_report.log 2>&1 && grep FLW-0980 $(1)/eco_report.log || { rm -f $@; exit 1; }; \
+fi
+endef
 saft_focus_route_files = flow/scripts/fastroute.tcl flow/scripts/route_prepare.tcl flow/scripts/route_antennas.tcl \
-  flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/route_antenna_eco.tcl
+  flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/route_antenna_eco.tcl \
+  flow/scripts/eco_timing.tcl flow/scripts/column_foot.tcl constraints/saft_focus.func.sdc
 $(eval $(call stage_hash,saft_focus,route,$(saft_focus_route_files),libraries routing,cts))
 
 $(focus_routed): build/saft_focus/stamps/route.sha $(focus_tree)
@@ -183,10 +208,14 @@ $(focus_routed): build/saft_focus/stamps/route.sha $(focus_tree)
 	DB=$@ BLOCK_TOP_METAL1=1 $(openroad_run) flow/scripts/route_antenna_eco.tcl > $(focus_reports)/route_antenna_eco.log 2>&1 || \
 	  { grep -E "FLW|Error" $(focus_reports)/route_antenna_eco.log; rm -f $@; exit 1; }
 	grep FLW-0961 $(focus_reports)/route_antenna_eco.log
+	$(call eco_stage,$(focus_reports),BLOCK_TOP_METAL1=1 SDC=constraints/saft_focus.func.sdc SLOW_LIBS="$(check_libs_slow)" \
+	  FAST_LIBS="$(check_libs_fast)" ROUTE_SCRIPTS="flow/scripts/fastroute.tcl flow/scripts/column_foot.tcl")
 
 # metal fill, final report, netlist, parasitics and GDS, then front-end fill in the GDS
 saft_focus_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py flow/scripts/final_extraction.tcl
 $(eval $(call stage_hash,saft_focus,final,$(saft_focus_final_files),libraries finishing,route))
+# TopMetal2 lanes of the partition's fill and abstract, from its config's finishing section
+focus_tm2_lanes := $(shell sed -n 's/^export FOCUS_TM2_LANES = //p' $(saft_focus_config))
 # the kit's SRAM GDS has empty cells beyond the platform's list
 gds_allow_empty = 'RM_IHPSG13_.P_BITKIT_16x2_.*'
 
@@ -196,7 +225,7 @@ $(focus_final) $(focus_gds) &: build/saft_focus/stamps/final.sha $(focus_routed)
 	$(saft_focus_orfs) do-finish
 	$(saft_focus_orfs) do-gds GDS_ALLOW_EMPTY=$(gds_allow_empty)
 	klayout -b -r flow/scripts/fill_density.py -rd in_gds=$(saft_focus_results)/6_final.gds \
-	  -rd out_gds=$(focus_gds) -rd top_cell=saft_focus \
+	  -rd out_gds=$(focus_gds) -rd top_cell=saft_focus -rd lanes="$(focus_tm2_lanes)" \
 	  -rd die="$$(awk '/^DIEAREA/ {print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit}' $(saft_focus_results)/6_final.def)"
 
 .PHONY: focus-route focus-final
@@ -232,7 +261,8 @@ saft_top_cts_files = $(addprefix flow/saft_top/,cts_detach.tcl cts_balance.tcl) 
   $(focus_clock_report)
 $(eval $(call stage_hash,saft_top,cts,$(saft_top_cts_files),libraries clock,place))
 saft_top_route_files = $(addprefix flow/saft_top/,fastroute.tcl route_prepare.tcl) flow/scripts/route_antennas.tcl \
-  flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/route_antenna_eco.tcl
+  flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/route_antenna_eco.tcl \
+  flow/scripts/eco_timing.tcl flow/saft_top/fastroute.tcl constraints/saft_top.func.sdc
 $(eval $(call stage_hash,saft_top,route,$(saft_top_route_files),libraries routing,cts))
 saft_top_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py flow/scripts/final_extraction.tcl $(focus_gds)
 $(eval $(call stage_hash,saft_top,final,$(saft_top_final_files),libraries finishing,route))
@@ -248,6 +278,8 @@ $(top_routed): build/saft_top/stamps/route.sha $(top_tree)
 	DB=$@ BLOCK_TOP_METAL1=0 $(openroad_run) flow/scripts/route_antenna_eco.tcl > $(top_reports)/route_antenna_eco.log 2>&1 || \
 	  { grep -E "FLW|Error" $(top_reports)/route_antenna_eco.log; rm -f $@; exit 1; }
 	grep FLW-0961 $(top_reports)/route_antenna_eco.log
+	$(call eco_stage,$(top_reports),BLOCK_TOP_METAL1=0 SDC=constraints/saft_top.func.sdc SLOW_LIBS="$(top_slow_libs)" \
+	  FAST_LIBS="$(top_fast_libs)" ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl)
 
 $(top_final) $(top_gds) &: build/saft_top/stamps/final.sha $(top_routed)
 	python3 flow/scripts/fill_config.py $(FLOW_HOME)/platforms/$(PLATFORM)/fill.json build/saft_top/fill.json

@@ -63,7 +63,8 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 # estimates with the capacitance that sign-off extracts after routing (set_rc.tcl), and slew and
-# capacitance repaired with a margin of 20%
+# capacitance repaired with a margin of 20%. A slew margin of 40% put 112 more buffers at the
+# SRAMs' pin rows, whose band edges then overflowed global routing.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export LAYER_PARASITICS_FILE = $(FOCUS_SCRIPTS)/set_rc.tcl
@@ -126,3 +127,8 @@ export USE_FILL = 1
 export PRE_FINAL_REPORT_TCL = $(FOCUS_SCRIPTS)/final_extraction.tcl
 export RCX_CAP_SCALE = 1.12
 override export FILL_CONFIG = $(PROJECT_DIR)/build/saft_focus/fill.json
+# TopMetal2 filler in the partition's own GDS, for its global density (TM2.c): lanes of 10 um
+# between the top's TopMetal2 straps, which are 10 um wide every 30 um and centred 22.68 um
+# (mod 30) above the partition's origin at y = 190 um (flow/saft_top/pdn.tcl), 5 um clear of
+# them. The partition's abstract marks the lanes as obstructions (abstract.tcl).
+export FOCUS_TM2_LANES = 32.68 30 10

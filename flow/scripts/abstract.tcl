@@ -39,5 +39,32 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(LIBRARY) $::env(LIB_OUT)
 if {$::env(LEF_OUT) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT)
+  # The GDS carries TopMetal2 filler in lanes between the top's straps (fill_density.py), which
+  # the abstract does not know: each lane becomes an obstruction, so that the top's fill keeps off.
+  if {[info exists ::env(TM2_LANES)] && $::env(TM2_LANES) ne ""} {
+    lassign $::env(TM2_LANES) bottom pitch height
+    set die [[ord::get_db_block] getDieArea]
+    set die_width [ord::dbu_to_microns [$die xMax]]
+    set die_height [ord::dbu_to_microns [$die yMax]]
+    set lane_rects "    LAYER TopMetal2 ;\n"
+    set lanes 0
+    for {set y $bottom} {$y + $height <= $die_height - 5.0} {set y [expr {$y + $pitch}]} {
+      append lane_rects [format "     RECT  5 %.3f %.3f %.3f ;\n" $y [expr {$die_width - 5.0}] [expr {$y + $height}]]
+      incr lanes
+    }
+    set lef_file [open $::env(LEF_OUT)]
+    set lef [read $lef_file]
+    close $lef_file
+    set obs_at [string first "  OBS\n" $lef]
+    if {$obs_at < 0 || $lanes == 0} {
+      utl::error FLW 955 "no OBS section in $::env(LEF_OUT) or no TopMetal2 lane ($lanes)"
+    }
+    set obs_end [expr {$obs_at + [string length "  OBS\n"]}]
+    set lef "[string range $lef 0 [expr {$obs_end - 1}]]$lane_rects[string range $lef $obs_end end]"
+    set lef_file [open $::env(LEF_OUT) w]
+    puts -nonewline $lef_file $lef
+    close $lef_file
+    utl::info FLW 956 "$lanes TopMetal2 lanes in $::env(LEF_OUT)"
+  }
 }
 utl::info FLW 951 "view $::env(LIB_OUT) from $::env(DB)"

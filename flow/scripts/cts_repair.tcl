@@ -65,6 +65,7 @@ proc clock_zone {x y} {
 }
 
 set moved 0
+set ::moved_drivers {}
 set moved_master [[ord::get_db] findMaster sg13g2_buf_16]
 for {set pass 0} {$pass < 4} {incr pass} {
   set moved_now 0
@@ -90,13 +91,53 @@ for {set pass 0} {$pass < 4} {incr pass} {
     # its net now runs from the column across a band, which at the tree's own size left 243 ps
     # of clock slew at the far registers (typical corner)
     $driver swapMaster $moved_master
+    lappend ::moved_drivers $driver
     incr moved_now
   }
   incr moved $moved_now
   if {!$moved_now} break
 }
+# A register that the tree hung directly on a moved buffer's net is now a long wire away from
+# it (one left 207 ps of clock slew at the typical corner). It joins the nearest leaf net of its
+# zone that has room under the fanout limit, as its neighbours are.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || ![string match clkbuf_leaf_* [[$output getInst] getName]]} continue
+  lassign [center [[$output getInst] getBBox]] x y
+  lappend leaves [list $net $x $y [clock_zone $x $y]]
+}
+set rehung 0
+set reach [ord::microns_to_dbu 200]
+foreach driver $::moved_drivers {
+  set net [[$driver findITerm X] getNet]
+  lassign [center [$driver getBBox]] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clk* [$inst getName]]} continue
+    lassign [center [$inst getBBox]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $reach} continue
+    set zone [clock_zone $x $y]
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_x leaf_y leaf_zone
+      if {$leaf_zone ne $zone || [llength [$leaf_net getITerms]] > 8} continue
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $leaf_net $distance]
+      }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+    incr rehung
+  }
+}
+
 detailed_placement
-utl::info FLW 954 "$moved clock buffers moved into the column"
+utl::info FLW 954 "$moved clock buffers moved into the column, $rehung registers moved from their nets to leaf nets"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -1,7 +1,17 @@
-# Slew, capacitance, setup and hold misses of the routed database, repaired by ECO against the
-# parasitics that sign-off extracted from it, one corner slow and one fast. Fillers go, the
-# repairs place and size cells, the nets they touch are routed again, and fillers return.
+# Slew, capacitance, setup and hold misses of the routed database, mended by ECO against its own
+# extraction, scaled as the final report's is (final_extraction.tcl). STEP=extract writes that
+# extraction, in a session of its own, since the router refused wires that extraction had read
+# (DRT-1010); STEP=repair reads it and changes nothing when nothing misses. Otherwise decap and
+# filler go, the repairs size and buffer, the nets on every new, resized or moved cell are routed
+# again, and decap and filler return.
 read_db $::env(DB)
+if {$::env(STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor $::env(RCX_CAP_SCALE) -gndc_factor $::env(RCX_CAP_SCALE)
+  write_spef $::env(SPEF)
+  exit
+}
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -9,25 +19,88 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-read_spef -corner slow $::env(SLOW_SPEF)
-read_spef -corner fast $::env(FAST_SPEF)
 source $::env(RC)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] fastroute.tcl]
-if {$::env(BLOCK_TOP_METAL1)} {
-  block_top_metal1
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+# the level's routing layers and adjustments, as its routing stage had them
+foreach script $::env(ROUTE_SCRIPTS) {
+  source $script
 }
 set block [ord::get_db_block]
 
-proc report_state {label} {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  utl::info FLW 980 [format "%s: setup %.3f ns, hold %.3f ns, slew misses %d, capacitance misses %d" $label \
-    $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+proc misses {} {
+  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
-report_state "before"
+
+proc report_state {label} {
+  lassign [misses] setup hold slews caps
+  utl::info FLW 980 [format "%s: setup %.3f ns, hold %.3f ns, slew misses %d, capacitance misses %d" $label \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slews $caps]
+}
+
+# A slew miss at a macro's input that repair_design leaves comes from a slow ramp into the gate
+# that drives it (0.648 ns at a table input behind an sg13g2_nor2_1 at 1.08 ns): that gate and
+# the gates that drive its inputs take the next drive strength of their kind.
+proc next_size {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> kind size]} {
+    return ""
+  }
+  foreach bigger {2 4 8 16} {
+    if {$bigger <= $size} continue
+    set found [[ord::get_db] findMaster ${kind}_$bigger]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return ""
+}
+
+proc upsize_macro_feeds {} {
+  set block [ord::get_db_block]
+  set report [file join [file dirname $::env(SPEF)] eco_slew.rpt]
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set gates {}
+  foreach line $lines {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq "" || ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    set driver [[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst]
+    lappend gates $driver
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set source [[$iterm getNet] getFirstOutput]
+      if {$source ne "NULL" && ![[[$source getInst] getMaster] isBlock]} {
+        lappend gates [$source getInst]
+      }
+    }
+  }
+  set resized 0
+  foreach gate [lsort -unique $gates] {
+    set bigger [next_size [$gate getMaster]]
+    if {$bigger ne ""} {
+      $gate swapMaster $bigger
+      incr resized
+    }
+  }
+  utl::info FLW 984 "$resized gates feeding macro inputs over their slew limit took the next size"
+}
+
+report_state "extracted"
+lassign [misses] setup hold slews caps
+if {$::env(STEP) eq "report"} {
+  exit
+}
+if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
+  utl::info FLW 982 "nothing to mend"
+  exit
+}
 
 # every instance's master and place, to find what the repairs touched
 set before {}
@@ -35,11 +108,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+if {$::env(BLOCK_TOP_METAL1)} {
+  block_top_metal1
+}
 remove_fillers
 global_route -start_incremental
-repair_design -match_cell_footprint
-repair_timing -setup -repair_tns 100 -match_cell_footprint
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -match_cell_footprint
+if {$slews || $caps} {
+  repair_design
+  upsize_macro_feeds
+}
+if {$setup < 0} {
+  repair_timing -setup -repair_tns 100
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 
 # the wires of every net on a new, resized or moved instance are routed again
@@ -62,8 +143,17 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 981 "[dict size $touched] nets routed again"
-global_route -end_incremental -congestion_iterations 100 -allow_congestion
+global_route -end_incremental -congestion_iterations 100
 detailed_route -droute_end_iter 64 -verbose 1
+set markers [detailed_route_num_drvs]
+
+set antennas [check_antennas]
+if {$antennas} {
+  repair_antennas -iterations 1
+  detailed_route -droute_end_iter 64 -verbose 1
+  set markers [detailed_route_num_drvs]
+  set antennas [check_antennas]
+}
 
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -71,6 +161,7 @@ check_placement
 if {$::env(BLOCK_TOP_METAL1)} {
   unblock_top_metal1
 }
-write_db $::env(DB)
-estimate_parasitics -global_routing
-report_state "after, with global route estimates on the touched nets"
+write_db $::env(DB_OUT)
+if {$markers || $antennas} {
+  utl::error FLW 983 "the ECO left $markers routing markers and $antennas antenna nets"
+}

@@ -63,6 +63,28 @@ for x in range(die.left, die.right, tile):
                 break
             part = remaining
 
+# TopMetal2 filler in lanes between the straps that the top draws over a partition, "bottom
+# pitch height" in um from the die's origin: 25 x 10 um shapes 3 um apart (TM2Fil.a, TM2Fil.b),
+# 5 um from the die's edges
+if globals().get("lanes"):
+    bottom, pitch, height = [round(float(value) / dbu) for value in lanes.split()]
+    shape_width = round(25.0 / dbu)
+    shape_step = round(28.0 / dbu)
+    edge = round(5.0 / dbu)
+    tm2_filler = top.shapes(layout.layer(134, 22))
+    lane_shapes = 0
+    y = die.bottom + bottom
+    while y + height <= die.top - edge:
+        for x in range(die.left + edge, die.right - edge - shape_width + 1, shape_step):
+            tm2_filler.insert(pya.Box(x, y, x + shape_width, y + height))
+            lane_shapes += 1
+        y += pitch
+    if lane_shapes == 0:
+        raise RuntimeError(f"no TopMetal2 lane fits the die for lanes {lanes}")
+    lane_area = lane_shapes * shape_width * height * dbu * dbu
+    print(f"fill: {lane_shapes} TopMetal2 shapes, {lane_area:.0f} um2, "
+          f"{100 * lane_area / (die.area() * dbu * dbu):.1f}% of the die")
+
 count = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == fill_cell.cell_index())
 print(f"fill: {count} cells, {count * 3.4 * 3.4:.0f} um2 of Activ, {count * 4.2 * 1.0:.0f} um2 of GatPoly "
       f"in {area.area() * dbu * dbu:.0f} um2 free")

@@ -1,6 +1,7 @@
 # routing layers and adjustments, which the database does not keep between stages, and
 # TopMetal1 closed to signals until detailed routing ends (route_finish.tcl)
 source [file join [file dirname [info script]] fastroute.tcl]
+source [file join [file dirname [info script]] column_foot.tcl]
 block_top_metal1
 
 # The partition's abstract carries no antenna figures, so the top cannot see the gates behind
