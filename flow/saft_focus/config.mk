@@ -130,5 +130,6 @@ override export FILL_CONFIG = $(PROJECT_DIR)/build/saft_focus/fill.json
 # TopMetal2 filler in the partition's own GDS, for its global density (TM2.c): lanes of 10 um
 # between the top's TopMetal2 straps, which are 10 um wide every 30 um and centred 22.68 um
 # (mod 30) above the partition's origin at y = 190 um (flow/saft_top/pdn.tcl), 5 um clear of
-# them. The partition's abstract marks the lanes as obstructions (abstract.tcl).
-export FOCUS_TM2_LANES = 32.68 30 10
+# them. Filler squares may be 10 um at most (TM2Fil.a1), so one row a lane gives about 25.7%.
+# The partition's abstract marks the lanes as obstructions (abstract.tcl).
+export FOCUS_TM2_LANES = 2.68 30 10

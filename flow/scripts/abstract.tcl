@@ -48,8 +48,8 @@ if {$::env(LEF_OUT) ne ""} {
     set die_height [ord::dbu_to_microns [$die yMax]]
     set lane_rects "    LAYER TopMetal2 ;\n"
     set lanes 0
-    for {set y $bottom} {$y + $height <= $die_height - 5.0} {set y [expr {$y + $pitch}]} {
-      append lane_rects [format "     RECT  5 %.3f %.3f %.3f ;\n" $y [expr {$die_width - 5.0}] [expr {$y + $height}]]
+    for {set y $bottom} {$y + $height <= $die_height - 1.0} {set y [expr {$y + $pitch}]} {
+      append lane_rects [format "     RECT  1 %.3f %.3f %.3f ;\n" $y [expr {$die_width - 1.0}] [expr {$y + $height}]]
       incr lanes
     }
     set lef_file [open $::env(LEF_OUT)]

@@ -64,13 +64,13 @@ for x in range(die.left, die.right, tile):
             part = remaining
 
 # TopMetal2 filler in lanes between the straps that the top draws over a partition, "bottom
-# pitch height" in um from the die's origin: 25 x 10 um shapes 3 um apart (TM2Fil.a, TM2Fil.b),
-# 5 um from the die's edges
+# pitch height" in um from the die's origin: squares of 10 um at most (TM2Fil.a1) 3 um apart
+# (TM2Fil.b), 1 um from the die's edges
 if globals().get("lanes"):
     bottom, pitch, height = [round(float(value) / dbu) for value in lanes.split()]
-    shape_width = round(25.0 / dbu)
-    shape_step = round(28.0 / dbu)
-    edge = round(5.0 / dbu)
+    shape_width = min(height, round(10.0 / dbu))
+    shape_step = shape_width + round(3.0 / dbu)
+    edge = round(1.0 / dbu)
     tm2_filler = top.shapes(layout.layer(134, 22))
     lane_shapes = 0
     y = die.bottom + bottom
