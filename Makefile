@@ -257,7 +257,7 @@ top_tree = $(saft_top_results)/4_cts.odb
 top_routed = $(saft_top_results)/5_route.odb
 top_final = $(saft_top_results)/6_final.odb
 top_gds = $(saft_top_results)/saft_top_fill.gds
-saft_top_cts_files = $(addprefix flow/saft_top/,cts_detach.tcl cts_balance.tcl) constraints/saft_top.func.sdc \
+saft_top_cts_files = $(addprefix flow/saft_top/,cts_detach.tcl cts_balance.tcl) flow/scripts/rebuffer_chains.tcl constraints/saft_top.func.sdc \
   $(focus_clock_report)
 $(eval $(call stage_hash,saft_top,cts,$(saft_top_cts_files),libraries clock,place))
 saft_top_route_files = $(addprefix flow/saft_top/,fastroute.tcl route_prepare.tcl) flow/scripts/route_antennas.tcl \
@@ -454,7 +454,17 @@ final-checks: $(focus_final) $(top_final)
 	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) python3 scripts/check_layout.py --level saft_top \
 	  --def $(saft_top_results)/6_final.def --lef '$$FLOW_HOME/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef' \
 	  $(saft_focus_results)/saft_focus.lef --pending signoff/pending || status=1; \
+	$(MAKE) --no-print-directory top-drc-markers || status=1; \
 	exit $$status
+
+# The top's DRC reads the kit's SRAM layouts inside the partitions' GDS, where the partition's own
+# run takes them as black boxes: the off-grid Metal1 pins that it finds must all lie in the kit's
+# SRAM instances (scripts/check_drc_markers.py), on the last sign-off run of the top.
+TOP_DRC_DIR ?= build/signoff/saft_top/drc
+.PHONY: top-drc-markers
+top-drc-markers:
+	klayout -b -r scripts/check_drc_markers.py -rd lyrdb=$(TOP_DRC_DIR)/back.lyrdb -rd gds=$(TOP_DRC_DIR)/checked.gds \
+	  -rd top=saft_top -rd rule=metal1_pin_Offgrid -rd cells='RM_IHPSG13_.*'
 
 # pictures of the finished levels, from their filled GDS
 .PHONY: focus-final-image top-final-image

@@ -322,6 +322,8 @@ repair_design_helper
 estimate_parasitics -placement
 set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
 repair_timing_helper -setup
+source [file join [file dirname [info script]] .. scripts rebuffer_chains.tcl]
+remove_rebuffer_chains
 repair_timing_helper -hold
 set hold_buffers [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]] - $hold_buffers}]
 utl::info FLW 968 "$hold_buffers hold buffers"

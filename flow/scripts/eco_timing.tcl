@@ -114,45 +114,6 @@ if {$::env(BLOCK_TOP_METAL1)} {
 remove_fillers
 global_route -start_incremental
 
-# repair_timing strings rebuffer cells in a row on a path and then gives up on it (27 in a row,
-# 2.7 ns, on the top's position path): chains of four or more go before the repairs, and their
-# nets are routed again
-set chain_nets {}
-set chained {}
-foreach inst [$block getInsts] {
-  if {![string match rebuffer* [$inst getName]]} continue
-  set length 1
-  set next $inst
-  set members [list $inst]
-  while {1} {
-    set net [[$next findITerm X] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 2} break
-    set load ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        set load [$iterm getInst]
-      }
-    }
-    if {$load eq "" || ![string match rebuffer* [$load getName]]} break
-    set next $load
-    lappend members $next
-  }
-  if {[llength $members] >= 4} {
-    foreach member $members {
-      dict set chained [$member getName] 1
-      foreach iterm [$member getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          lappend chain_nets [[$iterm getNet] getName]
-        }
-      }
-    }
-  }
-}
-set chained [dict keys $chained]
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-}
-utl::info FLW 985 "[llength $chained] rebuffer cells in chains of four or more removed"
 
 if {$slews || $caps} {
   repair_design
@@ -166,12 +127,6 @@ detailed_placement
 
 # the wires of every net on a new, resized or moved instance are routed again
 set touched {}
-foreach name [lsort -unique $chain_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
-  }
-}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]

@@ -110,12 +110,14 @@ Sign-off of both levels from a clean checkout is
 
 It builds the partition and then the top through every stage to the filled GDS, runs `signoff
 run` at both levels in all three modes, and runs the project's own checks on the final netlists
-and layouts (`make final-checks`). It takes about three hours on 8 cores.
+and layouts (`make final-checks`). `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv.
+From a clean checkout of 31b5f24 it took 2 h 43 min on 7 threads (rel-1,
+[runs/make_signoff_rel1.rst](runs/make_signoff_rel1.rst)).
 
 | target | what it builds |
 |---|---|
 | `make focus-synth`, `focus-floorplan`, `focus-place` | the partition's ORFS stages in build/saft_focus |
-| `make focus-cts`, `focus-route`, `focus-final` | its clock tree, routing (with the antenna ECO) and finishing, to the filled GDS `saft_focus_fill.gds` |
+| `make focus-cts`, `focus-route`, `focus-final` | its clock tree, routing (with the antenna ECO and the timing ECO on the routed database's own extraction, `flow/scripts/eco_timing.tcl`) and finishing, to the filled GDS `saft_focus_fill.gds` |
 | `make focus-timing`, `focus-cts-timing`, `focus-final-timing` | timing of every mode, placed, after the tree and on the final database with its extracted parasitics, with the tree's arrivals |
 | `make focus-abstract` | the partition's LEF and Liberty (slow, typ, fast, one session each) from the final database, or from placement with `FOCUS_VIEWS_FROM=placed` |
 | `make focus-congestion` | a global route of the placed partition, to read congestion |
@@ -126,7 +128,8 @@ and layouts (`make final-checks`). It takes about three hours on 8 cores.
 | `make xcheck` | four-state simulation of reset and idle, with no control output or partition output unknown |
 | `make flat-timing` | setup and hold of the top and its four partitions linked flat, every mode at both corners |
 | `make own-checks` | `scan-shift`, `xcheck` and `flat-timing`, on the placed databases unless `CHECK_*_NETLIST` and `CHECK_*_SPEF` are given |
-| `make final-checks` | `own-checks` on the final netlists and parasitics, and the floorplan and layout checks on the final DEFs |
+| `make final-checks` | `own-checks` on the final netlists and parasitics, the floorplan and layout checks on the final DEFs, and `top-drc-markers` |
+| `make top-drc-markers` | where the top's off-grid Metal1 pin markers lie: each must be inside a kit SRAM (`scripts/check_drc_markers.py`) |
 | `make signoff` | everything above to the GDS, then `signoff run` at both levels and `final-checks` |
 | `make ci` | the continuous integration checks |
 
@@ -138,7 +141,7 @@ A stage reruns when the content of its inputs changes. `build/` may be a link to
 | folder | content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the top-level testbench |
+| tb/ | the top-level testbench, and models of the two SRAMs (the kit's core with faults the bench can switch on) |
 | model/ | the reference model and the vector generator |
 | tests/cases/, tests/faults/ | generated vectors, the deliberate faults for `signoff` |
 | constraints/ | SDC by level and mode |
