@@ -307,6 +307,61 @@ was then committed as that commit with the same flow inputs.
      - clean checkouts with an empty HOME. ci-4 failed: two makes synthesized the partition at once
        (mv: cannot stat 1_synth.tmp.log). ci-5 failed: the constraint check listed the spare flops
        as unclocked. ci-6 passed in 9 min 39 s, with coverage at both levels
+   * - rel-1
+     - 31b5f24
+     - both
+     - make signoff, clean checkout
+     - -0.621, -0.530
+     - not read
+     - -0.006, -0.144 shift
+     - 0
+     - top: metal1_pin_Offgrid only (kit SRAMs)
+     - 2 h 43 min on 7 threads; both levels OPEN; top DRC ran to the end; flat timing fails as
+       own-4; make_signoff_rel1.rst
+   * - focus-probe-3
+     - 6c2887d tree
+     - saft_focus
+     - sign-off timing groups only
+     - +0.078
+     - 0
+     - +0.017
+     - 0
+     - not run
+     - capacitance of sign-off's extraction in estimates and final report; 4 SRAM pins over in
+       slew, 5 clock pins 207 ps; saft_focus_closure.rst
+   * - focus-final-3 to -7
+     - 346337b tree
+     - saft_focus
+     - global route
+     - not read
+     - not read
+     - not read
+     - 3 to 700
+     - not run
+     - slew margin 40%, tree splits by zone, region adjustment at the column's foot: all
+       rejected; saft_focus_closure.rst
+   * - focus-final-9 to -12
+     - 692d391, 30bc1ae tree
+     - saft_focus
+     - finished, ECO on own extraction
+     - +0.095
+     - 0
+     - +0.032
+     - 0
+     - 0 markers
+     - routing keeps back less of Metal3 to Metal5; ECO upsized 2 gates; TopMetal2 filler
+       25.7%; saft_focus_closure.rst
+   * - signoff-focus-3, -4
+     - 692d391 tree, 30bc1ae tree
+     - saft_focus
+     - sign-off
+     - +0.095
+     - 0
+     - +0.001
+     - 0
+     - -3: TM2Fil.a1; -4: clean
+     - -3: 24 passed, filler over 10 um; -4: 27 passed, failed only on a pending row that no
+       longer failed (drc); saft_focus_closure.rst
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are

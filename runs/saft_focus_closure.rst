@@ -152,3 +152,36 @@ the tree had hung on those buffers' nets moved to the nearest leaf net of their 
 
 TopMetal2 filler in lanes between the top's straps: 1,610 shapes of 25 x 10 um, 28.5% of the
 partition's area; the abstract carries the 46 lanes as TopMetal2 obstructions.
+
+Sign-off of the partition
+-------------------------
+
+signoff-focus-3 (the database of focus-final-10, 25 x 10 um TopMetal2 filler): slack, electrical
+and clocks passed and only their pending rows were left, and TM2.c passed, but the filler broke
+its 10 um limit:
+
+.. code-block:: text
+
+   fail rule/TM2Fil.a1: 1702 of '5.26. TM2Fil.a1 : Max. TopMetal2:filler width is 10.0 um' at (493.50, 37.68) in saft_focus ...
+
+signoff-focus-4 (focus-final-12: the ECO in one pass, 10 um filler squares, 3,619 of them):
+
+.. code-block:: text
+
+   SIGNOFF FAIL saft_focus (not signed off): 27 passed; failed: drc
+           fail pending/rule/TM2.c: nothing fails under the pending row saft_focus:drc:rule/TM2.c: remove the row
+   figures: setup_slack_ns=0.094937 hold_slack_ns=0.001235 power_mw=27.368 synth_cells=7526 wire_length_um=9.1844e+05
+
+Every check passed; the run failed only on a pending row that the run had read before the row
+was removed. IR drop 0.241% (VDD) and 0.205% (VSS), clock slew at most 135.44 ps (typical),
+port skew at most 0.324 ns (slow), mutants 27 of 30 and 18 of 20, coverage 100% and 100%.
+signoff-focus-5 reran the whole check list on the same database with the row removed.
+
+signoff-focus-5:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, equiv, design, antenna, placement, crossings, grid, parasitics,
+         corners, electrical, slack, power, lvs, exceptions, clocks, constrained, sdc, routing,
+         macros, bench, ir, coverage, rtl, gatesim, mutants, drc
+   SIGNOFF PASS saft_focus: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record

@@ -11,8 +11,8 @@ saft_focus,excepted_endpoints,0
 saft_focus,exceptions,5
 saft_focus,hold_slack_ns,0.001235
 saft_focus,period_ns,8.333
-saft_focus,power_mw,27.3681
-saft_focus,setup_slack_ns,0.09533
+saft_focus,power_mw,27.368
+saft_focus,setup_slack_ns,0.094937
 saft_focus,synth_cells,7526
 saft_focus,timed_endpoints,13161
-saft_focus,wire_length_um,918440
+saft_focus,wire_length_um,918441
