@@ -454,12 +454,13 @@ final-checks: $(focus_final) $(top_final)
 	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) python3 scripts/check_layout.py --level saft_top \
 	  --def $(saft_top_results)/6_final.def --lef '$$FLOW_HOME/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef' \
 	  $(saft_focus_results)/saft_focus.lef --pending signoff/pending || status=1; \
-	$(MAKE) --no-print-directory top-drc-markers || status=1; \
 	exit $$status
 
-# The top's DRC reads the kit's SRAM layouts inside the partitions' GDS, where the partition's own
-# run takes them as black boxes: the off-grid Metal1 pins that it finds must all lie in the kit's
-# SRAM instances (scripts/check_drc_markers.py), on the last sign-off run of the top.
+# While the partition had no passing sign-off run, the top's DRC read the kit's SRAM layouts inside
+# the partitions' GDS, where the partition's own run takes them as black boxes: the off-grid Metal1
+# pins that it found had to lie in the kit's SRAM instances (scripts/check_drc_markers.py, rel-1).
+# With the partition signed off the top takes it as a black box, and the check has no marker to
+# place, which it counts as a failure; it is therefore not part of final-checks.
 TOP_DRC_DIR ?= build/signoff/saft_top/drc
 .PHONY: top-drc-markers
 top-drc-markers:

@@ -362,6 +362,58 @@ was then committed as that commit with the same flow inputs.
      - -3: TM2Fil.a1; -4: clean
      - -3: 24 passed, filler over 10 um; -4: 27 passed, failed only on a pending row that no
        longer failed (drc); saft_focus_closure.rst
+   * - signoff-focus-5
+     - a57d3aa tree
+     - saft_focus
+     - sign-off
+     - +0.095
+     - 0
+     - +0.001
+     - 0
+     - clean
+     - SIGNOFF PASS, 28 checks; saft_focus_closure.rst
+   * - top-final-2 to -5
+     - 30bc1ae to 0d0f067 trees
+     - saft_top
+     - finished, ECO on own extraction
+     - -0.288
+     - -0.288
+     - +0.037
+     - 0
+     - 0 markers
+     - rebuffer chain on the position path; -4's detailed route stopped; -5 is -3's routing with
+       the ECO; saft_top_signoff.rst
+   * - signoff-top-4
+     - a57d3aa tree
+     - saft_top
+     - sign-off
+     - -0.288
+     - not read
+     - -0.056 shift
+     - 0
+     - {TOP_DRC}
+     - {TOP_SUMMARY}; saft_top_signoff.rst
+   * - own-5
+     - a57d3aa tree
+     - both
+     - final netlists and DEFs
+     - -0.288 flat
+     - -0.288 flat
+     - 0.000 shift
+     - 
+     - 
+     - scan-shift 8 chains intact, xcheck 23 of 23, layout checks (utilization, diodes and the
+       top's spares open); flat timing lacks 49 drivers' parasitics in the flow's SPEF
+   * - ci-7
+     - 0d0f067
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed in 11 min 48 s
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are

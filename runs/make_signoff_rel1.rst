@@ -65,4 +65,7 @@ missing report):
    check_drc_markers: FAIL, 4096 markers of metal1_pin_Offgrid outside every instance of saft_focus_FILL_ACTIV
    check_drc_markers: FAIL, cannot read /nonexistent: Unable to open file: /nonexistent (errno=2) in ReportDatabase.load
 
-The item is listed in ``signoff/pending`` with a reason that starts with ``tool:``.
+The item was listed in ``signoff/pending`` with a reason that started with ``tool:``. Once the
+partition passed its own sign-off (signoff-focus-5), the top's run took the partition's GDS as a
+black box, and signoff-top-4's DRC found no such marker; the row went, and
+``make top-drc-markers`` left ``final-checks``, since it fails when there is no marker to place.

@@ -126,3 +126,38 @@ The electrical and timing misses have one cause with the partition's: nothing re
 database yet. The clock gate ``u_sequencer.u_fail_gate`` was moved by the tree builder about 1 mm
 from its enable logic, and its enable wire alone breaks the slew limit. Hold in shift mode is
 repaired only through the functional constraints.
+
+Closure pass (top-final-2 to -5, signoff-top-4)
+-----------------------------------------------
+
+The top took the partition's closure changes (``runs/saft_focus_closure.rst``): estimates with
+sign-off's capacitance, ``repair_design`` after the tree with 20% margins, setup repaired with
+0.3 ns of margin and hold with 0.06 ns, the final extraction scaled by 1.12, and the ECO on the
+routed database. Its flow constraints give ``scan_in`` and ``scan_en`` shift's earliest arrival,
+so that hold repair sees them. Placement's ``repair_design`` put 1,053 buffers on 341 nets.
+
+top-final-2 (build cache, 8 threads) routed with 0 overflow and 0 violations; its ECO read
+setup -0.305 ns, hold -0.055 ns and 2 capacitance misses on the routed extraction. The setup miss
+is ``u_position.high_water[1]`` to ``u_position.advance[10]``, behind 27 ``rebuffer`` cells in a
+row (2.7 ns) that ``repair_timing`` strung on it at the tree stage while its slack stood still:
+
+.. code-block:: text
+
+   10* |  0 |  4 |  5 | ... |  -0.441 | u_position.advance\[30\]$_DFF_P_/D
+   40* |  0 |  4 | 35 | ... |  -0.441 | u_position.advance\[30\]$_DFF_P_/D
+
+Removing such chains inside the ECO stopped global routing, which lost the removed buffers'
+pins (``GRT-0703``). The removal now runs at the tree stage (``flow/scripts/rebuffer_chains.tcl``),
+followed by setup repair by sizing and pin swaps only: in top-final-4 it removed 49 cells and the
+tree stage ended at +0.327 ns against its 0.3 ns margin. Detailed routing of top-final-4 then
+stood for 10 minutes on one worker at 40% of its fifth iteration (45 violations) and was stopped,
+since the session's time was short.
+
+signoff-top-4 therefore ran on top-final-3's routing (the tree stage without the chain removal),
+with the antenna ECO (0 nets left) and the timing ECO (2 buffers for the capacitance misses, 5
+hold buffers, 2 gates resized, 39 nets routed again, 0 violations) run by hand with the flow's
+commands, and ``make top-final`` for finishing (top-final-5). The ECO's own reading after it:
+
+.. code-block:: text
+
+   [INFO FLW-0980] extracted: setup -0.288 ns, hold 0.037 ns, slew misses 0, capacitance misses 0

@@ -14,31 +14,39 @@ where requests meet), [doc/plan.rst](doc/plan.rst) (structure, floorplan, clocki
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken through the whole flow once: the
-partition and the top are placed, clocked, routed with no DRC marker and no antenna violation,
-filled and streamed to GDS, the top's GDS holds the four partitions, and `signoff run` has run at
-both levels in all three modes. The RTL is frozen (doc/plan.rst, RTL freeze). What failed is listed
-in [signoff/pending](signoff/pending) with its figure and cause, and the table below gives every
+The design is **not signed off**. Both levels go through the whole flow from RTL to the filled
+GDS, and `make signoff` has run once from a clean checkout (rel-1, commit 31b5f24, 2 h 43 min on
+7 threads): both levels OPEN, every failure listed. The RTL is frozen (doc/plan.rst, RTL freeze);
+one change followed for a failing gate-level test (commit 346337b). What fails is listed in
+[signoff/pending](signoff/pending) with its figure and cause, and the table below gives every
 target with its measured figure.
 
-At the partition (signoff-focus-2), 23 checks pass, among them LVS, routing, antenna, grid, IR
-drop (0.43% against 0.8%), power, equivalence, gate-level simulation and coverage. Open there:
-setup and recovery at the slow corner (-0.62 ns at the SRAM enables, -0.31 ns on the reset
-fanout) and a 6 ps hold miss at the fast corner, slew at 95 SRAM input pins, clock slew at six
-registers, TopMetal2 density (the partition has no TopMetal2 of its own), the 52% utilization and
-the mutant bar. The repair that these need after routing is written (`flow/scripts/eco_timing.tcl`)
-but not yet part of the flow: tried once on a copy, it took setup to +0.45 ns with global-route
-estimates but left hold at -0.38 ns and 6 routing markers (eco-1).
+Since rel-1 the flow repairs against the capacitance that sign-off extracts (1.12 times the kit's
+OpenRCX rules, and 1.25 times the placement estimates on long nets), repairs slew and capacitance
+after the clock tree, and mends what still misses by an ECO on the routed database's own
+extraction ([runs/saft_focus_closure.rst](runs/saft_focus_closure.rst)). The partition's GDS
+carries TopMetal2 filler between the top's straps. These runs were made stage by stage in the
+build cache with the same make targets, not yet by one `make signoff` from a clean checkout.
 
-At the top (signoff-top-3 and signoff-top-rest), routing, grid, antenna, equivalence, crossings,
-coverage, the bench, power and IR drop pass (0.17% from six TopMetal2 taps a rail, with each
-partition's current drawn at its pins). Open there: setup -0.53 ns on the reset into a partition,
-hold misses of up to 0.14 ns in shift and 0.02 ns in func, slew at a clock gate's enable and 16
-drivers over 300 fF, one clock pin's slew, the partitions' GDS in LVS (it waits on the
-partition's DRC), gate-level simulation of the synthesized top from one random start, the levels
-check and the mutant bar. The top's DRC did not finish: after 70 minutes four of the six parts
-of the kit's extra rules were still running and the main rules had not started, and the run ended
-with the session, so the top has no DRC figure and no recorded row in runs/signoff.csv. Details are in [runs/saft_top_signoff.rst](runs/saft_top_signoff.rst).
+**saft_focus** (signoff-focus-4 and -5): `SIGNOFF PASS saft_focus: 28 passed`. Setup
++0.095 ns at the slow corner, hold +0.001 ns at the fast corner, no slew, capacitance or clock
+slew miss, DRC and LVS clean, IR drop 0.24%, 27.37 mW in the workload window, mutants 27 of 30
+and 18 of 20, coverage 100% of lines and branches. signoff-focus-4 passed every check on the same
+database and failed only on a pending row that the run had read before it was removed;
+signoff-focus-5 ran the whole list again. Open there only by the project's own checks: the 52%
+starting utilization (20.7%) and the boundary diodes' reach.
+
+**saft_top** (signoff-top-4): not signed off. 22 checks pass, among them routing, grid, antenna,
+equivalence, crossings, coverage, the bench, gate-level simulation (22 of 22 on the synthesized
+and final netlists, after the BIST collar fix), power and IR drop; electrical, clocks and LVS
+pass but for pending rows that no longer fail (the run read them before they were removed), and
+LVS now takes the signed-off partition as a black box. Open: setup -0.288 ns at one endpoint of
+the position path, behind a chain of 27 repair buffers that the tree stage now removes (the run
+that removes them was stopped in detailed routing, so this database predates it), hold -0.056 ns
+in shift at a synchronizer's input, and the mutant bar (23 of 30). DRC: the front-end, back-end and well decks found no marker; the density deck was still running when this was written.
+[runs/saft_top_signoff.rst](runs/saft_top_signoff.rst) has the details; rel-1's top DRC found
+4096 off-grid Metal1 pins, all inside the kit's SRAMs, which the top read through the partition's
+GDS before the partition passed ([runs/make_signoff_rel1.rst](runs/make_signoff_rel1.rst)).
 
 ![saft_top finished](runs/saft_top_final.png)
 
@@ -46,40 +54,40 @@ with the session, so the top has no DRC figure and no recorded row in runs/signo
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, `bench_ascan_cycles` | at most 1,100 cycles | 1,100 | signoff-focus-2, a957312 |
-| memory BIST, `bench_mbist_cycles` | at most 50,000 cycles | 36,034 | signoff-focus-2, a957312 |
-| egress latency, `bench_egress_cycles` | as specified, 17 cycles | 17 | signoff-focus-2, a957312 |
-| bench runs | all pass, under 40 s together | 10 of 10 pass at both levels; at gate level all pass on the partition's netlists and the top's final netlist, 3 fail on the synthesized top from one random start (open) | signoff-focus-2, signoff-top-rest |
-| line and branch coverage | 90%, 90% | partition 100% (376 of 376), 100% (142 of 142); top passes the check | signoff-focus-2, signoff-top-3 |
-| mutants, `saft_top` | 85% of 30, 70% of 20 | 70% (21 of 30, open), 75% | signoff-top-rest, 6b7b9ca tree |
-| mutants, `saft_focus` | 85% of 30, 70% of 20 | 83% (25 of 30, open) | signoff-focus-2, a957312 |
-| cells, `saft_focus` each | ceiling 30,000 (estimate 15,000) | 7,386 synthesized, 11,074 placed without fill, decap and spares | signoff-focus-2, own-3, a957312 |
-| partition outline | about 1,060 x 1,330 um | 1,000 x 1,410 um | signoff-focus-2, a957312 |
-| partition starting utilization | 52% | 20.5% (open) | own-3, a957312 |
+| throughput, `bench_ascan_cycles` | at most 1,100 cycles | 1,100 | signoff-focus-4, 30bc1ae tree |
+| memory BIST, `bench_mbist_cycles` | at most 50,000 cycles | 36,034 | signoff-focus-4, 30bc1ae tree |
+| egress latency, `bench_egress_cycles` | as specified, 17 cycles | 17 | signoff-focus-4, 30bc1ae tree |
+| bench runs | all pass, under 40 s together | 11 of 11 pass at both levels, with the memory fault run; at gate level 22 of 22 at the partition, 22 of 22 at the top | signoff-focus-4, signoff-top-4 |
+| line and branch coverage | 90%, 90% | partition 100% (376 of 376), 100% (142 of 142); top passes the check | signoff-focus-4, signoff-top-4 |
+| mutants, `saft_top` | 85% of 30, 70% of 20 | 77% (23 of 30, open), 17 of 20 in control logic (passes) | signoff-top-4 |
+| mutants, `saft_focus` | 85% of 30, 70% of 20 | 90% (27 of 30), 90% (18 of 20) | signoff-focus-4, 30bc1ae tree |
+| cells, `saft_focus` each | ceiling 30,000 (estimate 15,000) | 7,526 synthesized | signoff-focus-4, 30bc1ae tree |
+| partition outline | about 1,060 x 1,330 um | 1,000 x 1,410 um | signoff-focus-4, 30bc1ae tree |
+| partition starting utilization | 52% | 20.7% (open) | own-5, a57d3aa tree |
 | die | about 4,370 x 1,540 um, about 3:1 | 4,130 x 1,620 um, 2.55:1, 6.69 mm2 | top-final-1, a957312 tree |
-| partition global route | no overflow | 0 (from 2,997) | focus-route-1, ad83442 |
-| partition detailed route, antennas | no marker, no violation | 0 markers after 13 iterations, 0 antenna violations after the ECO (17 before) | focus-route-1, ad83442 |
-| partition clock tree, slow corner | SRAMs about 0.4 ns ahead of the register mean | 0.473 to 0.516 ns ahead, register skew 0.755 ns, mean 1.563 ns | focus-final-1, ad83442 |
-| partition setup / hold, sign-off | not negative | setup -0.621 ns, recovery -0.312 ns (slow), hold -0.006 ns (fast) (open) | signoff-focus-2, a957312 |
-| partition slew, capacitance, clock slew | Liberty and SDC limits | 95 SRAM pins over in slew, 2 in capacitance, 6 clock pins (open) | signoff-focus-2, a957312 |
-| partition IR drop | at most 0.8% | 0.434% | signoff-focus-2, a957312 |
-| partition power in the workload window | none stated | 27.28 mW (SRAMs 12.05, clock 8.68) | signoff-focus-2, a957312 |
-| partition DRC and LVS | no marker | LVS passes; DRC only TM2.c, TopMetal2 density (open) | signoff-focus-2, a957312 |
-| partition decap, filler, spares, boundary diodes | free sites decap, filler only where decap will not fit, spares 1% within 250 um | 0 empty sites, widest filler run 1.44 um, 1.49% spares within 221 um, 116 of 119 input diodes within 50 um (open) | own-3, a957312 |
+| partition global route | no overflow | 0 | focus-final-9, 692d391 |
+| partition detailed route, antennas | no marker, no violation | 0 markers after 7 iterations, 0 antenna violations after the ECO (10 before) | focus-final-9, 692d391 |
+| partition clock tree, slow corner | SRAMs about 0.4 ns ahead of the register mean | 0.415 to 0.459 ns ahead, register skew 0.685 ns, mean 1.626 ns | focus-final-12, 30bc1ae tree |
+| partition setup / hold, sign-off | not negative | setup +0.095 ns (slow), hold +0.001 ns (fast) | signoff-focus-4, 30bc1ae tree |
+| partition slew, capacitance, clock slew | Liberty and SDC limits | none over; clock slew at most 135 ps (typical) | signoff-focus-4, 30bc1ae tree |
+| partition IR drop | at most 0.8% | 0.241% VDD, 0.205% VSS | signoff-focus-4, 30bc1ae tree |
+| partition power in the workload window | none stated | 27.37 mW | signoff-focus-4, 30bc1ae tree |
+| partition DRC and LVS | no marker | both pass, TopMetal2 filler 25.7% | signoff-focus-4, 30bc1ae tree |
+| partition decap, filler, spares, boundary diodes | free sites decap, filler only where decap will not fit, spares 1% within 250 um | 0 empty sites, widest filler run 1.44 um, 1.43% spares within 221 um, 80 of 119 input diodes within 50 um (open) | own-5, a57d3aa tree |
 | cells, `saft_top` own | ceiling 22,000 (estimate 11,000) | 7,267 synthesized, 11,037 placed without fill and decap | top-final-1, own-3, 6f90288 tree |
 | cells, all levels | estimate 71,000 | 36,811 synthesized, about 55,300 placed without fill, decap and spares | signoff-focus-2, own-3 |
-| top global and detailed route | no overflow, no marker | 0 overflow, 0 markers after 5 iterations, 11 antenna nets mended by the ECO | top-final-1, a957312 tree |
-| top clock tree, partitions' latency allowed for | partitions' registers at the top's register mean | clk pins plus the partition's tree -0.078 to -0.057 ns (slow), +0.064 to +0.075 ns (fast) from the mean; register skew 0.770 ns | top-final-1, a957312 tree |
-| top setup / hold, sign-off | not negative | setup -0.530 ns at 1 endpoint (reset into a partition), hold -0.019 ns (func, fast), -0.144 ns (shift) (open) | signoff-top-3, 6b7b9ca tree |
-| top slew, capacitance, clock slew | Liberty and SDC limits | 6 pins over in slew (a clock gate's enable), 16 drivers over 300 fF, 1 clock pin (open) | signoff-top-3, 6b7b9ca tree |
-| top LVS, routing, grid, antenna, equivalence | pass | routing, grid, antenna, equiv pass; LVS passes but for the partition's GDS, which waits on the partition's DRC (open) | signoff-top-3, 6b7b9ca tree |
-| top spares and boundary diodes | 1% within 250 um; a diode at each partition input and each gate a partition drives | 0.94% within 227 um (open); 459 of 476 partition inputs (open), 299 of 299 gates | own-3, 6f90288 tree |
-| flat timing across the hierarchy (`make flat-timing`) | no setup or hold miss | setup -0.676 ns at 141 endpoints (the partitions' reset recovery), hold -0.405 ns in shift (slow), -0.025 ns in func (fast) (open) | own-4, 6b7b9ca tree |
+| top global and detailed route | no overflow, no marker | 0 overflow, 0 markers after 5 iterations; antenna ECO 0 nets left; timing ECO 39 nets routed again, 0 markers | top-final-3, -5, 30bc1ae and a57d3aa trees |
+| top clock tree, partitions' latency allowed for | partitions' registers at the top's register mean | clk pins 1.713 to 1.731 ns plus 1.626 ns inside the partition, against a top register mean of 3.564 ns (slow, tree stage) | top-final-3, 30bc1ae tree |
+| top setup / hold, sign-off | not negative | setup -0.288 ns at 1 endpoint (the position path behind a chain of 27 repair buffers), hold -0.056 ns in shift (fast) at 3 endpoints (open); func and bist hold pass | signoff-top-4, a57d3aa tree |
+| top slew, capacitance, clock slew | Liberty and SDC limits | none over | signoff-top-4, a57d3aa tree |
+| top LVS, routing, grid, antenna, equivalence | pass | all pass; LVS takes the signed-off partition as a black box (its row in signoff/pending had not yet been removed when the run read it) | signoff-top-4, a57d3aa tree |
+| top spares and boundary diodes | 1% within 250 um; a diode at each partition input and each gate a partition drives | 0.89% within 227 um (open); 459 of 476 partition inputs (open), 299 of 299 gates | own-5, a57d3aa tree |
+| flat timing across the hierarchy (`make flat-timing`) | no setup or hold miss | setup -0.288 ns at 1 endpoint (the top's position path), hold not negative in any mode; 49 drivers without parasitics in the flow's SPEF (open) | own-5, a57d3aa tree |
 | top IR drop, 6 TopMetal2 taps a rail | at most 0.8% | 0.173% VDD, 0.16% VSS, each partition drawing its own 27.28 mW at its TopMetal1 pins | signoff-top-rest, 6b7b9ca tree |
 | top power in the workload window | none stated | 123.42 mW, of which the four partitions 109.11 | signoff-top-rest, 6b7b9ca tree |
-| gate-level bench, top | every run passes on the synthesized and final netlists | final netlist passes; synthesized netlist fails mbist, reset_tap, bist_traffic from one random start (open) | signoff-top-rest, 6b7b9ca tree |
-| scan chains through both levels (`make scan-shift`) | 8 chains intact | 8 chains of 887 to 889 flops intact on the final netlists | own-3, a957312 tree |
-| no control output unknown after reset (`make xcheck`) | none | 23 of 23 known on the final netlists | own-3, a957312 tree |
+| gate-level bench, top | every run passes on the synthesized and final netlists | 22 of 22 (11 runs on each netlist, from three random starts and all ones) | signoff-top-4, a57d3aa tree |
+| scan chains through both levels (`make scan-shift`) | 8 chains intact | 8 chains intact on the final netlists (2,755 tck cycles) | own-5, a57d3aa tree |
+| no control output unknown after reset (`make xcheck`) | none | 23 of 23 known on the final netlists | own-5, a57d3aa tree |
 
 The runs are listed in [runs/README.rst](runs/README.rst). Placed timing uses placement
 parasitics and ideal clocks, with scan flops, clock gates, 5% derates and 0.25 ns setup
@@ -128,8 +136,8 @@ From a clean checkout of 31b5f24 it took 2 h 43 min on 7 threads (rel-1,
 | `make xcheck` | four-state simulation of reset and idle, with no control output or partition output unknown |
 | `make flat-timing` | setup and hold of the top and its four partitions linked flat, every mode at both corners |
 | `make own-checks` | `scan-shift`, `xcheck` and `flat-timing`, on the placed databases unless `CHECK_*_NETLIST` and `CHECK_*_SPEF` are given |
-| `make final-checks` | `own-checks` on the final netlists and parasitics, the floorplan and layout checks on the final DEFs, and `top-drc-markers` |
-| `make top-drc-markers` | where the top's off-grid Metal1 pin markers lie: each must be inside a kit SRAM (`scripts/check_drc_markers.py`) |
+| `make final-checks` | `own-checks` on the final netlists and parasitics, and the floorplan and layout checks on the final DEFs |
+| `make top-drc-markers` | where the top's off-grid Metal1 pin markers lie: each must be inside a kit SRAM (`scripts/check_drc_markers.py`); used on rel-1, before the partition was signed off |
 | `make signoff` | everything above to the GDS, then `signoff run` at both levels and `final-checks` |
 | `make ci` | the continuous integration checks |
 
