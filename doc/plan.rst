@@ -626,5 +626,21 @@ RTL freeze
 The RTL is frozen. Its files last changed at commit 1635fe5 (the memory BIST collars), and the
 routing, clock tree and finishing of both levels since then asked for no RTL change. An RTL
 change now needs a reason from a report, a review finding or a failing test, named in its commit.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - commit
+     - change
+     - reason
+   * - 346337b
+     - the BIST collar's clock gate is also enabled while ``rst_n`` is low
+       (``saft_mbist_collar``)
+     - sign-off's gate-level runs of the synthesized top failed from one random start on the
+       ``BIST_EN`` assertion: with ``rst_n`` low from time zero, the collar's registers saw no
+       reset edge in a two-state simulation and kept a random ``MEN``
 The bench covers the frozen RTL above the 90% line and branch bars at both levels, and CI runs
 ``signoff run --only lock,design,bench,coverage,mutants`` on every commit.
