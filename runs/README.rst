@@ -391,8 +391,8 @@ was then committed as that commit with the same flow inputs.
      - not read
      - -0.056 shift
      - 0
-     - {TOP_DRC}
-     - {TOP_SUMMARY}; saft_top_signoff.rst
+     - clean (main rules)
+     - 25 passed; lvs, clocks, electrical and levels failed only on pending rows that no longer failed; slack and mutants open; IR 0.169%, 123.9 mW; saft_top_signoff.rst
    * - own-5
      - a57d3aa tree
      - both

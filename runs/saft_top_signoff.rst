@@ -161,3 +161,24 @@ commands, and ``make top-final`` for finishing (top-final-5). The ECO's own read
 .. code-block:: text
 
    [INFO FLW-0980] extracted: setup -0.288 ns, hold 0.037 ns, slew misses 0, capacitance misses 0
+
+signoff-top-4, with ``--record``:
+
+.. code-block:: text
+
+   OPEN  slack        56 of 60 items passed
+           fail setup/func/slow_1p08V_125C: -0.28774 ns (at least 0), u_position.high_water[1]$_DFF_PN0_/Q to u_position.advance[10]$_DFF_P_/D; 1 of 3748 endpoints miss
+           fail hold/shift/fast_1p32V_m40C: -0.056413 ns (at least 0), u_sequencer.snapshot_ack$_DFF_PN0_/Q to u_tap.u_ack_sync.stage1$_DFF_PN0_/D; 3 of 5316 endpoints miss
+   PASS  gatesim      22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+           note: black boxes, not checked inside: saft_focus (passed in .../signoff/saft_focus/report.json)
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
+   SIGNOFF FAIL saft_top (not signed off): 25 passed; failed: lvs, clocks, electrical, levels; open: mutants, slack
+
+lvs, clocks, electrical and levels failed only with ``nothing fails under the pending row``: the
+run read ``signoff/pending`` before those rows were removed, and every other item under them
+passed. Power in the workload window is 123.9 mW; the static drop from the six TopMetal2 taps a
+rail is 0.169% (VDD) and 0.163% (VSS). The top's DRC (main rules, 41 minutes) takes the partition
+as a black box now that the partition's own run passes, so the kit's SRAM layouts inside it are
+no longer read at this level.

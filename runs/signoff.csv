@@ -16,3 +16,21 @@ saft_focus,setup_slack_ns,0.094937
 saft_focus,synth_cells,7526
 saft_focus,timed_endpoints,13161
 saft_focus,wire_length_um,918441
+saft_top,bench_ascan_cycles,1100
+saft_top,bench_egress_cycles,17
+saft_top,bench_mbist_cycles,36034
+saft_top,bench_window_from_ns,348265
+saft_top,bench_window_to_ns,350415
+saft_top,cell_area_um2,218904
+saft_top,core_area_um2,6.58788e+06
+saft_top,die_area_um2,6.6906e+06
+saft_top,excepted_endpoints,1382
+saft_top,exceptions,31
+saft_top,hold_slack_ns,-0.056413
+saft_top,max_delays_ns,18.333
+saft_top,period_ns,8.333
+saft_top,power_mw,123.896
+saft_top,setup_slack_ns,-0.287742
+saft_top,synth_cells,7619
+saft_top,timed_endpoints,14545
+saft_top,wire_length_um,1.30371e+06

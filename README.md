@@ -36,14 +36,16 @@ database and failed only on a pending row that the run had read before it was re
 signoff-focus-5 ran the whole list again. Open there only by the project's own checks: the 52%
 starting utilization (20.7%) and the boundary diodes' reach.
 
-**saft_top** (signoff-top-4): not signed off. 22 checks pass, among them routing, grid, antenna,
-equivalence, crossings, coverage, the bench, gate-level simulation (22 of 22 on the synthesized
-and final netlists, after the BIST collar fix), power and IR drop; electrical, clocks and LVS
-pass but for pending rows that no longer fail (the run read them before they were removed), and
-LVS now takes the signed-off partition as a black box. Open: setup -0.288 ns at one endpoint of
+**saft_top** (signoff-top-4): `SIGNOFF FAIL saft_top (not signed off): 25 passed; failed: lvs,
+clocks, electrical, levels; open: mutants, slack`. The four failed checks failed only on pending
+rows that no longer failed (the run read them before they were removed); every item under them
+passed. Among the 25 are DRC (main rules, no marker), routing, grid, antenna, equivalence,
+crossings, coverage, the bench, gate-level simulation (22 of 22 on the synthesized and final
+netlists, after the BIST collar fix), power (123.9 mW) and IR drop (0.169%); DRC and LVS take the
+signed-off partition as a black box. Open: setup -0.288 ns at one endpoint of
 the position path, behind a chain of 27 repair buffers that the tree stage now removes (the run
 that removes them was stopped in detailed routing, so this database predates it), hold -0.056 ns
-in shift at a synchronizer's input, and the mutant bar (23 of 30). DRC: the front-end, back-end and well decks found no marker; the density deck was still running when this was written.
+in shift at a synchronizer's input, and the mutant bar (23 of 30).
 [runs/saft_top_signoff.rst](runs/saft_top_signoff.rst) has the details; rel-1's top DRC found
 4096 off-grid Metal1 pins, all inside the kit's SRAMs, which the top read through the partition's
 GDS before the partition passed ([runs/make_signoff_rel1.rst](runs/make_signoff_rel1.rst)).
@@ -74,8 +76,8 @@ GDS before the partition passed ([runs/make_signoff_rel1.rst](runs/make_signoff_
 | partition power in the workload window | none stated | 27.37 mW | signoff-focus-4, 30bc1ae tree |
 | partition DRC and LVS | no marker | both pass, TopMetal2 filler 25.7% | signoff-focus-4, 30bc1ae tree |
 | partition decap, filler, spares, boundary diodes | free sites decap, filler only where decap will not fit, spares 1% within 250 um | 0 empty sites, widest filler run 1.44 um, 1.43% spares within 221 um, 80 of 119 input diodes within 50 um (open) | own-5, a57d3aa tree |
-| cells, `saft_top` own | ceiling 22,000 (estimate 11,000) | 7,267 synthesized, 11,037 placed without fill and decap | top-final-1, own-3, 6f90288 tree |
-| cells, all levels | estimate 71,000 | 36,811 synthesized, about 55,300 placed without fill, decap and spares | signoff-focus-2, own-3 |
+| cells, `saft_top` own | ceiling 22,000 (estimate 11,000) | 7,619 synthesized, 12,417 placed without fill, decap and spares | signoff-top-4, own-5, a57d3aa tree |
+| cells, all levels | estimate 71,000 | 37,723 synthesized (7,619 and 4 x 7,526) | signoff-focus-4, signoff-top-4 |
 | top global and detailed route | no overflow, no marker | 0 overflow, 0 markers after 5 iterations; antenna ECO 0 nets left; timing ECO 39 nets routed again, 0 markers | top-final-3, -5, 30bc1ae and a57d3aa trees |
 | top clock tree, partitions' latency allowed for | partitions' registers at the top's register mean | clk pins 1.713 to 1.731 ns plus 1.626 ns inside the partition, against a top register mean of 3.564 ns (slow, tree stage) | top-final-3, 30bc1ae tree |
 | top setup / hold, sign-off | not negative | setup -0.288 ns at 1 endpoint (the position path behind a chain of 27 repair buffers), hold -0.056 ns in shift (fast) at 3 endpoints (open); func and bist hold pass | signoff-top-4, a57d3aa tree |
@@ -83,8 +85,8 @@ GDS before the partition passed ([runs/make_signoff_rel1.rst](runs/make_signoff_
 | top LVS, routing, grid, antenna, equivalence | pass | all pass; LVS takes the signed-off partition as a black box (its row in signoff/pending had not yet been removed when the run read it) | signoff-top-4, a57d3aa tree |
 | top spares and boundary diodes | 1% within 250 um; a diode at each partition input and each gate a partition drives | 0.89% within 227 um (open); 459 of 476 partition inputs (open), 299 of 299 gates | own-5, a57d3aa tree |
 | flat timing across the hierarchy (`make flat-timing`) | no setup or hold miss | setup -0.288 ns at 1 endpoint (the top's position path), hold not negative in any mode; 49 drivers without parasitics in the flow's SPEF (open) | own-5, a57d3aa tree |
-| top IR drop, 6 TopMetal2 taps a rail | at most 0.8% | 0.173% VDD, 0.16% VSS, each partition drawing its own 27.28 mW at its TopMetal1 pins | signoff-top-rest, 6b7b9ca tree |
-| top power in the workload window | none stated | 123.42 mW, of which the four partitions 109.11 | signoff-top-rest, 6b7b9ca tree |
+| top IR drop, 6 TopMetal2 taps a rail | at most 0.8% | 0.169% VDD, 0.163% VSS, each partition drawing its own 27.37 mW at its TopMetal1 pins | signoff-top-4, a57d3aa tree |
+| top power in the workload window | none stated | 123.9 mW | signoff-top-4, a57d3aa tree |
 | gate-level bench, top | every run passes on the synthesized and final netlists | 22 of 22 (11 runs on each netlist, from three random starts and all ones) | signoff-top-4, a57d3aa tree |
 | scan chains through both levels (`make scan-shift`) | 8 chains intact | 8 chains intact on the final netlists (2,755 tck cycles) | own-5, a57d3aa tree |
 | no control output unknown after reset (`make xcheck`) | none | 23 of 23 known on the final netlists | own-5, a57d3aa tree |
