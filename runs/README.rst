@@ -414,6 +414,16 @@ was then committed as that commit with the same flow inputs.
      - not run
      - not run
      - clean checkout with an empty HOME, passed in 11 min 48 s
+   * - ci-8
+     - 2ab68de
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed in 8 min 42 s
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are
