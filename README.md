@@ -56,30 +56,33 @@ GDS before the partition passed ([runs/make_signoff_rel1.rst](runs/make_signoff_
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, `bench_ascan_cycles` | at most 1,100 cycles | 1,100 | signoff-focus-4, 30bc1ae tree |
-| memory BIST, `bench_mbist_cycles` | at most 50,000 cycles | 36,034 | signoff-focus-4, 30bc1ae tree |
-| egress latency, `bench_egress_cycles` | as specified, 17 cycles | 17 | signoff-focus-4, 30bc1ae tree |
-| bench runs | all pass, under 40 s together | 11 of 11 pass at both levels, with the memory fault run; at gate level 22 of 22 at the partition, 22 of 22 at the top | signoff-focus-4, signoff-top-4 |
-| line and branch coverage | 90%, 90% | partition 100% (376 of 376), 100% (142 of 142); top passes the check | signoff-focus-4, signoff-top-4 |
-| mutants, `saft_top` | 85% of 30, 70% of 20 | 77% (23 of 30, open), 17 of 20 in control logic (passes) | signoff-top-4 |
-| mutants, `saft_focus` | 85% of 30, 70% of 20 | 90% (27 of 30), 90% (18 of 20) | signoff-focus-4, 30bc1ae tree |
-| cells, `saft_focus` each | ceiling 30,000 (estimate 15,000) | 7,526 synthesized | signoff-focus-4, 30bc1ae tree |
-| partition outline | about 1,060 x 1,330 um | 1,000 x 1,410 um | signoff-focus-4, 30bc1ae tree |
+| sign-off verdict, `saft_focus` | SIGNOFF PASS | SIGNOFF PASS, 28 checks (closed) | signoff-focus-5, a57d3aa tree |
+| sign-off verdict, `saft_top` | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; slack and mutants open; lvs, clocks, electrical and levels failed only on pending rows removed after the run read them | signoff-top-4, a57d3aa tree |
+| top DRC | no marker | none, main rules; the extra rules are left out, as the tool does at a release of over 10,000 cells | signoff-top-4, a57d3aa tree |
+| throughput, `bench_ascan_cycles` | at most 1,100 cycles | 1,100 | signoff-focus-5, a57d3aa tree |
+| memory BIST, `bench_mbist_cycles` | at most 50,000 cycles | 36,034 | signoff-focus-5, a57d3aa tree |
+| egress latency, `bench_egress_cycles` | as specified, 17 cycles | 17 | signoff-focus-5, a57d3aa tree |
+| bench runs | all pass, under 40 s together | 11 of 11 pass at both levels, with the memory fault run; at gate level 22 of 22 at the partition, 22 of 22 at the top | signoff-focus-5, signoff-top-4, a57d3aa tree |
+| line and branch coverage | 90%, 90% | partition 100% (376 of 376), 100% (142 of 142); top passes the check | signoff-focus-5, signoff-top-4, a57d3aa tree |
+| mutants, `saft_top` | 85% of 30, 70% of 20 | 77% (23 of 30, open), 85% (17 of 20) | signoff-top-4, a57d3aa tree |
+| mutants, `saft_focus` | 85% of 30, 70% of 20 | 90% (27 of 30), 90% (18 of 20) | signoff-focus-5, a57d3aa tree |
+| cells, `saft_focus` each | ceiling 30,000 (estimate 15,000) | 7,526 synthesized | signoff-focus-5, a57d3aa tree |
+| partition outline | about 1,060 x 1,330 um | 1,000 x 1,410 um | signoff-focus-5, a57d3aa tree |
 | partition starting utilization | 52% | 20.7% (open) | own-5, a57d3aa tree |
 | die | about 4,370 x 1,540 um, about 3:1 | 4,130 x 1,620 um, 2.55:1, 6.69 mm2 | top-final-1, a957312 tree |
 | partition global route | no overflow | 0 | focus-final-9, 692d391 |
 | partition detailed route, antennas | no marker, no violation | 0 markers after 7 iterations, 0 antenna violations after the ECO (10 before) | focus-final-9, 692d391 |
 | partition clock tree, slow corner | SRAMs about 0.4 ns ahead of the register mean | 0.415 to 0.459 ns ahead, register skew 0.685 ns, mean 1.626 ns | focus-final-12, 30bc1ae tree |
-| partition setup / hold, sign-off | not negative | setup +0.095 ns (slow), hold +0.001 ns (fast) | signoff-focus-4, 30bc1ae tree |
-| partition slew, capacitance, clock slew | Liberty and SDC limits | none over; clock slew at most 135 ps (typical) | signoff-focus-4, 30bc1ae tree |
-| partition IR drop | at most 0.8% | 0.241% VDD, 0.205% VSS | signoff-focus-4, 30bc1ae tree |
-| partition power in the workload window | none stated | 27.37 mW | signoff-focus-4, 30bc1ae tree |
-| partition DRC and LVS | no marker | both pass, TopMetal2 filler 25.7% | signoff-focus-4, 30bc1ae tree |
+| partition setup / hold, sign-off | not negative | setup +0.095 ns (slow), hold +0.001 ns (fast) | signoff-focus-5, a57d3aa tree |
+| partition slew, capacitance, clock slew | Liberty and SDC limits | none over; clock slew at most 135 ps (typical) | signoff-focus-5, a57d3aa tree |
+| partition IR drop | at most 0.8% | 0.241% VDD, 0.205% VSS | signoff-focus-5, a57d3aa tree |
+| partition power in the workload window | none stated | 27.37 mW | signoff-focus-5, a57d3aa tree |
+| partition DRC and LVS | no marker | both pass, TopMetal2 filler 25.7% | signoff-focus-5, a57d3aa tree |
 | partition decap, filler, spares, boundary diodes | free sites decap, filler only where decap will not fit, spares 1% within 250 um | 0 empty sites, widest filler run 1.44 um, 1.43% spares within 221 um, 80 of 119 input diodes within 50 um (open) | own-5, a57d3aa tree |
 | cells, `saft_top` own | ceiling 22,000 (estimate 11,000) | 7,619 synthesized, 12,417 placed without fill, decap and spares | signoff-top-4, own-5, a57d3aa tree |
-| cells, all levels | estimate 71,000 | 37,723 synthesized (7,619 and 4 x 7,526) | signoff-focus-4, signoff-top-4 |
+| cells, all levels | estimate 71,000 | 37,723 synthesized (7,619 and 4 x 7,526) | signoff-focus-5, signoff-top-4, a57d3aa tree |
 | top global and detailed route | no overflow, no marker | 0 overflow, 0 markers after 5 iterations; antenna ECO 0 nets left; timing ECO 39 nets routed again, 0 markers | top-final-3, -5, 30bc1ae and a57d3aa trees |
-| top clock tree, partitions' latency allowed for | partitions' registers at the top's register mean | clk pins 1.713 to 1.731 ns plus 1.626 ns inside the partition, against a top register mean of 3.564 ns (slow, tree stage) | top-final-3, 30bc1ae tree |
+| top clock tree, partitions' latency allowed for | partitions' registers at the top's register mean | clk pins 1.713 to 1.731 ns plus 1.626 ns inside the partition, so the partitions' registers are 0.207 to 0.225 ns ahead of the top's register mean of 3.564 ns (slow, tree stage; open, no sign-off check fails on it) | top-final-3, 30bc1ae tree |
 | top setup / hold, sign-off | not negative | setup -0.288 ns at 1 endpoint (the position path behind a chain of 27 repair buffers), hold -0.056 ns in shift (fast) at 3 endpoints (open); func and bist hold pass | signoff-top-4, a57d3aa tree |
 | top slew, capacitance, clock slew | Liberty and SDC limits | none over | signoff-top-4, a57d3aa tree |
 | top LVS, routing, grid, antenna, equivalence | pass | all pass; LVS takes the signed-off partition as a black box (its row in signoff/pending had not yet been removed when the run read it) | signoff-top-4, a57d3aa tree |
