@@ -113,8 +113,6 @@ if {$::env(BLOCK_TOP_METAL1)} {
 }
 remove_fillers
 global_route -start_incremental
-
-
 if {$slews || $caps} {
   repair_design
   upsize_macro_feeds
