@@ -99,18 +99,26 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 # A register that the tree hung directly on a moved buffer's net is now a long wire away from
 # it (one left 207 ps of clock slew at the typical corner). It joins the nearest leaf net of its
-# zone that has room under the fanout limit, as its neighbours are.
+# zone that has room under the fanout limit, as its neighbours are, and only one of the same
+# tree: a leaf behind a clock gate would change what the register does.
+proc tree_root {name} {
+  if {![regexp {^clkbuf_(?:leaf_)?[0-9_]*_([A-Za-z].*)$} $name -> root]} {
+    return ""
+  }
+  return $root
+}
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set output [$net getFirstOutput]
   if {$output eq "NULL" || ![string match clkbuf_leaf_* [[$output getInst] getName]]} continue
   lassign [center [[$output getInst] getBBox]] x y
-  lappend leaves [list $net $x $y [clock_zone $x $y]]
+  lappend leaves [list $net $x $y [clock_zone $x $y] [tree_root [[$output getInst] getName]]]
 }
 set rehung 0
 set reach [ord::microns_to_dbu 200]
 foreach driver $::moved_drivers {
+  set root [tree_root [$driver getName]]
   set net [[$driver findITerm X] getNet]
   lassign [center [$driver getBBox]] driver_x driver_y
   foreach iterm [$net getITerms] {
@@ -122,8 +130,9 @@ foreach driver $::moved_drivers {
     set zone [clock_zone $x $y]
     set best ""
     foreach leaf $leaves {
-      lassign $leaf leaf_net leaf_x leaf_y leaf_zone
-      if {$leaf_zone ne $zone || [llength [$leaf_net getITerms]] > 8} continue
+      lassign $leaf leaf_net leaf_x leaf_y leaf_zone leaf_root
+      if {$leaf_zone ne $zone || $leaf_root ne $root || $root eq ""} continue
+      if {[llength [$leaf_net getITerms]] > 8} continue
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$best eq "" || $distance < [lindex $best 1]} {
         set best [list $leaf_net $distance]
