@@ -185,3 +185,13 @@ signoff-focus-5:
          corners, electrical, slack, power, lvs, exceptions, clocks, constrained, sdc, routing,
          macros, bench, ir, coverage, rtl, gatesim, mutants, drc
    SIGNOFF PASS saft_focus: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Found on reading the diff after the runs
+----------------------------------------
+
+``cts_repair.tcl`` moved a register from a moved buffer's net to the nearest leaf net of its zone
+without asking whether that leaf belonged to the same tree; a leaf behind a clock gate would have
+changed the register's function. It now takes only a leaf of the same tree (commit 1d18ae3). The
+netlist of focus-final-12 (7 registers moved) passes equivalence and the gate-level runs of
+signoff-focus-5, but which tree each register joined was not read, and the restricted script has
+not been run through the flow.
