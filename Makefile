@@ -8,7 +8,7 @@ all: focus
 # A stage reruns when the hash of its inputs changes: the files it reads, its own section of the
 # level's config.mk, the previous stage's hash and the variables given on the command line. Dates
 # play no part, and ORFS's do- targets then run the stage unconditionally.
-stage_overrides = $(filter-out NUM_CORES=% SIGNOFF_CORES=% SIGNOFF_ARGS=%,$(MAKEOVERRIDES))
+stage_overrides = $(filter-out NUM_CORES=% SIGNOFF_CORES=% SIGNOFF_ARGS=% FOCUS_VIEWS_FROM=%,$(MAKEOVERRIDES))
 
 # $(1) level, $(2) stage, $(3) files, $(4) config sections, $(5) previous stage
 define stage_hash
@@ -58,7 +58,7 @@ saft_focus_rtl = $(shell python3 -c \
 saft_focus_synth_files = $(saft_focus_rtl) constraints/saft_focus.func.sdc \
   flow/scripts/synth_keep_gates.tcl flow/scripts/synth_report.tcl
 saft_focus_floorplan_files = flow/scripts/fastroute.tcl flow/scripts/tracks.tcl flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl \
-  flow/scripts/pin_place.tcl flow/scripts/rows.tcl flow/scripts/pdn.tcl flow/scripts/pdn_pins.tcl
+  flow/scripts/pin_place.tcl flow/scripts/rows.tcl flow/scripts/pdn.tcl flow/scripts/pdn_pins.tcl flow/scripts/diode_spots.tcl
 saft_focus_place_files = flow/scripts/band_regions.tcl flow/scripts/place_restore.tcl flow/scripts/scan_stitch.tcl flow/scripts/band_adopt.tcl \
   flow/scripts/place_supplies.tcl flow/scripts/spares.tcl flow/scripts/set_rc.tcl
 $(eval $(call orfs_level,saft_focus,focus))
@@ -182,25 +182,30 @@ focus-tree-report:
 eco_environment = PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) RC=$(CURDIR)/flow/scripts/set_rc.tcl \
   RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules \
   RCX_CAP_SCALE=$(shell sed -n 's/^export RCX_CAP_SCALE = //p' $(saft_focus_config)) HOLD_MARGIN=0.03
+# $(1) reports, $(2) settings, $(3) level. Each mode is repaired on an extraction of its own, with
+# the functional mode last, so that its setup repair has the last word.
 define eco_stage
 rm -f $@.eco
-$(eco_environment) STEP=extract DB=$@ SPEF=$(1)/eco_routed.spef $(openroad_run) flow/scripts/eco_timing.tcl \
-  > $(1)/eco_extract.log 2>&1 || { tail -5 $(1)/eco_extract.log; rm -f $@; exit 1; }
-$(eco_environment) $(2) STEP=repair DB=$@ DB_OUT=$@.eco SPEF=$(1)/eco_routed.spef \
-  $(openroad_run) flow/scripts/eco_timing.tcl > $(1)/eco_timing.log 2>&1 || \
-  { grep -E "FLW|Error" $(1)/eco_timing.log; rm -f $@ $@.eco; exit 1; }
-grep -E "FLW-098[0-2]" $(1)/eco_timing.log
-if [ -f $@.eco ]; then \
-  mv $@.eco $@ && \
-  $(eco_environment) STEP=extract DB=$@ SPEF=$(1)/eco_repaired.spef $(openroad_run) flow/scripts/eco_timing.tcl \
-    > $(1)/eco_extract_repaired.log 2>&1 && \
-  $(eco_environment) $(2) STEP=report DB=$@ SPEF=$(1)/eco_repaired.spef $(openroad_run) flow/scripts/eco_timing.tcl \
-    > $(1)/eco_report.log 2>&1 && grep FLW-0980 $(1)/eco_report.log || { rm -f $@; exit 1; }; \
-fi
+for mode in shift bist func; do \
+  $(eco_environment) STEP=extract DB=$@ SPEF=$(1)/eco_routed.spef $(openroad_run) flow/scripts/eco_timing.tcl \
+    > $(1)/eco_extract_$$mode.log 2>&1 || { tail -5 $(1)/eco_extract_$$mode.log; rm -f $@; exit 1; }; \
+  $(eco_environment) $(2) MODE=$$mode SDC=constraints/$(3).$$mode.sdc STEP=repair DB=$@ DB_OUT=$@.eco \
+    SPEF=$(1)/eco_routed.spef $(openroad_run) flow/scripts/eco_timing.tcl > $(1)/eco_timing_$$mode.log 2>&1 || \
+    { grep -E "FLW|Error" $(1)/eco_timing_$$mode.log; rm -f $@ $@.eco; exit 1; }; \
+  grep -E "FLW-098[0-2]" $(1)/eco_timing_$$mode.log; \
+  if [ -f $@.eco ]; then mv $@.eco $@; fi; \
+done
+$(eco_environment) STEP=extract DB=$@ SPEF=$(1)/eco_repaired.spef $(openroad_run) flow/scripts/eco_timing.tcl \
+  > $(1)/eco_extract_repaired.log 2>&1 || { rm -f $@; exit 1; }
+for mode in shift bist func; do \
+  $(eco_environment) $(2) MODE=$$mode SDC=constraints/$(3).$$mode.sdc STEP=report DB=$@ SPEF=$(1)/eco_repaired.spef \
+    $(openroad_run) flow/scripts/eco_timing.tcl > $(1)/eco_report_$$mode.log 2>&1 && \
+    grep FLW-0980 $(1)/eco_report_$$mode.log || { rm -f $@; exit 1; }; \
+done
 endef
-saft_focus_route_files = flow/scripts/fastroute.tcl flow/scripts/route_prepare.tcl flow/scripts/route_antennas.tcl \
+saft_focus_route_files = flow/scripts/fastroute.tcl flow/scripts/route_prepare.tcl flow/scripts/diode_spots.tcl flow/scripts/route_antennas.tcl \
   flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/route_antenna_eco.tcl \
-  flow/scripts/eco_timing.tcl flow/scripts/column_foot.tcl constraints/saft_focus.func.sdc
+  flow/scripts/eco_timing.tcl flow/scripts/column_foot.tcl $(wildcard constraints/saft_focus.*.sdc)
 $(eval $(call stage_hash,saft_focus,route,$(saft_focus_route_files),libraries routing,cts))
 
 $(focus_routed): build/saft_focus/stamps/route.sha $(focus_tree)
@@ -208,8 +213,8 @@ $(focus_routed): build/saft_focus/stamps/route.sha $(focus_tree)
 	DB=$@ BLOCK_TOP_METAL1=1 $(openroad_run) flow/scripts/route_antenna_eco.tcl > $(focus_reports)/route_antenna_eco.log 2>&1 || \
 	  { grep -E "FLW|Error" $(focus_reports)/route_antenna_eco.log; rm -f $@; exit 1; }
 	grep FLW-0961 $(focus_reports)/route_antenna_eco.log
-	$(call eco_stage,$(focus_reports),BLOCK_TOP_METAL1=1 SDC=constraints/saft_focus.func.sdc SLOW_LIBS="$(check_libs_slow)" \
-	  FAST_LIBS="$(check_libs_fast)" ROUTE_SCRIPTS="flow/scripts/fastroute.tcl flow/scripts/column_foot.tcl")
+	$(call eco_stage,$(focus_reports),BLOCK_TOP_METAL1=1 SLOW_LIBS="$(check_libs_slow)" \
+	  FAST_LIBS="$(check_libs_fast)" ROUTE_SCRIPTS="flow/scripts/fastroute.tcl flow/scripts/column_foot.tcl",saft_focus)
 
 # metal fill, final report, netlist, parasitics and GDS, then front-end fill in the GDS
 saft_focus_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py flow/scripts/final_extraction.tcl
@@ -240,8 +245,8 @@ saft_top_views = $(addprefix $(saft_focus_results)/,saft_focus.lef saft_focus_sl
 saft_top_synth_files = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/saft_top.*) $(saft_top_views) \
   flow/scripts/synth_keep_gates.tcl flow/scripts/synth_report.tcl
 saft_top_floorplan_files = $(addprefix flow/saft_top/,floorplan.tcl macros.tcl pdn.tcl post_pdn.tcl scan_replace.tcl \
-  fastroute.tcl) flow/scripts/tracks.tcl
-saft_top_place_files = $(addprefix flow/saft_top/,place.tcl scan_stitch.tcl supplies.tcl) flow/scripts/spares.tcl flow/scripts/set_rc.tcl
+  fastroute.tcl) flow/scripts/tracks.tcl flow/scripts/diode_spots.tcl
+saft_top_place_files = $(addprefix flow/saft_top/,place.tcl place_release.tcl scan_stitch.tcl supplies.tcl) flow/scripts/spares.tcl flow/scripts/set_rc.tcl
 $(eval $(call orfs_level,saft_top,top))
 $(saft_top_views) &: $(focus_view_db)
 	$(MAKE) focus-abstract
@@ -260,9 +265,9 @@ top_gds = $(saft_top_results)/saft_top_fill.gds
 saft_top_cts_files = $(addprefix flow/saft_top/,cts_detach.tcl cts_balance.tcl) flow/scripts/rebuffer_chains.tcl constraints/saft_top.func.sdc \
   $(focus_clock_report)
 $(eval $(call stage_hash,saft_top,cts,$(saft_top_cts_files),libraries clock,place))
-saft_top_route_files = $(addprefix flow/saft_top/,fastroute.tcl route_prepare.tcl) flow/scripts/route_antennas.tcl \
+saft_top_route_files = $(addprefix flow/saft_top/,fastroute.tcl route_prepare.tcl) flow/scripts/diode_spots.tcl flow/scripts/route_antennas.tcl \
   flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/route_antenna_eco.tcl \
-  flow/scripts/eco_timing.tcl flow/saft_top/fastroute.tcl constraints/saft_top.func.sdc
+  flow/scripts/eco_timing.tcl flow/saft_top/fastroute.tcl $(wildcard constraints/saft_top.*.sdc)
 $(eval $(call stage_hash,saft_top,route,$(saft_top_route_files),libraries routing,cts))
 saft_top_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py flow/scripts/final_extraction.tcl $(focus_gds)
 $(eval $(call stage_hash,saft_top,final,$(saft_top_final_files),libraries finishing,route))
@@ -278,8 +283,8 @@ $(top_routed): build/saft_top/stamps/route.sha $(top_tree)
 	DB=$@ BLOCK_TOP_METAL1=0 $(openroad_run) flow/scripts/route_antenna_eco.tcl > $(top_reports)/route_antenna_eco.log 2>&1 || \
 	  { grep -E "FLW|Error" $(top_reports)/route_antenna_eco.log; rm -f $@; exit 1; }
 	grep FLW-0961 $(top_reports)/route_antenna_eco.log
-	$(call eco_stage,$(top_reports),BLOCK_TOP_METAL1=0 SDC=constraints/saft_top.func.sdc SLOW_LIBS="$(top_slow_libs)" \
-	  FAST_LIBS="$(top_fast_libs)" ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl)
+	$(call eco_stage,$(top_reports),BLOCK_TOP_METAL1=0 SLOW_LIBS="$(top_slow_libs)" \
+	  FAST_LIBS="$(top_fast_libs)" ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl,saft_top)
 
 $(top_final) $(top_gds) &: build/saft_top/stamps/final.sha $(top_routed)
 	python3 flow/scripts/fill_config.py $(FLOW_HOME)/platforms/$(PLATFORM)/fill.json build/saft_top/fill.json
@@ -454,6 +459,8 @@ final-checks: $(focus_final) $(top_final)
 	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) python3 scripts/check_layout.py --level saft_top \
 	  --def $(saft_top_results)/6_final.def --lef '$$FLOW_HOME/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef' \
 	  $(saft_focus_results)/saft_focus.lef --pending signoff/pending || status=1; \
+	python3 scripts/ir_total.py --focus build/signoff/saft_focus --top build/signoff/saft_top \
+	  --scale 1.25 --limit-pct 2.0 || status=1; \
 	exit $$status
 
 # While the partition had no passing sign-off run, the top's DRC read the kit's SRAM layouts inside

@@ -3,7 +3,9 @@ Adelaide-SAFT design review
 
 The plan was reviewed before any design work against the requirements alone, by working concrete
 cases through it and recomputing its budgets. Rows R1 to R13 are the faults found then. Rows S1
-to S5 are the faults found by a second review of the corrected plan. Each fault is fixed in the
+to S5 are the faults found by a second review of the corrected plan. Rows O1 to O5 are the
+findings of a review of the 1,190 um partition outline, made from the requirements and the plan
+alone before the flow ran on it. Each fault is fixed in the
 plan and in the interface specification, and each row names the testbench run, assertion or
 check that covers it.
 
@@ -153,3 +155,45 @@ check that covers it.
        previous sweep and readouts finished, every fresh flag is set, the window loads and
        nothing retires.
      - restart
+   * - O1
+     - The plan named partition 0's egress hop (3.6 mm) as the longest and gave it 7.5 ns. On
+       the wider die the framer's write registers reach partition 3's broadcast stage over
+       about 3 to 4.6 mm, the egress hop is about 3.7 mm, and register overheads leave about
+       7.1 ns, not 7.5.
+     - minor
+     - Both hops and the 7.1 ns are in the plan (Egress latency). Repeated wire costs 0.3 to
+       0.7 ns/mm at the slow corner, so the worst hop needs at most 2.6 ns.
+     - top placement: egress hop +2.48 ns, func WNS +0.665 ns (top-place-16)
+   * - O2
+     - At a 42% track yield the spine's cut between partitions 2 and 3 would carry about 323
+       horizontal nets on about 300 usable tracks, and the plan said the buses run in the logic
+       columns and channels.
+     - minor
+     - The plan now says that the buses run along the spine. The spine's capacity is measured
+       by global routing of the placed top: Metal3 at 31.9% and Metal5 at 23.2% of their
+       tracks, no overflow.
+     - top global route, no overflow (top-place-16)
+   * - O3
+     - The split of 0.8% of drop in the top and 0.8% in a partition holds only if the top's
+       current reaches the partitions' interior through their TopMetal1 pins and the south
+       taps feed across the spine. A sheet model of the grid gave 6.5 mV at the streaming
+       power on those conditions and up to 27.8 mV without them.
+     - serious
+     - Each level's drop is taken from its own sign-off run, with the top's run taking the
+       partitions' TopMetal1 straps as its grid, and the whole-chip sum is checked at 1.25
+       times the power window by ``scripts/ir_total.py``.
+     - top and partition ir, ir_total
+   * - O4
+     - 0.8% + 0.8% at the streaming power is exactly 2% at 1.25 times it, where the requirement
+       asks for less than 2%, and the plan did not say which supply the percentages refer to.
+     - minor
+     - The percentages are of 1.20 V (sign-off's drop analysis runs at the typical corner) and
+       the whole-chip sum must stay under 2% on each rail.
+     - ir_total
+   * - O5
+     - The width range that 52% +/- 2 points allows (1,146 to 1,238 um) breaks the die's area
+       limit above 1,236 um, and the Floorplan section kept the top's cell counts of the
+       first synthesis.
+     - minor
+     - The plan gives the cap of 1,236 um, and the top's figures come from the current runs.
+     - check_floorplan, lock

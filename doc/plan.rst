@@ -151,20 +151,24 @@ the edge at which the voxel banks sample the first read address.
      - east edge
 
 The first beat leaves five cycles after the readout, one cycle inside the limit, and no further
-stage may be added. The latency is the same for every partition. The longest hop is from
-partition 0's egress stage to the merge, about 3.6 mm along the spine, which has the whole
-period less the register overheads, about 7.5 ns, for the wire and its repeaters. An RTL
-assertion checks the five edges for every column.
+stage may be added. The latency is the same for every partition. The longest hops run along
+the spine: from partition 0's egress stage to the merge, about 3.7 mm, and from the framer's
+write registers to partition 3's broadcast stage, about 3 mm. Each has the whole period less
+the register overheads (clock-to-output about 0.46 ns, setup up to 0.5 ns, uncertainty 0.25 ns),
+about 7.1 ns, for the wire and its repeaters. Repeated wire in Metal3 or Metal4 costs 0.3 to
+0.7 ns/mm at the slow corner, so the worst hop needs at most 2.6 ns. On the placed top
+(top-place-16) the egress hop has 2.48 ns of slack before the tree. An RTL assertion checks the
+five edges for every column.
 
 
 Floorplan
 ---------
 
-The outline follows from the partitions. Four partitions of 1,000 x 1,410 um sit in a row with
+The outline follows from the partitions. Four partitions of 1,190 x 1,410 um sit in a row with
 30 um plain channels between them, 20 um above a 150 um spine on the south edge, with a 20 um
-margin round the core. The plan started from 1,060 um partitions and a 4,370 um die. The
-partition width was then set by routing, as the utilization section below explains, and its
-height by the nets that leave the bands (``runs/saft_focus_route.rst``).
+margin round the core. A partition's width is set by its starting utilization of 52% (see
+Partition below) and its height by the macro stack and the nets that leave its bands
+(``runs/saft_focus_route.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -172,18 +176,18 @@ height by the nets that leave the bands (``runs/saft_focus_route.rst``).
 
    * - dimension
      - um
-   * - width, 20 + 4 x 1,000 + 3 x 30 + 20
-     - 4,130
+   * - width, 20 + 4 x 1,190 + 3 x 30 + 20
+     - 4,890
    * - height, 20 + 150 + 20 + 1,410 + 20
      - 1,620
    * - aspect ratio
-     - 2.55 to 1
+     - 3.02 to 1
    * - die area
-     - 6.69 mm2
-   * - spine, x 20 to 4,110, y 20 to 170
-     - 4,090 x 150
+     - 7.92 mm2
+   * - spine, x 20 to 4,870, y 20 to 170
+     - 4,850 x 150
    * - partition p, lower left corner
-     - (20 + 1,030p, 190)
+     - (20 + 1,220p, 190)
 
 The framer is at the west end of the spine, the egress merge at the east end, and the test
 access port and the clock root near the middle. The west ports are on the west edge beside the
@@ -191,9 +195,9 @@ spine, the east ports on the east edge beside the spine, and every other port on
 edge. The outline is recomputed from the first synthesis, and the partition utilization below
 takes precedence over the exact aspect ratio.
 
-The top's first synthesis gave 7,023 cells and 132,067 um2 without the buffers that ABC inserts.
-After placement, with tie cells, scan and repair buffers, its 10,322 cells fill 30.4% of the
-spine's rows.
+The top's synthesis gives 7,267 cells and 133,344 um2 without the buffers that ABC inserts.
+After placement, with tie cells, scan, spare cells and repair buffers, its 10,260 cells fill
+25.9% of the spine's rows (top-place-16).
 
 Partition
 ~~~~~~~~~
@@ -242,7 +246,7 @@ face a band, and the backs of two macros face each other across a 20 um plain ch
 The stack leaves 9.58 um between ``u_sample0`` and the north edge, which holds no rows. Every
 other macro edge that faces placeable area has a 10 um halo, so the voxel band has 90 um of rows
 and the sample band 70 um. East of the macros a logic column runs the full height from the table's halo, x = 794.48
-um, so its west edge is straight and 205.5 um wide. The vertical buses run in that column. The
+um, so its west edge is straight and 395.5 um wide. The vertical buses run in that column. The
 99 um strip between the two-port macros' halos and the column has rows, but no cell is placed
 there at first, and the bands run east to the column.
 
@@ -278,9 +282,10 @@ merging the five collars' equal registers into one.
    * - south band
      - the same for ``u_table``
 
-Utilization is the standard-cell area from synthesis over the placeable area, which is the core
-less the macros, their halos and the plain channels. The channels are counted over the length of
-the two-port macros and their halo, 695.49 um.
+Starting utilization is the instance area from synthesis, macros included, over the core area,
+as OpenROAD's ``report_design_area`` and the flow's ``CORE_UTILIZATION`` count it. The core
+starts one row above the partition's south edge, so that the first row's ground rail stays
+inside the die.
 
 .. list-table::
    :header-rows: 1
@@ -288,32 +293,35 @@ the two-port macros and their halo, 695.49 um.
 
    * - area
      - um2
-   * - core, 1,000 x 1,410
-     - 1,410,000
-   * - macros, halos and plain channels
-     - 835,634
-   * - placeable
-     - 574,366
+   * - core, 1,190 x 1,406.22
+     - 1,673,402
+   * - macros, five SRAMs
+     - 752,703
    * - cells at synthesis, with the memory BIST collars
-     - 117,724
+     - 118,765
    * - starting utilization
-     - 20.5%
+     - 52.1%
 
-The plan's 52% rested on the estimate of 0.30 mm2 of cells. The first synthesis gave 0.112 mm2,
-and 52% of that would need a placeable area of 215,335 um2, which is a partition 790 um wide.
-That is narrower than the table and its halo (794.5 um), so the column beside the table would
-vanish. It is the only vertical path past the table, since Metal1 to Metal4 stop at the SRAMs,
-Metal5 runs east to west and the partition's signals stay below TopMetal1. About 340 nets cross
-the table's height. Global routing of the placed partition at 950 um put its worst spot in that
-column, and at 1,000 um and 1,060 um the worst spots were at the SRAM edges. The partition is
-therefore 1,000 um wide, with 205.5 um of column beside the table. Its height grew from 1,330
-to 1,410 um when the bands grew for routing, and the starting utilization fell from 23.8% to
-20.5%. The 52% target is not met and stays an open item, because the SRAM stack and its bands,
-not the logic, set the outline.
+The macros alone fill 45% of the core, so the cells and the width that they need decide the
+rest. 52% +/- 2 points allows a core of 1,611,000 to 1,741,000 um2, which at the core's height
+of 1,406.22 um is a partition 1,146 to 1,238 um wide, and the die's area limit of 8.22 mm2 caps
+it at 1,236 um. The table and its halo take 794.5 um of that,
+and the rest is the logic column. The standard-cell density of the placeable area (the core less
+the macros, their halos and the plain channels) is reported beside it and has no target.
 
-The project's floorplan check script, ``scripts/check_floorplan.py``, measures utilization,
-halos, channel widths, pin sides, macro orientation, routing layers and scan chains on the placed
-design. ``scripts/check_layout.py`` measures decap and filler use, spare-cell share and reach
+The column was first sized by routing alone. About 340 nets cross the table's height, and the
+column beside the table is their only vertical path, since Metal1 to Metal4 stop at the SRAMs,
+Metal5 runs east to west and the partition's signals stay below TopMetal1. At 1,000 um wide
+(205.5 um of column) global routing's worst spots were the column and its foot, where every pin
+and the port and repair buffers meet, 10 to 16 edges over capacity after the tree's repairs. At
+950 um the column itself overflowed. Every added micron of width therefore goes to the column,
+which is now 395.5 um wide. That doubles the vertical tracks past the table, spreads the pins at
+the column's foot over twice the width, and gives the bands' exits into the column twice the
+rows to land on.
+
+The project's floorplan check script, ``scripts/check_floorplan.py``, measures both utilization
+figures, halos, channel widths, pin sides, macro orientation, routing layers and scan chains on
+the placed design. ``scripts/check_layout.py`` measures decap and filler use, spare-cell share and reach
 and the diodes at the partition's inputs on the final layout.
 
 Partition pins are all on the south edge at the foot of the logic column, between the table's
@@ -524,8 +532,9 @@ There is one supply pair, VDD and VSS, and the macros' VDD!, VDDARRAY! and VSS! 
      - Metal1 to TopMetal1
      - TopMetal2 straps, east to west, power only, landing on the partitions' TopMetal1 pins
 
-Each rail is fed by six TopMetal2 taps, three on the north edge and three on the south edge,
-spread along each edge. They are the top's power sources. A partition's sources are the points
+Each rail is fed by six TopMetal2 taps, three on the north edge and three on the south edge, at
+one sixth, one half and five sixths of the width (x = 815, 2,445 and 4,075 um), each on a strap
+of its rail. They are the top's power sources. A partition's sources are the points
 where the top's TopMetal2 straps land on its pins. Because TopMetal2 runs east to west, current
 from the edge taps reaches the middle of the die through the partitions' TopMetal1 straps, which
 cover at least 10% of the partition width for each rail. The first top-level drop run shows
@@ -540,8 +549,13 @@ about 1.3 times the mean over an A-scan period, so a grid held at the mean power
 about 2.6% at 1.25 times the streaming power. The power window of sign-off is therefore set to
 that overlap from figures that the workload run prints.
 
-The SRAM strips block Metal1 to Metal4, so the broadcast and egress buses run in the logic
-columns and the channels, where they compete with the straps that hold the drop margin.
+Sign-off's drop analysis runs at the typical corner, so the percentages are of 1.20 V. The
+whole-chip figure, the partition's worst drop plus the top's, scaled by 1.25, is computed from
+the two sign-off reports by ``scripts/ir_total.py`` and must stay under 2% on each rail.
+
+The SRAM strips block Metal1 to Metal4 inside a partition. At the top the broadcast and egress
+buses run along the spine, where they share Metal2 to TopMetal1 with the spine's own logic and
+its TopMetal1 straps.
 
 
 Size

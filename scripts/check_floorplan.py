@@ -118,12 +118,22 @@ def read_def(path):
 
 
 def read_config(path):
+    """Plain assignments of a flow config, with $(NAME) references to earlier ones expanded."""
     settings = {}
     for line in open(path):
-        match = re.match(r"export (\w+) \??= (.*)", line.strip())
+        match = re.match(r"(?:export\s+)?(\w+)\s*[?:]?=\s*(.*)", line.strip())
         if match:
-            settings[match.group(1)] = match.group(2).strip()
+            value = re.sub(r"\$\((\w+)\)", lambda ref: settings.get(ref.group(1), ref.group(0)), match.group(2))
+            settings[match.group(1)] = value.strip()
     return settings
+
+
+def core_box(settings, die):
+    """The core from the flow's CORE_AREA, else the die."""
+    values = settings.get("CORE_AREA", "").split()
+    if len(values) != 4:
+        sys.exit("check_floorplan: CORE_AREA is not set in the flow's settings")
+    return tuple(float(v) for v in values)
 
 
 def union_area(boxes, clip):
@@ -231,9 +241,9 @@ def main():
     check.figure("cells in halos, channels or unplaced", f"{len(intruders)} {' '.join(intruders[:5])}",
                  not intruders, "0")
 
-    # utilization as the plan defines it
-    core = die
-    placeable = width * height - union_area(keepouts + channels, core)
+    # Starting utilization is the synthesized instance area, macros included, over the core; the
+    # standard-cell density of the placeable area is reported beside it without a target.
+    placeable = width * height - union_area(keepouts + channels, core_box(settings, die))
     synth_area = None
     for line in open(args.synth_report):
         match = re.match(r"cell area um2\s+([\d.]+)", line)
@@ -241,16 +251,23 @@ def main():
             synth_area = float(match.group(1))
     if synth_area is None:
         sys.exit(f"check_floorplan: no cell area in {args.synth_report}")
-    starting = 100 * synth_area / placeable
-    check.figure("placeable area (um2)", f"{placeable:.0f}")
+    core = core_box(settings, die)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macro_area = sum(m[5] * m[6] for m in macros.values())
+    starting = 100 * (synth_area + macro_area) / core_area
+    check.figure("core (um)", f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f}")
+    check.figure("core area (um2)", f"{core_area:.0f}")
+    check.figure("macro area (um2)", f"{macro_area:.0f}")
     check.figure("synthesized cell area (um2)", f"{synth_area:.0f}")
+    check.figure("placeable area (um2)", f"{placeable:.0f}")
     column = width - max(m[2] + m[5] for m in macros.values()) - HALO_UM
     floor = float(settings.get("FOCUS_COLUMN_FLOOR_UM", "0"))
     check.figure("logic column beside the table (um)", f"{column:.2f}", column >= floor - 1.0,
                  f"at least the routing floor {floor:.0f}")
-    check.figure("starting utilization (%)", f"{starting:.1f}",
+    check.figure("starting utilization, macros included (%)", f"{starting:.1f}",
                  abs(starting - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
                  f"{UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}", key="saft_focus_utilization")
+    check.figure("standard-cell density of the placeable area (%)", f"{100 * synth_area / placeable:.1f}")
     check.figure("placed cells", f"{cell_count}")
     check.figure("placed utilization (%)", f"{100 * cell_area / placeable:.1f}")
 

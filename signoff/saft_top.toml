@@ -127,12 +127,12 @@ fails = "bench:run/test=mbist"
 [power]
 from_ns = "window_from_ns"
 to_ns = "window_to_ns"
-sources.VDD = [["TopMetal2", 688.0, 62.68], ["TopMetal2", 2065.0, 62.68], ["TopMetal2", 3442.0, 62.68],
-               ["TopMetal2", 688.0, 1562.68], ["TopMetal2", 2065.0, 1562.68], ["TopMetal2", 3442.0, 1562.68]]
-sources.VSS = [["TopMetal2", 688.0, 32.68], ["TopMetal2", 2065.0, 32.68], ["TopMetal2", 3442.0, 32.68],
-               ["TopMetal2", 688.0, 1592.68], ["TopMetal2", 2065.0, 1592.68], ["TopMetal2", 3442.0, 1592.68]]
+sources.VDD = [["TopMetal2", 815.0, 62.68], ["TopMetal2", 2445.0, 62.68], ["TopMetal2", 4075.0, 62.68],
+               ["TopMetal2", 815.0, 1562.68], ["TopMetal2", 2445.0, 1562.68], ["TopMetal2", 4075.0, 1562.68]]
+sources.VSS = [["TopMetal2", 815.0, 32.68], ["TopMetal2", 2445.0, 32.68], ["TopMetal2", 4075.0, 32.68],
+               ["TopMetal2", 815.0, 1592.68], ["TopMetal2", 2445.0, 1592.68], ["TopMetal2", 4075.0, 1592.68]]
 
-# The kit's extra rules ran over 70 minutes on four of their six parts on this 6.69 mm2 die and
+# The kit's extra rules ran over 70 minutes on four of their six parts on the first pass's 6.69 mm2 die and
 # had not reached the main rules; the tool leaves them out of a release of over 10,000 cells, as
 # here. The partition's runs keep them.
 [decks]

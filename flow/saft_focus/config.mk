@@ -37,12 +37,13 @@ export POST_SYNTH_TCL = $(FOCUS_SCRIPTS)/synth_report.tcl
 export CELL_ESTIMATE = 15000
 
 # floorplan
-# The width follows from the vertical wiring beside the table, not from utilization: the measured
-# cells would fill 52% at 790 um, inside the table's own width and halo. A column of 205 um beside
-# the table carries the 340 wires that pass it; at 155 um (950 um wide) it was global routing's worst spot.
-# The height follows from the bands (macro_place.tcl): 185 nets leave the south band for the
-# column, 233 the voxel band and 190 the sample band, which took bands of 90, 110 and 90 um.
-FOCUS_WIDTH ?= 1000
+# The core holds the synthesized instance area, macros included, at 52% (the specification's
+# starting utilization): 752,703 um2 of SRAMs and 117,724 um2 of cells over 1,190 x 1,406.22 um.
+# The width beyond the table and its halo is the logic column, which carries the vertical buses
+# past the table (Metal1 to Metal4 stop at the SRAMs) and holds every pin at its foot; at 1,000 um
+# its 205 um were global routing's worst spot, with its foot 10 to 16 edges over, so all of the
+# added width goes to the column. Below 205 um (950 um wide) the column overflowed.
+FOCUS_WIDTH ?= 1190
 export FOCUS_COLUMN_FLOOR_UM = 205
 FOCUS_HEIGHT ?= 1410
 # the first row starts one row up, so that its ground rail stays inside the die
@@ -57,6 +58,8 @@ export POST_MACRO_PLACE_TCL = $(FOCUS_SCRIPTS)/pin_place.tcl
 export TAPCELL_TCL = $(FOCUS_SCRIPTS)/rows.tcl
 export PDN_TCL = $(FOCUS_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FOCUS_SCRIPTS)/pdn_pins.tcl
+# diode spots beside the input pins, kept free until routing (diode_spots.tcl)
+export BOUNDARY_DIODES = 1
 export MAKE_TRACKS = $(FOCUS_SCRIPTS)/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -100,7 +103,6 @@ export HOLD_SLACK_MARGIN = 0.06
 # routing
 export FASTROUTE_TCL = $(FOCUS_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FOCUS_SCRIPTS)/route_prepare.tcl
-export BOUNDARY_DIODES = 1
 # Repair at global route left the voxel band too full for the antenna diodes' incremental route
 # (GRT-0232). Timing is repaired after the clock tree, and the routed database by ECO.
 export SKIP_INCREMENTAL_REPAIR = 1

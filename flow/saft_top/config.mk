@@ -67,9 +67,12 @@ export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/place.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/place_release.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/supplies.tcl
+# The repairs after placement add about 12% more instances, so the spare groups are sized at
+# placement for 1.25% to stay above 1% of the final count.
 export SPARE_REACH_UM = 250
-export SPARE_SHARE = 0.01
+export SPARE_SHARE = 0.0125
 
 # clock tree
 # Liberty's fanout limit of 8 holds on clock nets too, so a leaf takes at most 8 sinks.

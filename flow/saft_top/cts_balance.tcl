@@ -7,10 +7,10 @@ set db [ord::get_db]
 set branch_master [$db findMaster sg13g2_buf_16]
 set repeater_distance 300.0
 set balance_tolerance 0.04
-# The top's register tree shrinks more than the partition's from the slow to the fast corner (to
-# 0.46 of its slow delay, against 0.52), so the registers are held 0.1 ns late at the slow corner,
-# which leaves the fast corner about 0.2 ns the other way instead of 0.3.
-set register_lag 0.10
+# The routed tree put the partitions' registers 0.11 ns further ahead of the top's than this
+# stage's estimate (top-final-3: 0.207 to 0.225 ns against 0.10 set here), so the registers are
+# set 0.05 ns early, for about 0.06 ns after routing at the slow corner.
+set register_lag -0.05
 
 # the partition tree's mean register arrival at the slow corner
 set report [open $::env(FOCUS_CLOCK_REPORT)]

@@ -24,18 +24,59 @@ proc ::region_members {block patterns} {
 # pins and the clock root. The rest is placed by its connections, and so are the framer's write
 # registers, which feed the position multiplier and the broadcast further east. A region keeps out
 # every other cell, so it holds registers of units with little logic between them.
+#
+# The position unit gets a region of its own west of the test port, by the sequencer that takes
+# its sweep parameters. Left to its connections, it spread over 1.7 mm between the framer and the
+# sequencer, and its 31-bit ripple subtraction (high_water to advance) missed setup by 0.6 ns at
+# placement behind a buffer at every carry stage. Synthesis flattens the unit, so its gates are
+# found as the fan-in cone of its registers' data pins, up to the nearest registers.
 set regions {
   framer west {u_framer.west_* u_framer.state* u_framer.word_index* u_framer.config_* u_framer.ascan*
     u_framer.frame_error* u_framer.*_event*}
   egress east {u_egress.merge_* u_egress.east_*}
   tap middle {u_tap.* u_tap_reset.* u_clock_mux.*}
+  position west_of:tap {u_position.*}
 }
 
-set right_edge {}
+proc ::fanin_cone {block registers} {
+  set cone {}
+  set seen {}
+  set nets {}
+  foreach inst $registers {
+    set data [$inst findITerm D]
+    if {$data ne "NULL"} {
+      lappend nets [$data getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || $inst in $registers || [dict exists $cone $inst]} continue
+    dict set cone $inst 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return [dict keys $cone]
+}
+set cone_regions {position}
+
+set left_edge {}
 foreach {name anchor patterns} $regions {
   set members [::region_members $block $patterns]
   if {![llength $members]} {
     utl::error FLW 930 "region $name holds no cells"
+  }
+  if {$name in $cone_regions} {
+    lappend members {*}[::fanin_cone $block $members]
   }
   set area 0.0
   foreach inst $members {
@@ -48,9 +89,9 @@ foreach {name anchor patterns} $regions {
     west { set left $::env(DIE_MARGIN) }
     east { set left [expr {$die_right - $::env(DIE_MARGIN) - $width}] }
     middle { set left [expr {$middle - $width / 2}] }
-    default { set left [dict get $right_edge $anchor] }
+    default { set left [expr {[dict get $left_edge [string range $anchor 8 end]] - $width}] }
   }
-  dict set right_edge $name [expr {$left + $width}]
+  dict set left_edge $name $left
 
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE

@@ -2,13 +2,22 @@
 source [file join [file dirname [info script]] fastroute.tcl]
 
 # The partition's abstract has no antenna figures, so check_antennas cannot see the gates behind
-# its inputs, nor count its wires into the top's gates. Each net across its edge gets a diode
-# beside every gate it reaches in the top and beside the partition's pin, in the spine's top row
-# under it, which is as near as a cell may stand.
+# its inputs, nor count its wires into the top's gates. Each partition input gets a diode on the
+# spot that the floorplan kept beside it in the spine's top rows, and each net from a partition a
+# diode beside every gate it reaches in the top.
+source [file join [file dirname [info script]] .. scripts diode_spots.tcl]
 set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set top_row [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
-set ::boundary_diodes 0
+set diode [::diode_master]
+set nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+    dict set nets "[$inst getName]/[[$iterm getMTerm] getName]" $net
+  }
+}
+set ::boundary_diodes [::place_diode_spots $block $nets]
 proc ::boundary_diode {block diode net x y} {
   set inst [odb::dbInst_create $block $diode "boundary_diode_$::boundary_diodes"]
   $inst setLocation [expr {$x - [$diode getWidth] / 2}] $y
@@ -20,16 +29,11 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      ::boundary_diode $block $diode $net [expr {([$box xMin] + [$box xMax]) / 2}] $top_row
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-        set box [[$load getInst] getBBox]
-        ::boundary_diode $block $diode $net [$box xMax] [$box yMin]
-      }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+      set box [[$load getInst] getBBox]
+      ::boundary_diode $block $diode $net [$box xMax] [$box yMin]
     }
   }
 }

@@ -1,7 +1,7 @@
 # Slew, capacitance, setup and hold misses of the routed database, mended by ECO against its own
-# extraction, scaled as the final report's is (final_extraction.tcl). STEP=extract writes that
-# extraction, in a session of its own, since the router refused wires that extraction had read
-# (DRT-1010); STEP=repair reads it and changes nothing when nothing misses. Otherwise decap and
+# extraction, scaled as the final report's is (final_extraction.tcl), one mode a session (MODE, SDC).
+# STEP=extract writes that extraction, in a session of its own, since the router refused wires that
+# extraction had read (DRT-1010); STEP=repair reads it and changes nothing when nothing misses. Otherwise decap and
 # filler go, the repairs size and buffer, the nets on every new, resized or moved cell are routed
 # again, and decap and filler return.
 read_db $::env(DB)
@@ -92,7 +92,7 @@ proc upsize_macro_feeds {} {
   utl::info FLW 984 "$resized gates feeding macro inputs over their slew limit took the next size"
 }
 
-report_state "extracted"
+report_state "$::env(MODE), extracted"
 lassign [misses] setup hold slews caps
 if {$::env(STEP) eq "report"} {
   exit

@@ -18,3 +18,15 @@ foreach name {VDD VSS} {
     $pin setPlacementStatus FIRM
   }
 }
+
+# spots for the input pins' diodes
+if {[info exists ::env(BOUNDARY_DIODES)] && $::env(BOUNDARY_DIODES)} {
+  source [file join [file dirname [info script]] diode_spots.tcl]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    set box [$bterm getBBox]
+    lappend pins [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  ::reserve_diode_spots $block $pins
+}

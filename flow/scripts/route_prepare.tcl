@@ -5,26 +5,18 @@ source [file join [file dirname [info script]] column_foot.tcl]
 block_top_metal1
 
 # The partition's abstract carries no antenna figures, so the top cannot see the gates behind
-# an input pin: each input gets a diode beside its pin.
+# an input pin: each input gets a diode on the spot that the floorplan kept beside its pin.
 if {[info exists ::env(BOUNDARY_DIODES)] && $::env(BOUNDARY_DIODES)} {
+  source [file join [file dirname [info script]] diode_spots.tcl]
   set block [ord::get_db_block]
-  set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  set core [$block getCoreArea]
-  set count 0
+  set nets {}
   foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set box [$bterm getBBox]
-    set x [expr {max([$core xMin], min([$core xMax] - [$diode getWidth], [$box xMin]))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [$diode getHeight], [$box yMin]))}]
-    set inst [odb::dbInst_create $block $diode "boundary_diode_$count"]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    incr count
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    dict set nets [$bterm getName] [$bterm getNet]
   }
+  set count [::place_diode_spots $block $nets]
   global_connect
   detailed_placement
+  check_placement -verbose
   utl::info FLW 941 "boundary diodes: $count"
 }

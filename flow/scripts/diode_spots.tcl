@@ -1,0 +1,154 @@
+# Boundary diodes beside the partition's input pins. Placed at the routing stage, they came to
+# stand up to 71 um from their pins, because the repairs fill the rows at the pins first. Each
+# pin's spot is therefore chosen at the floorplan and held by a placement blockage until then.
+
+set ::diode_reach_um 50.0
+
+proc ::diode_master {} {
+  return [[ord::get_db] findMaster sg13g2_antennanp]
+}
+
+# distance between two boxes, zero where they touch
+proc ::box_gap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {max(0, max($ax0 - $bx1, $bx0 - $ax1))}]
+  set dy [expr {max(0, max($ay0 - $by1, $by0 - $ay1))}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+proc ::row_taken {block row} {
+  set box [$row getBBox]
+  set bottom [$box yMin]
+  set top [$box yMax]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set inst_box [$inst getBBox]
+    set halo [$inst getHalo]
+    set x0 [$inst_box xMin]
+    set y0 [$inst_box yMin]
+    set x1 [$inst_box xMax]
+    set y1 [$inst_box yMax]
+    if {$halo ne "NULL"} {
+      set x0 [expr {$x0 - [$halo xMin]}]
+      set y0 [expr {$y0 - [$halo yMin]}]
+      set x1 [expr {$x1 + [$halo xMax]}]
+      set y1 [expr {$y1 + [$halo yMax]}]
+    }
+    if {$y0 < $top && $y1 > $bottom} {
+      lappend taken [list $x0 $x1]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set blockage_box [$blockage getBBox]
+    if {[$blockage_box yMin] < $top && [$blockage_box yMax] > $bottom} {
+      lappend taken [list [$blockage_box xMin] [$blockage_box xMax]]
+    }
+  }
+  return $taken
+}
+
+proc ::spot_free {taken x0 x1} {
+  foreach span $taken {
+    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# pins: a list of {name x0 y0 x1 y1} in database units
+proc ::reserve_diode_spots {block pins} {
+  set master [::diode_master]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set reach [$block micronsToDbu $::diode_reach_um]
+  set low [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 2}]]
+  set high [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 4}]]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] < $low - $reach || [$box yMin] > $high + $reach} continue
+    lappend rows [list $row [::row_taken $block $row]]
+  }
+
+  set spots {}
+  foreach pin [lsort -index 0 $pins] {
+    lassign $pin name px0 py0 px1 py1
+    set best {}
+    set best_gap {}
+    set best_row {}
+    foreach entry $rows {
+      lassign $entry row taken
+      set box [$row getBBox]
+      if {[$box dy] != $height} continue
+      set pin_box [list $px0 $py0 $px1 $py1]
+      set row_gap [expr {max(0, max([$box yMin] - $py1, $py0 - [$box yMax]))}]
+      if {$row_gap > $reach || ($best_gap ne "" && $row_gap >= $best_gap)} continue
+      set site [[$row getSite] getWidth]
+      set origin [lindex [$row getOrigin] 0]
+      set centre [expr {($px0 + $px1) / 2 - $width / 2}]
+      set first [expr {$origin + round(double($centre - $origin) / $site) * $site}]
+      for {set step 0} {$step * $site <= $reach} {incr step} {
+        foreach x [list [expr {$first + $step * $site}] [expr {$first - $step * $site}]] {
+          if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+          if {![::spot_free $taken $x [expr {$x + $width}]]} continue
+          set gap [::box_gap $pin_box [list $x [$box yMin] [expr {$x + $width}] [$box yMax]]]
+          if {$best_gap eq "" || $gap < $best_gap} {
+            set best [list $x [$box yMin] [$row getOrient]]
+            set best_gap $gap
+            set best_row $row
+          }
+        }
+        if {$best_gap ne "" && $step * $site > $best_gap} break
+      }
+    }
+    if {$best eq "" || $best_gap > $reach} {
+      utl::error FLW 980 "no free spot within $::diode_reach_um um of pin $name"
+    }
+    lassign $best x y orient
+    odb::dbBlockage_create $block $x $y [expr {$x + $width}] [expr {$y + $height}]
+    foreach entry_index [lsearch -all -index 0 $rows $best_row] {
+      set entry [lindex $rows $entry_index]
+      lset rows $entry_index 1 [concat [lindex $entry 1] [list [list $x [expr {$x + $width}]]]]
+    }
+    lappend spots [list $name $x $y $orient]
+  }
+  odb::dbStringProperty_create $block boundary_diode_spots $spots
+  utl::info FLW 981 "[llength $spots] boundary diode spots reserved"
+}
+
+# nets: a dict from pin name to net, for the pins that reserve_diode_spots was given
+proc ::place_diode_spots {block nets} {
+  set property [odb::dbStringProperty_find $block boundary_diode_spots]
+  if {$property eq "NULL"} {
+    utl::error FLW 982 "no boundary diode spots reserved at the floorplan"
+  }
+  set master [::diode_master]
+  set spots [$property getValue]
+  set count 0
+  foreach spot $spots {
+    lassign $spot name x y orient
+    if {![dict exists $nets $name]} {
+      utl::error FLW 983 "no net for the diode spot of pin $name"
+    }
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box xMin] == $x && [$box yMin] == $y} {
+        odb::dbBlockage_destroy $blockage
+        break
+      }
+    }
+    set inst [odb::dbInst_create $block $master "boundary_diode_$count"]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    [$inst findITerm A] connect [dict get $nets $name]
+    incr count
+  }
+  if {$count != [dict size $nets]} {
+    utl::error FLW 984 "[dict size $nets] pins need a diode, $count spots reserved"
+  }
+  return $count
+}

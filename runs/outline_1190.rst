@@ -1,0 +1,92 @@
+Outline at 52% starting utilization
+===================================
+
+The partition's starting utilization is now counted as the specification counts it, with the
+macros, and 52% of the synthesized 871,468 um2 needs a core of about 1,674,000 um2. At the stack's
+height the partition became 1,190 um wide, and every added micron went to the logic column, which
+grew from 205.5 to 395.5 um (doc/plan.rst, Floorplan). The top's die followed at 4,890 x 1,620 um
+(3.02:1), with the six supply taps of each rail moved to one sixth, one half and five sixths of
+the width.
+
+Partition placement (focus-place-13)
+------------------------------------
+
+Build cache, 8 threads, same synthesis as focus-final-12. The input diodes' spots are now kept
+free from the floorplan on (``flow/scripts/diode_spots.tcl``): the 119 spots were found with the
+farthest 2.78 um from its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1,000 um (focus-final-12)
+     - 1,190 um (focus-place-13)
+   * - starting utilization, macros included
+     - 62.0%
+     - 52.1%
+   * - standard-cell density of the placeable area
+     - 20.7%
+     - 14.1%
+   * - func WNS at placement
+     - +0.30 ns (repaired to the margin)
+     - +0.300 ns (repaired to the margin)
+   * - global route of the placed partition, overflow
+     - 0
+     - 0, Metal2 31.3%, Metal3 21.8% of capacity
+   * - global route after the tree (focus-final-13), overflow
+     - 0 after 10 to 16 edges over at the column's foot in earlier runs
+     - 0, 13.98% of capacity
+
+Top placement (top-place-14 to -16)
+-----------------------------------
+
+These ran on the partition's placed views (``FOCUS_VIEWS_FROM=placed``), to judge the new die
+before the partition was routed. In top-place-14 the position unit was placed by its
+connections, as before: its registers spread from x = 1,170 to 2,880 um between the framer at the
+west end and the sequencer, and the 31-bit subtraction ``high_water`` to ``advance`` missed setup
+with a buffer behind almost every carry stage:
+
+.. code-block:: text
+
+   u_position.high_water*       n=  31 x min 2132 median 2331 max 2757
+   u_position.advance*          n=  62 x min 2228 median 2378 max 2808
+   u_position.partial*          n= 176 x min 1170 median 1710 max 2082
+   TIMING func wns -0.596 tns -0.644 failing 2
+
+This is the same path that signoff-top-4 missed by 0.288 ns behind 27 ``rebuffer`` cells. In
+top-place-15 a region held the unit's registers west of the test port, but synthesis flattens
+the unit, so its gates were not members and the region kept them out: the carry chain ran round
+the region and WNS fell to -0.774 ns. In top-place-16 the region also holds the fan-in cone of the
+unit's registers (4,795 cells, 62,896 um2, x = 1,515 to 2,395 um). Its legalization then failed on
+190 repair buffers inside the region (DPL-0036), so the regions are released before detailed
+placement (``flow/saft_top/place_release.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - top-place-14
+     - top-place-15
+     - top-place-16
+   * - func WNS, placement (ns)
+     - -0.596
+     - -0.774
+     - +0.665
+   * - ``high_water`` to ``advance[30]`` (ns)
+     - -0.596
+     - -0.774
+     - +2.57
+   * - worst path
+     - the subtraction
+     - the subtraction
+     - framer's write data to the position multiplier
+   * - shift WNS (ns)
+     - +3.704
+     - +4.182
+     - +4.364
+
+Global routing of top-place-16 at the routing stage's adjustments ended with no overflow
+(Metal3 31.9%, Metal5 23.2%, TopMetal1 unused). The egress hop from partition 0's stage at
+x = 1,001 um to the merge at x = 4,740 um had 2.48 ns of slack.
