@@ -709,6 +709,16 @@ def bist_traffic():
     for step in (1, 1, 3, 1):
         column += step
         case.ascan(between(column) if step == 1 else centre(column))
+
+    # requested just before a long configuration packet, which is written before the run starts;
+    # its last word writes partition 2's table in one run and partition 0's in the other
+    for partition in (2, 0):
+        case.idle_until(case.model.quiet_time())
+        case.bist_request()
+        case.config(table_address(partition, 0, 0), [case.rng.getrandbits(32) for _ in range(256)])
+        case.idle(200)
+        case.bist_finish()
+        case.idle(16)
     case.finish()
     return case
 

@@ -89,4 +89,20 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     end
   end
 
+  // A sweep reads the table once every two cycles and leaves the cycles between to writes, so
+  // the macro never reads at two edges in a row. A write with A_REN high also reads.
+  logic read_before = 1'b0;
+  logic enable_before = 1'b0;
+
+  always @(posedge A_CLK) begin
+    if (!A_BIST_EN && A_MEN && A_REN && read_before) begin
+      saft_pins::fail($sformatf("%m reads at two edges in a row (A_WEN %b), but a sweep reads the table once every two cycles", A_WEN));
+    end
+    read_before = !A_BIST_EN && A_MEN && A_REN;
+    if (A_BIST_EN && !enable_before && slot >= 0) begin
+      saft_pins::bist_enable_ns[slot] = $realtime;
+    end
+    enable_before = A_BIST_EN;
+  end
+
 endmodule

@@ -140,4 +140,33 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     end
   end
 
+  // a readout reads addresses {e, 0} to {e, 15} at consecutive edges, which slot reads never do
+  int run = 0;
+  real run_ns = 0.0;
+  logic [8:0] run_addr = '0;
+  logic enable_before = 1'b0;
+
+  always @(posedge A_CLK) begin
+    if (!A_BIST_EN && A_MEN && A_REN) begin
+      if (A_ADDR[3:0] == 4'd0) begin
+        run = 1;
+        run_ns = $realtime;
+      end else if (run > 0 && A_ADDR == run_addr + 9'd1) begin
+        run++;
+      end else begin
+        run = 0;
+      end
+      run_addr = A_ADDR;
+      if (run == 16 && slot >= 0 && slot % 5 == 0) begin
+        saft_pins::readout_ns[slot / 5].push_back(run_ns);
+      end
+    end else begin
+      run = 0;
+    end
+    if (A_BIST_EN && !enable_before && slot >= 0) begin
+      saft_pins::bist_enable_ns[slot] = $realtime;
+    end
+    enable_before = A_BIST_EN;
+  end
+
 endmodule

@@ -40,6 +40,23 @@ package saft_fault;
 
 endpackage
 
+// what the memory models see at the macro pins
+package saft_pins;
+
+  // readout edge 0: the edge at which a voxel bank samples the first of 16 consecutive readout
+  // addresses {e, 0} to {e, 15}
+  real readout_ns [4][$];
+
+  // by bist_fail bit, the last edge at which BIST_EN was sampled high after being low
+  real bist_enable_ns [20] = '{default: 0.0};
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    $finish;
+  endtask
+
+endpackage
+
 module saft_tb;
 
   localparam logic [3:0] OP_WORD = 4'h1;
@@ -76,6 +93,13 @@ module saft_tb;
 
   // from the edge that samples the last word of an A-scan to the first east beat, idle engine
   localparam int EGRESS_CYCLES = 17;
+
+  // from readout edge 0 to the edge at which the east output register takes the first beat
+  localparam int READOUT_EAST_CYCLES = 5;
+  localparam int EGRESS_LIMIT_CYCLES = 6;
+
+  // tck cycles watched after a core reset in test mode
+  localparam int TEST_MODE_CYCLES = 40;
 
   // tck is asynchronous to clk; this phase keeps its edges away from the clk edges at the start
   localparam real TCK_PERIOD_NS = 50.0;
@@ -246,11 +270,37 @@ module saft_tb;
   longint column_edges[$];
   logic [63:0] column_beats[$];
   longint column_start = 0;
+  real column_start_ns = 0.0;
+  int egress_cycles = -1;
 
   always @(posedge clk) begin
     clk_edges <= clk_edges + 1;
     edge_ns <= $realtime;
   end
+
+  // Readout edge 0 of each partition, seen at its voxel bank, against the edge at which the east
+  // output register takes the partition's first beat of the column. The figure is the westmost
+  // partition's, which is the farthest from the east edge.
+  task automatic check_egress(input int column);
+    for (int partition = 0; partition < 4; partition++) begin
+      real beat_ns = column_start_ns + 16 * partition * period_ns;
+      real readout_ns = -1.0;
+      int cycles;
+      while (saft_pins::readout_ns[partition].size() != 0 && saft_pins::readout_ns[partition][0] < beat_ns)
+        readout_ns = saft_pins::readout_ns[partition].pop_front();
+      if (readout_ns < 0.0)
+        fail($sformatf("east column %0d: no readout in u_focus%0d before its first beat", column, partition));
+      cycles = int'((beat_ns - readout_ns) / period_ns);
+      if (cycles > EGRESS_LIMIT_CYCLES)
+        fail($sformatf("east column %0d: u_focus%0d's first beat leaves %0d cycles after its readout, over the limit of %0d",
+                       column, partition, cycles, EGRESS_LIMIT_CYCLES));
+      if (cycles != READOUT_EAST_CYCLES)
+        fail($sformatf("east column %0d: u_focus%0d's first beat leaves %0d cycles after its readout, expected %0d",
+                       column, partition, cycles, READOUT_EAST_CYCLES));
+      if (partition == 0 && cycles > egress_cycles)
+        egress_cycles = cycles;
+    end
+  endtask
 
   // a whole column is compared at once, because a core reset may still cut it
   task automatic check_column();
@@ -268,6 +318,7 @@ module saft_tb;
                        beat_count + beat, column, 4 * beat + lane, expected, column_beats[beat], column_start + beat));
       end
     end
+    check_egress(column);
     column_edges.push_back(column_start);
     $display("east column %0d starts at clk edge %0d", column, column_start);
     beat_count += COLUMN_BEATS;
@@ -294,8 +345,10 @@ module saft_tb;
           cut_columns++;
         end
       end else if (east_valid_seen) begin
-        if (column_beats.size() == 0)
+        if (column_beats.size() == 0) begin
           column_start = clk_edges;
+          column_start_ns = edge_ns;
+        end
         column_beats.push_back(east_data_seen);
         if (column_beats.size() == COLUMN_BEATS)
           check_column();
@@ -329,6 +382,9 @@ module saft_tb;
   real ascan_header_ns[$];
   longint ascan_end_edges[$];
   real ascan_end_ns[$];
+  bit in_config = 1'b0;
+  int config_left = 0;
+  real config_end_ns[$];
 
   // follows the framing rules to find complete A-scans and the earliest header after each core reset
   task automatic track_word(input logic reset_released, input logic valid, input logic [31:0] data);
@@ -338,6 +394,7 @@ module saft_tb;
       cycles_since_release = 0;
       previous_idle = 1'b0;
       in_ascan = 1'b0;
+      in_config = 1'b0;
       return;
     end
     cycles_since_release++;
@@ -345,11 +402,14 @@ module saft_tb;
       release_count++;
     if (!valid) begin
       in_ascan = 1'b0;
+      in_config = 1'b0;
       previous_idle = 1'b1;
       return;
     end
     if (previous_idle) begin
       in_ascan = data[31:28] == 4'h1;
+      in_config = data[31:28] == 4'h2 && data[13:0] != 14'd0;
+      config_left = data[13:0];
       ascan_word = 1;
       header_edge = sample_edge;
       header_ns = sample_ns;
@@ -363,6 +423,12 @@ module saft_tb;
         ascan_end_edges.push_back(sample_edge);
         ascan_end_ns.push_back(sample_ns + period_ns);
         in_ascan = 1'b0;
+      end
+    end else if (in_config) begin
+      config_left--;
+      if (config_left == 0) begin
+        config_end_ns.push_back(sample_ns);
+        in_config = 1'b0;
       end
     end
     previous_idle = 1'b0;
@@ -657,6 +723,42 @@ module saft_tb;
     wait (!request_writing);
     finish_bist(open_request_ns, 1'b0);
     request_open = 1'b0;
+    if (test_name == "bist_traffic")
+      measure_bist_drain();
+  endtask
+
+  // A run that waits for a configuration packet starts a fixed number of edges after the
+  // packet's last word, whichever table that word writes. bist_start is registered nine edges
+  // after the first edge at which no write waits in the framer's output register, the partitions
+  // capture it three edges later, and BIST_EN rises at every macro four edges after that.
+  localparam int BIST_DRAIN_MIN_CYCLES = 9 + 3 + 4;
+  int drain_cycles[$];
+
+  task automatic measure_bist_drain();
+    real rise_ns = saft_pins::bist_enable_ns[0];
+    real end_ns = -1.0;
+    int cycles;
+    check_fault_models();
+    foreach (saft_pins::bist_enable_ns[index])
+      if (saft_pins::bist_enable_ns[index] != rise_ns)
+        fail($sformatf("BIST_EN rises at %0.3f ns at u_focus%0d/%s, but at %0.3f ns at u_focus0/u_voxel0",
+                       saft_pins::bist_enable_ns[index], index / 5, saft_fault::macros[index % 5], rise_ns));
+    if (rise_ns < open_request_ns)
+      fail("BIST_EN did not rise in the memory BIST run of op a");
+    foreach (config_end_ns[index])
+      if (config_end_ns[index] < rise_ns)
+        end_ns = config_end_ns[index];
+    if (end_ns < open_request_ns)
+      fail("no configuration packet ended between op a and the start of its memory BIST run");
+    cycles = int'((rise_ns - end_ns) / period_ns);
+    drain_cycles.push_back(cycles);
+    $display("BIST_EN rises %0d clk cycles after the last word of the configuration packet that the run waited for", cycles);
+    if (cycles < BIST_DRAIN_MIN_CYCLES)
+      fail($sformatf("BIST_EN rises %0d clk cycles after the last configuration word, at least %0d expected",
+                     cycles, BIST_DRAIN_MIN_CYCLES));
+    if (cycles != drain_cycles[0])
+      fail($sformatf("BIST_EN rises %0d clk cycles after the last configuration word, but %0d in the earlier run",
+                     cycles, drain_cycles[0]));
   endtask
 
   // a core reset follows in the case file, so it lands in the middle of the run
@@ -797,6 +899,29 @@ module saft_tb;
       fail("ENGINE_STATUS valid is 0 after one tck cycle in Run-Test/Idle");
   endtask
 
+  // With test_mode high the core runs on tck and rst_n passes the reset synchronizer, so a pulse
+  // between two tck edges must by itself put every unit in its reset state, whatever state it
+  // powered up in, and no beat may follow on the east port.
+  task automatic check_test_mode_reset();
+    test_mode = 1'b1;
+    #1;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    #1;
+    rst_n = 1'b1;
+    if (tck !== 1'b0)
+      fail("the reset pulse in test mode overlaps a tck edge");
+    for (int cycle = 0; cycle < TEST_MODE_CYCLES; cycle++) begin
+      @(posedge tck);
+      #(TCK_PERIOD_NS / 4.0);
+      if (east_valid !== 1'b0)
+        fail($sformatf("east_valid is %b at tck edge %0d after a core reset in test mode", east_valid, cycle + 1));
+    end
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    $display("core reset in test mode: east idle for %0d tck cycles", TEST_MODE_CYCLES);
+  endtask
+
   // TAP checks while the core is held in reset
 
   task automatic check_bypass(input logic [3:0] instruction);
@@ -870,7 +995,9 @@ module saft_tb;
         fail($sformatf("east column %0d starts %0d clk cycles after the last word of its A-scan, expected %0d",
                        column, latency, EGRESS_CYCLES));
     end
-    $display("FIGURE egress_cycles %0d", EGRESS_CYCLES);
+    if (egress_cycles < 0)
+      fail("no readout of u_focus0 was measured");
+    $display("FIGURE egress_cycles %0d", egress_cycles);
 
     // the first A-scan after steady state begins; the previous A-scan's sweep runs while it streams in
     foreach (ascan_header_edges[index])
@@ -914,6 +1041,8 @@ module saft_tb;
       end
     join_none
 
+    if (test_name == "reset_core")
+      check_test_mode_reset();
     #1;
     rst_n = 1'b0;
     trst_n = 1'b0;
@@ -1007,8 +1136,8 @@ module saft_tb;
         if (bist_runs != 3)
           fail($sformatf("the case needs three memory BIST runs (op 8) for its faults, not %0d", bist_runs));
       "bist_traffic":
-        if (bist_aborts == 0 || bist_runs == 0)
-          fail("the case needs a memory BIST run cut by a core reset (op 8 followed by op 6) and a full run");
+        if (bist_aborts == 0 || bist_runs == 0 || drain_cycles.size() < 2)
+          fail("the case needs a memory BIST run cut by a core reset (op 8 followed by op 6), a full run and two runs requested before a configuration packet (ops a and b)");
       "reset_tap": begin
         if (bist_tap_resets == 0 || tap_resets == 0)
           fail("the case needs a memory BIST run cut by trst_n (op 8) and a trst_n pulse in traffic (op 9)");
