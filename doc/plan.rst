@@ -344,8 +344,20 @@ Clock structure
 
 A multiplexer at the root of the core tree (``saft_clock_mux``, cell sg13g2_mux2_2, instance
 ``u_mux``) selects ``tck`` when ``test_mode`` is 1. Its output clocks the top's own logic and
-every partition's ``clk`` port. The top balances each partition's ``clk`` pin to the latency in
-that partition's views. The test access port runs on ``tck`` directly and is not scanned.
+every partition's ``clk`` port. The test access port runs on ``tck`` directly and is not
+scanned.
+
+The partitions' registers must be clocked within 0.1 ns of the top's register mean at the slow
+corner. Each partition's ``clk`` pin gets a balanced branch of its own from the clock root, and
+delay cells at the root of the top's register tree hold the top's registers back by the
+partition's own mean insertion delay (``flow/saft_top/cts_balance.tcl``). The top's tree shrinks
+more than the partition's from the slow to the fast corner (to 0.46 of its slow delay, against
+0.52), so the top's registers are set 0.05 ns late at the slow corner, which leaves them about
+0.25 ns early at the fast corner instead of 0.3. The smallest delay cell is about 0.16 ns, and
+with the register tree's chain alone the first pass landed 0.11 ns off that setting (the
+partitions' registers 0.207 to 0.225 ns ahead in top-final-3). The chain is therefore made long
+enough that the top's registers are late, and delay cells at the root of the partition branch
+bring the partitions' pins after them, to within 0.04 ns of the setting.
 
 Clock gates are ``saft_clock_gate`` instances of sg13g2_slgcp_1, with the test enable (SCE)
 driven by ``scan_en | test_mode``. They gate register groups that share an enable: the slot
@@ -618,8 +630,8 @@ the specification. Its runs are these.
    * - restart
      - aperture restart and a first A-scan far from column 0
    * - reset_core
-     - core reset in an A-scan, a configuration packet, a sweep and memory BIST, and the first
-       header after release
+     - core reset in an A-scan, a configuration packet, a sweep and memory BIST, the first
+       header after release, and a reset through the test-mode bypass with no east beat after it
    * - reset_tap
      - test reset in memory BIST and in a shift
    * - mbist
@@ -628,11 +640,16 @@ the specification. Its runs are these.
      - memory BIST with faults in the macro models (a bridge within a word in every macro, then a
        coupling between words in every other one), each named by its fail bit, then a clean run
    * - bist_traffic
-     - memory BIST requested during a sweep, then functional traffic
+     - memory BIST requested during a sweep, then functional traffic, then requested just before
+       configuration packets whose last words write different partitions' tables, with the
+       same start edge at all 20 macros
    * - tap
      - instructions, IDCODE, BYPASS and engine status
 
 RTL assertions check the ``BIST_EN`` rule at every macro and the egress latency of every column.
+The SRAM models in the bench check the table's access rule (one read every two cycles, so never
+two reads at consecutive edges) and time each partition's first east beat from its own readout,
+which the bench prints as ``FIGURE egress_cycles``.
 
 RTL freeze
 ~~~~~~~~~~

@@ -7,10 +7,10 @@ set db [ord::get_db]
 set branch_master [$db findMaster sg13g2_buf_16]
 set repeater_distance 300.0
 set balance_tolerance 0.04
-# The routed tree put the partitions' registers 0.11 ns further ahead of the top's than this
-# stage's estimate (top-final-3: 0.207 to 0.225 ns against 0.10 set here), so the registers are
-# set 0.05 ns early, for about 0.06 ns after routing at the slow corner.
-set register_lag -0.05
+# The top's register tree shrinks more than the partition's from the slow to the fast corner (to
+# 0.46 of its slow delay, against 0.52), so the registers are held 0.05 ns late at the slow
+# corner, which leaves the fast corner about 0.25 ns the other way instead of 0.3.
+set register_lag 0.05
 
 # the partition tree's mean register arrival at the slow corner
 set report [open $::env(FOCUS_CLOCK_REPORT)]
@@ -275,8 +275,31 @@ proc ::balance_delay {prefix root loads sinks reference offset masters tolerance
   }
 }
 
+# The smallest delay cell is about 0.16 ns, so the register tree alone lands up to 0.08 ns or so
+# off (0.11 ns in top-final-3). The chain is then made long enough that the registers are late,
+# and delay cells at the root of the partition branch bring the pins after them.
 ::balance_delay clock_delay $root $tree_loads $registers $pin_paths [expr {$latency + $register_lag}] \
   $delay_masters $balance_tolerance
+lassign [::mean_arrival $registers] mean
+lassign [::mean_arrival $pin_paths] pin_mean
+set error [expr {$mean - $pin_mean - $latency - $register_lag}]
+if {$error < -$balance_tolerance} {
+  ::balance_delay clock_delay $root $tree_loads $registers $pin_paths \
+    [expr {$latency + $register_lag + [dict get $delay_masters sg13g2_buf_4]}] $delay_masters $balance_tolerance
+  lassign [::mean_arrival $registers] mean
+  lassign [::mean_arrival $pin_paths] pin_mean
+  set error [expr {$mean - $pin_mean - $latency - $register_lag}]
+}
+if {$error > $balance_tolerance} {
+  set branch_loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [string match focus_clock_buffer_* [[$iterm getInst] getName]]} {
+      lappend branch_loads $iterm
+    }
+  }
+  ::balance_delay branch_delay $root $branch_loads $pin_paths $registers \
+    [expr {-$latency - $register_lag}] $delay_masters $balance_tolerance
+}
 lassign [::mean_arrival $registers] mean
 lassign [::mean_arrival $pin_paths] pin_mean pin_min pin_max
 utl::info FLW 967 [format "clk pins %.3f to %.3f ns plus %.3f ns inside against a register mean of %.3f ns" \

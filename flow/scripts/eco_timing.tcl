@@ -92,6 +92,29 @@ proc upsize_macro_feeds {} {
   utl::info FLW 984 "$resized gates feeding macro inputs over their slew limit took the next size"
 }
 
+# A capacitance miss that repair_design leaves is a small driver on a long net at the fast
+# corner (a table capture flop at 0.31 pF against 0.30): the driver takes the next size.
+proc upsize_capacitance_drivers {} {
+  set report [file join [file dirname $::env(SPEF)] eco_capacitance.rpt]
+  report_check_types -max_capacitance -violators > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set resized 0
+  foreach line $lines {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set bigger [next_size [$inst getMaster]]
+    if {$bigger ne ""} {
+      $inst swapMaster $bigger
+      incr resized
+    }
+  }
+  utl::info FLW 986 "$resized drivers over their capacitance limit took the next size"
+}
+
 report_state "$::env(MODE), extracted"
 lassign [misses] setup hold slews caps
 if {$::env(STEP) eq "report"} {
@@ -116,6 +139,7 @@ global_route -start_incremental
 if {$slews || $caps} {
   repair_design
   upsize_macro_feeds
+  upsize_capacitance_drivers
 }
 if {$setup < 0} {
   repair_timing -setup -repair_tns 100
