@@ -181,7 +181,7 @@ focus-tree-report:
 # fails leaves no routed database.
 eco_environment = PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) RC=$(CURDIR)/flow/scripts/set_rc.tcl \
   RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules \
-  RCX_CAP_SCALE=$(shell sed -n 's/^export RCX_CAP_SCALE = //p' $(saft_focus_config)) HOLD_MARGIN=0.03
+  ECO_SLOW_CAP_SCALE=1.15 ECO_FAST_CAP_SCALE=0.85 HOLD_MARGIN=0.03
 # $(1) reports, $(2) settings, $(3) level. Each mode is repaired on an extraction of its own, with
 # the functional mode last, so that its setup repair has the last word.
 define eco_stage
@@ -483,3 +483,5 @@ focus-final-image: $(focus_gds)
 top-final-image: $(top_gds)
 	klayout -zz -r flow/scripts/gds_image.py -rd gds_file=$(top_gds) -rd top_cell=saft_top \
 	  -rd png_file=runs/saft_top_final.png -rd width=1600
+
+include flow/handoff.mk

@@ -357,8 +357,9 @@ more than the partition's from the slow to the fast corner (to 0.46 of its slow 
 with the register tree's chain alone the first pass landed 0.11 ns off that setting (the
 partitions' registers 0.207 to 0.225 ns ahead in top-final-3). The chain is therefore made long
 enough that the top's registers are late, and delay cells at the root of the partition branch
-bring the partitions' pins after them. In a trial of the tree stage (top-trim-cts) that left the
-partitions' registers 0.009 to 0.033 ns behind the top's register mean of 3.702 ns.
+bring the partitions' pins after them through smaller buffers. In a trial of the tree stage
+(top-trim-cts-3) that left the partitions' registers 0.014 to 0.038 ns behind the top's
+register mean of 3.548 ns.
 
 Clock gates are ``saft_clock_gate`` instances of sg13g2_slgcp_1, with the test enable (SCE)
 driven by ``scan_en | test_mode``. They gate register groups that share an enable: the slot

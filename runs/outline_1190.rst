@@ -90,3 +90,27 @@ placement (``flow/saft_top/place_release.tcl``).
 Global routing of top-place-16 at the routing stage's adjustments ended with no overflow
 (Metal3 31.9%, Metal5 23.2%, TopMetal1 unused). The egress hop from partition 0's stage at
 x = 1,001 um to the merge at x = 4,740 um had 2.48 ns of slack.
+
+Partition to the filled GDS (focus-final-13)
+--------------------------------------------
+
+Build cache, 8 threads, commit 273afc5 tree. The tree stage ended at +0.172 ns of setup against
+the 0.3 ns margin, with 129 hold buffers. Global routing after the tree had no overflow (13.98%
+of capacity), where the 1,000 um partition had been 10 to 16 edges over at the column's foot
+before the routing stage's adjustments were lowered. Detailed routing took 15 min 32 s and
+ended with no violation after 8 iterations (4,330, 900, 761, 63, 2, 2, 1, 1, 0). The antenna
+ECO cleared 6 nets. The ECO stage now repairs each mode on its own extraction: shift first,
+which no earlier run repaired, then bist and func.
+
+.. code-block:: text
+
+   [INFO FLW-0980] shift, extracted: setup 19.437 ns, hold -0.074 ns, slew misses 2, capacitance misses 1
+   [INFO FLW-0984] 4 gates feeding macro inputs over their slew limit took the next size
+   [INFO FLW-0981] 220 nets routed again
+   [INFO FLW-0980] bist, extracted: setup 0.248 ns, hold 0.033 ns, slew misses 0, capacitance misses 1
+   [INFO FLW-0981] 3 nets routed again
+   [INFO FLW-0980] func, extracted: setup 0.248 ns, hold 0.033 ns, slew misses 0, capacitance misses 1
+
+The capacitance miss left is ``u_table.a_dout[8]`` at the fast corner (0.31 pF against 0.30),
+which ``repair_design`` did not take. The ECO stage now upsizes such drivers (commit 8734c04);
+that change had not run on this database.

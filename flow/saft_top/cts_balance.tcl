@@ -98,6 +98,56 @@ while {$crowded} {
 }
 utl::info FLW 971 "$cloned tree buffers cloned for fanout"
 
+# The tree builder hangs a few registers on a buffer far from them, such as a gated register
+# placed 1.06 mm from the rest of its group (239 ps of clock slew at the typical corner). Such
+# registers get a buffer beside them on the same net, eight at most, within 100 um of each other.
+set reach [$block micronsToDbu 200.0]
+set cluster_span [$block micronsToDbu 100.0]
+set leaf_master [$db findMaster sg13g2_buf_8]
+set added 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  set clusters {}
+  foreach entry [lsort -integer -index 0 $far] {
+    set last [lindex $clusters end]
+    if {[llength $last] && [llength $last] < 8 && [lindex $entry 0] - [lindex $last 0 0] <= $cluster_span} {
+      lset clusters end [concat $last [list $entry]]
+    } else {
+      lappend clusters [list $entry]
+    }
+  }
+  foreach cluster $clusters {
+    set buffer [odb::dbInst_create $block $leaf_master "clkbuf_far_$added"]
+    set leaf [odb::dbNet_create $block "clknet_far_$added"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    set xs [lmap entry $cluster {lindex $entry 0}]
+    set ys [lmap entry $cluster {lindex $entry 1}]
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    foreach entry $cluster {
+      set iterm [lindex $entry 2]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    incr added
+  }
+}
+utl::info FLW 972 "$added buffers added beside registers far from their clock buffer"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -277,7 +327,13 @@ proc ::balance_delay {prefix root loads sinks reference offset masters tolerance
 
 # The smallest delay cell is about 0.16 ns, so the register tree alone lands up to 0.08 ns or so
 # off (0.11 ns in top-final-3). The chain is then made long enough that the registers are late,
-# and delay cells at the root of the partition branch bring the pins after them.
+# and smaller buffers at the root of the partition branch bring the pins after them.
+set trim_masters {
+  sg13g2_dlygate4sd1_1 0.30
+  sg13g2_buf_4 0.17
+  sg13g2_buf_2 0.12
+  sg13g2_buf_1 0.09
+}
 ::balance_delay clock_delay $root $tree_loads $registers $pin_paths [expr {$latency + $register_lag}] \
   $delay_masters $balance_tolerance
 lassign [::mean_arrival $registers] mean
@@ -298,7 +354,7 @@ if {$error > $balance_tolerance} {
     }
   }
   ::balance_delay branch_delay $root $branch_loads $pin_paths $registers \
-    [expr {-$latency - $register_lag}] $delay_masters $balance_tolerance
+    [expr {-$latency - $register_lag}] $trim_masters $balance_tolerance
 }
 lassign [::mean_arrival $registers] mean
 lassign [::mean_arrival $pin_paths] pin_mean pin_min pin_max

@@ -97,10 +97,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
   incr moved $moved_now
   if {!$moved_now} break
 }
-# A register that the tree hung directly on a moved buffer's net is now a long wire away from
-# it (one left 207 ps of clock slew at the typical corner). It joins the nearest leaf net of its
-# zone that has room under the fanout limit, as its neighbours are, and only one of the same
-# tree: a leaf behind a clock gate would change what the register does.
+# A register that the tree hung directly on a branch buffer's net can be a long wire away from
+# it, after a move into the column or where the tree builder put the buffer at the column's edge
+# (one left 207 ps of clock slew at the typical corner, two others 160 ps). It joins the nearest
+# leaf net of its zone that has room under the fanout limit, as its neighbours are, and only one
+# of the same tree: a leaf behind a clock gate would change what the register does.
 proc tree_root {name} {
   if {![regexp {^clkbuf_(?:leaf_)?[0-9_]*_([A-Za-z].*)$} $name -> root]} {
     return ""
@@ -117,7 +118,14 @@ foreach net [$block getNets] {
 }
 set rehung 0
 set reach [ord::microns_to_dbu 200]
-foreach driver $::moved_drivers {
+set stranded {}
+set branch_drivers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
+    lappend branch_drivers $inst
+  }
+}
+foreach driver $branch_drivers {
   set root [tree_root [$driver getName]]
   set net [[$driver findITerm X] getNet]
   lassign [center [$driver getBBox]] driver_x driver_y
@@ -138,15 +146,45 @@ foreach driver $::moved_drivers {
         set best [list $leaf_net $distance]
       }
     }
-    if {$best eq ""} continue
+    if {$best eq ""} {
+      dict lappend stranded [list $net $zone $root] $iterm
+      continue
+    }
     $iterm disconnect
     $iterm connect [lindex $best 0]
     incr rehung
   }
 }
 
+# Where every leaf of the zone is full (two registers 785 um from their moved buffer had 160 ps
+# of clock slew at the typical corner), the registers get a leaf buffer of their own beside them.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set added 0
+dict for {key group} $stranded {
+  lassign $key net zone root
+  for {set first 0} {$first < [llength $group]} {incr first 8} {
+    set iterms [lrange $group $first [expr {$first + 7}]]
+    set xs [lmap iterm $iterms {lindex [center [[$iterm getInst] getBBox]] 0}]
+    set ys [lmap iterm $iterms {lindex [center [[$iterm getInst] getBBox]] 1}]
+    set index [expr {9000 + $added}]
+    set buffer [odb::dbInst_create $block $leaf_master "clkbuf_leaf_${index}_$root"]
+    set leaf_net [odb::dbNet_create $block "clknet_leaf_${index}_$root"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf_net
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr rehung
+    }
+    incr added
+  }
+}
+
 detailed_placement
-utl::info FLW 954 "$moved clock buffers moved into the column, $rehung registers moved from their nets to leaf nets"
+utl::info FLW 954 "$moved clock buffers moved into the column, $rehung registers moved from their nets to leaf nets, $added leaf buffers added"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -1,15 +1,21 @@
 # Slew, capacitance, setup and hold misses of the routed database, mended by ECO against its own
-# extraction, scaled as the final report's is (final_extraction.tcl), one mode a session (MODE, SDC).
-# STEP=extract writes that extraction, in a session of its own, since the router refused wires that
-# extraction had read (DRT-1010); STEP=repair reads it and changes nothing when nothing misses. Otherwise decap and
-# filler go, the repairs size and buffer, the nets on every new, resized or moved cell are routed
-# again, and decap and filler return.
+# extraction, one mode a session (MODE, SDC). Sign-off counts the extraction's capacitance 1.12
+# times at the slow corner and 0.88 times at the fast one. The ECO reads 1.15 and 0.85: with 1.12
+# at both corners it passed a capacitance of 300.6 fF against 300 and a hold miss of 6 ps at the
+# fast corner that sign-off then found (signoff-top-5). STEP=extract writes the extraction, in a
+# session of its own, since the router refused wires that extraction had read (DRT-1010);
+# STEP=repair reads it and changes nothing when nothing misses. Otherwise decap and filler go, the
+# repairs size and buffer, the nets on every new, resized or moved cell are routed again, and
+# decap and filler return.
 read_db $::env(DB)
 if {$::env(STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -cc_factor $::env(RCX_CAP_SCALE) -gndc_factor $::env(RCX_CAP_SCALE)
+  adjust_rc -cc_factor $::env(ECO_SLOW_CAP_SCALE) -gndc_factor $::env(ECO_SLOW_CAP_SCALE)
   write_spef $::env(SPEF)
+  set fast [expr {$::env(ECO_FAST_CAP_SCALE) / $::env(ECO_SLOW_CAP_SCALE)}]
+  adjust_rc -cc_factor $fast -gndc_factor $fast
+  write_spef [file rootname $::env(SPEF)]_fast.spef
   exit
 }
 define_corners slow fast
@@ -24,7 +30,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(SPEF)
-read_spef -corner fast $::env(SPEF)
+read_spef -corner fast [file rootname $::env(SPEF)]_fast.spef
 # the level's routing layers and adjustments, as its routing stage had them
 foreach script $::env(ROUTE_SCRIPTS) {
   source $script
