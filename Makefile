@@ -382,7 +382,15 @@ CHECK_TOP_NETLIST ?=
 CHECK_FOCUS_NETLIST ?=
 CHECK_TOP_SPEF ?=
 CHECK_FOCUS_SPEF ?=
-CHECK_CLOCKS ?= $(if $(CHECK_TOP_SPEF),propagated,ideal)
+# flat timing may read other netlists and parasitics, with CORNER in a SPEF path standing for
+# the corner's name
+FLAT_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+FLAT_FOCUS_NETLIST ?= $(CHECK_FOCUS_NETLIST)
+FLAT_TOP_SPEF ?= $(CHECK_TOP_SPEF)
+FLAT_FOCUS_SPEF ?= $(CHECK_FOCUS_SPEF)
+corner_name_slow = slow_1p08V_125C
+corner_name_fast = fast_1p32V_m40C
+CHECK_CLOCKS ?= $(if $(FLAT_TOP_SPEF),propagated,ideal)
 CHECK_DIR ?= build/checks
 check_netlists = $(if $(CHECK_TOP_NETLIST),--top-netlist $(CHECK_TOP_NETLIST),--top-db $(CHECK_TOP_DB)) \
   $(if $(CHECK_FOCUS_NETLIST),--focus-netlist $(CHECK_FOCUS_NETLIST),--focus-db $(CHECK_FOCUS_DB))
@@ -391,10 +399,10 @@ check_libs_fast = $(cell_libs)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(sram_libs)/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $(sram_libs)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 flat_dir = $(CHECK_DIR)/flat_timing
-flat_top = $(if $(CHECK_TOP_NETLIST),$(CHECK_TOP_NETLIST),$(flat_dir)/saft_top.v)
-flat_focus = $(if $(CHECK_FOCUS_NETLIST),$(CHECK_FOCUS_NETLIST),$(flat_dir)/saft_focus.v)
-flat_top_spef = $(if $(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF),$(flat_dir)/saft_top.spef)
-flat_focus_spef = $(if $(CHECK_FOCUS_NETLIST),$(CHECK_FOCUS_SPEF),$(flat_dir)/saft_focus.spef)
+flat_top = $(if $(FLAT_TOP_NETLIST),$(FLAT_TOP_NETLIST),$(flat_dir)/saft_top.v)
+flat_focus = $(if $(FLAT_FOCUS_NETLIST),$(FLAT_FOCUS_NETLIST),$(flat_dir)/saft_focus.v)
+flat_top_spef = $(if $(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(flat_dir)/saft_top.spef)
+flat_focus_spef = $(if $(FLAT_FOCUS_NETLIST),$(FLAT_FOCUS_SPEF),$(flat_dir)/saft_focus.spef)
 
 .PHONY: own-checks scan-shift xcheck flat-timing
 own-checks:
@@ -413,15 +421,16 @@ xcheck:
 # the top and the four partitions linked flat, every mode at both corners, one session each
 flat-timing:
 	@mkdir -p $(flat_dir)
-	$(if $(CHECK_TOP_NETLIST),,DB=$(CHECK_TOP_DB) VERILOG=$(flat_top) SPEF=$(flat_top_spef) LIBS="$(check_libs_slow)" \
+	$(if $(FLAT_TOP_NETLIST),,DB=$(CHECK_TOP_DB) VERILOG=$(flat_top) SPEF=$(flat_top_spef) LIBS="$(check_libs_slow)" \
 	  RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl openroad -no_init -exit -threads 1 scripts/write_netlist.tcl \
 	  > $(flat_dir)/saft_top.write.log 2>&1 || { tail $(flat_dir)/saft_top.write.log; exit 1; })
-	$(if $(CHECK_FOCUS_NETLIST),,DB=$(CHECK_FOCUS_DB) VERILOG=$(flat_focus) SPEF=$(flat_focus_spef) LIBS="$(check_libs_slow)" \
+	$(if $(FLAT_FOCUS_NETLIST),,DB=$(CHECK_FOCUS_DB) VERILOG=$(flat_focus) SPEF=$(flat_focus_spef) LIBS="$(check_libs_slow)" \
 	  RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl openroad -no_init -exit -threads 1 scripts/write_netlist.tcl \
 	  > $(flat_dir)/saft_focus.write.log 2>&1 || { tail $(flat_dir)/saft_focus.write.log; exit 1; })
 	@status=0; $(foreach corner,slow fast,$(foreach mode,$(focus_modes), \
 	  MODE=$(mode) CORNER=$(corner) SDC=constraints/saft_top.$(mode).sdc LIBS="$(check_libs_$(corner))" \
-	  TOP_NETLIST=$(flat_top) FOCUS_NETLIST=$(flat_focus) TOP_SPEF=$(flat_top_spef) FOCUS_SPEF=$(flat_focus_spef) \
+	  TOP_NETLIST=$(flat_top) FOCUS_NETLIST=$(flat_focus) TOP_SPEF=$(subst CORNER,$(corner_name_$(corner)),$(flat_top_spef)) \
+	  FOCUS_SPEF=$(subst CORNER,$(corner_name_$(corner)),$(flat_focus_spef)) \
 	  CLOCKS=$(CHECK_CLOCKS) REPORT=$(flat_dir)/$(mode)_$(corner).rpt \
 	  sta -no_splash -exit -threads 1 scripts/flat_timing.tcl > $(flat_dir)/$(mode)_$(corner).log 2>&1 || status=1; \
 	  grep -h -E "^(FLAT|flat_timing|Error)" $(flat_dir)/$(mode)_$(corner).log;)) \
@@ -450,6 +459,10 @@ final-checks: $(focus_final) $(top_final)
 	$(MAKE) --no-print-directory own-checks CHECK_DIR=$(FINAL_CHECK_DIR) \
 	  CHECK_TOP_NETLIST=$(saft_top_results)/6_final.v CHECK_TOP_SPEF=$(saft_top_results)/6_final.spef \
 	  CHECK_FOCUS_NETLIST=$(saft_focus_results)/6_final.v CHECK_FOCUS_SPEF=$(saft_focus_results)/6_final.spef \
+	  FLAT_TOP_NETLIST=build/signoff/saft_top/layout/final.v \
+	  FLAT_TOP_SPEF=build/signoff/saft_top/parasitics/CORNER.spef \
+	  FLAT_FOCUS_NETLIST=build/signoff/saft_focus/layout/final.v \
+	  FLAT_FOCUS_SPEF=build/signoff/saft_focus/parasitics/CORNER.spef \
 	  || status=1; \
 	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) python3 scripts/check_floorplan.py \
 	  --def $(saft_focus_results)/6_final.def --config $(saft_focus_config) \

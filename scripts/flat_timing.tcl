@@ -101,22 +101,58 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 
 # every driver with a load has its net's parasitics
+# A net that crosses a partition's edge has two networks, the top's up to the partition's pin and
+# the partition's from its port, and OpenSTA does not join them: the driver counts as partially
+# annotated, with the loads on the far side listed. Only such loads may be missing.
+proc level_of {name} {
+  if {[regexp {^(u_focus[0-3])/} $name -> partition]} {
+    return $partition
+  }
+  return top
+}
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
 set missing {}
+set crossing 0
+set section ""
+set partial {}
 foreach line [split $text "\n"] {
-  if {![regexp {^ (\S+)$} $line -> name]} continue
-  set pin [get_pins -quiet $name]
-  if {[llength $pin]} {
-    set net [get_nets -quiet -of_objects $pin]
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
+    set section partial
+  } elseif {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+    set section none
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    set driver $name
+    if {$section eq "partial"} {
+      dict set partial $driver {}
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend missing $name
+    }
+  } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> load]} {
+    dict lappend partial $driver $load
   } else {
-    set net [get_nets -quiet $name]
-  }
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    lappend missing $name
+    fail "unparsed line in the parasitic annotation report: $line"
   }
 }
+dict for {driver loads} $partial {
+  set same [lsearch -all -inline [lmap load $loads {expr {[level_of $load] eq [level_of $driver] ? $load : ""}}] ?*]
+  if {![llength $loads] || [llength $same]} {
+    lappend missing "$driver ([llength $same] loads of its own level)"
+  } else {
+    incr crossing
+  }
+}
+puts "flat: $crossing nets across a partition's edge, each with the parasitics of both levels in two networks"
 if {[llength $missing]} {
   fail "[llength $missing] drivers have loads but no parasitics, first [lrange $missing 0 4]"
 }
