@@ -335,6 +335,22 @@ top-image: $(top_placed)
 
 top_reports = build/saft_top/reports
 top_slow_libs = $(cell_libs)/sg13g2_stdcell_slow_1p08V_125C.lib $(saft_focus_results)/saft_focus_slow.lib
+top_typ_libs = $(cell_libs)/sg13g2_stdcell_typ_1p20V_25C.lib $(saft_focus_results)/saft_focus_typ.lib
+
+# the top's own LEF and Liberty, one corner a session, from the final database
+.PHONY: top-abstract
+top-abstract: $(top_final)
+	@mkdir -p $(top_reports)
+	for corner in slow typ fast; do \
+	  DB=$(top_final) SPEF=$(saft_top_results)/6_final.spef CORNER=$$corner SDC=constraints/saft_top.func.sdc \
+	  VIEW_SDC=$(top_reports)/view_$$corner.sdc RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
+	  LIBS="$$(case $$corner in slow) echo $(top_slow_libs);; typ) echo $(top_typ_libs);; fast) echo $(top_fast_libs);; esac)" \
+	  LIBRARY=saft_top LIB_OUT=$(saft_top_results)/saft_top_$$corner.lib \
+	  LEF_OUT=$$([ $$corner = slow ] && echo $(saft_top_results)/saft_top.lef) \
+	  $(openroad_run) flow/scripts/abstract.tcl > $(top_reports)/abstract_$$corner.log 2>&1 || \
+	  { tail -20 $(top_reports)/abstract_$$corner.log; exit 1; }; \
+	  grep FLW-0951 $(top_reports)/abstract_$$corner.log; \
+	done
 
 .PHONY: top-timing top-early
 # placed timing of every mode at the slow corner, each mode read as sign-off reads it

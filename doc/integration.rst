@@ -416,9 +416,10 @@ measured share and reach of each level.
 Hand-off views
 --------------
 
-``make handoff`` (``flow/handoff.mk``) copies the views of both levels into ``build/handoff/``,
-one folder a level, from the final databases and from each level's sign-off run in
-``build/signoff/LEVEL``. Nothing is rebuilt. It fails when any input is missing, and when a
+``make top-abstract handoff`` writes the top's LEF and Liberty and then copies the views of both
+levels into ``build/handoff/`` (``flow/handoff.mk``), one folder a level, from the final
+databases and from each level's sign-off run in ``build/signoff/LEVEL``. ``handoff`` itself
+rebuilds nothing. It fails when any input is missing, and when a
 sign-off run read other versions of its files than the ones in the build folder, so the verdict
 in the manifest is always that of the files handed off. ``MANIFEST.txt`` has a line for each file
 with its level, corner or mode, the sign-off folder with its verdict line, and the commit
@@ -435,10 +436,10 @@ with its level, corner or mode, the sign-off folder with its verdict line, and t
      - ``saft_top.gds``, the filled GDS with the four filled partitions and the kit's SRAMs in it
      - ``saft_focus.gds``, the filled GDS
    * - LEF
-     - none, see below
+     - ``saft_top.lef``
      - ``saft_focus.lef``, with the TopMetal2 fill lanes as obstructions
    * - Liberty
-     - none, see below
+     - ``saft_top_CORNER.lib``, one a corner, each written in a session of its own
      - ``saft_focus_CORNER.lib``, one a corner, each written in a session of its own
    * - netlist
      - ``saft_top.v``, with ``saft_focus`` as a cell
@@ -456,10 +457,10 @@ final database, so their names agree, and the netlists carry the antenna diodes 
 ``6_final.v`` leaves out. The top's GDS is the one that its sign-off run checked with density
 fill added.
 
-The script that writes the partition's abstract (``flow/scripts/abstract.tcl``) cannot serve the
-top. It removes the driving cell of ``clk`` from the constraints, because ``write_timing_model``
-would count it into every arc, and it stops (FLW-0950) when the constraints set it on every input,
-as the top's do. The top therefore has no LEF or Liberty yet, and chip placement needs one.
+Both levels' LEF and Liberty are written by ``flow/scripts/abstract.tcl`` (``make
+focus-abstract``, ``make top-abstract``) from the final database and its extraction. The clocks'
+driving cell is left out of the constraints for them, because ``write_timing_model`` would count
+it into every arc.
 
 The SDC files source ``/opt/signoff/sdc.tcl`` from the sign-off installation, whose
 ``at_mean_arrival`` makes each port budget count from the register nearest the mean clock

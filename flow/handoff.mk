@@ -9,8 +9,8 @@ comma = ,
 
 # level, file, source, corner or mode
 handoff_rows = saft_focus,saft_focus.gds,$(focus_gds),- saft_top,saft_top.gds,$(top_gds),- \
-  saft_focus,saft_focus.lef,$(saft_focus_results)/saft_focus.lef,- \
-  $(foreach corner,$(handoff_corners),saft_focus,saft_focus_$(corner).lib,$(saft_focus_results)/saft_focus_$(firstword $(subst _, ,$(corner))).lib,$(corner)) \
+  $(foreach level,$(handoff_levels),$(level),$(level).lef,$($(level)_results)/$(level).lef,- \
+    $(foreach corner,$(handoff_corners),$(level),$(level)_$(corner).lib,$($(level)_results)/$(level)_$(firstword $(subst _, ,$(corner))).lib,$(corner))) \
   $(foreach level,$(handoff_levels),$(level),$(level).v,$(HANDOFF_SIGNOFF)/$(level)/layout/final.v,- \
     $(foreach corner,$(handoff_corners),$(level),$(level)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef,$(corner)) \
     $(foreach mode,$(focus_modes),$(level),$(level).$(mode).sdc,constraints/$(level).$(mode).sdc,$(mode)))
@@ -65,8 +65,7 @@ handoff:
 	    printf '%s\t%s\t%s\t%s, %s\t%s\n' $$1/$$2 $$1 $$4 $(HANDOFF_SIGNOFF)/$$1 "$$run" $$commit >> $$manifest.new; \
 	  done; \
 	done; \
-	{ echo "saft_top has no LEF or Liberty view, because flow/scripts/abstract.tcl stops on the top's constraints (FLW-0950):" \
-	    "they set the driving cell on every input, and the script needs it on clk alone to leave it out of the model."; \
+	{ echo "Each level's LEF and Liberty come from make focus-abstract and make top-abstract on the final databases."; \
 	  echo "saft_top.gds is saft_top_fill.gds, the 6_final.gds that the top's sign-off run checked with density fill added."; \
 	  echo "Each netlist and SPEF is sign-off's own export and extraction of 6_final.odb, with the antenna diodes" \
 	    "that the flow's 6_final.v leaves out."; \

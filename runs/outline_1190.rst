@@ -114,3 +114,66 @@ which no earlier run repaired, then bist and func.
 The capacitance miss left is ``u_table.a_dout[8]`` at the fast corner (0.31 pF against 0.30),
 which ``repair_design`` did not take. The ECO stage now upsizes such drivers (commit 8734c04);
 that change had not run on this database.
+
+Top to the filled GDS (top-final-6)
+-----------------------------------
+
+Build cache, 8 threads, on focus-final-13's views, commit 8734c04 tree less the tree trim. The
+tree stage (without the branch trim) put the partitions' registers 0.078 to 0.102 ns ahead of
+the top's register mean of 3.556 ns, with 470 hold buffers and setup +0.240 ns against the
+0.3 ns margin. Global routing had no overflow (20.73%), detailed routing ended with no violation
+after 7 iterations in 14 min 8 s, and the antenna ECO cleared 9 nets. The ECO stage:
+
+.. code-block:: text
+
+   [INFO FLW-0980] shift, extracted: setup 2.863 ns, hold -0.053 ns, slew misses 0, capacitance misses 1
+   [INFO FLW-0981] 62 nets routed again
+   [INFO FLW-0980] bist, extracted: setup 0.260 ns, hold 0.039 ns, slew misses 0, capacitance misses 0
+   [INFO FLW-0980] func, extracted: setup 0.260 ns, hold 0.039 ns, slew misses 0, capacitance misses 0
+   [INFO FLW-0980] shift, extracted: setup 2.860 ns, hold 0.039 ns, slew misses 0, capacitance misses 0
+
+The shift hold miss of signoff-top-4 (-0.056 ns at ``u_tap.u_ack_sync.stage1``) is among those
+that the shift pass repaired. ``scripts/check_layout.py`` on its final DEF: spares 1.09% (132 in
+12 groups, every row point within 229 um), 476 of 476 partition inputs with a diode (farthest
+23.7 um), 300 of 300 gates fed by partitions with a diode.
+
+Sign-off of the judging runs (signoff-focus-6, signoff-top-5)
+-------------------------------------------------------------
+
+Both ran in the build cache, 4 and 8 threads, on focus-final-13 and top-final-6. They passed
+setup (partition +0.248 ns, top without the position miss), DRC, LVS, antenna, routing, IR and
+gate-level simulation, and failed on these, each fixed in the flow before the release run:
+
+.. code-block:: text
+
+   signoff-focus-6
+   FAIL  electrical   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_table.a_dout[8]$_DFF_P_/Q 307.5 fF (at most 300)
+   FAIL  clocks       fail slew/func/typ_1p20V_25C: 159.73 ps (at most 150), u_voxel1.b_dout[1]$_DFF_P_/CLK; 3 of 1383 pins over
+   signoff-top-5
+   FAIL  electrical   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place5189/X 300.6 fF (at most 300)
+   OPEN  slack        fail hold/func/fast_1p32V_m40C: -0.006389 ns (at least 0), u_sequencer.mbist_fail[11]$_DFF_PN0_/Q to u_sequencer.readout_start[2]$_DFF_PN0_/SCD
+   FAIL  clocks       fail slew/func/typ_1p20V_25C: 238.87 ps (at most 150), u_sequencer.pend_half$_DFF_P_/CLK; 8 of 1681 pins over
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - miss
+     - cause
+     - fix (commit dd12860)
+   * - clock slew at 3 partition registers
+     - two voxel-band registers hung directly on a branch buffer that the tree builder placed at
+       the column's edge, 785 um away; the rehang rule covered only buffers moved by the flow
+     - every branch buffer's far registers join a same-tree leaf, or a new leaf beside them
+       (tree trial: 24 registers moved, 5 leaves added)
+   * - clock slew at 8 top registers
+     - a gated register placed 1.06 mm from the rest of its group, on the group's leaf
+     - a buffer beside registers over 200 um from their clock buffer (tree trial: 58 added)
+   * - capacitance 307.5 and 300.6 fF against 300
+     - ``repair_design`` in the ECO left a table capture flop over its limit, and the ECO read
+       capacitance 1.12 times the extraction where sign-off's slow corner reads the same, so a
+       net within 0.2% passed it
+     - drivers still over their limit take the next size, and the ECO reads 1.15 times
+   * - hold -0.006 ns at the fast corner
+     - the ECO read the fast corner's capacitance 1.12 times the extraction, sign-off 0.88
+     - the ECO reads 0.85 at the fast corner

@@ -1,5 +1,5 @@
-# Hand-off views of the partition for one corner, in a session of its own: with several corners
-# loaded the fast view gets the slow clock-to-output. The clock's driving cell is left out of the
+# Hand-off views of a level for one corner, in a session of its own: with several corners loaded
+# the fast view gets the slow clock-to-output. The clocks' driving cell is left out of the
 # constraints, since write_timing_model would count it into every arc.
 read_db $::env(DB)
 foreach lib $::env(LIBS) {
@@ -16,10 +16,14 @@ foreach line [split $sdc_text "\n"] {
     incr dropped
     continue
   }
+  if {[regexp {^\s*set_driving_cell\s.*\[all_inputs\]} $line]} {
+    regsub {\[all_inputs\]} $line {[all_inputs -no_clocks]} line
+    incr dropped
+  }
   lappend kept $line
 }
 if {$dropped != 1} {
-  utl::error FLW 950 "expected one driving cell on clk in $::env(SDC), found $dropped"
+  utl::error FLW 950 "expected one driving cell on the clocks in $::env(SDC), found $dropped"
 }
 set sdc_out [open $::env(VIEW_SDC) w]
 puts $sdc_out [join $kept "\n"]
