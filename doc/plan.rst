@@ -317,7 +317,9 @@ and the port and repair buffers meet, 10 to 16 edges over capacity after the tre
 950 um the column itself overflowed. Every added micron of width therefore goes to the column,
 which is now 395.5 um wide. That doubles the vertical tracks past the table, spreads the pins at
 the column's foot over twice the width, and gives the bands' exits into the column twice the
-rows to land on.
+rows to land on. In focus-final-13 global routing after the tree ended with no overflow at 14%
+of capacity without any relief at the column's foot, the input diodes stood within 2.8 um of
+their pins, and sign-off's setup slack rose from +0.095 to +0.248 ns (signoff-focus-6).
 
 The project's floorplan check script, ``scripts/check_floorplan.py``, measures both utilization
 figures, halos, channel widths, pin sides, macro orientation, routing layers and scan chains on
