@@ -179,9 +179,10 @@ check that covers it.
        taps feed across the spine. A sheet model of the grid gave 6.5 mV at the streaming
        power on those conditions and up to 27.8 mV without them.
      - serious
-     - Each level's drop is taken from its own sign-off run, with the top's run taking the
-       partitions' TopMetal1 straps as its grid, and the whole-chip sum is checked at 1.25
-       times the power window by ``scripts/ir_total.py``.
+     - Each level's drop is taken from its own sign-off run: the top's run draws each
+       partition's power at the partition's TopMetal1 pins, and the partition's run feeds it at
+       those pins. The sum of the two worst drops, which bounds the drop at any cell, is checked
+       at 1.25 times the power window by ``scripts/ir_total.py``.
      - top and partition ir, ir_total
    * - O4
      - 0.8% + 0.8% at the streaming power is exactly 2% at 1.25 times it, where the requirement

@@ -424,6 +424,86 @@ was then committed as that commit with the same flow inputs.
      - not run
      - not run
      - clean checkout with an empty HOME, passed in 8 min 42 s
+   * - focus-place-13
+     - 273afc5 tree
+     - saft_focus
+     - placement
+     - +0.300
+     - 0
+     - not run
+     - 0
+     - not run
+     - 1,190 um wide, 52.1% starting utilization with the macros; outline_1190.rst
+   * - top-place-14 to -16
+     - 273afc5 tree
+     - saft_top
+     - placement, on the partition's placed views
+     - -0.596, -0.774, +0.665
+     - -0.644, -4.875, 0
+     - not run
+     - 0 (-16)
+     - not run
+     - 4,890 um die; the position unit's region, first without and then with its gates; outline_1190.rst
+   * - focus-final-13
+     - 273afc5 tree
+     - saft_focus
+     - filled GDS
+     - +0.248
+     - 0
+     - +0.033
+     - 0
+     - 0 markers
+     - ECO by mode (shift hold -0.074 repaired); outline_1190.rst
+   * - signoff-focus-6
+     - 8734c04 tree
+     - saft_focus
+     - sign-off
+     - +0.248
+     - 0
+     - +0.021
+     - 0
+     - clean
+     - 27 passed; failed: clocks (3 register clock pins at 160 ps), electrical (307.5 fF), record; outline_1190.rst
+   * - top-final-6
+     - 8734c04 tree
+     - saft_top
+     - filled GDS
+     - +0.260
+     - 0
+     - +0.039
+     - 0
+     - 0 markers
+     - on focus-final-13; spares 1.09%, 476 of 476 input diodes; outline_1190.rst
+   * - signoff-top-5
+     - 8734c04 tree
+     - saft_top
+     - sign-off
+     - passed
+     - 0
+     - -0.006 fast
+     - 0
+     - see record
+     - setup passed; failed: clocks (8 pins, 239 ps), electrical (300.6 fF); hold open; outline_1190.rst
+   * - top-trim-cts, -2, -3; focus-trim-cts
+     - dd12860 tree
+     - both
+     - clock tree, in copies of the build folders
+     - +0.232 (top), +0.304 (partition), estimates
+     - 0
+     - not read
+     - not run
+     - not run
+     - branch trim and far-register buffers; partitions' registers 0.014 to 0.038 ns behind the top's mean; outline_1190.rst
+   * - ci-9
+     - f22226b
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed in 8 min 31 s
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are
