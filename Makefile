@@ -458,8 +458,12 @@ flat-timing:
 # figures to runs/signoff.csv.
 FINAL_CHECK_DIR = build/checks/final
 .PHONY: signoff signoff-focus signoff-top final-checks
-signoff: $(focus_final) $(focus_gds) $(top_final) $(top_gds)
-	@status=0; for target in signoff-focus signoff-top final-checks; do \
+# The partition's sign-off runs beside the top's flow, which needs only the partition's views.
+.PHONY: top-built
+top-built: $(top_final) $(top_gds)
+signoff:
+	@status=0; $(MAKE) --no-print-directory -j2 signoff-focus top-built || status=1; \
+	for target in signoff-top final-checks; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status
 

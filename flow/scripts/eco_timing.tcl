@@ -177,8 +177,9 @@ global_route -end_incremental -congestion_iterations 100
 detailed_route -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
 
+# one round left an antenna net after 239 nets were routed again (the top's shift pass in rel-3)
 set antennas [check_antennas]
-if {$antennas} {
+for {set round 0} {$antennas && $round < 4} {incr round} {
   repair_antennas -iterations 1
   detailed_route -droute_end_iter 64 -verbose 1
   set markers [detailed_route_num_drvs]
