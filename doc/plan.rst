@@ -361,7 +361,12 @@ partitions' registers 0.207 to 0.225 ns ahead in top-final-3). The chain is ther
 enough that the top's registers are late, and delay cells at the root of the partition branch
 bring the partitions' pins after them through smaller buffers. In a trial of the tree stage
 (top-trim-cts-3) that left the partitions' registers 0.014 to 0.038 ns behind the top's
-register mean of 3.548 ns.
+register mean of 3.548 ns. In the clean run rel-3 the register tree needed no delay cell and
+came out 0.072 ns late against the setting, and the smallest buffer at the branch's root added
+0.13 ns, so the branch took none: the partitions' registers were 0.110 to 0.133 ns ahead of the
+top's mean of 3.933 ns, outside the 0.1 ns. The steps of a whole buffer are too coarse for a
+0.04 ns tolerance. Sizing the branch's root buffer, whose steps are a few tens of ps, is the
+finer trim, and is not yet in the flow.
 
 Clock gates are ``saft_clock_gate`` instances of sg13g2_slgcp_1, with the test enable (SCE)
 driven by ``scan_en | test_mode``. They gate register groups that share an enable: the slot
