@@ -504,6 +504,36 @@ was then committed as that commit with the same flow inputs.
      - not run
      - not run
      - clean checkout with an empty HOME, passed in 8 min 31 s
+   * - rel-2
+     - d3d120c
+     - both
+     - make signoff, clean checkout; stopped in the partition's routing
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - stopped by hand once signoff-focus-6 showed the clock slew and capacitance misses; make_signoff_rel4.rst
+   * - rel-3
+     - 8c41331
+     - both
+     - make signoff, clean checkout; failed in the top's ECO
+     - partition +0.236
+     - 0
+     - partition +0.034
+     - 0
+     - 0 markers
+     - one antenna net left after the ECO's shift pass (FLW-0983); make_signoff_rel4.rst
+   * - rel-4
+     - 3bf84fc
+     - both
+     - make signoff, clean checkout, 12 threads
+     - see record
+     - 0
+     - see record
+     - 0
+     - see record
+     - make_signoff_rel4.rst
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are
