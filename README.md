@@ -33,9 +33,9 @@ Closed in this pass: the outline at 52% starting utilization (1,190 x 1,410 um p
 it had spread over 1.7 mm), shift hold (the ECO repairs every mode on its own extraction), clock
 slew at registers hung far from their buffers, the ECO's corner scaling as sign-off reads it,
 the top's mutants (26 of 30) with macro access rules, a test-mode reset and a measured egress
-latency in the bench, the boundary diodes of both levels (spots kept from the floorplan on), the
-top's spares (sized for the repairs), flat timing with parasitics on every driver, and the
-whole-chip IR drop from both levels' reports.
+latency in the bench, the partition's boundary diodes (spots kept from the floorplan on, all
+119 within 2.8 um), the top's spares (sized for the repairs), flat timing with parasitics on every
+driver, and the whole-chip IR drop from both levels' reports.
 
 Open: the top's boundary diodes (two partition inputs lost their diode when the ECO buffered their nets), the partitions' registers 0.110 to 0.133 ns ahead of the top's register mean at the tree stage against 0.1 ns (the balance's buffer steps are too coarse; see doc/plan.rst, Clocking), and a release run with `signoff run --release`.
 
