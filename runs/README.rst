@@ -534,6 +534,16 @@ was then committed as that commit with the same flow inputs.
      - 0
      - see record
      - make_signoff_rel4.rst
+   * - ci-10
+     - bba1844
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed in 10 min 29 s
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are
