@@ -147,3 +147,19 @@ diodes, so each diode stayed on the upstream net. The fix, reconnecting each bou
 its pin's net after the ECO's repairs, is not yet in the flow (signoff/pending). The top's flat
 timing on sign-off's extraction found every driver annotated. ``record`` wrote the 19 figures of
 each level to runs/signoff.csv, which this commit carries.
+
+Flat timing's annotation rule, after rel-4
+------------------------------------------
+
+Commit 8c41331 let a driver whose network missed only loads on the other side of a partition's
+edge pass, because the flow's own SPEF joins the two levels' networks nowhere. With sign-off's
+netlists and extraction, which final-checks reads since the same commit, no driver is even
+partially annotated, so that allowance was dropped again: every partially annotated driver fails.
+The stricter script was run once more on rel-4's files (func, fast corner) and on a bad input,
+the flow's 6_final.v and 6_final.spef of the same run:
+
+.. code-block:: text
+
+   flat_timing: PASS, mode func, corner fast                      (sign-off's netlists and SPEF)
+   FLAT FAIL: 283 drivers have loads but no parasitics, first {test_mode (1 loads outside its network)} ...
+   flat_timing: FAIL, 2 problems in mode func, corner fast        (the flow's netlists and SPEF)

@@ -100,21 +100,11 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   rename ::flat_$command ::$command
 }
 
-# every driver with a load has its net's parasitics
-# A net that crosses a partition's edge has two networks, the top's up to the partition's pin and
-# the partition's from its port, and OpenSTA does not join them: the driver counts as partially
-# annotated, with the loads on the far side listed. Only such loads may be missing.
-proc level_of {name} {
-  if {[regexp {^(u_focus[0-3])/} $name -> partition]} {
-    return $partition
-  }
-  return top
-}
+# every driver with a load has its net's parasitics, up to every load
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
 set missing {}
-set crossing 0
 set section ""
 set partial {}
 foreach line [split $text "\n"] {
@@ -144,15 +134,10 @@ foreach line [split $text "\n"] {
     fail "unparsed line in the parasitic annotation report: $line"
   }
 }
+# a partially annotated driver's network misses some of its loads
 dict for {driver loads} $partial {
-  set same [lsearch -all -inline [lmap load $loads {expr {[level_of $load] eq [level_of $driver] ? $load : ""}}] ?*]
-  if {![llength $loads] || [llength $same]} {
-    lappend missing "$driver ([llength $same] loads of its own level)"
-  } else {
-    incr crossing
-  }
+  lappend missing "$driver ([llength $loads] loads outside its network)"
 }
-puts "flat: $crossing nets across a partition's edge, each with the parasitics of both levels in two networks"
 if {[llength $missing]} {
   fail "[llength $missing] drivers have loads but no parasitics, first [lrange $missing 0 4]"
 }
