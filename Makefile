@@ -119,18 +119,24 @@ focus_view_spef = $(if $(filter placed,$(FOCUS_VIEWS_FROM)),,$(saft_focus_result
 check_libs_typ = $(cell_libs)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(sram_libs)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
   $(sram_libs)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+# $(1) level, $(2) database, $(3) SPEF, $(4) reports, $(5) libraries prefix (_slow and so on),
+# $(6) further settings
+define write_views
+@mkdir -p $(4)
+for corner in slow typ fast; do \
+  DB=$(2) SPEF=$(3) CORNER=$$corner SDC=constraints/$(1).func.sdc \
+  VIEW_SDC=$(4)/view_$$corner.sdc RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
+  LIBS="$$(case $$corner in slow) echo $($(5)_slow);; typ) echo $($(5)_typ);; fast) echo $($(5)_fast);; esac)" \
+  LIBRARY=$(1) LIB_OUT=$($(1)_results)/$(1)_$$corner.lib \
+  LEF_OUT=$$([ $$corner = slow ] && echo $($(1)_results)/$(1).lef) $(6) \
+  $(openroad_run) flow/scripts/abstract.tcl > $(4)/abstract_$$corner.log 2>&1 || \
+  { tail -20 $(4)/abstract_$$corner.log; exit 1; }; \
+  grep FLW-0951 $(4)/abstract_$$corner.log; \
+done
+endef
+
 focus-abstract: $(focus_view_db) flow/scripts/abstract.tcl
-	@mkdir -p $(focus_reports)
-	for corner in slow typ fast; do \
-	  DB=$(focus_view_db) SPEF=$(focus_view_spef) CORNER=$$corner SDC=constraints/saft_focus.func.sdc \
-	  VIEW_SDC=$(focus_reports)/view_$$corner.sdc RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
-	  LIBS="$$(case $$corner in slow) echo $(check_libs_slow);; typ) echo $(check_libs_typ);; fast) echo $(check_libs_fast);; esac)" \
-	  LIBRARY=saft_focus LIB_OUT=$(saft_focus_results)/saft_focus_$$corner.lib \
-	  LEF_OUT=$$([ $$corner = slow ] && echo $(saft_focus_results)/saft_focus.lef) TM2_LANES="$(focus_tm2_lanes)" \
-	  $(openroad_run) flow/scripts/abstract.tcl > $(focus_reports)/abstract_$$corner.log 2>&1 || \
-	  { tail -20 $(focus_reports)/abstract_$$corner.log; exit 1; }; \
-	  grep FLW-0951 $(focus_reports)/abstract_$$corner.log; \
-	done
+	$(call write_views,saft_focus,$(focus_view_db),$(focus_view_spef),$(focus_reports),check_libs,TM2_LANES="$(focus_tm2_lanes)")
 
 # picture of the placed partition
 focus-image: $(focus_placed)
@@ -336,21 +342,14 @@ top-image: $(top_placed)
 top_reports = build/saft_top/reports
 top_slow_libs = $(cell_libs)/sg13g2_stdcell_slow_1p08V_125C.lib $(saft_focus_results)/saft_focus_slow.lib
 top_typ_libs = $(cell_libs)/sg13g2_stdcell_typ_1p20V_25C.lib $(saft_focus_results)/saft_focus_typ.lib
+top_libs_slow = $(top_slow_libs)
+top_libs_typ = $(top_typ_libs)
+top_libs_fast = $(top_fast_libs)
 
 # the top's own LEF and Liberty, one corner a session, from the final database
 .PHONY: top-abstract
 top-abstract: $(top_final)
-	@mkdir -p $(top_reports)
-	for corner in slow typ fast; do \
-	  DB=$(top_final) SPEF=$(saft_top_results)/6_final.spef CORNER=$$corner SDC=constraints/saft_top.func.sdc \
-	  VIEW_SDC=$(top_reports)/view_$$corner.sdc RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
-	  LIBS="$$(case $$corner in slow) echo $(top_slow_libs);; typ) echo $(top_typ_libs);; fast) echo $(top_fast_libs);; esac)" \
-	  LIBRARY=saft_top LIB_OUT=$(saft_top_results)/saft_top_$$corner.lib \
-	  LEF_OUT=$$([ $$corner = slow ] && echo $(saft_top_results)/saft_top.lef) \
-	  $(openroad_run) flow/scripts/abstract.tcl > $(top_reports)/abstract_$$corner.log 2>&1 || \
-	  { tail -20 $(top_reports)/abstract_$$corner.log; exit 1; }; \
-	  grep FLW-0951 $(top_reports)/abstract_$$corner.log; \
-	done
+	$(call write_views,saft_top,$(top_final),$(saft_top_results)/6_final.spef,$(top_reports),top_libs,)
 
 .PHONY: top-timing top-early
 # placed timing of every mode at the slow corner, each mode read as sign-off reads it
