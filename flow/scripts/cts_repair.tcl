@@ -156,7 +156,7 @@ foreach driver $branch_drivers {
   }
 }
 
-# Where every leaf of the zone is full (two registers 785 um from their moved buffer had 160 ps
+# Where every leaf of the zone is full (two registers 785 um from their branch buffer had 160 ps
 # of clock slew at the typical corner), the registers get a leaf buffer of their own beside them.
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set added 0
