@@ -21,7 +21,7 @@ where requests meet), [doc/plan.rst](doc/plan.rst) (structure, floorplan, clocki
 **saft_focus**, rel-4: `SIGNOFF PASS saft_focus: 28 passed; not applicable: lock, frozen, rebuilt,
 levels, faults, record`. **saft_top**, rel-4: `SIGNOFF PASS saft_top: 30 passed; not applicable: lock, frozen, rebuilt, record`. Setup +0.437 ns (slow), hold +0.047 ns (fast) in every mode, no slew, capacitance or clock-slew miss, DRC clean with density (590 rules), LVS clean taking the signed-off partition as a black box, IR drop 0.182%, 125.2 mW, mutants 26 of 30 and 17 of 20, gate-level runs 22 of 22.
 
-The commits after 3bf84fc change no flow stage: flat timing again fails every partially
+The commits after 3bf84fc change no flow stage's behaviour: flat timing again fails every partially
 annotated driver (rerun on rel-4's files, where it passes), the two view-writing recipes share one
 macro (`make -n` gives the same commands), and a comment in `flow/scripts/cts_repair.tcl` was
 corrected.
