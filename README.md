@@ -77,7 +77,7 @@ Open: the top's boundary diodes (two partition inputs lost their diode when the 
 | decap, filler, spares, boundary diodes | decap in free rows, spares 1% within 250 um, a diode within 50 um of every partition input | partition: 0 empty sites, spares 1.73% within 228 um, 119 of 119 input diodes within 2.8 um; top: spares 1.07% within 229 um, 474 of 476 partition inputs with a diode (open), 300 of 300 gates fed by partitions | rel-4, 3bf84fc |
 | flat timing across the hierarchy | no miss, parasitics on every driver | setup and hold met in every mode at both corners on sign-off's netlists and extraction, every driver annotated | rel-4, 3bf84fc |
 | scan chains, reset | 8 chains intact; no control output unknown | 8 chains intact (2,755 tck cycles); 23 of 23 control signals known after reset | rel-4, 3bf84fc |
-| CI | passes on a clean checkout, near 20 min | passes in 10 min 29 s with an empty HOME | ci-10, bba1844 |
+| CI | passes on a clean checkout, near 20 min | passes in 10 min 6 s with an empty HOME | ci-11, b6f7dd2 |
 
 The runs are listed in [runs/README.rst](runs/README.rst). Hand-off views come from `make
 top-abstract handoff`, described in [doc/integration.rst](doc/integration.rst).
