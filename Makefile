@@ -5,9 +5,8 @@ PLATFORM = ihp-sg13g2
 .PHONY: all focus top ci FORCE
 all: focus
 
-# A stage reruns when the hash of its inputs changes: the files it reads, its own section of the
-# level's config.mk, the previous stage's hash and the variables given on the command line. Dates
-# play no part, and ORFS's do- targets then run the stage unconditionally.
+# A stage reruns when the hash of its files, its config.mk section, the previous stage or the
+# command-line variables changes. File dates are ignored, so the do- targets run unconditionally.
 stage_overrides = $(filter-out NUM_CORES=% SIGNOFF_CORES=% SIGNOFF_ARGS=% FOCUS_VIEWS_FROM=%,$(MAKEOVERRIDES))
 
 # $(1) level, $(2) stage, $(3) files, $(4) config sections, $(5) previous stage
@@ -51,7 +50,7 @@ $(2)-clean:
 	rm -rf build/$(1)
 endef
 
-# saft_focus, the hardened partition
+# saft_focus
 saft_focus_config = flow/saft_focus/config.mk
 saft_focus_rtl = $(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/saft_focus.json)
@@ -80,7 +79,7 @@ PDK_ROOT ?= /opt/pdk
 openroad_run = openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: focus-timing focus-ci focus-congestion focus-abstract focus-image
-# placed timing of every mode at the slow corner, each mode read as sign-off reads it
+# placed timing in every mode
 focus-timing: $(focus_placed)
 	@mkdir -p $(focus_reports)
 	for mode in $(focus_modes); do \
@@ -89,8 +88,7 @@ focus-timing: $(focus_placed)
 	  $(openroad_run) flow/scripts/report_modes.tcl | grep TIMING || exit 1; \
 	done
 
-# CI: constraints, macros and supplies of the placed partition, its floorplan and scan targets, and
-# sign-off's early checks
+# CI checks of the placed partition
 focus-ci: $(focus_placed)
 	@mkdir -p $(focus_reports)
 	for mode in $(focus_modes); do \
@@ -105,22 +103,20 @@ focus-ci: $(focus_placed)
 	  --synth-report $(focus_reports)/$(PLATFORM)/saft_focus/base/synth_cells.txt
 	signoff run signoff/saft_focus.toml --early $(focus_placed)
 
-# global routing of the placed partition, to read congestion
+# congestion after global routing
 focus-congestion: $(focus_placed)
 	DB=$(focus_placed) REPORT=$(focus_reports)/congestion.rpt $(openroad_run) flow/scripts/congestion.tcl \
 	  > $(focus_reports)/congestion.log 2>&1
 	sed -n '/Final congestion report/,/Total wirelength/p' $(focus_reports)/congestion.log
 
-# LEF and Liberty for the top, one corner a session, from the finished partition, or from the
-# placed one where the top is to start early (CI)
+# partition views for the top, from the placed database in CI
 FOCUS_VIEWS_FROM ?= final
 focus_view_db = $(if $(filter placed,$(FOCUS_VIEWS_FROM)),$(focus_placed),$(focus_final))
 focus_view_spef = $(if $(filter placed,$(FOCUS_VIEWS_FROM)),,$(saft_focus_results)/6_final.spef)
 check_libs_typ = $(cell_libs)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(sram_libs)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
   $(sram_libs)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
-# $(1) level, $(2) database, $(3) SPEF, $(4) reports, $(5) libraries prefix (_slow and so on),
-# $(6) further settings
+# $(1) level, $(2) database, $(3) SPEF, $(4) reports, $(5) library prefix, $(6) settings
 define write_views
 @mkdir -p $(4)
 for corner in slow typ fast; do \
@@ -146,7 +142,7 @@ focus-image: $(focus_placed)
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 
-# clock tree, on top of the placed partition
+# clock tree
 saft_focus_cts_files = flow/scripts/cts_detach_srams.tcl flow/scripts/cts_repair.tcl constraints/saft_focus.func.sdc
 $(eval $(call stage_hash,saft_focus,cts,$(saft_focus_cts_files),libraries clock,place))
 focus_tree = $(saft_focus_results)/4_cts.odb
@@ -157,8 +153,7 @@ $(focus_tree): build/saft_focus/stamps/cts.sha $(focus_placed)
 .PHONY: focus-cts focus-cts-timing focus-final-timing focus-tree-report
 focus-cts: $(focus_tree)
 
-# timing of every mode at both corners with the tree's own clock arrivals, and the tree itself,
-# on the tree's database with placement parasitics or on the final one with its own
+# tree and timing at both corners
 focus-cts-timing: $(focus_tree)
 	$(MAKE) --no-print-directory focus-tree-report TREE_DB=$(focus_tree) TREE_SPEF= TREE_TAG=cts
 
@@ -179,17 +174,13 @@ focus-tree-report:
 	exit $$status
 
 
-# routing, with boundary diodes, decap and filler before detailed routing, then an ECO for what
-# misses on the routed database's own extraction (eco_timing.tcl), scaled as the final report's
-# misses on the routed database's own extraction (eco_timing.tcl), scaled as the final report's.
-# $(1) reports folder, $(2) the level's settings. The extraction runs in a session of its own;
-# the repaired database replaces the routed one only when the ECO ran clean, and a stage that
-# fails leaves no routed database.
+# routing and timing ECO
+# A failed step deletes the routed database, so that make never takes it for a finished one.
 eco_environment = PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) RC=$(CURDIR)/flow/scripts/set_rc.tcl \
   RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules \
   ECO_SLOW_CAP_SCALE=1.15 ECO_FAST_CAP_SCALE=0.85 HOLD_MARGIN=0.03
-# $(1) reports, $(2) settings, $(3) level. Each mode is repaired on an extraction of its own, with
-# the functional mode last, so that its setup repair has the last word.
+# $(1) reports, $(2) settings, $(3) level
+# The functional mode is repaired last, so that its setup repair is kept.
 define eco_stage
 rm -f $@.eco
 for mode in shift bist func; do \
@@ -222,10 +213,10 @@ $(focus_routed): build/saft_focus/stamps/route.sha $(focus_tree)
 	$(call eco_stage,$(focus_reports),BLOCK_TOP_METAL1=1 SLOW_LIBS="$(check_libs_slow)" \
 	  FAST_LIBS="$(check_libs_fast)" ROUTE_SCRIPTS="flow/scripts/fastroute.tcl flow/scripts/column_foot.tcl",saft_focus)
 
-# metal fill, final report, netlist, parasitics and GDS, then front-end fill in the GDS
+# fill and final views
 saft_focus_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py flow/scripts/final_extraction.tcl
 $(eval $(call stage_hash,saft_focus,final,$(saft_focus_final_files),libraries finishing,route))
-# TopMetal2 lanes of the partition's fill and abstract, from its config's finishing section
+# TopMetal2 fill lanes
 focus_tm2_lanes := $(shell sed -n 's/^export FOCUS_TM2_LANES = //p' $(saft_focus_config))
 # the kit's SRAM GDS has empty cells beyond the platform's list
 gds_allow_empty = 'RM_IHPSG13_.P_BITKIT_16x2_.*'
@@ -244,9 +235,9 @@ focus-route: $(focus_routed)
 focus-final: $(focus_final) $(focus_gds)
 
 
-# saft_top, the top level
+# saft_top
 saft_top_config = flow/saft_top/config.mk
-# the top reads the partition's abstract, so its stages follow the partition's views
+# top stages follow the partition views
 saft_top_views = $(addprefix $(saft_focus_results)/,saft_focus.lef saft_focus_slow.lib saft_focus_typ.lib saft_focus_fast.lib)
 saft_top_synth_files = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/saft_top.*) $(saft_top_views) \
   flow/scripts/synth_keep_gates.tcl flow/scripts/synth_report.tcl
@@ -258,7 +249,7 @@ $(saft_top_views) &: $(focus_view_db)
 	$(MAKE) focus-abstract
 build/saft_top/stamps/synth.sha build/saft_top/stamps/floorplan.sha: $(saft_top_views)
 
-# the partition's clock latency, which the top's tree allows for
+# partition clock latency
 focus_clock_report = $(focus_reports)/clock_final_slow.txt
 $(focus_clock_report): $(focus_final)
 	$(MAKE) --no-print-directory focus-final-timing
@@ -305,8 +296,7 @@ top-cts: $(top_tree)
 top-route: $(top_routed)
 top-final: $(top_final) $(top_gds)
 
-# the top's tree per clock, the partitions' clk pins with their own tree against the registers,
-# and timing of every mode at both corners, on the tree's database or the final one
+# tree and timing at both corners
 top_fast_libs = $(cell_libs)/sg13g2_stdcell_fast_1p32V_m40C.lib $(saft_focus_results)/saft_focus_fast.lib
 top-cts-timing: $(top_tree)
 	$(MAKE) --no-print-directory top-tree-report TREE_DB=$(top_tree) TREE_SPEF= TREE_TAG=cts
@@ -332,7 +322,7 @@ top-tree-report:
 
 top: top-place top-timing
 
-# picture of the placed top, with the partitions as their abstracts
+# picture of the placed top
 top-image: $(top_placed)
 	DB=$(top_placed) DEF=build/saft_top/3_place.def $(openroad_run) flow/scripts/write_def.tcl > /dev/null
 	klayout -zz -r flow/scripts/layout_image.py -rd def_file=build/saft_top/3_place.def \
@@ -346,13 +336,13 @@ top_libs_slow = $(top_slow_libs)
 top_libs_typ = $(top_typ_libs)
 top_libs_fast = $(top_fast_libs)
 
-# the top's own LEF and Liberty, one corner a session, from the final database
+# top views
 .PHONY: top-abstract
 top-abstract: $(top_final)
 	$(call write_views,saft_top,$(top_final),$(saft_top_results)/6_final.spef,$(top_reports),top_libs,)
 
 .PHONY: top-timing top-early
-# placed timing of every mode at the slow corner, each mode read as sign-off reads it
+# placed timing in every mode
 top-timing: $(top_placed)
 	@mkdir -p $(top_reports)
 	for mode in $(focus_modes); do \
@@ -361,21 +351,19 @@ top-timing: $(top_placed)
 	  $(openroad_run) flow/scripts/report_modes.tcl | grep TIMING || exit 1; \
 	done
 
-# sign-off's early checks on the top's synthesized netlist, as CI runs them, and on its placement
+# early sign-off checks
 top-early-synth: $(saft_top_results)/1_synth.odb
 	signoff run signoff/saft_top.toml --early $(saft_top_results)/1_2_yosys.v --out build/signoff/saft_top.early_synth
 
 top-early: $(top_placed)
 	signoff run signoff/saft_top.toml --early $(top_placed)
 
-# continuous integration: vectors, function checks of both levels, the partition placed and held to
-# its floorplan, and sign-off's early checks on both levels
+# continuous integration
 SIGNOFF_CORES ?= 3
 .PHONY: ci ci-model ci-function-top ci-function-focus ci-top-early
 ci: ci-model ci-function-top ci-function-focus focus-ci ci-top-early
 
-# the top starts from the placed partition's views in CI, so that CI stays short; the placed
-# partition comes first, so that two makes never build it at once
+# The placed partition is a prerequisite, so that two makes never build it at once.
 ci-top-early: $(focus_placed)
 	$(MAKE) --no-print-directory top-early-synth FOCUS_VIEWS_FROM=placed
 
@@ -389,16 +377,14 @@ ci-function-focus:
 	signoff run signoff/saft_focus.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/saft_focus.function
 
 
-# the project's own netlist checks, on netlists written from the placed databases unless netlists
-# (and for flat timing their parasitics) are given; they never rebuild a database
+# own netlist checks, never rebuilding a database
 CHECK_TOP_DB ?= $(top_placed)
 CHECK_FOCUS_DB ?= $(focus_placed)
 CHECK_TOP_NETLIST ?=
 CHECK_FOCUS_NETLIST ?=
 CHECK_TOP_SPEF ?=
 CHECK_FOCUS_SPEF ?=
-# flat timing may read other netlists and parasitics, with CORNER in a SPEF path standing for
-# the corner's name
+# CORNER in a SPEF path is replaced by the corner's name
 FLAT_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
 FLAT_FOCUS_NETLIST ?= $(CHECK_FOCUS_NETLIST)
 FLAT_TOP_SPEF ?= $(CHECK_TOP_SPEF)
@@ -425,15 +411,15 @@ own-checks:
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status
 
-# a pattern through all eight chains at once in Icarus, each chain's length against the netlists
+# scan shift simulation
 scan-shift:
 	python3 scripts/scan_shift.py $(check_netlists) --out $(CHECK_DIR)/scan_shift
 
-# four-state simulation of reset and idle, with every control output and partition output known
+# four-state reset simulation
 xcheck:
 	python3 scripts/xcheck.py $(check_netlists) --out $(CHECK_DIR)/xcheck
 
-# the top and the four partitions linked flat, every mode at both corners, one session each
+# flat timing of all levels
 flat-timing:
 	@mkdir -p $(flat_dir)
 	$(if $(FLAT_TOP_NETLIST),,DB=$(CHECK_TOP_DB) VERILOG=$(flat_top) SPEF=$(flat_top_spef) LIBS="$(check_libs_slow)" \
@@ -451,13 +437,11 @@ flat-timing:
 	  grep -h -E "^(FLAT|flat_timing|Error)" $(flat_dir)/$(mode)_$(corner).log;)) \
 	exit $$status
 
-# Sign-off from a clean checkout: both levels through every stage to the filled GDS, signoff at
-# each level in every mode, and the project's own checks on the final netlists and layouts.
-# Every part runs, and the target fails if any failed. SIGNOFF_ARGS=--record writes each level's
-# figures to runs/signoff.csv.
+# full sign-off
+# Every part runs even after a failure, and the target fails if any part failed.
 FINAL_CHECK_DIR = build/checks/final
 .PHONY: signoff signoff-focus signoff-top final-checks
-# The partition's sign-off runs beside the top's flow, which needs only the partition's views.
+# partition sign-off beside the top's flow
 .PHONY: top-built
 top-built: $(top_final) $(top_gds)
 signoff:
@@ -495,18 +479,16 @@ final-checks: $(focus_final) $(top_final)
 	  --scale 1.25 --limit-pct 2.0 || status=1; \
 	exit $$status
 
-# While the partition had no passing sign-off run, the top's DRC read the kit's SRAM layouts inside
-# the partitions' GDS, where the partition's own run takes them as black boxes: the off-grid Metal1
-# pins that it found had to lie in the kit's SRAM instances (scripts/check_drc_markers.py, rel-1).
-# With the partition signed off the top takes it as a black box, and the check has no marker to
-# place, which it counts as a failure; it is therefore not part of final-checks.
+# off-grid Metal1 markers in the kit's SRAMs
+# This is not part of final-checks, because the top's DRC takes the signed-off partition as a
+# black box and leaves no marker to place.
 TOP_DRC_DIR ?= build/signoff/saft_top/drc
 .PHONY: top-drc-markers
 top-drc-markers:
 	klayout -b -r scripts/check_drc_markers.py -rd lyrdb=$(TOP_DRC_DIR)/back.lyrdb -rd gds=$(TOP_DRC_DIR)/checked.gds \
 	  -rd top=saft_top -rd rule=metal1_pin_Offgrid -rd cells='RM_IHPSG13_.*'
 
-# pictures of the finished levels, from their filled GDS
+# pictures from the filled GDS
 .PHONY: focus-final-image top-final-image
 focus-final-image: $(focus_gds)
 	klayout -zz -r flow/scripts/gds_image.py -rd gds_file=$(focus_gds) -rd top_cell=saft_focus \

@@ -14,7 +14,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
-# memory BIST runs at speed with test_mode at 0 and scan off
+# at-speed memory BIST with scan off
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

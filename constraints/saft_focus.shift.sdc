@@ -14,7 +14,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
-# test_mode is 1 in scan shift and capture; scan_en stays free, so that shift and capture are both timed
+# scan_en is left free, so that shift and capture are both timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # south port

@@ -13,7 +13,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
-# memory BIST runs at speed on clk, with test_mode at 0 and scan off
+# at-speed memory BIST with scan off
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -61,7 +61,7 @@ set_false_path -hold -from $requests -to [get_clocks clk]
 set synchronizers [get_pins {u_tap.*_sync.stage1*/D}]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to $synchronizers
 set_false_path -hold -from [get_clocks clk] -to $synchronizers
-# the fail bits and the status snapshot are held while the data register captures them, after their synchronized done or acknowledge
+# The fail bits and the snapshot are stable when captured, after their synchronized done or acknowledge.
 set captures [get_pins {u_tap.dr*/D}]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to $captures
 set_false_path -hold -from [get_clocks clk] -to $captures

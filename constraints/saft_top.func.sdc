@@ -13,9 +13,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
-# test_mode is 0 outside scan shift, so the clock mux at the root of the core tree passes clk
+# the root clock mux passes clk
 set_case_analysis 0 [get_ports test_mode]
-# scan_en stays free in the flow so that shift paths get hold repair, and sign-off holds it at 0
+# scan_en is left free in the flow, so that shift paths get hold repair.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -53,9 +53,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_max_delay 8.333 -ignore_clock_latency -from [get_ports {scan_in[*]}]
   set_false_path -hold -from [get_ports {scan_in[*]}]
 } else {
-  # In the flow, scan_in and scan_en get shift's earliest arrival (0 ns after the mean) against
-  # clk, to whose tree the test clock's is balanced, so that hold repair sees the shift paths
-  # from the ports; with no latest arrival they have no setup check here.
+  # scan_in and scan_en get the earliest shift arrival against clk, to which tck is balanced, so
+  # that hold repair sees the shift paths. With no latest arrival they get no setup check here.
   set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_in[*]}]
 }
 set_max_delay 8.333 -ignore_clock_latency -to [get_ports {scan_out[*]}]
@@ -71,7 +70,7 @@ set_false_path -hold -from $requests -to [get_clocks clk]
 set synchronizers [get_pins {u_tap.*_sync.stage1*/D}]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to $synchronizers
 set_false_path -hold -from [get_clocks clk] -to $synchronizers
-# the fail bits and the status snapshot are held while the data register captures them, after their synchronized done or acknowledge
+# The fail bits and the snapshot are stable when captured, after their synchronized done or acknowledge.
 set captures [get_pins {u_tap.dr*/D}]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to $captures
 set_false_path -hold -from [get_clocks clk] -to $captures

@@ -1,6 +1,6 @@
 source /opt/signoff/sdc.tcl
 
-# tck, which the clock mux hands to the core, so clk reaches nothing
+# tck only, since the clock mux passes it to the core
 create_clock -name tck -period 50.0 [get_ports tck]
 set_clock_uncertainty -setup 0.25 [get_clocks tck]
 set_clock_uncertainty -hold 0.05 [get_clocks tck]
@@ -12,7 +12,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
-# test_mode is 1 in scan shift and capture, and scan_en stays free so that both are timed
+# scan_en is left free, so that shift and capture are both timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
@@ -31,6 +31,6 @@ set_output_delay {*}$test -max 10.0 $outputs
 set_output_delay {*}$test -min 0.0 $outputs
 
 # resets
-# rst_n and trst_n are asynchronous, and test_mode bypasses their synchronizers, so here they reach every register that they reset
+# rst_n and trst_n are asynchronous and bypass their synchronizers in test_mode, so they reach every register they reset.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]

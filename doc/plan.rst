@@ -355,18 +355,21 @@ delay cells at the root of the top's register tree hold the top's registers back
 partition's own mean insertion delay (``flow/saft_top/cts_balance.tcl``). The top's tree shrinks
 more than the partition's from the slow to the fast corner (to 0.46 of its slow delay, against
 0.52), so the top's registers are set 0.05 ns late at the slow corner, which leaves them about
-0.25 ns early at the fast corner instead of 0.3. The smallest delay cell is about 0.16 ns, and
-with the register tree's chain alone the first pass landed 0.11 ns off that setting (the
-partitions' registers 0.207 to 0.225 ns ahead in top-final-3). The chain is therefore made long
-enough that the top's registers are late, and delay cells at the root of the partition branch
-bring the partitions' pins after them through smaller buffers. In a trial of the tree stage
-(top-trim-cts-3) that left the partitions' registers 0.014 to 0.038 ns behind the top's
-register mean of 3.548 ns. In the clean run rel-3 the register tree needed no delay cell and
-came out 0.072 ns late against the setting, and the smallest buffer at the branch's root added
-0.13 ns, so the branch took none: the partitions' registers were 0.110 to 0.133 ns ahead of the
-top's mean of 3.933 ns, outside the 0.1 ns. The steps of a whole buffer are too coarse for a
-0.04 ns tolerance. Sizing the branch's root buffer, whose steps are a few tens of ps, is the
-finer trim, and is not yet in the flow.
+0.25 ns early at the fast corner instead of 0.3.
+
+A whole delay cell or buffer moves the arrivals by 0.1 to 0.16 ns, against a tolerance of
+0.04 ns. The register tree's chain is therefore made long enough that the top's registers are
+late, and the partition branch is trimmed after them. Its first buffer is tried as
+sg13g2_buf_16, sg13g2_buf_8 and sg13g2_buf_4, each with no trim cell or with one of four at the
+branch's root, and the pair that lands nearest the setting is kept.
+
+In rel-4 only whole trim cells were tried. The register tree needed no delay cell and came out
+0.072 ns late against the setting, the smallest trim cell moved the pins by 0.13 ns, and the
+partitions' registers stayed 0.110 to 0.133 ns ahead of the top's mean of 3.933 ns. On the same
+placed database (tree-trim-1), sg13g2_buf_8 at the branch's root with no trim cell lands 0.019 ns
+late against the setting. The partitions' registers are then 0.057 to 0.081 ns ahead of the top's
+register mean of 3.904 ns right after the balance, and 0.008 to 0.029 ns ahead once the tree
+stage's repairs are placed.
 
 Clock gates are ``saft_clock_gate`` instances of sg13g2_slgcp_1, with the test enable (SCE)
 driven by ``scan_en | test_mode``. They gate register groups that share an enable: the slot

@@ -1,6 +1,6 @@
-# Hand-off views of both levels, copied from the final databases and from each level's sign-off
-# run. Nothing is rebuilt here. A missing input stops the target, and so does a sign-off run that
-# read other files than the ones now in the build folder, since its verdict would not be theirs.
+# hand-off views
+# A missing input stops the target, and so does a sign-off run that read other files than the
+# build folder now holds.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SIGNOFF ?= build/signoff
 handoff_levels = saft_focus saft_top
@@ -17,7 +17,7 @@ handoff_rows = saft_focus,saft_focus.gds,$(focus_gds),- saft_top,saft_top.gds,$(
 handoff_inputs = $(foreach row,$(handoff_rows),$(word 3,$(subst $(comma), ,$(row)))) $(focus_final) $(top_final) \
   $(foreach level,$(handoff_levels),$(HANDOFF_SIGNOFF)/$(level)/report.json)
 
-# the run's verdict line, once every file that the run read is found unchanged
+# verdict of an unchanged run
 define handoff_run
 import hashlib, json, sys
 report = json.load(open(sys.argv[1] + "/report.json"))

@@ -5,7 +5,7 @@ import random
 import sys
 import tempfile
 
-# keeps the checkout free of bytecode when the check runs in CI
+# no bytecode in the checkout
 sys.dont_write_bytecode = True
 
 import saft_model
@@ -576,7 +576,7 @@ def reset_core():
         case.ascan(between(column) if index % 2 == 0 else centre(column))
         column += 1
 
-    # reset in mid-A-scan, source sends the rest of it after release; odd samples look like headers
+    # reset in mid-A-scan with the rest sent after release, whose odd samples look like headers
     case.place(case.default_header())
     samples = case.samples(centre(column))
     for index in range(300, 340, 2):
@@ -636,8 +636,8 @@ def mbist():
         column += 1
         case.ascan(between(column) if index % 2 == 0 else centre(column))
 
-    # requested while a sweep runs and the next A-scan streams in, which is then dropped at
-    # its last word; packets whose headers follow while the run is active are dropped too
+    # requested during a sweep while the next A-scan streams in, which is dropped at its last
+    # word, as are the packets that follow during the run
     column += 1
     at = max(case.default_header(), case.model.chain[-1].start_max)
     case.place(at - 1)
@@ -710,8 +710,8 @@ def bist_traffic():
         column += step
         case.ascan(between(column) if step == 1 else centre(column))
 
-    # requested just before a long configuration packet, which is written before the run starts;
-    # its last word writes partition 2's table in one run and partition 0's in the other
+    # requested just before a long configuration packet, which is written before the run starts.
+    # Its last word writes partition 2's table in one run and partition 0's in the other.
     for partition in (2, 0):
         case.idle_until(case.model.quiet_time())
         case.bist_request()

@@ -32,8 +32,8 @@ CONFIG_DROPS = 2
 ASCANS = 3
 COUNTER_LIMIT = 0xFFFF
 
-# bounds on the timing that the specification leaves open. The model rejects
-# a stream whose result would depend on where the hardware falls inside them.
+# open timing bounds
+# A stream whose result would depend on where the hardware falls inside them is rejected.
 SWEEP_START_CYCLES = 32
 SWEEP_CYCLES = 1100
 EXTRA_COLUMN_CYCLES = 64
@@ -42,14 +42,13 @@ CERTAIN_FREE_CYCLES = 2200
 RESET_QUIET_CYCLES = 400
 READOUT_SLACK_CYCLES = 100
 
-# with the engine idle, the first beat of column k of an A-scan's retire list is in the
-# east register at edge w + 17 + 64k, w being the edge of its last word. A core reset
-# must fall at least this many cycles from a column boundary to cut a known column.
+# With the engine idle, retired column k starts in the east register at edge w + 17 + 64k,
+# where w is the edge of the A-scan's last word. A core reset must fall this many cycles
+# from a column boundary to cut a known column.
 EGRESS_CYCLES = 17
 CUT_MARGIN_CYCLES = 8
 
-# the bench's write of REQUEST = 1 for op 0xA ends 16 tck cycles (93 to 99 clk cycles)
-# after the op's cycle, and busy rises two or three edges later
+# REQUEST = 1 is written 93 to 99 clk cycles after op 0xA, and busy rises two or three edges later
 REQUEST_SEEN_MIN_CYCLES = 80
 REQUEST_SEEN_MAX_CYCLES = 120
 
@@ -242,7 +241,7 @@ class Model:
         self.epoch += 1
         self.note('memory BIST')
 
-    # op 0xa: REQUEST = 1 while the stream goes on; op 0xb: wait for done and withdraw it
+    # op 0xa requests BIST as the stream goes on, and op 0xb waits for done and withdraws it
     def bist_request(self, argument):
         if argument != 0:
             self.fail('memory BIST request takes argument 0')

@@ -534,6 +534,26 @@ was then committed as that commit with the same flow inputs.
      - 0
      - see record
      - make_signoff_rel4.rst
+   * - tree-trim-1
+     - tree
+     - saft_top
+     - clock tree on rel-4's placed top
+     - +0.729
+     - 0
+     - +0.001
+     - not run
+     - not run
+     - partitions' registers 0.057 to 0.081 ns ahead after the balance; tree_trim_diodes.rst
+   * - eco-diode-1
+     - tree
+     - saft_top
+     - ECO shift pass on rel-4's routed top
+     - +0.246
+     - 0
+     - +0.021
+     - 0
+     - 0 markers
+     - 476 of 476 partition inputs with a diode; tree_trim_diodes.rst
    * - ci-10
      - bba1844
      - both

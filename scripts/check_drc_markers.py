@@ -1,10 +1,8 @@
-"""Where the markers of one DRC rule lie: each must fall inside an instance of a named cell.
+"""Checks that every marker of one DRC rule lies inside an instance of a named cell.
 
 Run with KLayout's Python (klayout -b -r scripts/check_drc_markers.py -rd lyrdb=... -rd gds=...
--rd top=... -rd rule=... -rd cells=REGEX). It stands in where sign-off reads the kit's SRAM
-layouts inside a partition's GDS at the top, which it takes as black boxes where they are
-placed directly. It fails when the report or the GDS cannot be read, when the rule has no
-marker, when a marker cannot be parsed, and when any marker lies outside every such instance.
+-rd top=... -rd rule=... -rd cells=REGEX). It also fails when the rule has no marker or when an
+input cannot be read.
 """
 
 import re

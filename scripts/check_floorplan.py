@@ -210,7 +210,7 @@ def main():
     top = south_to_north[-1][3] + south_to_north[-1][6]
     check.figure("macro stack top (um)", f"{top:.2f}", top <= die[3], f"at most {die[3]:.2f}")
 
-    # keep-outs: halos on the north, east and south edges, and blocked plain channels
+    # halos and channel blockages
     keepouts = [(x, y - HALO_UM, x + w + HALO_UM, y + h + HALO_UM) for _, _, x, y, _, w, h in macros.values()]
     channels = []
     for lower, upper in zip(south_to_north, south_to_north[1:]):
@@ -241,8 +241,8 @@ def main():
     check.figure("cells in halos, channels or unplaced", f"{len(intruders)} {' '.join(intruders[:5])}",
                  not intruders, "0")
 
-    # Starting utilization is the synthesized instance area, macros included, over the core; the
-    # standard-cell density of the placeable area is reported beside it without a target.
+    # Utilization counts the macros. The cell density of the placeable area is reported without a
+    # target.
     placeable = width * height - union_area(keepouts + channels, core_box(settings, die))
     synth_area = None
     for line in open(args.synth_report):
@@ -290,7 +290,7 @@ def main():
         check.figure(f"{net} TopMetal1 straps (% of width)", f"{cover:.1f}", cover >= STRAP_COVER_PCT,
                      f"at least {STRAP_COVER_PCT:.0f}")
 
-    # scan chains: from each scan_in through buffers and flops to its scan_out
+    # scan chains
     drivers = {}
     loads = collections.defaultdict(list)
     for net, terms in nets.items():

@@ -192,7 +192,7 @@ def read_def(path, masters):
             blockages.append(tuple(int(v) / units for v in rect))
     design["blockages"] = blockages
 
-    # signal nets and their connections
+    # signal nets
     nets = {}
     declared, body = section(text, "NETS")
     for entry in entries(body, "NETS", declared):
@@ -217,7 +217,7 @@ def overlaps(a, b):
 
 
 def keepouts(design, masters):
-    """Macros with their halos, from the DEF or else the plan's halo round every SRAM."""
+    """Macros with their halos, from the DEF or else HALO_UM round every SRAM."""
     boxes = []
     for component in design["components"].values():
         if component["box"] is None or masters[component["master"]]["class"][0] != "BLOCK":
@@ -416,7 +416,7 @@ def spares(check, design, masters, level):
             boxes.append((number, (min(b[0] for b in placed), min(b[1] for b in placed),
                                    max(b[2] for b in placed), max(b[3] for b in placed))))
 
-    # every row point outside the macros, to the bounding box of the nearest group
+    # reach from every row point
     height = row_height(masters)
     macros = [c["box"] for c in design["components"].values()
               if c["box"] and masters[c["master"]]["class"][0] == "BLOCK"]

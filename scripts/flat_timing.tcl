@@ -34,7 +34,7 @@ foreach path $inputs {
   }
 }
 
-# the corner's cells and SRAMs, the top and one netlist for the four partitions
+# libraries and netlists
 foreach lib [setting LIBS] {
   read_liberty $lib
 }
@@ -42,7 +42,7 @@ read_verilog [setting TOP_NETLIST]
 read_verilog [setting FOCUS_NETLIST]
 link_design saft_top
 
-# every leaf is a cell of the kit or an SRAM, and every partition holds its netlist
+# no black boxes
 set leaves 0
 set black_boxes {}
 foreach inst [get_cells -hierarchical *] {
@@ -66,8 +66,7 @@ foreach partition $partitions {
 }
 puts "flat: $leaves leaf instances, [llength $black_boxes] without a Liberty cell"
 
-# Every name in the constraints must match something. Each pattern is tried alone, because a
-# list with one good name hides the others.
+# Each pattern is tried alone, because a list with one good name hides the others.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command ::flat_$command
   proc ::$command {args} [format {
@@ -83,8 +82,8 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   } $command]
 }
-# parasitics of each level, the partitions' under their instance, ahead of the constraints:
-# with the trees built, the port budgets count from the registers' mean arrival
+# Parasitics are read before the constraints, because the port budgets count from the mean
+# register arrival.
 read_spef $::env(TOP_SPEF)
 foreach partition $partitions {
   read_spef -path $partition $::env(FOCUS_SPEF)
@@ -100,7 +99,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   rename ::flat_$command ::$command
 }
 
-# every driver with a load has its net's parasitics, up to every load
+# parasitics on every driver
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
@@ -158,7 +157,7 @@ foreach {check side} {setup max hold min} {
     fail [format "%s slack %.3f ns at %d endpoints" $check $wns $failing]
   }
 
-  # the worst path, in one line and in full
+  # worst path
   set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
   if {$path ne ""} {
     set start [get_full_name [get_property $path startpoint]]
@@ -174,12 +173,9 @@ foreach side {max min} {
 close $report
 puts "FLAT $mode $corner [join $figures { }]"
 
-# constraints, checked once the figures are taken, since the search for unconstrained paths
-# changes the violation counts
-# An endpoint or port counts as constrained when every path through it that reaches a check is
-# timed. Crossings and asynchronous inputs keep only their set_max_delay bound, and a port that case
-# analysis cuts off reaches nothing. OpenSTA's multiple clock check ignores case analysis at the
-# clock mux, so it is not judged here.
+# Constraints are checked after the figures are taken, because the search for unconstrained paths
+# changes the violation counts. OpenSTA's multiple clock check ignores case analysis at the clock
+# mux, so it is not judged here.
 proc listed {flag} {
   sta::redirect_string_begin
   check_setup -verbose $flag
@@ -193,7 +189,7 @@ proc listed {flag} {
   return $objects
 }
 
-# a pin with a setup, hold, recovery or removal check, or an output port
+# checked pins and output ports
 proc checked {pin} {
   if {[get_property $pin is_port]} {
     return 1

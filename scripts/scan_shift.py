@@ -73,9 +73,8 @@ def level_netlists(args, out):
 
 def kit_cells(out):
     """The kit's cell models made fit for Icarus, and the ports of every cell."""
-    # Icarus rejects the specify blocks, which also drive the delayed_ copies of the inputs, so the
-    # models read their inputs directly. Register outputs get 0.1 ns, because with no delay a register
-    # behind a clock gate samples its neighbour's new value and a chain loses a bit.
+    # Icarus rejects the specify blocks, so the models read their inputs directly. Register outputs
+    # get 0.1 ns, because with no delay a register behind a clock gate samples its neighbour's new value.
     text = (CELL_MODELS / "sg13g2_stdcell.v").read_text()
     text = re.sub(r"\n\s*specify\b.*?\bendspecify", "\n", text, flags=re.S)
     text = re.sub(r"\n\s*wire delayed_[^;]*;", "\n", text)

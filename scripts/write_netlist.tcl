@@ -10,7 +10,7 @@ if {![file exists $::env(DB)]} {
 read_db $::env(DB)
 write_verilog $::env(VERILOG)
 
-# parasitics estimated from placement, for the flat timing run
+# placement estimates
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   foreach lib $::env(LIBS) {
     read_liberty $lib

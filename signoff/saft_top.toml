@@ -132,8 +132,7 @@ sources.VDD = [["TopMetal2", 815.0, 62.68], ["TopMetal2", 2445.0, 62.68], ["TopM
 sources.VSS = [["TopMetal2", 815.0, 32.68], ["TopMetal2", 2445.0, 32.68], ["TopMetal2", 4075.0, 32.68],
                ["TopMetal2", 815.0, 1592.68], ["TopMetal2", 2445.0, 1592.68], ["TopMetal2", 4075.0, 1592.68]]
 
-# The kit's extra rules ran over 70 minutes on four of their six parts on the first pass's
-# 6.69 mm2 die and had not reached the main rules; the tool leaves them out of a release of over
-# 10,000 cells, as here. The partition's runs keep them.
+# The kit's extra rules are off, because they ran over 70 minutes on a 6.69 mm2 die without
+# reaching the main rules. The partition's runs keep them.
 [decks]
 extra_rules = false

@@ -37,12 +37,8 @@ export POST_SYNTH_TCL = $(FOCUS_SCRIPTS)/synth_report.tcl
 export CELL_ESTIMATE = 15000
 
 # floorplan
-# The core holds the synthesized instance area, macros included, at 52% (the specification's
-# starting utilization): 752,703 um2 of SRAMs and 117,724 um2 of cells over 1,190 x 1,406.22 um.
-# The width beyond the table and its halo is the logic column, which carries the vertical buses
-# past the table (Metal1 to Metal4 stop at the SRAMs) and holds every pin at its foot; at 1,000 um
-# its 205 um were global routing's worst spot, with its foot 10 to 16 edges over, so all of the
-# added width goes to the column. Below 205 um (950 um wide) the column overflowed.
+# The core holds 752,703 um2 of SRAMs and 117,724 um2 of cells at 52% starting utilization.
+# The width past the table is the logic column, which overflowed global routing below 205 um.
 FOCUS_WIDTH ?= 1190
 export FOCUS_COLUMN_FLOOR_UM = 205
 FOCUS_HEIGHT ?= 1410
@@ -58,23 +54,20 @@ export POST_MACRO_PLACE_TCL = $(FOCUS_SCRIPTS)/pin_place.tcl
 export TAPCELL_TCL = $(FOCUS_SCRIPTS)/rows.tcl
 export PDN_TCL = $(FOCUS_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FOCUS_SCRIPTS)/pdn_pins.tcl
-# diode spots beside the input pins, kept free until routing (diode_spots.tcl)
+# diode spots beside input pins
 export BOUNDARY_DIODES = 1
 export MAKE_TRACKS = $(FOCUS_SCRIPTS)/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
-# estimates with the capacitance that sign-off extracts after routing (set_rc.tcl), and slew and
-# capacitance repaired with a margin of 20%. A slew margin of 40% put 112 more buffers at the
-# SRAMs' pin rows, whose band edges then overflowed global routing.
+# A slew margin of 40% added 112 buffers at the SRAM pin rows and overflowed the band edges.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export LAYER_PARASITICS_FILE = $(FOCUS_SCRIPTS)/set_rc.tcl
 export PLACE_DENSITY = 0.62
-# Timing-driven placement buffers nets with cells that belong to no region, for which only the
-# strip beside the two-port macros and the south row are left, and it diverged. Setup is
-# repaired after detailed placement instead (place_supplies.tcl).
+# Timing-driven placement diverged, because its buffers belong to no region and find little room.
+# Setup is repaired after detailed placement instead.
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FOCUS_SCRIPTS)/band_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FOCUS_SCRIPTS)/place_restore.tcl
@@ -86,7 +79,7 @@ export SPARE_REACH_UM = 250
 export SPARE_SHARE = 0.01
 
 # clock tree
-# Liberty's fanout limit of 8 holds on clock nets too, so a leaf takes at most 8 sinks.
+# the Liberty fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(FOCUS_SCRIPTS)/cts_detach_srams.tcl
@@ -95,43 +88,38 @@ export FOCUS_CTS_SDC = $(PROJECT_DIR)/constraints/saft_focus.func.sdc
 export FOCUS_SRAM_LEAD = 0.4
 export FOCUS_COLUMN_HALO = 10
 export SKIP_CTS_REPAIR_TIMING = 1
-# Routing adds about 0.4 ns to the worst setup paths over the estimates of the clock tree stage
-# (runs/saft_focus_closure.rst), and a hold margin of 0.03 ns left a 6 ps miss at sign-off.
+# Routing adds about 0.4 ns to the worst setup paths, and a hold margin of 0.03 ns left a 6 ps
+# miss at sign-off.
 export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.06
 
 # routing
 export FASTROUTE_TCL = $(FOCUS_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FOCUS_SCRIPTS)/route_prepare.tcl
-# Repair at global route left the voxel band too full for the antenna diodes' incremental route
-# (GRT-0232). Timing is repaired after the clock tree, and the routed database by ECO.
+# Repair at global route left the voxel band too full for the antenna diodes (GRT-0232).
 export SKIP_INCREMENTAL_REPAIR = 1
-# The antenna diodes' incremental route takes its overflow iterations from here; with the
-# platform's 30 it stopped with overflow near the voxel band, with 100 it routes clean.
+# The antenna diodes' incremental route uses these iterations too. The platform's 30 left
+# overflow near the voxel band.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
-# antenna repair with a margin at global route, and jumpers only after detailed routing
+# antenna repair at global route
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FOCUS_SCRIPTS)/route_antennas.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_DETAIL_ROUTE_TCL = $(FOCUS_SCRIPTS)/route_fill.tcl
 export POST_DETAIL_ROUTE_TCL = $(FOCUS_SCRIPTS)/route_finish.tcl
-# Detailed routing takes its layers from the database (fastroute.tcl), and the obstruction keeps
-# it off TopMetal1; this OpenROAD refuses -top_routing_layer (DRT-0509).
+# Layers come from the database, because this OpenROAD refuses -top_routing_layer (DRT-0509).
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 export SKIP_REPORT_METRICS = 1
 
 # finishing
-# Metal fill by the platform's rules, less TopMetal2: the partition has none, and the top's
-# TopMetal2 straps and fill run over it. The Makefile writes the settings
-# (flow/scripts/fill_config.py); the platform sets its own after this file, hence override.
+# No TopMetal2 fill here, because the top's straps and fill run over the partition.
+# The platform sets FILL_CONFIG after this file, hence the override.
 export USE_FILL = 1
-# the final extraction scaled to sign-off's (final_extraction.tcl)
+# extraction scaled to sign-off's
 export PRE_FINAL_REPORT_TCL = $(FOCUS_SCRIPTS)/final_extraction.tcl
 export RCX_CAP_SCALE = 1.12
 override export FILL_CONFIG = $(PROJECT_DIR)/build/saft_focus/fill.json
-# TopMetal2 filler in the partition's own GDS, for its global density (TM2.c): lanes of 10 um
-# between the top's TopMetal2 straps, which are 10 um wide every 30 um and centred 22.68 um
-# (mod 30) above the partition's origin at y = 190 um (flow/saft_top/pdn.tcl), 5 um clear of
-# them. Filler squares may be 10 um at most (TM2Fil.a1), so one row a lane gives about 25.7%.
-# The partition's abstract marks the lanes as obstructions (abstract.tcl).
+# TopMetal2 fill lanes for density (TM2.c), 10 um wide and 5 um clear of the top's straps, which
+# are 10 um wide every 30 um at 22.68 um (mod 30) above the partition origin. One row of 10 um
+# squares (TM2Fil.a1) a lane gives about 25.7%.
 export FOCUS_TM2_LANES = 2.68 30 10

@@ -1,4 +1,4 @@
-# one corner, the functional constraints read with the tree built
+# functional constraints with the tree built
 source [file join [file dirname [info script]] .. scripts report_load.tcl]
 load_parasitics
 set ::clock_tree_built 1
@@ -13,7 +13,7 @@ proc ::clock_line {report line} {
   puts $report $line
 }
 
-# the partition tree's mean register arrival at this corner
+# partition mean register arrival
 set focus_report [open $::env(FOCUS_CLOCK_REPORT)]
 set latency ""
 foreach line [split [read $focus_report] \n] {
@@ -24,7 +24,7 @@ if {$latency eq ""} {
   error "no $corner register mean in $::env(FOCUS_CLOCK_REPORT)"
 }
 
-# arrival of the edge a register samples on, an inverted clock's fall included
+# arrival of the sampling edge, rising or falling
 proc ::edge_arrival {pin} {
   set arrivals {}
   foreach property {arrival_max_rise arrival_max_fall} {
@@ -74,7 +74,7 @@ foreach {clock pins} [list clk $core tck $test] {
     [llength $arrivals] $mean $earliest $latest [expr {$latest - $earliest}]]
 }
 
-# partition clk pins, each with the partition's own tree, against the registers' mean
+# partition clk pins against the register mean
 set balances {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![[$inst getMaster] isBlock]} continue
@@ -98,7 +98,7 @@ if {[llength $balances] != 4} {
 ::clock_line $report [format "CLOCK %s partitions  %+.3f to %+.3f ns against the register mean" $corner \
   [tcl::mathfunc::min {*}$balances] [tcl::mathfunc::max {*}$balances]]
 
-# cells of the tree and of its repair
+# tree and repair cells
 set counts [dict create tree 0 branch 0 delay 0 hold 0]
 foreach inst [$block getInsts] {
   set name [$inst getName]

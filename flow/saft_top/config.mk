@@ -6,7 +6,7 @@ export DESIGN_NICKNAME = saft_top
 export PLATFORM = ihp-sg13g2
 
 # sources
-# the top's own units; the partition is a black box behind its views
+# top units only, the partition comes as views
 TOP_UNITS = saft_top saft_framer saft_position saft_sequencer saft_broadcast saft_egress saft_tap \
   saft_clock_mux saft_clock_gate saft_sync saft_reset_sync
 TOP_VERILOG_FILES ?= $(foreach unit,$(TOP_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv)
@@ -15,7 +15,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/saft_top.func.sdc
 
 # libraries
-# the partition's abstract, with one Liberty view for each corner
+# partition abstract
 FOCUS_RESULTS ?= $(PROJECT_DIR)/build/saft_focus/results/ihp-sg13g2/saft_focus/base
 FOCUS_LEF ?= $(FOCUS_RESULTS)/saft_focus.lef
 FOCUS_SLOW_LIB ?= $(FOCUS_RESULTS)/saft_focus_slow.lib
@@ -36,7 +36,7 @@ export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/scripts/synth_report.tcl
 export CELL_ESTIMATE = 11000
 
 # floorplan
-# four partitions in a row above a spine along the south edge, the die sized from the partition's LEF
+# die sized from the partition LEF
 export FOCUS_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(FOCUS_LEF))
 export DIE_MARGIN = 20
 export SPINE_HEIGHT = 150
@@ -53,43 +53,39 @@ export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/post_pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-# routing tracks on the cells' grid, which took pin access at global route from 4 minutes down
+# Tracks on the cell grid cut pin access at global route, which took 4 minutes before.
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/scripts/tracks.tcl
 
 # placement
-# estimates with the capacitance that sign-off extracts after routing (set_rc.tcl), and slew and
-# capacitance repaired with a margin of 20%
+# estimates and repair margins
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
-# pins go where the floorplan's constraints put them; regions hold the spine in data-flow order
+# pins and spine regions
 export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/place.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/place_release.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/supplies.tcl
-# The repairs after placement add about 12% more instances, so the spare groups are sized at
-# placement for 1.25% to stay above 1% of the final count.
+# Spares are sized for 1.25%, because later repairs add about 12% more instances.
 export SPARE_REACH_UM = 250
 export SPARE_SHARE = 0.0125
 
 # clock tree
-# Liberty's fanout limit of 8 holds on clock nets too, so a leaf takes at most 8 sinks.
+# the Liberty fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE = 8
-# Repeaters every 200 um rather than 100 along the 4 mm spine halve the delay buffers that the
-# tree builder adds to balance it (28 against 54).
+# Repeaters every 200 um along the 4 mm spine halve the balancing buffers (28 against 54).
 export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/cts_detach.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_balance.tcl
 export TOP_CTS_SDC = $(PROJECT_DIR)/constraints/saft_top.func.sdc
-# the partition's views include its own tree, so its clk pins are clocked early by its mean
-# register arrival, read from the partition's clock report
+# The partition's clk pins are clocked early by its mean register arrival, from its clock report.
 export FOCUS_CLOCK_REPORT ?= $(PROJECT_DIR)/build/saft_focus/reports/clock_final_slow.txt
-# cts_balance.tcl repairs timing itself, once the constraints count from the built tree
+# timing repaired in cts_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Routing adds about 0.4 ns to the worst setup paths over the estimates of the clock tree stage
-# (runs/saft_focus_closure.rst), and a hold margin of 0.03 ns left a 6 ps miss at sign-off.
+# Routing adds about 0.4 ns to the worst setup paths, and a hold margin of 0.03 ns left a 6 ps
+# miss at sign-off.
 export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.06
 
@@ -97,31 +93,27 @@ export HOLD_SLACK_MARGIN = 0.06
 export FASTROUTE_TCL = $(TOP_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/route_prepare.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_fill.tcl
-# detailed_route takes Metal2 to TopMetal1 from set_routing_layers in fastroute.tcl, which the
-# database keeps; this OpenROAD refuses -bottom_routing_layer and -top_routing_layer (DRT-0509)
+# Layers come from fastroute.tcl, because this OpenROAD refuses -bottom_routing_layer and
+# -top_routing_layer (DRT-0509).
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-# as in the partition: antenna repair with a margin at global route, whose incremental route
-# takes 100 overflow iterations, and only layer jumpers after detailed routing, since decap and
-# filler leave no row space for diodes then
+# Antennas are repaired at global route, because decap and filler leave no row space for diodes
+# after detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_antennas.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_finish.tcl
-# as in the partition, since the stock metrics cost about half a minute a stage
+# stock metrics cost half a minute a stage
 export SKIP_REPORT_METRICS = 1
 
 # finishing
-# metal fill settings written by the Makefile (flow/scripts/fill_config.py); the platform sets
-# its own after this file, hence override
+# The platform sets FILL_CONFIG after this file, hence the override.
 export USE_FILL = 1
-# the final extraction scaled to sign-off's (final_extraction.tcl)
+# extraction scaled to sign-off's
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_extraction.tcl
 export RCX_CAP_SCALE = 1.12
 override export FILL_CONFIG = $(PROJECT_DIR)/build/saft_top/fill.json
-# The partition's layout goes into the top's GDS, and the merge stops if the file is missing.
-# Before it exists, FOCUS_GDS= on the command line streams the top with empty partitions, which
-# the merge accepts only then.
+# FOCUS_GDS= streams the top with empty partitions before the partition's GDS exists.
 export FOCUS_GDS ?= $(FOCUS_RESULTS)/6_final.gds
 export ADDITIONAL_GDS = $(FOCUS_GDS)
 ifeq ($(strip $(FOCUS_GDS)),)

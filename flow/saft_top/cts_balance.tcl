@@ -1,18 +1,15 @@
-# A partition's views time it through its own clock tree, so its clk pin must be clocked ahead of
-# the top's registers by that tree's mean insertion delay, or hold and setup across the boundary
-# lose it. The four clk pins get a balanced branch of their own from the clock root, and delay
-# cells at the root of the register tree make up the rest.
+# The partition views include the partition's own clock tree, so each clk pin must lead the top's
+# registers by that tree's mean insertion delay.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set branch_master [$db findMaster sg13g2_buf_16]
 set repeater_distance 300.0
 set balance_tolerance 0.04
-# The top's register tree shrinks more than the partition's from the slow to the fast corner (to
-# 0.46 of its slow delay, against 0.52), so the registers are held 0.05 ns late at the slow
-# corner, which leaves the fast corner about 0.25 ns the other way instead of 0.3.
+# The top's tree shrinks more than the partition's at the fast corner (0.46 against 0.52 of the
+# slow delay), so the registers are set 0.05 ns late at the slow corner.
 set register_lag 0.05
 
-# the partition tree's mean register arrival at the slow corner
+# partition insertion delay
 set report [open $::env(FOCUS_CLOCK_REPORT)]
 set latency ""
 foreach line [split [read $report] \n] {
@@ -23,7 +20,7 @@ if {$latency eq ""} {
   utl::error FLW 962 "no slow register mean in $::env(FOCUS_CLOCK_REPORT)"
 }
 
-# the rise arrival of a pin at the latest corner, in ns
+# rise arrival in ns
 proc ::rise_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
@@ -61,9 +58,8 @@ proc ::place_cell {master name x y} {
   return $inst
 }
 
-# Liberty's fanout limit of 8 holds at the roots too, where the tree builder left up to 16 loads
-# on a compact tree's first buffer. Such a buffer is cloned, and the clone takes the eastern half
-# of its loads, so that no level is added.
+# The tree builder leaves up to 16 loads on a root buffer, against the fanout limit of 8. The
+# buffer is cloned and the clone takes the eastern half, so that no level is added.
 set cloned 0
 set crowded 1
 while {$crowded} {
@@ -98,9 +94,8 @@ while {$crowded} {
 }
 utl::info FLW 971 "$cloned tree buffers cloned for fanout"
 
-# The tree builder hangs a few registers on a buffer far from them, such as a gated register
-# placed 1.06 mm from the rest of its group (239 ps of clock slew at the typical corner). Such
-# registers get a buffer beside them on the same net, eight at most, within 100 um of each other.
+# Registers hung on a buffer over 200 um away (one at 1.06 mm saw 239 ps of clock slew) get a
+# buffer of their own beside them.
 set reach [$block micronsToDbu 200.0]
 set cluster_span [$block micronsToDbu 100.0]
 set leaf_master [$db findMaster sg13g2_buf_8]
@@ -162,7 +157,7 @@ if {$root_driver eq ""} {
   utl::error FLW 964 "clock root [$root getName] has no driver"
 }
 
-# the top's own registers, partitions aside
+# top registers
 set blocks [lsort -unique [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
 }]]
@@ -173,9 +168,7 @@ foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] 
 }
 
 # partition branch
-# A binary tree of buffers, which halves the pins sorted west to east at each level, so that every
-# pin sees the same number of buffers and the same length of wire. It runs along the spine's top
-# row, and every edge is repeated at most every 300 um.
+# A binary tree along the spine's top row gives every clk pin the same buffers and wire length.
 set branch_y [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]]
 set pins {}
 foreach entry $::focus_clock_pins {
@@ -226,8 +219,6 @@ lassign [::mean_arrival $pin_paths] pin_mean pin_min pin_max
 utl::info FLW 965 [format "partition branch: %d buffers, clk pins at %.3f to %.3f ns" $::branch_count $pin_min $pin_max]
 
 # register tree delay
-# Delay cells between the clock root and the tree's first buffer hold the registers back until
-# their mean arrival is the partition pins' mean plus the partition's own insertion delay.
 set delay_masters {
   sg13g2_dlygate4sd3_1 0.65
   sg13g2_dlygate4sd2_1 0.38
@@ -241,7 +232,7 @@ foreach iterm [$root getITerms] {
   }
 }
 
-# the set of delay cells whose nominal sum comes nearest to the delay wanted
+# delay cells nearest the wanted delay
 proc ::compose_delay {delay masters} {
   lassign [dict values $masters] long medium short buffer
   set best {}
@@ -295,9 +286,7 @@ proc ::build_delay {prefix chain root loads x y} {
   }
 }
 
-# The sinks' mean arrival is brought to the reference pins' mean plus an offset. A chain is
-# composed for the delay still wanted, and the error measured with it corrects the next one, four
-# times at most; the best chain stands.
+# sinks' mean arrival to the reference mean plus an offset, in four tries at most
 proc ::balance_delay {prefix root loads sinks reference offset masters tolerance} {
   lassign [::center_microns [[[lindex $loads 0] getInst] getBBox]] x y
   lassign [::mean_arrival $sinks] undelayed
@@ -325,15 +314,8 @@ proc ::balance_delay {prefix root loads sinks reference offset masters tolerance
   }
 }
 
-# The smallest delay cell is about 0.16 ns, so the register tree alone lands up to 0.08 ns or so
-# off (0.11 ns in top-final-3). The chain is then made long enough that the registers are late,
-# and smaller buffers at the root of the partition branch bring the pins after them.
-set trim_masters {
-  sg13g2_dlygate4sd1_1 0.30
-  sg13g2_buf_4 0.17
-  sg13g2_buf_2 0.12
-  sg13g2_buf_1 0.09
-}
+# The smallest delay cell is about 0.16 ns, so the chain is made long enough that the registers
+# are late, and the partition branch is trimmed after them.
 ::balance_delay clock_delay $root $tree_loads $registers $pin_paths [expr {$latency + $register_lag}] \
   $delay_masters $balance_tolerance
 lassign [::mean_arrival $registers] mean
@@ -346,15 +328,31 @@ if {$error < -$balance_tolerance} {
   lassign [::mean_arrival $pin_paths] pin_mean
   set error [expr {$mean - $pin_mean - $latency - $register_lag}]
 }
-if {$error > $balance_tolerance} {
-  set branch_loads {}
-  foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal] && [string match focus_clock_buffer_* [[$iterm getInst] getName]]} {
-      lappend branch_loads $iterm
+# A trim cell moves the pins by 0.1 to 0.13 ns, too coarse for the tolerance. Sizing down the
+# branch's first buffer gives smaller steps, and the nearest pair of size and trim cell is kept.
+if {abs($error) > $balance_tolerance} {
+  set first [$block findInst focus_clock_buffer_0]
+  set branch_loads [list [$first findITerm A]]
+  lassign [::center_microns [$first getBBox]] x y
+  set best {}
+  foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
+    $first swapMaster [$db findMaster $size]
+    foreach chain {{} sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1} {
+      ::build_delay branch_delay $chain $root $branch_loads $x $y
+      estimate_parasitics -placement
+      lassign [::mean_arrival $registers] mean
+      lassign [::mean_arrival $pin_paths] pin_mean
+      set error [expr {$mean - $pin_mean - $latency - $register_lag}]
+      utl::info FLW 969 [format "branch root %s, trim {%s}: %+.3f ns off the target" $size $chain $error]
+      if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+        set best [list $error $size $chain]
+      }
     }
   }
-  ::balance_delay branch_delay $root $branch_loads $pin_paths $registers \
-    [expr {-$latency - $register_lag}] $trim_masters $balance_tolerance
+  lassign $best error size chain
+  $first swapMaster [$db findMaster $size]
+  ::build_delay branch_delay $chain $root $branch_loads $x $y
+  estimate_parasitics -placement
 }
 lassign [::mean_arrival $registers] mean
 lassign [::mean_arrival $pin_paths] pin_mean pin_min pin_max
@@ -362,13 +360,12 @@ utl::info FLW 967 [format "clk pins %.3f to %.3f ns plus %.3f ns inside against 
   $pin_min $pin_max $latency $mean]
 
 # test port delay
-# In shift the core registers take tck through the clock mux and the register tree, long after
-# the test port's own registers, which would break hold between the two. Delay cells at the root
-# of the test port's tree hold its registers back to the core registers' arrival through the mux.
+# In shift the core registers see tck through the clock mux and the register tree, so the test
+# port's registers are delayed to match them for hold.
 set mux [[$root_driver getInst] getName]
 set test_port [lindex [get_property [get_clocks tck] sources] 0]
 set test_root [[$block findBTerm [get_full_name $test_port]] getNet]
-# the load of the port's net that leads to the clock mux stays on it
+# the clock mux input stays on the port net
 set keep [[$root_driver getInst] findITerm A1]
 while {[$keep getNet] ne $test_root} {
   set keep [[[[$keep getNet] getFirstOutput] getInst] findITerm A]
@@ -390,8 +387,7 @@ set mux_offset [expr {[::rise_arrival [get_pins $mux/A1]] - [::rise_arrival [get
 ::balance_delay test_clock_delay $test_root $test_loads $test_registers $registers $mux_offset \
   $delay_masters $balance_tolerance
 
-# Port budgets count from the registers' mean clock arrival, which exists only now: the
-# constraints are read again with the tree built, and timing is repaired after that.
+# Port budgets count from the registers' mean arrival, so the constraints are read again now.
 set ::clock_tree_built 1
 source $::env(TOP_CTS_SDC)
 estimate_parasitics -placement

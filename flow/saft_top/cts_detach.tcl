@@ -1,6 +1,5 @@
-# The partitions leave the clock while the tree is built, so that it balances the registers
-# alone. Their views clock them through their own tree, so cts_balance.tcl gives them a branch of
-# their own, clocked ahead of the registers by that tree's insertion delay.
+# The partition clk pins are detached, so that the tree balances the registers alone.
+# cts_balance.tcl gives the partitions an early branch of their own.
 set block [ord::get_db_block]
 set ::focus_clock_pins {}
 foreach inst [$block getInsts] {

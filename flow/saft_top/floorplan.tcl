@@ -4,7 +4,7 @@ set die_right [ord::dbu_to_microns [$die xMax]]
 set spine_bottom $::env(DIE_MARGIN)
 set spine_top [expr {$spine_bottom + $::env(SPINE_HEIGHT)}]
 
-# rows only in the spine, so the partitions, their channels and the margins hold no cells
+# rows only in the spine
 foreach row [$block getRows] {
   set bottom [ord::dbu_to_microns [[$row getBBox] yMin]]
   set top [ord::dbu_to_microns [[$row getBBox] yMax]]
@@ -19,7 +19,7 @@ set_io_pin_constraint -region left:$spine_bottom-$spine_top -group -order \
 set_io_pin_constraint -region right:$spine_bottom-$spine_top -group -order \
   -pin_names [concat east_valid [lmap bit [lsort -integer [lmap pin [get_ports east_data*] {scan [get_name $pin] {east_data[%d]}}]] {format {east_data[%d]} $bit}]]
 
-# chains 2p and 2p+1 start and end under partition p's own scan pins
+# scan pins under their partition
 set focus_width [lindex $::env(FOCUS_SIZE) 0]
 set scan_pins {}
 foreach term [[[ord::get_db] findMaster saft_focus] getMTerms] {
@@ -40,10 +40,10 @@ for {set partition 0} {$partition < 4} {incr partition} {
     -pin_names [concat [lmap k $chains {format {scan_in[%d]} $k}] [lmap k $chains {format {scan_out[%d]} $k}]]
 }
 
-# clocks, resets and the test port in the middle, beside the clock root and the tap
+# clock, reset and test pins in the middle
 set middle [expr {$die_right / 2}]
 set_io_pin_constraint -region bottom:[expr {$middle - 70}]-$middle -group -order \
   -pin_names {tdo tdi tms trst_n tck clk rst_n test_mode scan_en}
 
-# scan flops, before the power grid is built
+# scan flops before the power grid
 source [file join [file dirname [info script]] scan_replace.tcl]

@@ -10,7 +10,7 @@ if {[llength $focus] != 4} {
   utl::error FLW 910 "expected four saft_focus instances, found [llength $focus]"
 }
 
-# partitions in a row above the spine, u_focus0 at the west end
+# partitions west to east
 set master [[$block findInst [lindex $focus 0]] getMaster]
 set focus_width [ord::dbu_to_microns [$master getWidth]]
 set focus_y [expr {$::env(DIE_MARGIN) + $::env(SPINE_HEIGHT) + $::env(FOCUS_GAP)}]

@@ -10,7 +10,7 @@ set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set focus_width [lindex $::env(FOCUS_SIZE) 0]
 set focus_pitch [expr {$focus_width + $::env(FOCUS_CHANNEL)}]
 
-# the spine's TopMetal1 straps stop at the partitions, whose TopMetal1 is their own
+# spine TopMetal1 off the partitions
 set keep_out {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "saft_focus"} {
@@ -20,16 +20,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# spine rails, lifted to TopMetal2 by TopMetal1 straps that repeat with the partitions
+# spine rails and straps
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch [expr {$focus_pitch / 16.0}] \
   -offset [expr {$::env(DIE_MARGIN) + 25.0}]
 
-# Wide TopMetal1 straps in the channels and in the west and east margins carry current between
-# the TopMetal2 straps, because a partition's pins join them only inside the partition. Each pair
-# is centred in its gap. pdngen drops a strap that comes within about 3 um of a partition, so the
-# channel pair is 10 um wide each and stands 3.5 um clear.
+# Wide TopMetal1 straps in the channels and margins carry current between the TopMetal2 straps,
+# because partition pins join them only inside a partition. pdngen drops a strap within about
+# 3 um of a partition, so the channel straps stand 3.5 um clear.
 set channel_strap 10.0
 set channel_gap 3.0
 add_pdn_stripe -grid top -layer TopMetal1 -width $channel_strap -spacing $channel_gap -pitch $focus_pitch \
@@ -42,12 +41,12 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $margin_strap -spacing $margin_
   -pitch [expr {$die_width - $::env(DIE_MARGIN)}] \
   -offset [expr {($::env(DIE_MARGIN) - $margin_gap) / 2 - $margin_strap / 2}] -starts_with GROUND
 
-# TopMetal2 east to west over the whole die, carrying power only
+# TopMetal2 east to west, power only
 add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 20.0 -pitch 60.0 -offset 10.0 -starts_with GROUND \
   -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
-# partitions: the TopMetal2 straps land on their TopMetal1 supply pins
+# TopMetal2 onto partition supply pins
 define_pdn_grid -name focus -macro -cells saft_focus -voltage_domains CORE
 add_pdn_connect -grid focus -layers {TopMetal1 TopMetal2}

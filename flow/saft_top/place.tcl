@@ -19,17 +19,10 @@ proc ::region_members {block patterns} {
   return $members
 }
 
-# Regions hold the spine in data-flow order, with the framer at the west end beside the west
-# stream, the last two egress stages at the east end and the test port in the middle beside its
-# pins and the clock root. The rest is placed by its connections, and so are the framer's write
-# registers, which feed the position multiplier and the broadcast further east. A region keeps out
-# every other cell, so it holds registers of units with little logic between them.
-#
-# The position unit gets a region of its own west of the test port, by the sequencer that takes
-# its sweep parameters. Left to its connections, it spread over 1.7 mm between the framer and the
-# sequencer, and its 31-bit ripple subtraction (high_water to advance) missed setup by 0.6 ns at
-# placement behind a buffer at every carry stage. Synthesis flattens the unit, so its gates are
-# found as the fan-in cone of its registers' data pins, up to the nearest registers.
+# spine regions in data-flow order
+# A region keeps out every other cell, so it holds only registers of units with little logic
+# between them. Without a region the position unit spread over 1.7 mm and missed setup by 0.6 ns.
+# Synthesis flattens that unit, so its gates are found as the fan-in cone of its registers.
 set regions {
   framer west {u_framer.west_* u_framer.state* u_framer.word_index* u_framer.config_* u_framer.ascan*
     u_framer.frame_error* u_framer.*_event*}

@@ -5,7 +5,7 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
   }
 }
 
-# spots for the diodes at the partitions' input pins, kept free until routing
+# diode spots at partition inputs
 source [file join [file dirname [info script]] .. scripts diode_spots.tcl]
 set block [ord::get_db_block]
 set pins {}

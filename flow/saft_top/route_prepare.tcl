@@ -1,10 +1,8 @@
 # routing layers and adjustments, which the database does not keep between stages
 source [file join [file dirname [info script]] fastroute.tcl]
 
-# The partition's abstract has no antenna figures, so check_antennas cannot see the gates behind
-# its inputs, nor count its wires into the top's gates. Each partition input gets a diode on the
-# spot that the floorplan kept beside it in the spine's top rows, and each net from a partition a
-# diode beside every gate it reaches in the top.
+# The partition abstract has no antenna figures, so every partition input gets a diode on its
+# kept spot, and every net from a partition a diode beside each top gate it reaches.
 source [file join [file dirname [info script]] .. scripts diode_spots.tcl]
 set block [ord::get_db_block]
 set diode [::diode_master]

@@ -8,8 +8,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# every register on the core clock is scanned, and the test port's registers on tck stay plain.
-# They are all found before the first edit, which would make the timer update for each query.
+# clk registers only, tck ones stay plain
+# They are all found before the first edit, which would make the timer update on each query.
 set core_registers {}
 set kept 0
 foreach inst [$block getInsts] {
@@ -43,7 +43,7 @@ foreach inst $core_registers {
   }
   [$inst findITerm SCE] connect $scan_enable
 
-  # each register shifts from itself until the chains are stitched after global placement
+  # shift from itself until stitching
   if {![dict exists $nets Q]} {
     dict set nets Q [odb::dbNet_create $block ${name}_scan]
     [$inst findITerm Q] connect [dict get $nets Q]

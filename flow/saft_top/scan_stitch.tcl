@@ -16,7 +16,7 @@ proc ::scan_connect {inst pin net} {
   $iterm connect $net
 }
 
-# the net that starts a chain, after the port buffer when the flow has added one
+# chain start net, past any port buffer
 proc ::scan_port_net {block name} {
   set term [$block findBTerm $name]
   set net [$term getNet]
@@ -54,8 +54,7 @@ foreach inst [$block getInsts] {
 }
 set focus [lsort -dictionary $focus]
 
-# chain k is a segment of top registers, a lockup latch and chain k%2 of partition k/2, and the
-# segments cut the registers into eight equal runs from west to east
+# eight equal segments west to east
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -65,9 +64,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set last [expr {($chain + 1) * $count / 8 - 1}]
   set segment [lrange $registers $first $last]
 
-  # The segment starts at the end nearer its scan_in port. It runs as a serpentine of columns when
-  # the partition's scan input lies at the far end, and otherwise out along the south half of the
-  # spine and back along the north half.
+  # The segment starts nearer its scan_in port and runs in serpentine columns, or out along the
+  # south half and back along the north half when the partition input is at the same end.
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set port_x [ord::dbu_to_microns [[[lindex [$scan_in getBPins] 0] getBBox] xMin]]
   lassign [[$partition findITerm $focus_pin] getAvgXY] found focus_x focus_y
@@ -113,8 +111,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set previous [[$inst findITerm Q] getNet]
   }
 
-  # lockup latch under the partition's scan input, open while the clock is low, so that the
-  # partition's first register sees the last bit half a cycle later
+  # lockup latch, open while the clock is low
   set tail [lindex $order end]
   set x $focus_x
   set y [expr {$::env(DIE_MARGIN) + $::env(SPINE_HEIGHT) - 10.0}]
@@ -132,7 +129,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   ::scan_connect $latch GATE_N [[$tail findITerm CLK] getNet]
   ::scan_connect $latch Q $lockup_net
 
-  # the partition's scan input leaves whatever the netlist tied it to
+  # drop the scan input tie
   set old [[$partition findITerm $focus_pin] getNet]
   ::scan_connect $partition $focus_pin $lockup_net
   if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
@@ -143,7 +140,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
   }
 
-  # the port buffer, if the flow added one, sits between the partition and scan_out
+  # scan_out past any port buffer
   set scan_out [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set focus_out [[$partition findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
   foreach iterm [$scan_out getITerms] {

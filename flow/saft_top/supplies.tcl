@@ -1,5 +1,5 @@
-# cells that repair added after the grid was built
+# supplies of repair cells
 global_connect
 
-# spare groups, which land in the spine since it holds every row
+# spare groups
 source [file join [file dirname [info script]] .. scripts spares.tcl]

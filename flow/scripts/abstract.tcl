@@ -1,6 +1,5 @@
-# Hand-off views of a level for one corner, in a session of its own: with several corners loaded
-# the fast view gets the slow clock-to-output. The clocks' driving cell is left out of the
-# constraints, since write_timing_model would count it into every arc.
+# One corner a session, because with several corners loaded the fast view gets the slow
+# clock-to-output. Clocks get no driving cell, which write_timing_model would count into every arc.
 read_db $::env(DB)
 foreach lib $::env(LIBS) {
   read_liberty $lib
@@ -43,8 +42,7 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(LIBRARY) $::env(LIB_OUT)
 if {$::env(LEF_OUT) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT)
-  # The GDS carries TopMetal2 filler in lanes between the top's straps (fill_density.py), which
-  # the abstract does not know: each lane becomes an obstruction, so that the top's fill keeps off.
+  # Each TopMetal2 fill lane becomes an obstruction, so that the top's fill keeps off it.
   if {[info exists ::env(TM2_LANES)] && $::env(TM2_LANES) ne ""} {
     lassign $::env(TM2_LANES) bottom pitch height
     set die [[ord::get_db_block] getDieArea]

@@ -1,9 +1,6 @@
-# Port, scan and repair buffers were added after the regions were drawn. A port buffer goes to its
-# pin. Repair puts buffers on the straight line of a long net, which can cross a band that the
-# net does not serve: such a buffer moves east into the column, so that the net turns north or
-# south there. The regions then go, because the legalizer cannot always place a region's cells
-# (DPL-0017). Global placement has put every cell in its region, so legalization moves cells
-# only within reach of where they are.
+# A repair buffer in a band that its net does not serve moves east into the column, so that the
+# net turns there. The regions are then removed, because the legalizer cannot always place their
+# cells (DPL-0017).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -41,7 +38,7 @@ proc port_pin_x {inst} {
   return ""
 }
 
-# the region of each macro, from the cells wired to its pins
+# region of each macro
 set macro_group [dict create]
 foreach inst $macros {
   foreach iterm [$inst getITerms] {

@@ -1,21 +1,15 @@
-# Metal1 to Metal4 stop at the SRAMs and Metal5 runs east to west, so a net between two bands can
-# only turn north or south in the logic column. Each band between facing SRAMs is therefore a
-# region for the cells that serve those SRAMs: their capture registers, the registers that drive
-# their pins and their BIST collars. Every other cell is held in the column east of the table's
-# halo, whose straight west edge gives a net from a band to the column an L-shaped route outside
-# the macros. The strip between the two-port macros' halos and that edge, and the row along the
-# south edge, lie in no region; the port buffers, which the flow adds after this script, start
-# there. The collars' command registers and clock gates take their inputs from the BIST engine,
-# which serves three bands, so they stay in the column.
+# Metal1 to Metal4 stop at the SRAMs and Metal5 runs east to west, so a net between bands can
+# turn only in the logic column. Each band is a region for the cells that serve its SRAMs, and
+# every other cell is held in the column. The collars' command registers stay in the column,
+# because the BIST engine that drives them serves three bands.
 set halo 10.0
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo_dbu [ord::microns_to_dbu $halo]
 
-# Global placement counts every placement blockage into the fixed area of each region, wherever
-# it lies, and diverges when that exceeds a band. The plain channels' blockages are lifted for it
-# and laid again after it (place_restore.tcl). Their halos leave the channels without rows.
+# Global placement counts every blockage into each region's fixed area and diverges when that
+# exceeds a band, so the channel blockages are lifted until place_restore.tcl.
 set ::channel_blockages {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -33,7 +27,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The band lies on the pin side of each macro, up to the next macro or the core's edge.
+# band on the pin side of a macro
 proc band_box {inst macros core halo_dbu} {
   set box [$inst getBBox]
   set neighbor ""
@@ -89,7 +83,7 @@ proc is_tie {inst} {
   return [string match sg13g2_tie* [[$inst getMaster] getName]]
 }
 
-# the pin of the port that a port register samples or drives
+# port pin of a port register
 proc port_pin {inst} {
   if {![[$inst getMaster] isSequential]} {
     return ""
@@ -108,7 +102,7 @@ proc port_pin {inst} {
   return ""
 }
 
-# a register whose outputs reach only the pins of this band's macros, and not a port register
+# register that drives only this band's macros
 proc drives_only {inst band_macros} {
   if {![[$inst getMaster] isSequential] || [port_pin $inst] ne ""} {
     return 0
@@ -128,9 +122,8 @@ proc drives_only {inst band_macros} {
   return [expr {$loads > 0}]
 }
 
-# Gates belong to a band when their fan-in starts in it or at its collars' command registers
-# and their fan-out ends in it, such as the collars' patterns and compare. Each register, port
-# and macro is in a zone, and the zones of a gate's cone are found once.
+# A gate belongs to a band when its fan-in starts there or at the collars' command registers and
+# its fan-out ends there.
 proc zone {inst} {
   if {[info exists ::band_zone($inst)]} {
     return $::band_zone($inst)
@@ -196,7 +189,7 @@ proc area {inst} {
   return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# region edges on the sites, so that the legalizer sees whole sites in each region
+# region edges on whole sites
 proc new_group {block name boxes} {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
@@ -219,7 +212,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# bands, one for each pair of macros that face each other
+# one band per facing macro pair
 set bands {}
 foreach inst $macros {
   dict lappend bands [band_box $inst $macros $core $halo_dbu] [$inst getName]

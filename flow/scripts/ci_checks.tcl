@@ -10,8 +10,7 @@ foreach lib $::env(LIBS) {
 read_db $::env(DB)
 set block [ord::get_db_block]
 
-# Every name in the constraints must match something. Each pattern is tried alone, because a
-# list with one good name hides the others.
+# Each pattern is tried alone, because a list with one good name hides the others.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command ::ci_$command
   proc ::$command {args} [format {
@@ -34,7 +33,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   } $command]
 }
 
-# constraints: no unconstrained endpoint, clock or input
+# unconstrained endpoints
 set ::env(SIGNOFF_MODE) $::env(MODE)
 read_sdc $::env(SDC)
 if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
@@ -51,7 +50,7 @@ foreach line [split $unclocked "\n"] {
   fail "unclocked register in mode $::env(MODE): $name"
 }
 
-# macros: inside the core, on the manufacturing grid, apart, with pins to the north or south
+# macro placement
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set core [$block getCoreArea]
 set macros {}
@@ -87,7 +86,7 @@ foreach inst $macros {
 }
 puts "CI: [llength $macros] macros checked"
 
-# supplies: every supply pin on a net of its kind, and every shape of each net joined
+# supply connections
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]

@@ -1,4 +1,4 @@
-# one corner, the functional constraints read with the tree built
+# functional constraints with the tree built
 source [file join [file dirname [info script]] report_load.tcl]
 load_parasitics
 set ::clock_tree_built 1
@@ -19,7 +19,7 @@ set macros [lsort -unique [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
 }]]
 
-# registers, clock gates and SRAMs aside
+# registers, without gates and SRAMs
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} continue
@@ -41,7 +41,7 @@ set line [format "CLOCK %s registers %d  mean %.3f  min %.3f  max %.3f  skew %.3
 puts $line
 puts $report $line
 
-# SRAM clock pins, and how far each is ahead of the registers' mean
+# SRAM lead over the register mean
 set sram_arrivals {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -66,7 +66,7 @@ set line [format "CLOCK %s srams  ahead %.3f to %.3f ns  skew %.3f ns" $::env(CO
 puts $line
 puts $report $line
 
-# cells, macros aside
+# cell counts
 set counts [dict create cells 0 tree 0 hold 0 gates 0]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

@@ -1,6 +1,5 @@
-# The SRAMs leave the clock while the tree is built, so that it balances the registers alone.
-# Left on it, they would get a branch of their own balanced to the registers, where the plan
-# clocks them ahead. cts_repair.tcl hangs them on the register tree again.
+# SRAMs are detached while the tree is built, which would otherwise balance them to the registers
+# instead of clocking them ahead. cts_repair.tcl hangs them on the tree again.
 set block [ord::get_db_block]
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {

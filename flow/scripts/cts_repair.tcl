@@ -1,11 +1,11 @@
-# Port budgets count from the registers' mean clock arrival, which exists only now: the
-# constraints are read again with the tree built, and timing is repaired after that.
+# Port budgets count from the mean register arrival, which exists only now, so the constraints
+# are read again before timing repair.
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set sram_buffer sg13g2_buf_8
 set halo 12.0
 
-# the rise arrival of a pin at the latest corner, in ns
+# latest rise arrival in ns
 proc rise_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]
   # a register with no clock (a spare flop) has an infinite arrival
@@ -31,10 +31,8 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The tree is built without regard to the SRAMs, and a tree net with ends in two bands and none
-# east of the macros can only be routed across them, where no vertical track is. The driver of
-# such a net moves into the column, so that the net runs along its bands and up the column; the
-# net that feeds it then ends in the column too.
+# A tree net with ends in two bands and none in the column could only route across the SRAMs,
+# where no vertical track is, so its driver moves into the column.
 # hook scripts run inside a procedure, so the zone procedure reads these as globals
 set ::macro_boxes {}
 set ::column_x 0
@@ -45,8 +43,7 @@ foreach inst [$block getInsts] {
   set ::column_x [expr {max($::column_x, [$box xMax] + [ord::microns_to_dbu $::env(FOCUS_COLUMN_HALO)])}]
 }
 
-# the column (with the strip beside the narrower macros), or the gap between macros, counted
-# from the south, that a point lies in
+# zone that a point lies in
 proc clock_zone {x y} {
   if {$x >= $::column_x} {
     return column
@@ -88,8 +85,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {![string match clkbuf_* [$driver getName]]} continue
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     $driver setLocation [expr {$::column_x + [ord::microns_to_dbu 2.0]}] $y
-    # its net now runs from the column across a band, which at the tree's own size left 243 ps
-    # of clock slew at the far registers (typical corner)
+    # The net now crosses a band from the column, and at the tree's own size it left 243 ps of
+    # clock slew.
     $driver swapMaster $moved_master
     lappend ::moved_drivers $driver
     incr moved_now
@@ -97,11 +94,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
   incr moved $moved_now
   if {!$moved_now} break
 }
-# A register that the tree hung directly on a branch buffer's net can be a long wire away from
-# it, after a move into the column or where the tree builder put the buffer at the column's edge
-# (one left 207 ps of clock slew at the typical corner, two others 160 ps). It joins the nearest
-# leaf net of its zone that has room under the fanout limit, as its neighbours are, and only one
-# of the same tree: a leaf behind a clock gate would change what the register does.
+# A register hung directly on a branch buffer can be a long wire away (207 ps of clock slew in one
+# case), so it joins the nearest leaf of its zone with room under the fanout limit. The leaf must
+# be of the same tree, since one behind a clock gate would change what the register does.
 proc tree_root {name} {
   if {![regexp {^clkbuf_(?:leaf_)?[0-9_]*_([A-Za-z].*)$} $name -> root]} {
     return ""
@@ -156,8 +151,8 @@ foreach driver $branch_drivers {
   }
 }
 
-# Where every leaf of the zone is full (two registers 785 um from their branch buffer had 160 ps
-# of clock slew at the typical corner), the registers get a leaf buffer of their own beside them.
+# Where every leaf of the zone is full, the registers get a leaf buffer beside them (two at 785 um
+# had 160 ps of clock slew).
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set added 0
 dict for {key group} $stranded {
@@ -191,7 +186,7 @@ estimate_parasitics -placement
 set mean [register_mean]
 set target [expr {$mean - $::env(FOCUS_SRAM_LEAD)}]
 
-# nets of the tree ahead of every clock gate, each with its driving buffer
+# tree nets ahead of the clock gates
 set candidates {}
 set queue [list [[$block findBTerm clk] getNet]]
 while {[llength $queue]} {
@@ -209,7 +204,7 @@ while {[llength $queue]} {
   }
 }
 
-# one buffer beside each SRAM's clock pins, between the macro and its band
+# one clock buffer per SRAM
 set srams {}
 foreach entry $::sram_clock_pins {
   lassign $entry name pin
@@ -247,9 +242,8 @@ dict for {name pins} $srams {
   dict set buffers $name [list $buffer [lindex $pins 0] $x $y]
 }
 
-# Each buffer is hung on the tree net whose arrival, with the buffer and the wire, comes closest
-# to the target, where a long wire also counts against a net. The buffer and wire delay is first
-# guessed and then taken from the arrival measured at the SRAM, three times at most.
+# Each buffer goes on the tree net that comes closest to the target arrival, with a cost for long
+# wires. Its delay is guessed first and then measured at the SRAM, in three rounds at most.
 set wire_delay 0.0003
 set wire_cost 0.0002
 set delays [dict map {name entry} $buffers { expr {0.15} }]
@@ -318,7 +312,7 @@ estimate_parasitics -placement
 source $::env(FOCUS_CTS_SDC)
 estimate_parasitics -placement
 
-# slew and capacitance first: the repairs at placement saw no tree and no SRAM clock buffers
+# slew and capacitance first, since placement repair saw no tree
 repair_design_helper
 estimate_parasitics -placement
 set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]

@@ -1,6 +1,5 @@
-# Boundary diodes beside the partition's input pins. Placed at the routing stage, they came to
-# stand up to 71 um from their pins, because the repairs fill the rows at the pins first. Each
-# pin's spot is therefore chosen at the floorplan and held by a placement blockage until then.
+# Each pin's diode spot is reserved at the floorplan by a placement blockage. Diodes placed only
+# at routing ended up to 71 um away, because the repairs had filled the rows at the pins.
 
 set ::diode_reach_um 50.0
 
@@ -8,7 +7,7 @@ proc ::diode_master {} {
   return [[ord::get_db] findMaster sg13g2_antennanp]
 }
 
-# distance between two boxes, zero where they touch
+# gap between two boxes
 proc ::box_gap {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -58,7 +57,7 @@ proc ::spot_free {taken x0 x1} {
   return 1
 }
 
-# pins: a list of {name x0 y0 x1 y1} in database units
+# pins as name x0 y0 x1 y1 in database units
 proc ::reserve_diode_spots {block pins} {
   set master [::diode_master]
   set width [$master getWidth]
@@ -119,7 +118,7 @@ proc ::reserve_diode_spots {block pins} {
   utl::info FLW 981 "[llength $spots] boundary diode spots reserved"
 }
 
-# nets: a dict from pin name to net, for the pins that reserve_diode_spots was given
+# nets as a dict from pin name to net
 proc ::place_diode_spots {block nets} {
   set property [odb::dbStringProperty_find $block boundary_diode_spots]
   if {$property eq "NULL"} {
@@ -151,4 +150,41 @@ proc ::place_diode_spots {block nets} {
     utl::error FLW 984 "[dict size $nets] pins need a diode, $count spots reserved"
   }
   return $count
+}
+
+# A repair that buffers the net into a pin leaves the diode ahead of the buffer. This moves each
+# diode back to its pin's net and returns the nets to route again.
+proc ::reconnect_diode_spots {block {apply 1}} {
+  set property [odb::dbStringProperty_find $block boundary_diode_spots]
+  if {$property eq "NULL"} {
+    return {}
+  }
+  set nets {}
+  set count 0
+  foreach spot [$property getValue] {
+    set name [lindex $spot 0]
+    set diode [$block findInst "boundary_diode_$count"]
+    incr count
+    if {[regexp {^([^/]+)/(.+)$} $name -> inst_name pin_name]} {
+      set pin [[$block findInst $inst_name] findITerm $pin_name]
+    } else {
+      set pin [$block findBTerm $name]
+    }
+    if {$diode eq "NULL" || $pin eq "NULL"} {
+      utl::error FLW 987 "no diode or no pin for the diode spot of $name"
+    }
+    set anode [$diode findITerm A]
+    set old [$anode getNet]
+    set new [$pin getNet]
+    if {$new eq "NULL" || $old eq $new} continue
+    lappend nets $new
+    if {!$apply} continue
+    if {$old ne "NULL"} {
+      $anode disconnect
+      lappend nets $old
+    }
+    $anode connect $new
+    utl::info FLW 988 "diode of pin $name moved to net [$new getName]"
+  }
+  return [lsort -unique $nets]
 }

@@ -1,12 +1,6 @@
-# Slew, capacitance, setup and hold misses of the routed database, mended by ECO against its own
-# extraction, one mode a session (MODE, SDC). Sign-off counts the extraction's capacitance 1.12
-# times at the slow corner and 0.88 times at the fast one. The ECO reads 1.15 and 0.85: with 1.12
-# at both corners it passed a capacitance of 300.6 fF against 300 and a hold miss of 6 ps at the
-# fast corner that sign-off then found (signoff-top-5). STEP=extract writes the extraction, in a
-# session of its own, since the router refused wires that extraction had read (DRT-1010);
-# STEP=repair reads it and changes nothing when nothing misses. Otherwise decap and filler go, the
-# repairs size and buffer, the nets on every new, resized or moved cell are routed again, and
-# decap and filler return.
+# Extraction is scaled 1.15 and 0.85, a little beyond sign-off's 1.12 and 0.88, which let a
+# 300.6 fF load and a 6 ps hold miss through. It runs in a session of its own because the router
+# refuses wires that extraction has read (DRT-1010).
 read_db $::env(DB)
 if {$::env(STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
@@ -31,11 +25,12 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast [file rootname $::env(SPEF)]_fast.spef
-# the level's routing layers and adjustments, as its routing stage had them
+# routing layers and adjustments
 foreach script $::env(ROUTE_SCRIPTS) {
   source $script
 }
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] diode_spots.tcl]
 
 proc misses {} {
   return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
@@ -48,9 +43,8 @@ proc report_state {label} {
     [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slews $caps]
 }
 
-# A slew miss at a macro's input that repair_design leaves comes from a slow ramp into the gate
-# that drives it (0.648 ns at a table input behind an sg13g2_nor2_1 at 1.08 ns): that gate and
-# the gates that drive its inputs take the next drive strength of their kind.
+# A slew miss at a macro input that repair_design leaves comes from a slow ramp into its driver,
+# so the driver and the gates before it take the next drive strength.
 proc next_size {master} {
   if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> kind size]} {
     return ""
@@ -98,8 +92,7 @@ proc upsize_macro_feeds {} {
   utl::info FLW 984 "$resized gates feeding macro inputs over their slew limit took the next size"
 }
 
-# A capacitance miss that repair_design leaves is a small driver on a long net at the fast
-# corner (a table capture flop at 0.31 pF against 0.30): the driver takes the next size.
+# small drivers on long nets
 proc upsize_capacitance_drivers {} {
   set report [file join [file dirname $::env(SPEF)] eco_capacitance.rpt]
   report_check_types -max_capacitance -violators > $report
@@ -126,12 +119,16 @@ lassign [misses] setup hold slews caps
 if {$::env(STEP) eq "report"} {
   exit
 }
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
+set strays [llength [::reconnect_diode_spots $block 0]]
+if {$strays} {
+  utl::info FLW 989 "$strays boundary diodes are off their pin's net"
+}
+if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $strays == 0} {
   utl::info FLW 982 "nothing to mend"
   exit
 }
 
-# every instance's master and place, to find what the repairs touched
+# state before the repairs
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -153,7 +150,7 @@ if {$setup < 0} {
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 
-# the wires of every net on a new, resized or moved instance are routed again
+# nets to route again
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -166,6 +163,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net [::reconnect_diode_spots $block] {
+  dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -177,7 +177,7 @@ global_route -end_incremental -congestion_iterations 100
 detailed_route -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
 
-# one round left an antenna net after 239 nets were routed again (the top's shift pass in rel-3)
+# one round of antenna repair was not always enough
 set antennas [check_antennas]
 for {set round 0} {$antennas && $round < 4} {incr round} {
   repair_antennas -iterations 1

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a level's metal fill settings from the platform's: Metal2 gets smaller shapes at the
-rule's spacing, and layers a level does not own can be left out."""
+"""Writes a level's metal fill settings from the platform's."""
 
 import argparse
 import json
@@ -19,9 +18,8 @@ for name in args.drop:
         sys.exit(f"fill_config: no layer {name} in {args.platform}")
     del layers[name]
 
-# The routed partition reached 33.3% of Metal2 with 5 x 2 um shapes 1.2 um apart, against 35%
-# (M2.j). Shapes down to the filler's minimum width of 1.0 um, 0.6 um apart (M2Fil.b: 0.42),
-# fill the gaps between the signal wires.
+# Metal2 reached 33.3% against 35% (M2.j) with 5 x 2 um shapes, so shapes down to 1.0 um wide and
+# 0.6 um apart fill the gaps between signal wires.
 metal2 = layers["Metal2"]["non-opc"]
 metal2["width"] = [5.0, 3.0, 1.5]
 metal2["height"] = [2.0, 1.5, 1.0]

@@ -17,8 +17,9 @@ else:
     die = top.bbox()
 tile = round(float(globals().get("tile", 250)) / dbu)
 
-# Activ filler 3.4 um square with a GatPoly filler bar above it. The pitch keeps 1.6 um between
-# Activ fillers, 0.8 um between GatPoly fillers and 1.1 um between the two.
+# Activ filler with a GatPoly bar
+# The pitch keeps 1.6 um between Activ fillers, 0.8 um between GatPoly fillers and 1.1 um between
+# the two.
 fill_cell = layout.create_cell(f"{top_cell}_FILL_ACTIV")
 fill_cell.shapes(layout.layer(1, 22)).insert(pya.DBox(0.0, 0.0, 3.4, 3.4))
 fill_cell.shapes(layout.layer(5, 22)).insert(pya.DBox(-0.4, 4.5, 3.8, 5.5))
@@ -27,14 +28,14 @@ row_step = pya.Vector(round(5.0 / dbu), 0)
 column_step = pya.Vector(0, round(6.6 / dbu))
 gap = pya.Vector(row_step.x - footprint.width(), column_step.y - footprint.height())
 
-# front-end layers that fill keeps 1.5 um from (AFil.c, AFil.d, AFil.i, GFil.d, GFil.e), nofill too
+# guard layers, 1.5 um clear (AFil.c, AFil.d, AFil.i, GFil.d, GFil.e)
 guard_layers = [(1, 0), (1, 2), (1, 20), (1, 22), (1, 23), (5, 0), (5, 2), (5, 22), (5, 23), (6, 0), (7, 0),
                 (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (46, 21)]
 guard = [layout.find_layer(layer, datatype) for layer, datatype in guard_layers]
 guard = [index for index in guard if index is not None]
 space = round(1.5 / dbu)
 
-# a child cell that draws on a guard layer keeps its whole outline, plus the space, free
+# keep-out round child cells on guard layers
 keepout = pya.Region()
 uses_guard = {}
 for instance in top.each_inst():
@@ -49,8 +50,7 @@ keepout.size(space)
 keepout.merge()
 area = pya.Region(die.enlarged(-space, -space)) - keepout
 
-# Each pass chooses the fill origin of each polygon and fills what earlier passes left, so that
-# narrow halos get fill too. Tiles and passes keep the pattern's gap between fill cells.
+# Each pass fills what earlier passes left from its own origin, so that narrow halos get fill too.
 for x in range(die.left, die.right, tile):
     for y in range(die.bottom, die.top, tile):
         part = area & pya.Region(pya.Box(x, y, x + tile - gap.x, y + tile - gap.y))
@@ -63,9 +63,7 @@ for x in range(die.left, die.right, tile):
                 break
             part = remaining
 
-# TopMetal2 filler in lanes between the straps that the top draws over a partition, "bottom
-# pitch height" in um from the die's origin: squares of 10 um at most (TM2Fil.a1) 3 um apart
-# (TM2Fil.b), 1 um from the die's edges
+# TopMetal2 lanes between the top's straps, given as bottom, pitch and height in um
 if globals().get("lanes"):
     bottom, pitch, height = [round(float(value) / dbu) for value in lanes.split()]
     shape_width = min(height, round(10.0 / dbu))

@@ -1,8 +1,6 @@
-# Sign-off's extraction counts capacitance 1.12 times over the kit's OpenRCX rules (the C_UNIT of
-# its SPEF), which put setup 0.48 ns worse at sign-off than in the flow's final report on the
-# partition's SRAM enable path. The final report's extraction is scaled the same way, so that
-# the final SPEF, the timing reports and the partition's views carry the capacitance that
-# sign-off judges. The hook runs before the report extracts, so the command is wrapped.
+# Capacitance is scaled by 1.12 as sign-off counts it over the kit's OpenRCX rules (its SPEF's
+# C_UNIT), because unscaled reports were 0.48 ns optimistic on setup. The hook runs before the
+# report extracts, so the command is wrapped.
 if {[info commands ::extract_parasitics_unscaled] eq ""} {
   rename ::extract_parasitics ::extract_parasitics_unscaled
   proc ::extract_parasitics {args} {

@@ -1,6 +1,6 @@
 import pya
 
-# the routing layers and the SRAM outlines of a GDS, from the lowest metal up
+# layers from the lowest metal up
 layers = [("Metal2", 10, 0xE05050), ("Metal3", 30, 0x50A050), ("Metal4", 50, 0x5070E0), ("Metal5", 67, 0xD0A030),
           ("TopMetal1", 126, 0x9050C0), ("TopMetal2", 134, 0x40A0A0)]
 

@@ -64,7 +64,7 @@ for index, (name, fill, frame, dither) in enumerate(styles):
 view.max_hier()
 view.zoom_fit()
 
-# the picture keeps the die's aspect ratio, 745 pixels on its longer side
+# 745 pixels on the longer side
 aspect = (die[2] - die[0]) / (die[3] - die[1])
 width, height = (745, round(745 / aspect)) if aspect > 1 else (round(745 * aspect), 745)
 view.save_image(png_file, width, height)

@@ -1,9 +1,8 @@
 # macro stack, from the south edge up
-# An MX macro has its pins on top and faces the macro above it across a band. An R0 macro turns its
-# back to the macro above it, across a plain channel. u_table faces the south band.
+# MX faces the macro above across a band, and R0 backs onto it across a plain channel.
 set stack {u_table R0 u_voxel1 MX u_voxel0 R0 u_sample1 MX u_sample0 R0}
 set south_band 90.0
-# band above each MX macro: 233 nets leave the voxel band for the column, 190 the sample band
+# band heights for 233 nets out of the voxel band and 190 out of the sample band
 set bands {u_voxel1 110.0 u_sample1 90.0}
 set channel 20.0
 set halo 10.0
@@ -43,7 +42,7 @@ if {$top > $core_top} {
   utl::error FLW 912 [format "macro stack reaches %.2f, above the core's top at %.2f" $top $core_top]
 }
 
-# plain channels, where an R0 macro and the MX macro above it turn their backs
+# plain channels
 set macros {}
 foreach {name orientation} $stack {
   lappend macros [find_macro $block $name]

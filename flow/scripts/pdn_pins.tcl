@@ -1,5 +1,5 @@
-# pdngen also makes pins of the Metal1 rails and the SRAM straps that end on the west edge. The top
-# joins the partition on its TopMetal1 straps alone, so only those stay pins.
+# pdngen also pins the rails and straps at the west edge. Only TopMetal1 stays, because the top
+# joins the partition there alone.
 set block [ord::get_db_block]
 foreach name {VDD VSS} {
   set bterm [$block findBTerm $name]
@@ -19,7 +19,7 @@ foreach name {VDD VSS} {
   }
 }
 
-# spots for the input pins' diodes
+# input diode spots
 if {[info exists ::env(BOUNDARY_DIODES)] && $::env(BOUNDARY_DIODES)} {
   source [file join [file dirname [info script]] diode_spots.tcl]
   set pins {}

@@ -1,6 +1,5 @@
-# Every signal pin is on the south edge at the foot of the logic column, east of the table and
-# its halo, grouped by function from west to east. A pin under the table would send its net east
-# along the south band, whose horizontal tracks the table's own data, mask and read buses fill.
+# Signal pins sit east of the table, because a pin under it would send its net along the south
+# band, whose tracks the table's buses fill.
 set groups {
   {table_we table_addr table_data}
   {sweep_start sweep_half sweep_load sweep_entry sweep_base sweep_retire sweep_done}
@@ -29,7 +28,7 @@ if {[llength $table] != 1} {
 }
 set column_west [expr {[ord::dbu_to_microns [[[lindex $table 0] getBBox] xMax]] + $halo}]
 
-# bits of a bus from bit 0 up; a name that is already a bit stands for itself
+# bus bits from bit 0 up
 proc port_bits {block name} {
   if {[$block findBTerm $name] ne "NULL"} {
     return [list $name]
@@ -46,7 +45,7 @@ proc port_bits {block name} {
   return [lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }]
 }
 
-# Pins are spread evenly over a span, with a few empty slots between groups.
+# even spread, gaps between groups
 proc place_groups {block groups west east tracks layer size gap} {
   set slots {}
   foreach group $groups {

@@ -1,4 +1,4 @@
-# the plain channels' blockages that band_regions.tcl lifted for global placement
+# restore channel blockages
 set block [ord::get_db_block]
 foreach box $::channel_blockages {
   odb::dbBlockage_create $block {*}$box

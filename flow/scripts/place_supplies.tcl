@@ -1,8 +1,8 @@
-# Global placement was not timing driven (band_regions.tcl), so setup is repaired here.
+# setup repair, since global placement was not timing driven
 repair_timing -setup -repair_tns 100 -match_cell_footprint
 detailed_placement
 estimate_parasitics -placement
 
-# cells added since the grid (port, repair and scan buffers) join the supplies
+# supplies of added cells
 global_connect
 source [file join [file dirname [info script]] spares.tcl]

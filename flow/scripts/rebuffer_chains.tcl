@@ -1,8 +1,6 @@
-# repair_timing strings rebuffer cells in a row on a path and then gives up on it: at the top, 27
-# sg13g2_buf_1 and _2 in a row (2.7 ns) on the position path, which then missed setup by 0.305 ns
-# after routing. Chains of four or more go, and setup is repaired again by sizing and pin swaps
-# only. Without routing: on a routed database, global routing lost the removed buffers' pins
-# (GRT-0703).
+# repair_timing can leave long rebuffer chains (27 buffers, 2.7 ns, on the top's position path),
+# so chains of four or more are removed and setup is repaired by sizing and pin swaps only. This
+# runs before routing, because global routing lost the removed buffers' pins (GRT-0703).
 proc remove_rebuffer_chains {} {
   set block [ord::get_db_block]
   set chained [dict create]

@@ -1,11 +1,11 @@
-# the libraries of one corner and the database, for the report scripts
+# one corner's libraries and the database
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(DB)
 source $::env(RC)
 
-# extracted parasitics of a routed database where SPEF names them, else placement estimates
+# SPEF if given, else estimates
 proc load_parasitics {} {
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     if {![info exists ::spef_read]} {

@@ -1,8 +1,8 @@
 # one corner, the mode's own SDC
 source [file join [file dirname [info script]] report_load.tcl]
 
-# With the tree built, the constraints count from the registers' mean arrival, which needs the
-# wires estimated before they are read.
+# With the tree built, the constraints count from the mean register arrival, so wires are
+# estimated before they are read.
 set tree [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)}]
 if {$tree} {
   set ::clock_tree_built 1

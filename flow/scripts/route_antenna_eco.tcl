@@ -1,6 +1,5 @@
-# Antennas that detailed routing left, by ECO on the routed database: the rows are full of decap
-# and filler, so these go, diodes are placed where the checker asks, the touched nets are routed
-# again, and decap and filler return to every free site.
+# antenna ECO after detailed routing
+# Decap and filler make way for the diodes and return to every free site after the reroute.
 read_db $::env(DB)
 source [file join [file dirname [info script]] fastroute.tcl]
 if {$::env(BLOCK_TOP_METAL1)} {

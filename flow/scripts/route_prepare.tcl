@@ -1,11 +1,9 @@
-# routing layers and adjustments, which the database does not keep between stages, and
-# TopMetal1 closed to signals until detailed routing ends (route_finish.tcl)
+# routing layers and adjustments, which the database does not keep between stages
 source [file join [file dirname [info script]] fastroute.tcl]
 source [file join [file dirname [info script]] column_foot.tcl]
 block_top_metal1
 
-# The partition's abstract carries no antenna figures, so the top cannot see the gates behind
-# an input pin: each input gets a diode on the spot that the floorplan kept beside its pin.
+# The top cannot see the gates behind an input pin, so each input gets a diode on its kept spot.
 if {[info exists ::env(BOUNDARY_DIODES)] && $::env(BOUNDARY_DIODES)} {
   source [file join [file dirname [info script]] diode_spots.tcl]
   set block [ord::get_db_block]

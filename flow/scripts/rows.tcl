@@ -1,2 +1,2 @@
-# rows stop at the 10 um halo on every macro edge; IHP needs no tap cells
+# IHP needs no tap cells, so this only cuts rows at the halos
 cut_rows -halo_width_x 10 -halo_width_y 10

@@ -1,4 +1,4 @@
-# Flops become scan flops here, ahead of the power grid: on IHP scan_replace crashes once the grid
-# is built. The chains are stitched after global placement (scan_stitch.tcl).
+# Flops are replaced ahead of the power grid, because scan_replace crashes on IHP once the grid
+# is built.
 set_dft_config -max_chains 2
 scan_replace

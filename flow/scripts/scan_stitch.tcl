@@ -1,6 +1,5 @@
-# Two scan chains, stitched by location once the cells have their global places. The flops are
-# ordered along a serpentine of horizontal strips from the south-west corner, and the order is cut
-# into two halves. execute_dft_plan is not used: it can end a chain on a synchronizer's first stage.
+# two chains stitched by location
+# execute_dft_plan is not used, because it can end a chain on a synchronizer's first stage.
 set chains 2
 set strip_height 15.12
 set port_buffer sg13g2_buf_2
@@ -39,7 +38,7 @@ proc has_reset {inst} {
   return 1
 }
 
-# a buffer beside the port, so that every port that switches has one
+# port buffer
 proc add_port_buffer {block master name input output x y} {
   set buffer [odb::dbInst_create $block $master $name]
   [$buffer findITerm A] connect $input
@@ -64,7 +63,7 @@ if {$count < $chains} {
   utl::error FLW 931 "only $count scan flops"
 }
 
-# scan enable, after the port buffer that buffer_ports put in
+# scan enable past its port buffer
 set enable [port_net $block scan_en]
 set loads [$enable getITerms]
 if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "A"} {
@@ -96,7 +95,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set members [concat [lreplace $members $last_index $last_index] [list [lindex $members $last_index]]]
 
-  # scan_in, through a buffer, to the first flop
+  # scan_in to the first flop
   set in_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
   set in_net [odb::dbNet_create $block "scan_in_$chain\_buffered"]
   add_port_buffer $block $master "scan_in_$chain\_buffer" [port_net $block "scan_in\[$chain\]"] $in_net \
@@ -107,7 +106,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [output_net $block $inst]
   }
 
-  # last flop, through a buffer, to scan_out in place of the tie cell that the RTL left on it
+  # last flop to scan_out, replacing the RTL tie
   set out_bterm [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$out_bterm getNet]
   foreach iterm [$out_net getITerms] {

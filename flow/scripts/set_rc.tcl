@@ -1,8 +1,5 @@
-# The platform's layer and wire parasitics for estimates, with every capacitance scaled to what
-# sign-off reads after routing. On the routed partition (commit a957312), nets of over 50 fF had
-# 1.117 times their placement estimate's capacitance in the kit's OpenRCX extraction, and
-# sign-off's extraction counts capacitance 1.12 times over that (its SPEF's C_UNIT), so repairs
-# before routing saw about 0.8 of the load that sign-off judges. Resistance is left as it is.
+# Estimated capacitance is scaled by 1.25 to what sign-off reads after routing. Nets over 50 fF
+# extracted at 1.117 times their estimate, and sign-off counts 1.12 times over that.
 set rc_scale 1.25
 set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
 set rc_text [read $rc_file]

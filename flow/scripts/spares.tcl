@@ -1,11 +1,9 @@
-# Spare cells for metal-only changes. Groups stand so that every row point lies within
-# SPARE_REACH_UM of one, and there are at least SPARE_SHARE of the instances in them. Each group
-# ties all its inputs low through its own tie cell. The gates are dont_touch; the flop is left free,
-# since a dont_touch flop stops the clock tree builder.
+# spare cells for metal-only changes
+# The flop is not dont_touch like the gates, because a dont_touch flop stops the clock tree builder.
 set spare_masters {sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_and2_2 sg13g2_or2_2
   sg13g2_xor2_1 sg13g2_mux2_2 sg13g2_a21oi_2 sg13g2_dfrbp_1}
 set spare_tie sg13g2_tielo
-# cover each sampled row point from nearer than the target, so that legalization keeps the reach
+# 30 um short of the target, so that legalization keeps the reach
 set spare_plan_reach [expr {$::env(SPARE_REACH_UM) - 30.0}]
 set spare_sample 50.0
 set spare_row_step 5
@@ -14,7 +12,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# row points, every 50 um along every fifth row, outside the placement blockages
+# sampled row points
 set blockages {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -41,7 +39,7 @@ foreach row [$block getRows] {
   }
 }
 
-# greedy cover: the candidate point that reaches the most uncovered points, until none is left
+# greedy cover
 set uncovered $points
 set sites {}
 while {[llength $uncovered]} {
@@ -73,7 +71,7 @@ while {[llength $uncovered]} {
   set uncovered $rest
 }
 
-# more groups, halfway between the farthest pairs, until the share is met
+# more groups until the share is met
 set instances [llength [$block getInsts]]
 set group_size [expr {[llength $spare_masters] + 1}]
 set needed [expr {int(ceil($::env(SPARE_SHARE) * $instances / $group_size))}]
@@ -85,7 +83,7 @@ while {[llength $sites] < $needed} {
   incr index
 }
 
-# nearest row to a point, so that a group starts on a row
+# nearest row
 proc spare_row_y {block y} {
   set best ""
   foreach row [$block getRows] {
@@ -123,7 +121,7 @@ foreach site $sites {
   lappend spare_insts $tie
   incr group
 }
-# supplies first: global_connect skips dont_touch instances
+# supplies first, since global_connect skips dont_touch instances
 global_connect
 foreach inst $spare_insts {
   if {![[$inst getMaster] isSequential]} {

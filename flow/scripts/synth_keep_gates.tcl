@@ -1,2 +1,2 @@
-# the clock gates are kit cells placed by hand in the RTL, and must reach the netlist as written
+# keep hand-placed clock gates
 setattr -set keep 1 t:sg13g2_slgcp_1

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# abc buffers go at the floorplan (REMOVE_ABC_BUFFERS), so they are counted apart
+# abc buffers counted apart, since the floorplan removes them
 set report [open $::env(REPORTS_DIR)/synth_cells.txt w]
 foreach {label value} [list \
     "cells without buffers" $logic_cells \

@@ -1,4 +1,4 @@
-# routing tracks on the cells' own grid: 0.48 um across the sites, 0.42 um along the rows
+# tracks on the cell grid (0.48 um across sites, 0.42 um along rows)
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
