@@ -2,12 +2,11 @@ Adelaide-SAFT design review
 ===========================
 
 The plan was reviewed before any design work against the requirements alone, by working concrete
-cases through it and recomputing its budgets. Rows R1 to R13 are the faults found then. Rows S1
-to S5 are the faults found by a second review of the corrected plan. Rows O1 to O5 are the
-findings of a review of the 1,190 um partition outline, made from the requirements and the plan
-alone before the flow ran on it. Each fault is fixed in the
-plan and in the interface specification, and each row names the testbench run, assertion or
-check that covers it.
+cases through it and recomputing its budgets. Rows R1 to R13 are the faults found in that review.
+Rows S1 to S5 are the faults found by a second review of the corrected plan. Rows O1 to O5 are
+the findings of a review of the 1,190 um partition outline, made from the requirements and the
+plan alone before the flow ran on it. Each fault is fixed in the plan and in the interface
+specification. The last column names the testbench run, assertion or check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +19,8 @@ check that covers it.
      - covered by
    * - R1
      - With P = 100 and the probe on a column centre, column 84 lies 32 half-columns away, but
-       the table held offsets 0 to 31, so the oldest column was never updated. The retire rule
-       also disagreed with the window.
+       the table held offsets 0 to 31. The oldest column was therefore never updated. The
+       retire rule also disagreed with the window.
      - serious
      - Column c is centred on half-column 2c + 1. d = 32 uses the entry for d = 31 as the one
        stated approximation. A column leaves when P reaches c + 17, and its readout is issued
@@ -41,15 +40,15 @@ check that covers it.
      - table
    * - R4
      - After a core reset in a packet or after a framing error, the framer took a sample word
-       as a header and could stay out of step. A reset in a column also shifted every later east
-       column.
+       as a header and could stay out of step. A reset in a column also shifted all later east
+       columns.
      - serious
      - An idle cycle precedes every header, and the framer waits for one after reset release
        and after a framing error. The east neighbour is reset with the engine.
      - reset_core, framing
    * - R5
-     - A jump of 21 or more columns let partition 3's sweep overwrite an entry before its old
-       column was read out, and a jump above 32 read out entries already reused.
+     - A jump of 21 or more columns let the sweep in partition 3 overwrite an entry before its
+       old column was read out. A jump above 32 read out entries that were already reused.
      - serious
      - A readout-pending bit per ring entry holds the sweep. At most 32 columns retire at once,
        columns never in the window produce no output, and each extra column costs 64 cycles.
@@ -63,12 +62,12 @@ check that covers it.
      - restart, reset_core
    * - R7
      - Entering, leaving and aborting memory BIST changed ``BIST_EN`` next to macro accesses,
-       against the macro datasheet, and a level request restarted BIST after a core reset while
-       the framer took samples.
+       which the macro datasheet forbids. A level request also restarted BIST after a core
+       reset while the framer took samples.
      - serious
-     - BIST starts on a handshake, the engine is idle during a run, every ``BIST_EN`` change has
-       an idle cycle with every MEN low on each side, a core reset aborts the run and reports
-       it, and the table is reloaded after a run.
+     - BIST starts on a handshake, and the engine is idle during a run. Each ``BIST_EN`` change
+       has an idle cycle with all MEN inputs low on each side. A core reset aborts the run and
+       reports it, and the table is reloaded after a run.
      - ``BIST_EN`` assertion, mbist, bist_traffic, reset_core, reset_tap
    * - R8
      - Done and the 20 fail bits crossed to ``tck`` bit by bit, and done could rise before the
@@ -79,9 +78,9 @@ check that covers it.
        Engine status is read from a snapshot taken on a synchronized request.
      - mbist, tap, a planted fault in one macro's BIST data that must set its fail bit
    * - R9
-     - The drop limit was applied at the mean workload power, about 1.3 times below the power
-       while a sweep and a stream overlap, so a grid meeting 1.6% at the mean reached about
-       2.6% at 1.25 times the streaming power.
+     - The drop limit was applied at the mean workload power, which is about 1.3 times below
+       the power while a sweep and a stream overlap. A grid that met 1.6% at the mean reached
+       about 2.6% at 1.25 times the streaming power.
      - serious
      - The power window is the overlap of a sweep and a streaming A-scan, and 1.6% is shared as
        0.8% in each level.
@@ -90,7 +89,7 @@ check that covers it.
      - The egress budget did not say where a readout starts, and one reading put the first beat
        at edge 6 with no margin.
      - minor
-     - The readout is the edge at which the voxel banks sample the first read address, the
+     - The readout is the edge at which the voxel banks sample the first read address. The
        first beat is registered at the east port five edges later, and no stage may be added.
      - egress latency assertion, workload
    * - R11
@@ -111,24 +110,26 @@ check that covers it.
      - TopMetal2 runs east to west, so the edge taps reach the middle of the die only through
        the partitions' TopMetal1 straps, which no partition run loads with that current.
      - minor
-     - The partitions' TopMetal1 straps cover at least 10% of their width for each rail, and
-       the top has TopMetal1 straps of its own in the channels. The first top-level drop run
-       (signoff-top-rest) does carry current through the partitions' pins: each partition
-       draws its own run's 27.28 mW at its TopMetal1 pins, and the drop from the six TopMetal2
-       taps of each rail is 0.173% (VDD) and 0.16% (VSS), on top of the partition's own 0.434%.
+     - The TopMetal1 straps of the partitions cover at least 10% of their width for each rail,
+       and the top level has separate TopMetal1 straps in the channels. The first top-level drop
+       run (signoff-top-rest) does carry current through the partition pins. Each partition
+       draws the 27.28 mW of its partition run at its TopMetal1 pins. The drop from the six
+       TopMetal2 taps of each rail is 0.173% (VDD) and 0.16% (VSS), in addition to the 0.434%
+       inside the partition.
      - signoff ir at the top
    * - S1
-     - A column reused after a retire kept the retired column's value in every voxel whose write
-       was suppressed by a zero weight, code 1023 or d > 32.
+     - A column reused after a retire kept the value of the retired column in each voxel whose
+       write was suppressed by a zero weight, code 1023 or d > 32.
      - serious
-     - While a column is fresh every voxel is written, as zero where it gets no contribution.
+     - While a column is fresh all its voxels are written, as zero where they get no
+       contribution.
        Writes are suppressed only in columns that are not fresh.
      - table, jumps
    * - S2
      - When the probe moved back, d exceeded 32 and its low five bits wrapped to a table entry
        near the centre, so far columns got a near weight.
      - serious
-     - d is computed at full width, d = 32 uses entry 31, and every d above 32 counts as a zero
+     - d is computed at full width, d = 32 uses entry 31, and any d above 32 counts as a zero
        weight.
      - jumps
    * - S3
@@ -151,50 +152,51 @@ check that covers it.
      - An aperture restart did not reliably clear the previous scan's sums, so the new window
        started from old values.
      - serious
-     - The restart is taken by the next complete A-scan. When its sweep is due, with the
-       previous sweep and readouts finished, every fresh flag is set, the window loads and
-       nothing retires.
+     - The restart is taken by the next complete A-scan. Its sweep is due when the previous
+       sweep and readouts have finished. At that point all fresh flags are set, the window loads
+       and nothing retires.
      - restart
    * - O1
-     - The plan named partition 0's egress hop (3.6 mm) as the longest and gave it 7.5 ns. On
-       the wider die the framer's write registers reach partition 3's broadcast stage over
-       about 3 to 4.6 mm, the egress hop is about 3.7 mm, and register overheads leave about
-       7.1 ns, not 7.5.
+     - The plan named the egress hop of partition 0 (3.6 mm) as the longest and gave it 7.5 ns.
+       On the wider die the path from the write registers of the framer to the broadcast stage
+       of partition 3 is about 3 to 4.6 mm, and the egress hop is about 3.7 mm. Register
+       overheads leave about 7.1 ns, not 7.5.
      - minor
      - Both hops and the 7.1 ns are in the plan (Egress latency). Repeated wire costs 0.3 to
        0.7 ns/mm at the slow corner, so the worst hop needs at most 2.6 ns.
      - top placement: egress hop +2.48 ns, func WNS +0.665 ns (top-place-16)
    * - O2
-     - At a 42% track yield the spine's cut between partitions 2 and 3 would carry about 323
-       horizontal nets on about 300 usable tracks, and the plan said the buses run in the logic
-       columns and channels.
+     - At a 42% track yield the cut through the spine between partitions 2 and 3 would carry
+       about 323 horizontal nets on about 300 usable tracks. The plan also said that the buses
+       run in the logic columns and channels.
      - minor
-     - The plan now says that the buses run along the spine. The spine's capacity is measured
-       by global routing of the placed top: Metal3 at 31.9% and Metal5 at 23.2% of their
-       tracks, no overflow.
+     - The plan now says that the buses run along the spine. The capacity of the spine is
+       measured by global routing of the placed top level, with Metal3 at 31.9% and Metal5 at
+       23.2% of their tracks and no overflow.
      - top global route, no overflow (top-place-16)
    * - O3
-     - The split of 0.8% of drop in the top and 0.8% in a partition holds only if the top's
-       current reaches the partitions' interior through their TopMetal1 pins and the south
-       taps feed across the spine. A sheet model of the grid gave 6.5 mV at the streaming
-       power on those conditions and up to 27.8 mV without them.
+     - The split of 0.8% of drop in the top level and 0.8% in a partition holds only if the
+       top-level current reaches the interior of the partitions through their TopMetal1 pins
+       and the south taps feed across the spine. A sheet model of the grid gave 6.5 mV at the
+       streaming power under those conditions, and up to 27.8 mV without them.
      - serious
-     - Each level's drop is taken from its own sign-off run: the top's run draws each
-       partition's power at the partition's TopMetal1 pins, and the partition's run feeds it at
-       those pins. The sum of the two worst drops, which bounds the drop at any cell, is checked
-       at 1.25 times the power window by ``scripts/ir_total.py``.
+     - The drop of each level is taken from the sign-off run of that level. The top-level run
+       draws the power of each partition at the TopMetal1 pins of the partition, and the
+       partition run is fed at those pins. ``scripts/ir_total.py`` checks the sum of the two
+       worst drops, which bounds the drop at any cell, at 1.25 times the power window.
      - top and partition ir, ir_total
    * - O4
-     - 0.8% + 0.8% at the streaming power is exactly 2% at 1.25 times it, where the requirement
-       asks for less than 2%, and the plan did not say which supply the percentages refer to.
+     - 0.8% + 0.8% at the streaming power is 2% at 1.25 times that power, but the requirement
+       asks for less than 2%. The plan also did not say which supply the percentages refer to.
      - minor
-     - The percentages are of 1.20 V (sign-off's drop analysis runs at the typical corner) and
-       the whole-chip sum must stay under 2% on each rail.
+     - The percentages are of 1.20 V, because the drop analysis of sign-off runs at the typical
+       corner. The whole-chip sum must stay under 2% on each rail.
      - ir_total
    * - O5
-     - The width range that 52% +/- 2 points allows (1,146 to 1,238 um) breaks the die's area
-       limit above 1,236 um, and the Floorplan section kept the top's cell counts of the
+     - The width range that 52% +/- 2 points allows (1,146 to 1,238 um) breaks the die area
+       limit above 1,236 um. The Floorplan section also kept the top-level cell counts of the
        first synthesis.
      - minor
-     - The plan gives the cap of 1,236 um, and the top's figures come from the current runs.
+     - The plan gives the cap of 1,236 um, and the top-level figures come from the current
+       runs.
      - check_floorplan, lock

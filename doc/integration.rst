@@ -3,14 +3,14 @@ Adelaide-SAFT integration notes
 
 Adelaide-SAFT is the synthetic aperture focusing engine of the imaging ASIC, a hard block in IHP
 SG13G2 at 120 MHz. It takes A-scans from the front end on a 32-bit stream at its west edge, adds
-them into a 32-column aperture of 256 depth rows as the probe carriage moves, and sends every
+them into a 32-column aperture of 256 depth rows as the probe carriage moves, and sends each
 column that leaves the aperture to the image DMA on a 64-bit stream at its east edge. The top
-level, ``saft_top``, holds the framer, position tracker, sequencer, broadcast, egress merge and
-test access port along a spine on its south edge, and four copies of the hardened partition
-``saft_focus`` (``u_focus0`` to ``u_focus3`` from west to east) above it, each with five SRAMs.
-The ports, registers and stream formats are specified in the interface document, and the
-floorplan, clocking and budgets in the plan. The block is not signed off, and the README lists
-what is open with its measured figures.
+level, ``saft_top``, contains the framer, position tracker, sequencer, broadcast, egress merge
+and test access port along a spine on its south edge. Above the spine are four instances of the
+hardened partition ``saft_focus`` (``u_focus0`` to ``u_focus3`` from west to east), each with
+five SRAMs. The ports, registers and stream formats are specified in the interface document,
+and the floorplan, clocking and budgets in the plan. The block is not signed off. The README
+lists the open items with their measured figures.
 
 
 Outline and pins
@@ -18,8 +18,8 @@ Outline and pins
 
 The die is 4,890 x 1,620 um (7.92 mm2, 3.02 to 1). The spine runs from x = 20 to 4,870 um and
 y = 20 to 170 um. Partition p is 1,190 x 1,410 um with its lower left corner at
-(20 + 1,220p, 190) um. Rows exist only in the spine, so the partitions, the 30 um channels between
-them and the 20 um margins hold no standard cells.
+(20 + 1,220p, 190) um. Rows exist only in the spine. The partitions, the 30 um channels between
+them and the 20 um margins therefore hold no standard cells.
 
 .. list-table::
    :header-rows: 1
@@ -46,19 +46,19 @@ them and the 20 um margins hold no standard cells.
    * - ``scan_in[2p]``, ``scan_in[2p+1]``, ``scan_out[2p]``, ``scan_out[2p+1]``
      - south
      - Metal2
-     - under partition p's own scan pins, x = 942.1 + 1,220p to 987.6 + 1,220p um
+     - under the scan pins of partition p, x = 942.1 + 1,220p to 987.6 + 1,220p um
    * - VDD, VSS
      - whole die
      - TopMetal2
      - straps east to west, see Power
 
-These places are the constraints of the floorplan script (``flow/saft_top/floorplan.tcl``) with
-the partition's abstract of its final database. The placer spaces the pins at least three tracks
-apart inside each range.
+These places are the constraints of the floorplan script (``flow/saft_top/floorplan.tcl``),
+used with the partition abstract from its final database. The placer spaces the pins at least
+three tracks apart inside each range.
 
-The block owns its outline on every layer. Its signals use Metal1 to Metal5 inside the
+The block occupies all layers inside its outline. Its signals use Metal1 to Metal5 inside the
 partitions and Metal2 to TopMetal1 in the spine, and TopMetal2 carries its power grid over the
-whole die, so no chip signal may cross the outline.
+whole die. No chip signal may therefore cross the outline.
 
 
 Clocks
@@ -79,15 +79,15 @@ Clocks
      - 50 ns (20 MHz)
      - the test clock, asynchronous to ``clk``. Same uncertainty and derates.
 
-A multiplexer at the root of the core tree (``u_mux``, sg13g2_mux2_2) passes ``tck`` to every
-scanned register when ``test_mode`` is 1. The test access port always runs on ``tck`` and is not
-scanned. Every crossing between the two clocks goes through a two-flop synchronizer.
+A multiplexer at the root of the core tree (``u_mux``, sg13g2_mux2_2) passes ``tck`` to all
+scanned registers when ``test_mode`` is 1. The test access port always runs on ``tck`` and is
+not scanned. Each crossing between the two clocks goes through a two-flop synchronizer.
 
-The block's tree starts at its ``clk`` pin. Each partition's ``clk`` pin gets a balanced branch of
-its own from the root, and delay cells at the root of the top's register tree hold the top's
-registers back by the partition's own insertion delay, so that a partition's registers are
-clocked within 0.1 ns of the top's register mean. Inside the partition the SRAMs are clocked
-about 0.4 ns ahead of its register mean.
+The clock tree of the block starts at its ``clk`` pin. The ``clk`` pin of each partition gets a
+separate balanced branch from the root. Delay cells at the root of the top-level register tree
+hold the top-level registers back by the insertion delay of the partition, so that the partition
+registers are clocked within 0.1 ns of the top-level register mean. Inside the partition the
+SRAMs are clocked about 0.4 ns ahead of the partition register mean.
 
 .. list-table::
    :header-rows: 1
@@ -106,18 +106,19 @@ about 0.4 ns ahead of its register mean.
      - see README
      - not yet measured on this outline
 
-The port budgets below count from the mean clock arrival at the block's own registers, not from
-its ``clk`` pin. The chip's tree must therefore deliver ``clk`` to the front end's output
-registers and the image DMA's input registers at the time of the block's register mean, within
-the skew that those budgets leave, and this takes the block's insertion delay from the table.
+The port budgets below count from the mean clock arrival at the registers inside the block, not
+from its ``clk`` pin. The chip clock tree must therefore deliver ``clk`` to the output registers
+of the front end and the input registers of the image DMA at the time of the register mean of the
+block, within the skew that those budgets leave. The insertion delay of the block for this is
+taken from the table.
 
 
 Port budgets
 ------------
 
-Every west and east port is registered at the die edge. Minimum delays are 0 ns on every port,
-so hold is met inside the block against the same mean. Every input is driven by sg13g2_buf_4 in
-the constraints, and the loads are 10 fF on the west ports, 20 fF on the east ports and 10 fF on
+All west and east ports are registered at the die edge. Minimum delays are 0 ns on all ports,
+and hold is met inside the block against the same mean. In the constraints each input is driven
+by sg13g2_buf_4, and the loads are 10 fF on the west ports, 20 fF on the east ports and 10 fF on
 ``tdo`` and ``scan_out``.
 
 .. list-table::
@@ -166,8 +167,8 @@ the constraints, and the loads are 10 fF on the west ports, 20 fF on the east po
      - 0
 
 A bound is a ``set_max_delay -ignore_clock_latency`` with no hold check. In ``shift`` the tester
-drives and samples every port on ``tck`` with 20% of the period outside the block. The
-partitions' own port budgets (4.0 ns each side of every south port) are internal to the block and
+drives and samples all ports on ``tck`` with 20% of the period outside the block. The port
+budgets of the partitions (4.0 ns on each side of each south port) are internal to the block and
 are given in the plan.
 
 
@@ -175,7 +176,7 @@ Resets
 ------
 
 ``rst_n`` and ``trst_n`` are active low and may be asserted at any time. The block synchronizes
-their release itself, so the chip needs no reset synchronizer in front of them.
+their release, and the chip needs no reset synchronizer in front of them.
 
 .. list-table::
    :header-rows: 1
@@ -188,25 +189,26 @@ their release itself, so the chip needs no reset synchronizer in front of them.
        it is low ``east_valid`` is 0 and west words are ignored. After it rises the framer waits
        for an idle sampled at the third ``clk`` edge or later, and the earliest accepted header
        is sampled at the fourth. The partitions take the synchronized reset and leave reset at
-       the same edge as the top. It clears the engine, the aperture, ``SCALE`` and the four
-       counters, cuts any packet or column in flight, and ends a memory BIST run, which then
-       reads as aborted. The test access port is unchanged. The SRAM contents are kept, except
-       the table words of a configuration packet cut by the reset and every macro's contents
-       after a reset during memory BIST.
+       the same edge as the top level. A core reset clears the engine, the aperture, ``SCALE``
+       and the four counters, and cuts any packet or column in flight. It ends a memory BIST
+       run, which then reads as aborted. The test access port is unchanged. The SRAM contents
+       are kept, with two exceptions: the table words of a configuration packet cut by the
+       reset, and the contents of all macros after a reset during memory BIST.
    * - ``trst_n``
      - asserts asynchronously and is released through a two-flop synchronizer on ``tck``. The
        test access port is in Test-Logic-Reset until the second rising ``tck`` edge after
-       ``trst_n`` rises, and ``tms`` is acted on from the third. It selects IDCODE and clears
-       ``REQUEST`` and the aborted flag. The engine and its counters are unchanged, and a memory
-       BIST run already started runs to its end with its result lost.
+       ``trst_n`` rises, and ``tms`` is acted on from the third. A test reset selects IDCODE and
+       clears ``REQUEST`` and the aborted flag. The engine and its counters are unchanged. A
+       memory BIST run that has already started runs to its end, and its result is lost.
 
-In ``shift`` and capture ``test_mode`` bypasses both reset synchronizers, so the tester drives the
-resets straight to the registers and must hold ``rst_n`` and ``trst_n`` high while it shifts.
+In ``shift`` and capture, ``test_mode`` bypasses both reset synchronizers, and the tester drives
+the resets straight to the registers. The tester must hold ``rst_n`` and ``trst_n`` high while it
+shifts.
 
-The east stream has no column marker, so the image DMA must be reset with the engine, from the
-same ``rst_n``. A column cut by a core reset is short, and a DMA that kept counting beats across
-the reset would tag every later column wrongly. The front end need not be reset with the engine.
-``trst_n`` can be tied to the chip's test reset.
+The east stream has no column marker. The image DMA must therefore be reset with the engine, from
+the same ``rst_n``. A column cut by a core reset is short, and a DMA that kept counting beats
+across the reset would tag all later columns wrongly. The front end need not be reset with the
+engine. ``trst_n`` can be tied to the chip's test reset.
 
 
 Neighbours
@@ -220,15 +222,15 @@ Neighbours
      - what the block expects
    * - front end (west)
      - a valid-only 32-bit stream, registered at its output, adjacent to the west edge, with at
-       least one idle cycle before every header. ``SCALE`` and the tables are written after every
-       core reset and after every memory BIST run, before A-scans. The block sustains one A-scan
+       least one idle cycle before each header. ``SCALE`` and the tables are written after each
+       core reset and after each memory BIST run, before any A-scan. The block sustains one A-scan
        per 1,100 cycles, plus 64 cycles for each extra column that one A-scan retires. An A-scan
        that arrives while the sample-buffer half it needs is busy is dropped whole and counted.
    * - image DMA (east)
-     - takes every beat of a valid-only 64-bit stream with no back-pressure, registered at its
-       input, across the die from the east edge. It is reset with the engine, and tags each
-       column from the encoder counts it saw on the west stream, since the first beat of a
-       retired column leaves five cycles after its readout, within the six allowed.
+     - takes each beat of a valid-only 64-bit stream with no back-pressure, registered at its
+       input, across the die from the east edge. The DMA is reset with the engine. It tags each
+       column from the encoder counts it saw on the west stream. This works because the first
+       beat of a retired column leaves five cycles after its readout, within the six allowed.
    * - test controller
      - an IEEE 1149.1 master on ``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``.
        ``test_mode`` is 0 except in scan shift and capture, and ``scan_en`` is 0 outside them.
@@ -237,12 +239,12 @@ Neighbours
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 1.20 V nominal, with the SRAMs' VDD!, VDDARRAY!
-and VSS! on it. TopMetal2 straps 10 um wide run east to west over the whole die on a 60 um pitch,
-VSS at y = 32.68 + 60k um and VDD at y = 62.68 + 60k um. They land on the partitions'
-TopMetal1 supply pins and on the spine's TopMetal1 straps. Each rail is fed at six taps, three on
-its northmost strap and three on its southmost strap, at one sixth, one half and five sixths of
-the width.
+The block has one supply pair, VDD and VSS, at 1.20 V nominal. The VDD!, VDDARRAY! and VSS! pins
+of the SRAMs are connected to it. TopMetal2 straps 10 um wide run east to west over the whole die
+on a 60 um pitch, with VSS at y = 32.68 + 60k um and VDD at y = 62.68 + 60k um. They land on the
+TopMetal1 supply pins of the partitions and on the TopMetal1 straps of the spine. Each rail is
+fed at six taps, three on its northmost strap and three on its southmost strap, at one sixth, one
+half and five sixths of the width.
 
 .. list-table::
    :header-rows: 1
@@ -261,15 +263,17 @@ the width.
      - (815, 62.68), (2,445, 62.68), (4,075, 62.68)
      - (815, 1,562.68), (2,445, 1,562.68), (4,075, 1,562.68)
 
-The block's drop analysis takes these twelve points as ideal supplies, so the chip grid must
-connect to all six taps of each rail and hold them at the supply. Its own drop up to the taps is
-outside the block's figures. The chip must not add TopMetal2 inside the outline.
+The drop analysis of the block takes these twelve points as ideal supplies. The chip grid must
+therefore connect to all six taps of each rail and hold them at the supply. The drop in the chip
+grid up to the taps is not part of the figures of the block. The chip must not add TopMetal2
+inside the outline.
 
-The specification allows 2% static drop at 1.25 times the streaming power, which is 1.6% at the
-streaming power, shared as 0.8% in the top and 0.8% in each partition. Streaming power is that of
-the workload's window in which a sweep runs while the next A-scan streams in, from 348,270 to
-350,420 ns of the workload run (signoff-focus-5 and signoff-top-4). Sign-off's drop analysis is
-static, at the typical corner, so the percentages are of 1.20 V.
+The specification allows 2% static drop at 1.25 times the streaming power. This is 1.6% at the
+streaming power, shared as 0.8% in the top level and 0.8% in each partition. Streaming power is
+the power in the window of the workload in which a sweep runs while the next A-scan streams in,
+from 348,270 to 350,420 ns of the workload run (signoff-focus-5 and signoff-top-4). The drop
+analysis of sign-off is static and runs at the typical corner, and the percentages are therefore
+of 1.20 V.
 
 .. list-table::
    :header-rows: 1
@@ -292,8 +296,8 @@ static, at the typical corner, so the percentages are of 1.20 V.
      - see README
      -
 
-The README's table holds the last measured figures, which are of the earlier 4,130 um die and
-1,000 um partition.
+The table in the README holds the last measured figures. They are for the earlier 4,130 um die
+and 1,000 um partition.
 
 
 Test
@@ -335,33 +339,33 @@ Memory BIST
 ~~~~~~~~~~~
 
 All 20 SRAMs are tested in parallel through their BIST ports, with ``clk`` at speed and
-``test_mode`` at 0. Each partition's engine runs March C- over 512 words for seven data
-backgrounds, 7 x 5,120 = 35,840 cycles. A run goes as follows.
+``test_mode`` at 0. The engine in each partition runs March C- over 512 words for seven data
+backgrounds, which takes 7 x 5,120 = 35,840 cycles. A run has these steps:
 
 1. Select MBIST_CTRL and write ``REQUEST`` = 1. Busy rises two ``clk`` edges after the request
-   is first sampled, a sweep in progress finishes, and with the engine idle the partitions start
+   is first sampled. A sweep in progress finishes, and with the engine idle the partitions start
    their engines 14 edges after that sample.
 2. Select MBIST_STATUS and poll until done reads 1. The engines finish 35,854 ``clk`` edges after
-   they start. The bench measures ``bench_mbist_cycles`` at 36,034 against the 50,000 allowed
-   (signoff-focus-5), about 300 us at 120 MHz.
+   they start. The testbench measures ``bench_mbist_cycles`` at 36,034 against the 50,000
+   allowed (signoff-focus-5), which is about 300 us at 120 MHz.
 3. Read the 20 fail bits, which are valid only with done at 1.
 4. Write ``REQUEST`` = 0, and done falls.
-5. Write ``SCALE`` and the tables again, since every macro's contents are undefined after a run.
-   The first A-scan after it is a load A-scan.
+5. Write ``SCALE`` and the tables again, because the contents of all macros are undefined after
+   a run. The first A-scan after the run is a load A-scan.
 
 The streams need not stop, because packets that arrive during a run are dropped and counted. A
-core reset during a run aborts it, and a ``REQUEST`` that is already 1 when a core reset ends
-starts no run until it is written 0 and then 1.
+core reset during a run aborts it. A ``REQUEST`` that is already 1 when a core reset ends starts
+no run until it is written 0 and then 1.
 
 Scan
 ~~~~
 
-Scan is full, with muxed scan flops, in 8 chains from ``scan_in[k]`` to ``scan_out[k]``. Shift
-and capture run on ``tck`` with ``test_mode`` at 1 and ``clk`` held low, with ``scan_en`` at 1
-to shift and 0 to capture. Chain k is a segment of top registers, a lockup latch
-``scan_lockup_k`` (sg13g2_dllrq_1, open while the clock is low) and chain k mod 2 of partition
-k/2. The test access port's registers are not scanned, and no chain ends on a synchronizer's
-first stage. Clock gates are open while ``scan_en`` or ``test_mode`` is 1.
+Full scan uses muxed scan flops in 8 chains from ``scan_in[k]`` to ``scan_out[k]``. Shift and
+capture run on ``tck`` with ``test_mode`` at 1 and ``clk`` held low. ``scan_en`` is 1 to shift
+and 0 to capture. Chain k is a segment of top-level registers, a lockup latch ``scan_lockup_k``
+(sg13g2_dllrq_1, open while the clock is low) and chain k mod 2 of partition k/2. The registers
+of the test access port are not scanned, and no chain ends on the first stage of a synchronizer.
+Clock gates are open while ``scan_en`` or ``test_mode`` is 1.
 
 .. list-table::
    :header-rows: 1
@@ -389,41 +393,41 @@ first stage. Clock gates are open while ``scan_en`` or ``test_mode`` is 1.
      - own-5
 
 The lockup latch adds no cycle. The lengths were measured by shifting a pattern through the final
-netlists of the earlier outline, and the top's segments are stitched by location, so they can
-change by a few registers on the current one.
+netlists of the earlier outline. The top-level segments are stitched by location and can
+therefore change by a few registers on the current outline.
 
 
 Spare cells
 -----------
 
-Both levels hold groups of spare cells for metal-only fixes, placed after global placement by
-``flow/scripts/spares.tcl``. A group ``spare_N`` is one each of sg13g2_inv_2, buf_2, nand2_2,
-nor2_2, and2_2, or2_2, xor2_1, mux2_2, a21oi_2 and dfrbp_1, with every input tied low through its
-own tie cell on the net ``spare_N_low``. The gates are dont_touch, and the flop is not, since a
-dont_touch flop stops the clock tree builder. The groups hold at least 1% of the instances
-(1.25% at placement at the top, for the repairs that follow) and every row point is planned within
-220 um of a group, for the 250 um required.
+Both levels contain groups of spare cells for metal-only fixes, which ``flow/scripts/spares.tcl``
+places after global placement. A group ``spare_N`` contains one each of sg13g2_inv_2, buf_2,
+nand2_2, nor2_2, and2_2, or2_2, xor2_1, mux2_2, a21oi_2 and dfrbp_1. All inputs of the group are
+tied low through the tie cell of the group on the net ``spare_N_low``. The gates are dont_touch
+but the flop is not, because a dont_touch flop stops the clock tree builder. The groups hold at
+least 1% of the instances (1.25% at placement in the top level, for the repairs that follow).
+Each row point is planned within 220 um of a group, against the 250 um required.
 
-A metal-only fix is made on the level's final database. Global routing is started incremental,
-the chosen spare's inputs are taken off ``spare_N_low`` and joined with its output to the nets of
-the change, the wires of every touched net are destroyed, and global and detailed routing finish
-the change. Only wiring and vias change, so the base layers of the GDS stay as they are. The
-database is then finished as a new flow variant (``6_1_fill.odb`` with its ``.sdc``, then
-``make do-6_report do-gds``) and signed off again with the same limits. The README gives the last
-measured share and reach of each level.
+A metal-only fix is made on the final database of the level. Global routing is started in
+incremental mode. The inputs of the chosen spare are taken off ``spare_N_low`` and, with its
+output, joined to the nets of the change. The wires of all touched nets are removed, and global
+and detailed routing finish the change. Only wiring and vias change, and the base layers of the
+GDS stay as they are. The database is then finished as a new flow variant (``6_1_fill.odb`` with
+its ``.sdc``, then ``make do-6_report do-gds``) and signed off again with the same limits. The
+README gives the last measured share and reach of each level.
 
 
 Hand-off views
 --------------
 
-``make top-abstract handoff`` writes the top's LEF and Liberty and then copies the views of both
-levels into ``build/handoff/`` (``flow/handoff.mk``), one folder a level, from the final
-databases and from each level's sign-off run in ``build/signoff/LEVEL``. ``handoff`` itself
-rebuilds nothing. It fails when any input is missing, and when a
-sign-off run read other versions of its files than the ones in the build folder, so the verdict
-in the manifest is always that of the files handed off. ``MANIFEST.txt`` has a line for each file
-with its level, corner or mode, the sign-off folder with its verdict line, and the commit
-(``+dirty`` when the working tree had changes).
+``make top-abstract handoff`` writes the LEF and Liberty of the top level and then copies the views
+of both levels into ``build/handoff/`` (``flow/handoff.mk``), one folder per level. The views come
+from the final databases and from the sign-off run of each level in ``build/signoff/LEVEL``.
+``handoff`` itself rebuilds nothing. It fails when any input is missing, and when a sign-off run
+read other versions of its files than those in the build folder. The verdict in the manifest is
+therefore always that of the files handed off. ``MANIFEST.txt`` has a line for each file with its
+level, corner or mode, the sign-off folder with its verdict line, and the commit (``+dirty`` when
+the working tree had changes).
 
 .. list-table::
    :header-rows: 1
@@ -433,14 +437,14 @@ with its level, corner or mode, the sign-off folder with its verdict line, and t
      - ``saft_top``
      - ``saft_focus``
    * - GDS
-     - ``saft_top.gds``, the filled GDS with the four filled partitions and the kit's SRAMs in it
+     - ``saft_top.gds``, the filled GDS with the four filled partitions and the PDK SRAMs in it
      - ``saft_focus.gds``, the filled GDS
    * - LEF
      - ``saft_top.lef``
      - ``saft_focus.lef``, with the TopMetal2 fill lanes as obstructions
    * - Liberty
-     - ``saft_top_CORNER.lib``, one a corner, each written in a session of its own
-     - ``saft_focus_CORNER.lib``, one a corner, each written in a session of its own
+     - ``saft_top_CORNER.lib``, one per corner, each written by a separate tool run
+     - ``saft_focus_CORNER.lib``, one per corner, each written by a separate tool run
    * - netlist
      - ``saft_top.v``, with ``saft_focus`` as a cell
      - ``saft_focus.v``
@@ -452,27 +456,31 @@ with its level, corner or mode, the sign-off folder with its verdict line, and t
      - ``saft_focus.MODE.sdc``
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the modes ``func``,
-``shift`` and ``bist``. The netlists and SPEF are sign-off's own export and extraction of each
-final database, so their names agree, and the netlists carry the antenna diodes that the flow's
-``6_final.v`` leaves out. The top's GDS is the one that its sign-off run checked with density
-fill added.
+``shift`` and ``bist``. The netlists and SPEF are the export and extraction of each final
+database by sign-off, and their names therefore agree. The netlists contain the antenna diodes
+that ``6_final.v`` of the flow leaves out. The GDS of the top level is the one that its sign-off
+run checked with density fill added.
 
-Both levels' LEF and Liberty are written by ``flow/scripts/abstract.tcl`` (``make
-focus-abstract``, ``make top-abstract``) from the final database and its extraction. The clocks'
-driving cell is left out of the constraints for them, because ``write_timing_model`` would count
-it into every arc.
+The LEF and Liberty of both levels are written by ``flow/scripts/abstract.tcl`` (``make
+focus-abstract``, ``make top-abstract``) from the final database and its extraction. The driving
+cell of the clocks is left out of the constraints for these views, because ``write_timing_model``
+would count it into each arc.
 
-The SDC files source ``/opt/signoff/sdc.tcl`` from the sign-off installation, whose
+The SDC files source ``/opt/signoff/sdc.tcl`` from the sign-off installation. Its
 ``at_mean_arrival`` makes each port budget count from the register nearest the mean clock
-arrival. They read in OpenROAD or OpenSTA only, with that file installed. Setting ``SIGNOFF_MODE``
-in the environment gives sign-off's reading, with ``scan_en`` held at 0 in ``func``. In another
-timer the budgets must be taken from the block's register mean, that is ``-clock clk`` with the
-block's insertion delay added to each input and output delay.
+arrival. The SDC files can be read only in OpenROAD or OpenSTA, with that file installed. Setting
+``SIGNOFF_MODE`` in the environment gives the reading of sign-off, with ``scan_en`` held at 0 in
+``func``. In another timer the budgets must be taken from the register mean of the block, that
+is ``-clock clk`` with the insertion delay of the block added to each input and output delay.
 
-For timing at the chip level, read the kit's cell and SRAM Liberty for the corner,
-``saft_top.v`` and ``saft_focus.v``, link ``saft_top``, read ``saft_top_CORNER.spef`` and then
-``saft_focus_CORNER.spef`` with ``-path u_focusN`` for each copy, and source the mode's SDC. This
-is how ``make flat-timing`` links the levels (``scripts/flat_timing.tcl``).
+Timing at the chip level takes these steps, which ``make flat-timing`` follows to link the levels
+(``scripts/flat_timing.tcl``):
+
+1. Read the PDK cell and SRAM Liberty for the corner, ``saft_top.v`` and ``saft_focus.v``.
+2. Link ``saft_top``.
+3. Read ``saft_top_CORNER.spef``, then ``saft_focus_CORNER.spef`` with ``-path u_focusN`` for
+   each instance.
+4. Source the SDC of the mode.
 
 
 Not checked
@@ -481,14 +489,15 @@ Not checked
 - The block is not signed off. The README lists every open item and its figure.
 - The top has no LEF or Liberty view, so no chip-level placement or hierarchical timing against
   it has been tried.
-- Sign-off checked the top's GDS before its density fill and without the kit's extra DRC rules.
+- Sign-off checked the GDS of the top level before its density fill and without the extra DRC
+  rules of the PDK.
   The fill that the top adds outside the partitions was checked only on a clip of an early
   placement (``runs/fill_density.rst``).
 - The IR figures are static, at the typical corner, with ideal supplies at the taps. Dynamic drop
-  and the chip grid's own drop are not analysed.
+  and the drop in the chip grid are not analysed.
 - Scan capture is not simulated, and no test patterns or fault coverage exist for scan.
-- Timing against the front end and the image DMA rests on the port budgets alone. Skew of the
-  chip's tree against the block's insertion delay is the chip's to check.
-- Antennas on nets that cross a partition's edge are judged only by the kit's deck, which passes
-  most of them, and no run of a stricter deck is recorded. The top's diodes at the partitions'
-  inputs are not all in place, as the README lists.
+- Timing against the front end and the image DMA rests on the port budgets alone. The skew of
+  the chip clock tree against the insertion delay of the block must be checked at the chip level.
+- Antennas on nets that cross a partition edge are judged only by the PDK deck, which passes most
+  of them. No run of a stricter deck is recorded. Some top-level diodes at the partition inputs
+  are not in place, as the README lists.

@@ -4,10 +4,9 @@ Adelaide-SAFT interface
 Adelaide-SAFT builds a focused B-scan while the probe carriage moves. A-scans of 512
 signed samples arrive on the west stream with the encoder count of the probe. Each A-scan is
 weighted and added into every voxel of a 32-column aperture of 256 depth rows. A column that
-leaves the aperture goes out on the east stream as 64 beats of finished image. This document
-specifies what is seen at the ports and registers of ``saft_top`` and of its partition
-``saft_focus``, to the cycle where the cycle matters. The plan gives the floorplan, clocking
-and budgets.
+leaves the aperture goes out on the east stream as 64 beats of finished image. The behaviour at
+the ports and registers of ``saft_top`` and of its partition ``saft_focus`` is specified here, to
+the cycle where the cycle matters. The floorplan, clocking and budgets are in the plan.
 
 A rising edge of ``clk`` is called an edge. A value is sampled at edge k when the register
 that receives it captures it at edge k.
@@ -17,7 +16,7 @@ Normal operation
 ----------------
 
 The front end first writes the configuration registers and the delay tables, then streams
-A-scans. For every A-scan the engine scales the encoder count to a probe position, updates the
+A-scans. For each A-scan the engine scales the encoder count to a probe position, updates the
 aperture window, and sweeps the 32 window columns with the A-scan's samples. The columns that
 the new position pushes out of the window are read out at the start of that sweep and leave on
 the east stream, oldest first, with no gap between them. In the sustained case the carriage
@@ -30,8 +29,8 @@ counted, and the counters are read through the test access port.
 Top-level ports
 ---------------
 
-Data enters on the west edge and leaves on the east edge. Every other port is on the south
-edge. Every west and east port is registered at the die edge. Budgets count from the mean
+Data enters on the west edge and leaves on the east edge. All other ports are on the south
+edge. All west and east ports are registered at the die edge. Budgets count from the mean
 clock arrival at the port registers. Minimum input and output delays are 0 ns.
 
 .. list-table::
@@ -132,7 +131,7 @@ selects shift (1) or capture (0).
    * - ``shift``
      - 1
      - free
-     - every scanned register runs on ``tck``, clock gates open, reset synchronizer bypassed
+     - all scanned registers run on ``tck``, clock gates open, reset synchronizer bypassed
    * - ``bist``
      - 0
      - 0
@@ -146,8 +145,8 @@ Clocks and resets
 -----------------
 
 ``clk`` runs the engine and ``tck`` runs the test access port. In ``shift`` a multiplexer at
-the root of the core tree hands ``tck`` to every scanned register. The two clocks are
-asynchronous, and every signal that crosses between them passes a two-flop synchronizer.
+the root of the core tree passes ``tck`` to all scanned registers. The two clocks are
+asynchronous, and each signal that crosses between them passes through a two-flop synchronizer.
 
 Core reset
 ~~~~~~~~~~
@@ -174,9 +173,9 @@ edges after release are numbered from the first edge at which ``rst_n`` is high.
        accepted.
 
 The partitions receive the synchronized reset on their ``rst_n`` port, with no further
-synchronization, so they leave reset at the same edge as the top. From reset every partition
-reports its sweep done, so the first A-scan can be swept as soon as it is loaded. A core reset
-alone has these effects:
+synchronization, and they leave reset at the same edge as the top level. From reset all
+partitions report their sweep done, and the first A-scan can be swept as soon as it is loaded.
+A core reset alone has these effects:
 
 - the framer, position tracker, sequencer, broadcast, egress and partitions return to their
   reset state, and a packet or column in flight is cut
@@ -191,9 +190,9 @@ reset with the engine.
 
 The SRAM contents are not cleared by a core reset. The table keeps its contents, except that
 the words addressed by a configuration packet cut by the reset are undefined. After a core
-reset in a memory BIST run every macro's contents are undefined, because the reset can change
-``BIST_EN`` next to a macro access. The voxel contents never matter after a reset, because the
-load A-scan marks every column fresh.
+reset in a memory BIST run the contents of all macros are undefined, because the reset can change
+``BIST_EN`` next to a macro access. The voxel contents do not matter after a reset, because the
+load A-scan marks all columns fresh.
 
 Test reset
 ~~~~~~~~~~
@@ -203,8 +202,8 @@ The test access port is in Test-Logic-Reset while ``trst_n`` is low and until th
 ``tck`` edge after ``trst_n`` rises. ``tms`` sampled at the third rising edge is the first that
 is acted on. A test reset alone sets the instruction to IDCODE, ``REQUEST`` to 0 and the
 aborted flag to 0. It leaves the engine, its registers and its counters as they are. A memory
-BIST run that has already started continues to its end, and its result is lost, so the aborted
-flag sets when that run ends.
+BIST run that has already started continues to its end. Its result is lost, and the aborted flag
+therefore sets when that run ends.
 
 
 West stream
@@ -212,7 +211,7 @@ West stream
 
 The west stream is 32 bits wide and valid-only. A packet begins with a header word whose bits
 31:28 give its kind. The front end leaves at least one idle cycle (``west_valid`` low) before
-every header, and the framer takes the first valid word after a sampled idle as a header.
+each header, and the framer takes the first valid word after a sampled idle as a header.
 
 .. list-table::
    :header-rows: 1
@@ -249,9 +248,9 @@ samples an idle:
 
 Words discarded while the framer waits for an idle count nothing more. The idle cycle that
 truncates a packet also serves as the idle before the next header. After reset release the
-framer also waits for an idle, so it never takes a sample word for a header. A packet that is
-dropped at its header is still framed to its end, so a truncation or a missing idle in it counts
-as a framing error as well.
+framer also waits for an idle, which keeps it from taking a sample word for a header. A packet
+that is dropped at its header is still framed to its end. A truncation or a missing idle in such
+a packet also counts as a framing error.
 
 A truncated A-scan is dropped whole. It changes no position, window, retire list, buffer state
 or counter other than ``FRAME_ERRORS``. A truncated configuration packet keeps the writes of the
@@ -261,8 +260,8 @@ words that arrived.
 Configuration registers
 -----------------------
 
-Configuration packets write registers and the four partitions' tables. There are no reads. A
-write takes effect for every packet that follows the packet that carries it.
+Configuration packets write registers and the tables of the four partitions. There are no
+reads. A write takes effect for all packets that follow the packet that carries it.
 
 .. list-table::
    :header-rows: 1
@@ -315,9 +314,9 @@ entries for offset d. Entry i (0 to 3) is for local row 4q+i, in bits 16i+15 to 
      - weight W
      - unsigned apodization weight, 0 to 63
 
-A partition merges a low half followed in the very next cycle by the high half of the same word
-into one 64-bit write. Any other half is written alone through the bit mask. A full table, in
-address order with the low half first, is therefore written as 512 merged words per partition.
+When the high half of a word follows its low half in the next cycle, the partition merges the two
+halves into one 64-bit write. Any other half is written alone through the bit mask. A full table,
+in address order with the low half first, is therefore written as 512 merged words per partition.
 
 Voxel banks
 ~~~~~~~~~~~
@@ -340,8 +339,8 @@ The two-port banks ``u_voxel0`` and ``u_voxel1`` hold 512 words of 32 bits. A vo
    * - bits 31:16
      - odd row (r[0] = 1)
 
-Port A serves the slot reads and the readout. Port B serves the slot writes, each of which
-writes only its own 16 bits through the bit mask.
+Port A serves the slot reads and the readout. Port B serves the slot writes, and each of them
+writes only the 16 bits of its voxel through the bit mask.
 
 Sample buffers
 ~~~~~~~~~~~~~~
@@ -357,15 +356,15 @@ Position, window and retire
 
 The probe position is h = (count x ``SCALE``) >> 16, 32 bits unsigned, in half-columns. The
 probe column is h >> 1, and column c is centred on half-column 2c + 1. The high-water column P
-is the largest probe column since the last load A-scan. The window is columns P-16 to P+15, so
-it never moves back, and column c leaves when P reaches c + 17. Ring entry c mod 32 holds
+is the largest probe column since the last load A-scan. The window is columns P-16 to P+15,
+and it does not move back. Column c leaves when P reaches c + 17. Ring entry c mod 32 holds
 column c.
 
 The window changes only when a complete A-scan is accepted for sweeping. An A-scan that is
 truncated or dropped changes nothing. The accepted A-scans are of two kinds:
 
 - A load A-scan is the first accepted after a core reset, after an aperture restart request,
-  or after a memory BIST run. It sets P to h >> 1, marks every ring entry fresh and retires
+  or after a memory BIST run. It sets P to h >> 1, marks all ring entries fresh and retires
   nothing. The columns of the old window that had not left are discarded without output.
 - Any other A-scan sets P_new = max(P_old, h >> 1) and retires n = min(P_new - P_old, 32)
   columns, P_old-16 to P_old-16+n-1, in that order.
@@ -380,8 +379,8 @@ The offset of a voxel in column c is d = \|2c + 1 - h\|, computed at full width.
 d runs from 0 to 32 while the probe moves forward. The table holds offsets 0 to 31, and d = 32
 uses the entry for d = 31. That case arises only for the oldest column while the probe is on a
 column centre, and it is the one approximation of the geometry. After the probe moves back, d
-can exceed 32, and every d above 32 counts as a zero weight. The low five bits of such a d are
-never used as a table address.
+can exceed 32, and any d above 32 counts as a zero weight. The low five bits of such a d are
+not used as a table address.
 
 Voxel update
 ~~~~~~~~~~~~
@@ -392,8 +391,8 @@ arithmetic shift that rounds down. The new voxel value is old + contribution, sa
 exist) or when d > 32.
 
 A column is fresh from the moment it enters the window until its first sweep has written it.
-While a column is fresh every voxel in it is written, with the old value taken as 0, and a voxel
-with no contribution is written as 0. In a column that is not fresh a voxel with no contribution
+While a column is fresh all its voxels are written, with the old value taken as 0. A voxel with
+no contribution is then written as 0. In a column that is not fresh a voxel with no contribution
 is not written. The fresh flag clears when the sweep has written the column. A readout of an
 entry whose fresh flag is set sends zeros.
 
@@ -408,10 +407,10 @@ including its readouts.
 
 An A-scan whose header arrives while the half it needs is busy is dropped whole and counts in
 ``ASCAN_DROPS``. A dropped A-scan writes nothing into the sample buffers and changes no
-position, window or retire list, and the next A-scan needs the same half. An A-scan that is
+position, window or retire list. The next A-scan needs the same half. An A-scan that is
 received whole counts in ``ASCANS`` when it is accepted for sweeping.
 
-A sweep starts when its A-scan is completely loaded and every partition reports the previous
+A sweep starts when its A-scan is completely loaded and all partitions report the previous
 sweep done. The readouts of the columns that the A-scan retires are issued at the start of its
 sweep.
 
@@ -424,10 +423,10 @@ A sweep visits the 32 window columns from the oldest, P-16, to P+15. At sweep po
 d = \|2j + base\| where base = 2P - 31 - h. The retired columns' entries come last in this
 order, because they hold the newest columns.
 
-With two slots, slot s owns voxel bank s and sample buffer s, and both slots sweep the same
+With two slots, slot s uses voxel bank s and sample buffer s, and both slots sweep the same
 column in lockstep, one voxel per cycle each. Cycle 2q+i of a column updates local row 4q+i in
-slot 0 and row 4q+2+i in slot 1, so one table read every two cycles serves both slots. A column
-takes 32 cycles and a sweep 1,024 update cycles. The update pipeline is:
+slot 0 and row 4q+2+i in slot 1. One table read every two cycles therefore serves both slots. A
+column takes 32 cycles and a sweep 1,024 update cycles. The update pipeline has these stages:
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +449,8 @@ takes 32 cycles and a sweep 1,024 update cycles. The update pipeline is:
      - product >>> 6, saturating add, bit-masked write registered at the macro
 
 A voxel is read at S3 and written back three cycles later. The two rows of a word are updated
-on consecutive cycles, and each write carries only its own half, so the second update never
-depends on the first one's sum.
+on consecutive cycles. Each write carries only the half of its row, and the second update
+therefore does not depend on the sum of the first.
 
 With one slot (``SLOTS`` = 1) the slot walks all 64 rows and both banks, and the table is read
 every four cycles. The delivered design has two slots.
@@ -480,22 +479,23 @@ in depth-row order. There is no column marker.
 
 Beats 16p to 16p+15 come from partition p. The columns that one A-scan retires leave oldest
 first, each starting 64 cycles after the previous one, so they are back to back.
-``east_valid`` is 0 in every other cycle, and ``east_data`` is then not specified.
+``east_valid`` is 0 in all other cycles, and ``east_data`` is then not specified.
 
 The readout of a column in a partition is the edge at which its voxel banks sample the first
 read address (edge 0). The first beat is captured at the macro pins at edge 1, registered at the
 partition's south port at edge 2, passes spine stages at edges 3 and 4, and is registered in the
-east output register at edge 5. The latency is the same for every partition, and partition p's
-readout starts 16p cycles after partition 0's, so a column is one run of 64 beats.
+east output register at edge 5. The latency is the same for all partitions. The readout in
+partition p starts 16p cycles after the readout in partition 0, and a column therefore leaves as
+one run of 64 beats.
 
 Timing of an A-scan
 ~~~~~~~~~~~~~~~~~~~
 
 The timing of a sweep follows from two edges. Edge w is the edge at which the west port
 samples the last word of its A-scan, and edge d is the edge at which the last partition's
-``sweep_done`` rises for the previous sweep. Every partition captures ``sweep_start`` at edge s = max(w, d) + 6. With the
-engine idle the first beat of the first retired column is in the east output register at edge
-w + 17, and the east neighbour samples it at edge w + 18.
+``sweep_done`` rises for the previous sweep. All partitions capture ``sweep_start`` at edge
+s = max(w, d) + 6. With the engine idle the first beat of the first retired column is in the
+east output register at edge w + 17, and the east neighbour samples it at edge w + 18.
 
 .. list-table::
    :header-rows: 1
@@ -529,9 +529,9 @@ Aperture restart
 
 Writing 1 to ``RESTART`` requests a restart. The request is held until a complete A-scan is
 accepted for sweeping, and that A-scan is a load A-scan. An A-scan that is already loaded when
-the write arrives is swept normally, with its retire list. When the load A-scan's sweep is due,
-that is when the previous sweep and its readouts have finished, every fresh flag is set, the
-window loads and nothing retires. A second write of 1 before that A-scan has no further effect.
+the write arrives is swept normally, with its retire list. The sweep of the load A-scan is due
+when the previous sweep and its readouts have finished. At that point all fresh flags are set,
+the window loads and nothing retires. A second write of 1 before that A-scan has no further effect.
 
 
 Test access port
@@ -562,7 +562,7 @@ clears ``REQUEST`` and the aborted flag.
    * - 0xA
      - ENGINE_STATUS
      - 65 bits, below
-   * - every other
+   * - any other
      - BYPASS
      - 1 bit, captures 0
 
@@ -602,12 +602,11 @@ clears ``REQUEST`` and the aborted flag.
 Memory BIST handshake
 ~~~~~~~~~~~~~~~~~~~~~
 
-``REQUEST`` is a level in the ``tck`` domain, and a run follows a four-phase handshake. The
-``clk`` side synchronizes ``REQUEST`` and starts a run only on a rising edge of the synchronized
-level. A core reset presets the ``clk``-side synchronizer and its edge detector to 1, so a
-``REQUEST`` that is already high when a core reset ends starts no run. A rise of ``REQUEST`` that
-reaches the ``clk`` side before it has seen ``REQUEST`` low after a core reset also starts no
-run.
+``REQUEST`` is a level in the ``tck`` domain, and a run follows a four-phase handshake. The ``clk``
+side synchronizes ``REQUEST`` and starts a run only on a rising edge of the synchronized level. A
+core reset presets the ``clk``-side synchronizer and its edge detector to 1. A ``REQUEST`` that is
+already high when a core reset ends therefore starts no run. A rise of ``REQUEST`` that reaches the
+``clk`` side before it has seen ``REQUEST`` low after a core reset also starts no run.
 
 .. list-table::
    :header-rows: 1
@@ -636,8 +635,8 @@ run.
      - lowers done when the synchronized ``REQUEST`` falls
 
 A rise of the synchronized ``REQUEST`` while busy is 1 is ignored. A run always continues to
-its end. Done rises at the end only if the synchronized ``REQUEST`` is 1 then, and otherwise the
-result is lost. This is what a test reset in a run leads to, since it clears ``REQUEST``.
+its end. Done rises at the end only if the synchronized ``REQUEST`` is 1 then. Otherwise the
+result is lost, which is the outcome of a test reset in a run, because it clears ``REQUEST``.
 
 The aborted flag is in the ``tck`` domain and marks a run that ended without a result. One
 ``tck`` cycle after the synchronized busy is seen to fall, the flag sets if the synchronized
@@ -669,11 +668,11 @@ edge b is the edge at which the partitions capture ``bist_start``.
    * - busy falls and done rises, and a header sampled here or later is accepted
      - b + 35,854
 
-When the engine is busy, ``bist_start`` is registered in the top nine edges after the first
-edge from which no sweep or readout is in flight, no configuration packet is being written and
-no write waits in the framer's output register, and the partitions capture it three edges later.
-When ``REQUEST`` is written 0, done falls two edges after the first synchronizer stage samples
-it low. The ``tck`` side sees busy and done
+When the engine is busy, ``bist_start`` is registered in the top level nine edges after the
+first edge from which three conditions hold: no sweep or readout is in flight, no configuration
+packet is being written, and no write waits in the output register of the framer. The
+partitions capture ``bist_start`` three edges later. When ``REQUEST`` is written 0, done falls two
+edges after the first synchronizer stage samples it low. The ``tck`` side sees busy and done
 change at the second or third rising ``tck`` edge after they change. After a core reset the
 first synchronizer stage first samples ``REQUEST`` at edge 3, so a ``REQUEST`` that is 0 there
 starts a run when it next rises.
@@ -681,13 +680,13 @@ starts a run when it next rises.
 An A-scan that is loading when the request is seen writes none of its remaining words and
 counts in ``ASCAN_DROPS`` at its last word, or only in ``FRAME_ERRORS`` if it is truncated. An
 A-scan that is loaded and not yet swept is discarded when ``bist_start`` is registered, and counts
-in ``ASCAN_DROPS`` although it is already counted in ``ASCANS``. A discarded A-scan is never
+in ``ASCAN_DROPS`` although it is already counted in ``ASCANS``. A discarded A-scan is not
 swept and retires nothing.
 
 Memory BIST run
 ~~~~~~~~~~~~~~~
 
-Every partition's engine tests its five macros in parallel through their BIST ports, one read
+The engine in each partition tests its five macros in parallel through their BIST ports, one read
 or write a cycle on each macro. It runs March C- (10N: up w0, up r0 w1, up r1 w0, down r0 w1,
 down r1 w0, up r0) over the 512 words once for each data background. The backgrounds follow
 "Research and Application of Verification Methods for Static Random Access Memory for Space Use",
@@ -707,19 +706,19 @@ section 4.2, table 6, and the March test follows "Design of an SRAM Built-In Sel
      - the six above widened to 64 bits, then 0x00000000FFFFFFFF
 
 A background is 5,120 cycles and a run is 7 x 5,120 = 35,840 cycles plus a few cycles of
-entry and exit. Every change of a macro's ``BIST_EN`` has one cycle on each side with every MEN
-input (``A_MEN``, ``B_MEN``, ``A_BIST_MEN``, ``B_BIST_MEN``) low. While a run is active the
+entry and exit. Each change of ``BIST_EN`` at a macro has one cycle on each side with all MEN
+inputs (``A_MEN``, ``B_MEN``, ``A_BIST_MEN``, ``B_BIST_MEN``) low. While a run is active the
 functional engine is idle. A fail bit is 1 when any read of that macro in the run returned a
 value other than the expected one.
 
-After a run the contents of every macro are undefined. Every ring entry is fresh, both sample
+After a run the contents of all macros are undefined. All ring entries are fresh, both sample
 buffer halves are free, and the first complete A-scan accepted is a load A-scan. ``SCALE`` and
 the counters are kept. The table must be reloaded before images are valid again.
 
 Engine status
 ~~~~~~~~~~~~~
 
-The four counters live in the ``clk`` domain and are read as one snapshot. An Update-IR that
+The four counters are in the ``clk`` domain and are read as one snapshot. An Update-IR that
 loads ENGINE_STATUS sends a request across. The ``clk`` side answers by copying the four counters
 into a holding register at one edge and acknowledging. Capture-DR loads the holding register with
 valid = 1 if the acknowledge has been seen since that Update-IR, and otherwise loads valid = 0
@@ -753,7 +752,7 @@ changes two edges after the edge that samples the word or idle that decides its 
      - complete A-scans accepted for sweeping
 
 Memory BIST is active from the cycle in which the ``clk`` side sees the synchronized rise of
-``REQUEST`` until busy falls. Every packet whose header arrives in that time is dropped.
+``REQUEST`` until busy falls. All packets whose headers arrive in that time are dropped.
 
 
 Requests that meet
@@ -783,11 +782,11 @@ states that their order is free.
      - one 64-bit write
    * - voxel word
      - slot read (port A) and slot write (port B)
-     - never the same word in one cycle, because a word is read two and three cycles before its
+     - not the same word in one cycle, because a word is read two and three cycles before its
        writes
    * - voxel word
      - the two rows of a word in consecutive cycles
-     - both updates are kept, each through its own half of the bit mask
+     - both updates are kept, each through its half of the bit mask
    * - voxel bank port A
      - readout and slot read
      - the readout has port A for its 16 cycles and the partition's slots pause
@@ -796,7 +795,7 @@ states that their order is free.
      - the sweep waits at the entry until its readout is done
    * - sample buffer
      - broadcast write and slot read
-     - never the same half. An A-scan that needs a busy half is dropped before it writes.
+     - not the same half. An A-scan that needs a busy half is dropped before it writes.
    * - ``SCALE``
      - write and an A-scan
      - the A-scans whose headers follow the packet use the new value
@@ -817,7 +816,7 @@ states that their order is free.
      - order free. The event is in this snapshot or the next.
    * - east stream
      - readouts of two A-scans
-     - never overlap, because a sweep starts only after the previous readouts are done
+     - do not overlap, because a sweep starts only after the previous readouts are done
 
 Reset of one clock domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -840,7 +839,7 @@ No port accepts a transfer while the logic behind it is in reset.
      - the sweep ends and ``east_valid`` falls at once. The column in flight is cut.
    * - core reset in memory BIST
      - the run ends and busy falls at once. Aborted sets at the fourth or fifth rising ``tck`` edge
-       after the reset asserts. Every macro's contents are undefined.
+       after the reset is asserted. The contents of all macros are undefined.
    * - core reset in an ENGINE_STATUS exchange
      - Capture-DR returns valid = 0, or a snapshot taken after the Update-IR
    * - test reset in memory BIST
@@ -868,7 +867,7 @@ First cycle after a reset
    * - configuration packet right after a core reset
      - written, the table included
    * - first complete A-scan after a core reset
-     - load A-scan, swept at once because every partition reports its sweep done
+     - load A-scan, swept at once because all partitions report their sweep done
    * - ``tms`` at the third rising ``tck`` edge after ``trst_n`` rises
      - acted on
    * - ``REQUEST`` already 1 when a core reset ends
@@ -878,8 +877,8 @@ First cycle after a reset
 Partition ports
 ---------------
 
-``saft_focus`` sees only the top. Every input is registered at its south port before use, and
-every output comes straight from a register. All signals are synchronous to ``clk``, which is
+``saft_focus`` sees only the top level. Each input is registered at the south port before use,
+and each output comes straight from a register. All signals are synchronous to ``clk``, which is
 ``tck`` in ``shift``. The port budgets are given in the plan.
 
 .. list-table::
@@ -968,9 +967,9 @@ every output comes straight from a register. All signals are synchronous to ``cl
      - 5
      - bit m for macro m, stable before ``bist_done`` rises, 0 while there is no result
 
-A base above 32 makes every d exceed 32, so the clamp changes no result. The top never sends a
-base below -32. The top sends ``bist_start`` only while the partition is idle, with
-``sweep_done`` at 1 and no table or sample write in flight. All four partitions receive
+With a base above 32 all values of d exceed 32, and the clamp therefore changes no result. The
+top level never sends a base below -32. It sends ``bist_start`` only while the partition is idle,
+with ``sweep_done`` at 1 and no table or sample write in flight. All four partitions receive
 ``sweep_start``, sample writes and table writes in the same cycle.
 
 Readout timing

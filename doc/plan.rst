@@ -3,17 +3,17 @@ Adelaide-SAFT plan
 
 Adelaide-SAFT is the synthetic aperture focusing engine of an ultrasonic weld scanner. It is
 built in IHP SG13G2 with OpenROAD-flow-scripts, runs at 120 MHz at the slow corner (1.08 V,
-125 C), and is about 71,000 placed cells and 20 SRAMs. It is one top level, ``saft_top``, and
-one hardened partition, ``saft_focus``, placed four times as ``u_focus0`` to ``u_focus3`` from
-west to east. Partition p owns depth rows 64p to 64p+63. What is seen at the ports and registers
-is specified in the interface document. This plan gives the structure, the floorplan, the
-clocking and the budgets, each derived from the data flow.
+125 C), and contains about 71,000 placed cells and 20 SRAMs. The design has one top level,
+``saft_top``, and one hardened partition, ``saft_focus``, which is placed four times as
+``u_focus0`` to ``u_focus3`` from west to east. Partition p handles depth rows 64p to 64p+63.
+The ports and registers are specified in the interface document. The structure, floorplan,
+clocking and budgets below are derived from the data flow.
 
 
 Structure
 ---------
 
-The top's units sit along a spine on the south edge, in the order of the data flow.
+The top-level units are placed along a spine on the south edge, in the order of the data flow.
 
 .. list-table::
    :header-rows: 1
@@ -38,12 +38,12 @@ The top's units sit along a spine on the south edge, in the order of the data fl
    * - ``saft_tap``
      - IEEE 1149.1 test access port in the ``tck`` domain
 
-Each partition holds ``saft_sweep`` (column and row counters, table reads, pauses),
-``saft_slot`` twice (``u_slot0``, ``u_slot1``), ``saft_readout`` (retire readout and fresh
-flags), ``saft_table_load`` and ``saft_mbist`` (one engine for all five macros). SRAMs, clock
-gates, the clock multiplexer and synchronizers sit behind the wrappers ``saft_sram_2p``,
-``saft_sram_1p``, ``saft_clock_gate``, ``saft_clock_mux``, ``saft_sync`` and
-``saft_reset_sync``. The macro inside each SRAM wrapper is ``u_macro``.
+Each partition contains ``saft_sweep`` (column and row counters, table reads, pauses),
+``saft_slot`` twice (``u_slot0``, ``u_slot1``), ``saft_readout`` (retire readout and fresh flags),
+``saft_table_load`` and ``saft_mbist`` (one engine for all five macros). SRAMs, clock gates, the
+clock multiplexer and synchronizers are instantiated through the wrappers ``saft_sram_2p``,
+``saft_sram_1p``, ``saft_clock_gate``, ``saft_clock_mux``, ``saft_sync`` and ``saft_reset_sync``.
+The macro inside each SRAM wrapper is ``u_macro``.
 
 .. list-table::
    :header-rows: 1
@@ -74,19 +74,19 @@ gates, the clock multiplexer and synchronizers sit behind the wrappers ``saft_sr
      - 784.48 x 191.34
      - R0
 
-A macro's pins are all on one long edge, the bottom in R0, so an R0 macro and an MX macro face
-each other across a band. ``A_DLY`` and ``B_DLY`` are tied to 1.
+All pins of a macro are on one long edge (the bottom in R0). An R0 macro and an MX macro
+therefore face each other across a band. ``A_DLY`` and ``B_DLY`` are tied to 1.
 
-``SLOTS`` is 2. With one slot the throughput halves and the 20 macros would no longer match, so
-one slot is kept only as a fallback of the RTL.
+``SLOTS`` is 2. One slot would halve the throughput and no longer match the 20 macros, and it is
+kept only as a fallback in the RTL.
 
 
 Throughput
 ----------
 
-With two slots the target is one A-scan per 1,100 cycles with one retired column per A-scan,
-which is the sustained case. The figures below are from a simulation of the RTL in which
-A-scans wait for their sweeps.
+With two slots the target is one A-scan per 1,100 cycles. In the sustained case each A-scan
+retires one column. The figures below are from a simulation of the RTL in which A-scans wait
+for their sweeps.
 
 .. list-table::
    :header-rows: 1
@@ -110,8 +110,8 @@ A-scans wait for their sweeps.
      - 46 (4.2%)
 
 Each extra column retired by one A-scan costs 64 cycles, because the east stream carries a
-column in 64 beats. An A-scan is 258 words plus one idle cycle, so it streams into the free
-half well within the previous A-scan's sweep. The workload run of the testbench streams A-scans
+column in 64 beats. An A-scan of 258 words plus one idle cycle streams into the free half
+well within the sweep of the previous A-scan. The workload run of the testbench streams A-scans
 at the target rate with the carriage advancing one column per A-scan and prints
 ``FIGURE ascan_cycles N``, the mean interval between completed A-scans in steady state. The
 goal ``bench_ascan_cycles`` is at most 1,100.
@@ -151,23 +151,25 @@ the edge at which the voxel banks sample the first read address.
      - east edge
 
 The first beat leaves five cycles after the readout, one cycle inside the limit, and no further
-stage may be added. The latency is the same for every partition. The longest hops run along
-the spine: from partition 0's egress stage to the merge, about 3.7 mm, and from the framer's
-write registers to partition 3's broadcast stage, about 3 mm. Each has the whole period less
-the register overheads (clock-to-output about 0.46 ns, setup up to 0.5 ns, uncertainty 0.25 ns),
-about 7.1 ns, for the wire and its repeaters. Repeated wire in Metal3 or Metal4 costs 0.3 to
-0.7 ns/mm at the slow corner, so the worst hop needs at most 2.6 ns. On the placed top
-(top-place-16) the egress hop has 2.48 ns of slack before the tree. An RTL assertion checks the
-five edges for every column.
+stage may be added. The latency is the same for all partitions.
+
+The longest hops run along the spine. The hop from the egress stage of partition 0 to the merge
+is about 3.7 mm, and the hop from the write registers of the framer to the broadcast stage of
+partition 3 is about 3 mm. Each hop has about 7.1 ns for the wire and its repeaters, which is the
+whole period less the register overheads (clock-to-output about 0.46 ns, setup up to 0.5 ns,
+uncertainty 0.25 ns). Repeated wire in Metal3 or Metal4 costs 0.3 to 0.7 ns/mm at the slow
+corner, and the worst hop therefore needs at most 2.6 ns. On the placed top level (top-place-16)
+the egress hop has 2.48 ns of slack before the clock tree. An RTL assertion checks the five edges
+for each column.
 
 
 Floorplan
 ---------
 
-The outline follows from the partitions. Four partitions of 1,190 x 1,410 um sit in a row with
-30 um plain channels between them, 20 um above a 150 um spine on the south edge, with a 20 um
-margin round the core. A partition's width is set by its starting utilization of 52% (see
-Partition below) and its height by the macro stack and the nets that leave its bands
+The outline follows from the partitions. Four partitions of 1,190 x 1,410 um are placed in a row
+with 30 um plain channels between them, 20 um above a 150 um spine on the south edge, with a
+20 um margin round the core. The partition width is set by the starting utilization of 52% (see
+Partition below). The height is set by the macro stack and the nets that leave the bands
 (``runs/saft_focus_route.rst``).
 
 .. list-table::
@@ -191,13 +193,13 @@ Partition below) and its height by the macro stack and the nets that leave its b
 
 The framer is at the west end of the spine, the egress merge at the east end, and the test
 access port and the clock root near the middle. The west ports are on the west edge beside the
-spine, the east ports on the east edge beside the spine, and every other port on the south
+spine, and the east ports on the east edge beside the spine. All other ports are on the south
 edge. The outline is recomputed from the first synthesis, and the partition utilization below
-takes precedence over the exact aspect ratio.
+takes precedence over the aspect ratio.
 
-The top's synthesis gives 7,267 cells and 133,344 um2 without the buffers that ABC inserts.
-After placement, with tie cells, scan, spare cells and repair buffers, its 10,260 cells fill
-25.9% of the spine's rows (top-place-16).
+Synthesis of the top level gives 7,267 cells and 133,344 um2 without the buffers that ABC
+inserts. After placement, with tie cells, scan, spare cells and repair buffers, the top level
+has 10,260 cells, which fill 25.9% of the spine rows (top-place-16).
 
 Partition
 ~~~~~~~~~
@@ -243,30 +245,32 @@ face a band, and the backs of two macros face each other across a 20 um plain ch
      - 1,180.65
      - 1,400.42
 
-The stack leaves 9.58 um between ``u_sample0`` and the north edge, which holds no rows. Every
-other macro edge that faces placeable area has a 10 um halo, so the voxel band has 90 um of rows
-and the sample band 70 um. East of the macros a logic column runs the full height from the table's halo, x = 794.48
-um, so its west edge is straight and 395.5 um wide. The vertical buses run in that column. The
-99 um strip between the two-port macros' halos and the column has rows, but no cell is placed
-there at first, and the bands run east to the column.
+The stack leaves 9.58 um between ``u_sample0`` and the north edge, and this gap holds no rows.
+The other macro edges that face placeable area have a 10 um halo. The voxel band then has 90 um
+of rows and the sample band 70 um. East of the macros a logic column runs the full height from
+the table halo at x = 794.48 um, which keeps its west edge straight. The column is 395.5 um
+wide, and the vertical buses run in it. The 99 um strip between the halos of the two-port
+macros and the column has rows, but no cell is placed there at first, and the bands extend east
+to the column.
 
-Metal1 to Metal4 stop at the SRAMs, Metal5 runs east to west and the partition's signals stay
-below TopMetal1, so a net can only turn north or south in the column. Placement therefore holds
-each band's cells in the band and every other cell in the column (``flow/scripts/band_regions.tcl``).
+Metal1 to Metal4 stop at the SRAMs, Metal5 runs east to west, and partition signals stay below
+TopMetal1. A net can therefore turn north or south only in the column. Placement keeps the cells
+of each band in that band and all other cells in the column (``flow/scripts/band_regions.tcl``).
 A net between a band and the column then has an L-shaped route outside the macros. The first
 placement without these regions put the BIST engine, capture registers and slot logic in the
-bands and over the table's width, and global routing ran those nets straight across the macros
-(8,290 overflow). A column cell in the strip west of the table's edge did the same for its nets
-to the south band, which is why the column starts at the table's halo.
+bands and over the width of the table, and global routing ran those nets straight across the
+macros (8,290 overflow). A column cell in the strip west of the table edge did the same for its
+nets to the south band. For this reason the column starts at the table halo.
 
-The memory BIST engine drives each macro through a collar beside it, ``saft_mbist_collar``. The
-engine sends each collar a registered command (BIST enable, MEN, WEN, REN, address, background
-index, invert), the collar registers it, expands the background into data and mask at the
-macro's pins, compares the captured read data and keeps the macro's fail bit. The command
-registers and clock gate of each collar take their inputs from the engine, which serves three
-bands, so they sit in the column, and only the command crosses between bands. Each collar has
-its own clock gate, enabled from the command's BIST enable, which also keeps synthesis from
-merging the five collars' equal registers into one.
+The memory BIST engine drives each macro through a collar (``saft_mbist_collar``) placed beside
+it. The engine sends each collar a registered command (BIST enable, MEN, WEN, REN, address,
+background index, invert). The collar registers the command, expands the background into data
+and mask at the macro pins, compares the captured read data and keeps the fail bit of the
+macro. The command registers and clock gate of each collar take their inputs from the engine,
+which serves three bands. They are therefore placed in the column, and only the command crosses
+between bands. Each collar has a separate clock gate, enabled by the BIST enable of the command.
+The separate gates also keep synthesis from merging the equal registers of the five collars
+into one.
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +287,8 @@ merging the five collars' equal registers into one.
      - the same for ``u_table``
 
 Starting utilization is the instance area from synthesis, macros included, over the core area,
-as OpenROAD's ``report_design_area`` and the flow's ``CORE_UTILIZATION`` count it. The core
-starts one row above the partition's south edge, so that the first row's ground rail stays
+as ``report_design_area`` in OpenROAD and ``CORE_UTILIZATION`` in the flow count it. The core
+starts one row above the south edge of the partition to keep the ground rail of the first row
 inside the die.
 
 .. list-table::
@@ -302,87 +306,89 @@ inside the die.
    * - starting utilization
      - 52.1%
 
-The macros alone fill 45% of the core, so the cells and the width that they need decide the
-rest. 52% +/- 2 points allows a core of 1,611,000 to 1,741,000 um2, which at the core's height
-of 1,406.22 um is a partition 1,146 to 1,238 um wide, and the die's area limit of 8.22 mm2 caps
-it at 1,236 um. The table and its halo take 794.5 um of that,
-and the rest is the logic column. The standard-cell density of the placeable area (the core less
-the macros, their halos and the plain channels) is reported beside it and has no target.
+The macros alone fill 45% of the core, and the cells and the width they need decide the rest.
+A utilization of 52% +/- 2 points allows a core of 1,611,000 to 1,741,000 um2. At the core
+height of 1,406.22 um this is a partition 1,146 to 1,238 um wide, and the die area limit of
+8.22 mm2 caps the width at 1,236 um. The table and its halo take 794.5 um of the width, and the
+rest is the logic column. The standard-cell density of the placeable area (the core less the
+macros, their halos and the plain channels) is reported beside the utilization and has no
+target.
 
-The column was first sized by routing alone. About 340 nets cross the table's height, and the
-column beside the table is their only vertical path, since Metal1 to Metal4 stop at the SRAMs,
-Metal5 runs east to west and the partition's signals stay below TopMetal1. At 1,000 um wide
-(205.5 um of column) global routing's worst spots were the column and its foot, where every pin
-and the port and repair buffers meet, 10 to 16 edges over capacity after the tree's repairs. At
-950 um the column itself overflowed. Every added micron of width therefore goes to the column,
-which is now 395.5 um wide. That doubles the vertical tracks past the table, spreads the pins at
-the column's foot over twice the width, and gives the bands' exits into the column twice the
-rows to land on. In focus-final-13 global routing after the tree ended with no overflow at 14%
-of capacity without any relief at the column's foot, the input diodes stood within 2.8 um of
-their pins, and sign-off's setup slack rose from +0.095 to +0.248 ns (signoff-focus-6).
+The column was first sized by routing alone. About 340 nets cross the height of the table, and
+the column beside the table is their only vertical path. At a partition width of 1,000 um
+(205.5 um of column) the worst spots in global routing were the column and its foot, where all
+pins and the port and repair buffers meet. After the repairs of the clock tree stage they were
+10 to 16 edges over capacity. At 950 um the column itself overflowed. All added width therefore
+goes to the column, which is now 395.5 um wide. This doubles the vertical tracks past the
+table, spreads the pins at the foot of the column over twice the width, and gives the band
+exits into the column twice the rows to land on. In focus-final-13, global routing after the
+clock tree ended with no overflow at 14% of capacity, without any relief at the foot of the
+column. The input diodes were within 2.8 um of their pins, and the setup slack in sign-off rose
+from +0.095 to +0.248 ns (signoff-focus-6).
 
-The project's floorplan check script, ``scripts/check_floorplan.py``, measures both utilization
-figures, halos, channel widths, pin sides, macro orientation, routing layers and scan chains on
-the placed design. ``scripts/check_layout.py`` measures decap and filler use, spare-cell share and reach
-and the diodes at the partition's inputs on the final layout.
+The floorplan check, ``scripts/check_floorplan.py``, measures both utilization figures, halos,
+channel widths, pin sides, macro orientation, routing layers and scan chains on the placed
+design. The layout check, ``scripts/check_layout.py``, measures decap and filler use, the share
+and reach of spare cells, and the diodes at the partition inputs on the final layout.
 
-Partition pins are all on the south edge at the foot of the logic column, between the table's
-halo and the east edge, grouped from west to east: table writes, sweep, memory BIST, scan,
-reset and clock, readout, sample writes. The south band carries the table's data, mask and read
-buses to the column, which fill its horizontal tracks. With the table, sweep and test pins under
-the table, 214 nets crossed from the south band to the column, against about 160 horizontal
-tracks (Metal3 and Metal5 at the routing adjustments), and global routing spilled across the
-table. With every pin at the column's foot, 152 nets cross.
+All partition pins are on the south edge at the foot of the logic column, between the table
+halo and the east edge. From west to east they are grouped as table writes, sweep, memory BIST,
+scan, reset and clock, readout and sample writes. The south band carries the data, mask and
+read buses of the table to the column, and these buses fill its horizontal tracks. When the
+table, sweep and test pins were under the table, 214 nets crossed from the south band to the
+column against about 160 horizontal tracks (Metal3 and Metal5 at the routing adjustments), and
+global routing spilled across the table. With all pins at the foot of the column, 152 nets
+cross.
 
 
 Clocking
 --------
 
 ``clk`` has a period of 8.333 ns and ``tck`` of 50 ns. Uncertainty is 0.25 ns for setup and
-0.05 ns for hold on both, and derates are 5% early and late.
+0.05 ns for hold on both clocks, and derates are 5% early and late.
 
 Clock structure
 ~~~~~~~~~~~~~~~
 
 A multiplexer at the root of the core tree (``saft_clock_mux``, cell sg13g2_mux2_2, instance
-``u_mux``) selects ``tck`` when ``test_mode`` is 1. Its output clocks the top's own logic and
-every partition's ``clk`` port. The test access port runs on ``tck`` directly and is not
+``u_mux``) selects ``tck`` when ``test_mode`` is 1. Its output clocks the top-level logic and
+the ``clk`` port of each partition. The test access port runs on ``tck`` directly and is not
 scanned.
 
-The partitions' registers must be clocked within 0.1 ns of the top's register mean at the slow
-corner. Each partition's ``clk`` pin gets a balanced branch of its own from the clock root, and
-delay cells at the root of the top's register tree hold the top's registers back by the
-partition's own mean insertion delay (``flow/saft_top/cts_balance.tcl``). The top's tree shrinks
-more than the partition's from the slow to the fast corner (to 0.46 of its slow delay, against
-0.52), so the top's registers are set 0.05 ns late at the slow corner, which leaves them about
-0.25 ns early at the fast corner instead of 0.3.
+The partition registers must be clocked within 0.1 ns of the top-level register mean at the slow
+corner. The ``clk`` pin of each partition gets a separate balanced branch from the clock root.
+Delay cells at the root of the top-level register tree hold the top-level registers back by the
+mean insertion delay of the partition (``flow/saft_top/cts_balance.tcl``). From the slow to the
+fast corner the top-level tree shrinks more than the partition tree (to 0.46 of its slow delay,
+against 0.52). The top-level registers are therefore set 0.05 ns late at the slow corner, which
+leaves them about 0.25 ns early at the fast corner instead of 0.3.
 
-A whole delay cell or buffer moves the arrivals by 0.1 to 0.16 ns, against a tolerance of
-0.04 ns. The register tree's chain is therefore made long enough that the top's registers are
-late, and the partition branch is trimmed after them. Its first buffer is tried as
-sg13g2_buf_16, sg13g2_buf_8 and sg13g2_buf_4, each with no trim cell or with one of four at the
-branch's root, and the pair that lands nearest the setting is kept.
+One delay cell or buffer moves the arrivals by 0.1 to 0.16 ns, against a tolerance of 0.04 ns.
+The chain in the register tree is therefore made long enough for the top-level registers to be
+late, and the partition branch is then trimmed to follow them. The first buffer of the branch is
+tried as sg13g2_buf_16, sg13g2_buf_8 and sg13g2_buf_4, each with no trim cell or with one of
+four at the root of the branch. The pair that lands nearest the setting is kept.
 
 In rel-4 only whole trim cells were tried. The register tree needed no delay cell and came out
-0.072 ns late against the setting, the smallest trim cell moved the pins by 0.13 ns, and the
-partitions' registers stayed 0.110 to 0.133 ns ahead of the top's mean of 3.933 ns. On the same
-placed database (tree-trim-1), sg13g2_buf_8 at the branch's root with no trim cell lands 0.019 ns
-late against the setting. The partitions' registers are then 0.057 to 0.081 ns ahead of the top's
-register mean of 3.904 ns right after the balance, and 0.008 to 0.029 ns ahead once the tree
-stage's repairs are placed.
+0.072 ns late against the setting. The smallest trim cell moved the pins by 0.13 ns, and the
+partition registers stayed 0.110 to 0.133 ns ahead of the top-level mean of 3.933 ns. On the
+same placed database (tree-trim-1), sg13g2_buf_8 at the root of the branch with no trim cell
+lands 0.019 ns late against the setting. The partition registers are then 0.057 to 0.081 ns
+ahead of the top-level register mean of 3.904 ns right after the balance, and 0.008 to 0.029 ns
+ahead once the repairs of the tree stage are placed.
 
 Clock gates are ``saft_clock_gate`` instances of sg13g2_slgcp_1, with the test enable (SCE)
 driven by ``scan_en | test_mode``. They gate register groups that share an enable: the slot
 pipeline and the BIST engine in each partition, and the position multiplier and the egress
-stages in the top. In ``shift`` every gate is open.
+stages in the top level. In ``shift`` all gates are open.
 
 Macro timing
 ~~~~~~~~~~~~
 
-A macro's clock-to-output at the slow corner is 6.62 ns (two-port) and 6.48 ns (single-port)
-of the 8.333 ns period. Every macro's read data is therefore registered at the macro pins, with
-no logic between the pin and the flop. The macros are clocked about 0.4 ns ahead of the mean
-register arrival in the same partition.
+The clock-to-output of the macros at the slow corner is 6.62 ns (two-port) and 6.48 ns
+(single-port) of the 8.333 ns period. The read data of each macro is therefore registered at the
+macro pins, with no logic between the pin and the flop. The macros are clocked about 0.4 ns ahead
+of the mean register arrival in the same partition.
 
 .. list-table:: Read capture at the slow corner (ns)
    :header-rows: 1
@@ -415,28 +421,29 @@ register arrival in the same partition.
 
 Without the early clock the margins would be 0.83 ns and 0.98 ns.
 
-Hold at the macros' address, data and mask pins is about 1.0 ns at the slow corner at the
-planned slews, and up to 1.4 ns at slow slews. The early clock (0.4 ns) and the launching flop's
-clock-to-output (about 0.4 ns) cover 0.8 ns of the 1.05 ns needed with uncertainty, so each pin
-needs one delay cell (sg13g2_dlygate4sd3_1, about 0.54 ns at the slow corner). At the fast corner
-the pins' hold is about 0.35 ns, which the early clock alone covers. The setup times at these
-pins are negative, so the delay cells cost no setup margin.
+The hold time at the address, data and mask pins of the macros is about 1.0 ns at the slow corner
+at the planned slews, and up to 1.4 ns at slow slews. Including uncertainty, 1.05 ns is needed. The
+early clock (0.4 ns) and the clock-to-output of the launching flop (about 0.4 ns) cover 0.8 ns of
+this, and each pin therefore needs one delay cell (sg13g2_dlygate4sd3_1, about 0.54 ns at the slow
+corner). At the fast corner the hold time at these pins is about 0.35 ns, which the early clock
+alone covers. The setup times at these pins are negative, and the delay cells therefore cost no
+setup margin.
 
 A two-port macro has about 180 such pins in use: port A address and enables (11), port B
-address, data, mask and enables (75), the BIST ports' address, data and enables (88) and the two
-BIST enables. Each band therefore budgets about 180 delay cells (2,940 um2) for each two-port
-macro, 14% of an 80 um band's rows. The table's pins in use are about 220, 11% of the south
-band's rows.
+address, data, mask and enables (75), address, data and enables of the BIST ports (88), and the
+two BIST enables. Each band therefore budgets about 180 delay cells (2,940 um2) for each two-port
+macro, which is 14% of the rows of an 80 um band. The table has about 220 pins in use, and their
+delay cells take 11% of the rows of the south band.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The top's port budgets are given with its ports in the interface document. Every partition port
-runs between two registers with only wire and buffers between them: the partition's south-port
-register and the top's register stage beside the partition. In ``func`` and ``bist`` such a
-path has 8.333 - 0.25 = 8.083 ns, which is split evenly, and ``shift`` keeps the same figures.
-Budgets count from the mean clock arrival at the registers, and the port registers must lie
-within 500 ps of that mean.
+The port budgets of the top level are given with its ports in the interface document. Each
+partition port runs between two registers, the south-port register of the partition and the
+top-level register stage beside the partition, with only wire and buffers between them. In
+``func`` and ``bist`` such a path has 8.333 - 0.25 = 8.083 ns, which is split evenly. ``shift``
+keeps the same figures. Budgets count from the mean clock arrival at the registers, and the
+port registers must lie within 500 ps of that mean.
 
 .. list-table:: Partition port budgets (ns)
    :header-rows: 1
@@ -469,12 +476,12 @@ within 500 ps of that mean.
 
 In ``func`` and ``bist`` an input budget of 4.0 ns leaves the partition 4.083 ns from its pin
 to its register, and an output budget of 4.0 ns leaves it 4.083 ns from its register to its
-pin. The top has 4.0 ns for the other half, setup and skew included. In ``shift`` the period is
-50 ns, so both sides have more than 45 ns. ``scan_in`` comes from the top's lockup latch, which
-is open while the clock is low, so it counts from the falling edge and the partition has
-20.75 ns to its first scan flop. With a minimum of 0.0 ns, each side repairs its own hold
-against the mean arrival. ``rst_n`` is held to the input budget as recovery and removal, and
-``test_mode`` is static and set by case analysis in every mode.
+pin. The top level has 4.0 ns for the other half, setup and skew included. In ``shift`` the
+period is 50 ns, and both sides have more than 45 ns. ``scan_in`` comes from the top-level
+lockup latch, which is open while the clock is low. Its budget therefore counts from the falling
+edge, and the partition has 20.75 ns to its first scan flop. With a minimum of 0.0 ns, each side
+repairs hold on its side of the port against the mean arrival. ``rst_n`` is held to the input
+budget as recovery and removal. ``test_mode`` is static and set by case analysis in all modes.
 
 Crossings
 ~~~~~~~~~
@@ -496,7 +503,7 @@ Crossings
    * - fail bits and snapshot, ``clk`` to ``tck``
      - held stable before done or the acknowledge, captured only after its synchronized copy
 
-Every crossing and the asynchronous reset inputs keep a bound of 8.333 ns, with no hold check.
+All crossings and the asynchronous reset inputs have a bound of 8.333 ns, with no hold check.
 No scan chain ends on a synchronizer's first stage.
 
 Modes
@@ -523,24 +530,25 @@ Modes
 Test
 ----
 
-Scan is full, with muxed scan flops and 8 chains at the top ports. Each partition has 2
-chains on its south edge. Top chain k is a segment of top registers followed by chain k mod 2 of
-partition k/2, with a lockup latch where the chain enters the partition. Chain lengths are
-balanced after scan insertion. A shift simulation through every chain is part of sign-off.
+Full scan uses muxed scan flops and 8 chains at the top-level ports. Each partition has 2
+chains on its south edge. Top chain k is a segment of top-level registers followed by chain
+k mod 2 of partition k/2, with a lockup latch where the chain enters the partition. Chain lengths
+are balanced after scan insertion. A shift simulation through each chain is part of sign-off.
 
-Memory BIST runs every macro in parallel through its BIST port, started from the test access
-port. A March C- pass over 512 words is 5,120 cycles. The two-port macros' six port-A
-backgrounds run alongside the table's first six, and their port-B pass alongside the table's
-seventh, so a run is 7 x 5,120 = 35,840 cycles. With the entry and exit cycles and the
-handshake, busy lasts 35,866 cycles for an idle engine in simulation, against 50,000 allowed, a
-margin of 14,134 cycles (28%). The testbench's memory BIST run prints the figure ``bench_mbist_cycles``,
-which is at most 50,000.
+Memory BIST tests all macros in parallel through their BIST ports and is started from the test
+access port. A March C- pass over 512 words takes 5,120 cycles. The six port-A backgrounds of
+the two-port macros run alongside the first six backgrounds of the table, and their port-B pass
+runs alongside the seventh. A run therefore takes 7 x 5,120 = 35,840 cycles. With the entry and
+exit cycles and the handshake, busy lasts 35,866 cycles for an idle engine in simulation. This
+leaves a margin of 14,134 cycles (28%) against the 50,000 allowed. The memory BIST run of the
+testbench prints the figure ``bench_mbist_cycles``, which is at most 50,000.
 
 
 Power and layers
 ----------------
 
-There is one supply pair, VDD and VSS, and the macros' VDD!, VDDARRAY! and VSS! are on it.
+There is one supply pair, VDD and VSS. The VDD!, VDDARRAY! and VSS! pins of the macros are
+connected to it.
 
 .. list-table::
    :header-rows: 1
@@ -556,37 +564,38 @@ There is one supply pair, VDD and VSS, and the macros' VDD!, VDDARRAY! and VSS! 
      - Metal1 to TopMetal1
      - TopMetal2 straps, east to west, power only, landing on the partitions' TopMetal1 pins
 
-Each rail is fed by six TopMetal2 taps, three on the north edge and three on the south edge, at
-one sixth, one half and five sixths of the width (x = 815, 2,445 and 4,075 um), each on a strap
-of its rail. They are the top's power sources. A partition's sources are the points
-where the top's TopMetal2 straps land on its pins. Because TopMetal2 runs east to west, current
-from the edge taps reaches the middle of the die through the partitions' TopMetal1 straps, which
-cover at least 10% of the partition width for each rail. The first top-level drop run shows
-whether signoff carries current through a partition's pins, and the split below is revisited if
-it does not.
+Each rail is fed by six TopMetal2 taps, three on the north edge and three on the south edge.
+The taps are at one sixth, one half and five sixths of the width (x = 815, 2,445 and 4,075 um),
+each on a strap of its rail, and they are the power sources of the top level. The sources of a
+partition are the points where the TopMetal2 straps of the top level land on its pins. Because
+TopMetal2 runs east to west, current from the edge taps reaches the middle of the die through
+the TopMetal1 straps of the partitions. These straps cover at least 10% of the partition width
+for each rail. The first top-level drop run shows whether signoff carries current through the
+pins of a partition, and the split below is revisited if it does not.
 
-Static drop is linear in current, so the limit of 2% at 1.25 times the streaming power is 1.6%
-at the streaming power. The drops of the two levels add, so the 1.6% is shared as 0.8% in the
-top and 0.8% in each partition, 9.6 mV at the typical supply of 1.20 V. Streaming power is the
-power of a window of the workload in which a sweep runs while the next A-scan streams in. It is
-about 1.3 times the mean over an A-scan period, so a grid held at the mean power would reach
-about 2.6% at 1.25 times the streaming power. The power window of sign-off is therefore set to
-that overlap from figures that the workload run prints.
+Static drop is linear in current. The limit of 2% at 1.25 times the streaming power is therefore
+1.6% at the streaming power. Because the drops of the two levels add, the 1.6% is shared as 0.8%
+in the top level and 0.8% in each partition, which is 9.6 mV at the typical supply of 1.20 V.
+Streaming power is the power in a window of the workload in which a sweep runs while the next
+A-scan streams in. It is about 1.3 times the mean over an A-scan period, and a grid held to the
+limit at the mean power would reach about 2.6% at 1.25 times the streaming power. The power
+window of sign-off is therefore set to that overlap, from figures that the workload run prints.
 
-Sign-off's drop analysis runs at the typical corner, so the percentages are of 1.20 V. The
-whole-chip figure, the partition's worst drop plus the top's, scaled by 1.25, is computed from
-the two sign-off reports by ``scripts/ir_total.py`` and must stay under 2% on each rail.
+The drop analysis of sign-off runs at the typical corner, and the percentages are of 1.20 V. The
+whole-chip figure is the worst drop of the partition plus that of the top level, scaled by 1.25.
+``scripts/ir_total.py`` computes it from the two sign-off reports, and it must stay under 2% on
+each rail.
 
-The SRAM strips block Metal1 to Metal4 inside a partition. At the top the broadcast and egress
-buses run along the spine, where they share Metal2 to TopMetal1 with the spine's own logic and
-its TopMetal1 straps.
+The SRAM strips block Metal1 to Metal4 inside a partition. In the top level the broadcast and
+egress buses run along the spine, where they share Metal2 to TopMetal1 with the spine logic and
+the TopMetal1 straps of the spine.
 
 
 Size
 ----
 
-The cell counts below are the plan's estimates. They are corrected from the first synthesis,
-and no logic is added or removed to meet them. ``SLOTS`` stays at 2.
+The estimated cell counts below are corrected from the first synthesis, and no logic is added
+or removed to meet them. ``SLOTS`` stays at 2.
 
 .. list-table::
    :header-rows: 1
@@ -609,21 +618,21 @@ and no logic is added or removed to meet them. ``SLOTS`` stays at 2.
      -
      - 32,795
 
-The counts leave out the buffers that ABC inserts and that the floorplan removes (383 at the top,
-385 in a partition). Both levels come out at about half the estimate, because the registers are
-fewer than planned and no logic is added to reach a size. After placement, with tie cells for the
-reset pins of flops without reset, scan and repair buffers, the top had 10,322 cells and each
-partition 9,535, 48,462 in all. The memory BIST collars beside the macros (see Floorplan) then
-brought the partition to 6,989 cells and 117,724 um2 at synthesis and 10,043 cells placed. With
-the top at 7,267 cells synthesized and 10,058 placed, the whole design is 35,223 cells at
-synthesis and 50,230 placed.
+The counts leave out the buffers that ABC inserts and the floorplan removes (383 in the top
+level, 385 in a partition). Both levels come out at about half the estimate, because there are
+fewer registers than planned and no logic is added to reach a size. After placement, with tie
+cells for the reset pins of flops without reset, scan and repair buffers, the top level had
+10,322 cells and each partition 9,535, which is 48,462 in all. The memory BIST collars beside the
+macros (see Floorplan) then brought the partition to 6,989 cells and 117,724 um2 at synthesis,
+and to 10,043 cells placed. With the top level at 7,267 cells synthesized and 10,058 placed, the
+whole design has 35,223 cells at synthesis and 50,230 placed.
 
 
 Verification
 ------------
 
-A reference model comes before the RTL, and the self-checking top-level testbench is written from
-the specification. Its runs are these.
+A reference model precedes the RTL, and the self-checking top-level testbench is written from
+the specification. The testbench has these runs.
 
 .. list-table::
    :header-rows: 1
@@ -658,17 +667,18 @@ the specification. Its runs are these.
    * - tap
      - instructions, IDCODE, BYPASS and engine status
 
-RTL assertions check the ``BIST_EN`` rule at every macro and the egress latency of every column.
-The SRAM models in the bench check the table's access rule (one read every two cycles, so never
-two reads at consecutive edges) and time each partition's first east beat from its own readout,
-which the bench prints as ``FIGURE egress_cycles``.
+RTL assertions check the ``BIST_EN`` rule at each macro and the egress latency of each column.
+The SRAM models in the testbench check the access rule of the table (one read every two cycles,
+with no two reads at consecutive edges). They also time the first east beat of each partition
+from the readout in that partition, and the testbench prints this as ``FIGURE egress_cycles``.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen. Its files last changed at commit 1635fe5 (the memory BIST collars), and the
-routing, clock tree and finishing of both levels since then asked for no RTL change. An RTL
-change now needs a reason from a report, a review finding or a failing test, named in its commit.
+The RTL was frozen at commit 1635fe5 (the memory BIST collars). An RTL change since then needs a
+reason from a report, a review finding or a failing test, and the reason is named in its commit.
+The RTL files last changed at commit 346337b, the one change in the table below. The clock tree,
+routing and finishing of both levels required no RTL change.
 
 Changes since the freeze:
 
@@ -682,8 +692,9 @@ Changes since the freeze:
    * - 346337b
      - the BIST collar's clock gate is also enabled while ``rst_n`` is low
        (``saft_mbist_collar``)
-     - sign-off's gate-level runs of the synthesized top failed from one random start on the
-       ``BIST_EN`` assertion: with ``rst_n`` low from time zero, the collar's registers saw no
-       reset edge in a two-state simulation and kept a random ``MEN``
-The bench covers the frozen RTL above the 90% line and branch bars at both levels, and CI runs
-``signoff run --only lock,design,bench,coverage,mutants`` on every commit.
+     - the gate-level runs of sign-off on the synthesized top level failed on the ``BIST_EN``
+       assertion from one random start. With ``rst_n`` low from time zero, the collar registers
+       saw no reset edge in a two-state simulation and kept a random ``MEN``.
+
+At both levels the testbench covers the frozen RTL above the 90% bars for line and branch
+coverage. CI runs ``signoff run --only lock,design,bench,coverage,mutants`` on each commit.
