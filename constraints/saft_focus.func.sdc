@@ -14,6 +14,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
+# test_mode is 0 in the functional mode
 set_case_analysis 0 [get_ports test_mode]
 # scan_en is left free in the flow, so that shift paths get hold repair.
 if {[info exists ::env(SIGNOFF_MODE)]} {
