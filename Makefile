@@ -267,7 +267,7 @@ saft_top_route_files = $(addprefix flow/saft_top/,fastroute.tcl route_prepare.tc
   flow/scripts/eco_timing.tcl flow/saft_top/fastroute.tcl $(wildcard constraints/saft_top.*.sdc)
 $(eval $(call stage_hash,saft_top,route,$(saft_top_route_files),libraries routing,cts))
 saft_top_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py flow/scripts/final_extraction.tcl $(focus_gds)
-$(eval $(call stage_hash,saft_top,final,$(saft_top_final_files),libraries finishing,route))
+$(eval $(call stage_hash,saft_top,final,$(saft_top_final_files),libraries finishing,reset))
 
 build/saft_top/stamps/cts.sha: $(focus_clock_report)
 build/saft_top/stamps/final.sha: $(focus_gds)
@@ -283,7 +283,23 @@ $(top_routed): build/saft_top/stamps/route.sha $(top_tree)
 	$(call eco_stage,$(top_reports),BLOCK_TOP_METAL1=0 SLOW_LIBS="$(top_slow_libs)" \
 	  FAST_LIBS="$(top_fast_libs)" ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl,saft_top)
 
-$(top_final) $(top_gds) &: build/saft_top/stamps/final.sha $(top_routed)
+# core reset tree sized up on the routed database
+saft_top_reset_files = flow/saft_top/eco_reset.tcl flow/scripts/eco_timing.tcl flow/saft_top/fastroute.tcl constraints/saft_top.func.sdc
+$(eval $(call stage_hash,saft_top,reset,$(saft_top_reset_files),libraries routing,route))
+top_reset = $(saft_top_results)/5_route.reset
+
+$(top_reset): build/saft_top/stamps/reset.sha $(top_routed)
+	$(eco_environment) STEP=extract DB=$(top_routed) SPEF=$(top_reports)/eco_reset.spef $(openroad_run) \
+	  flow/scripts/eco_timing.tcl > $(top_reports)/eco_reset_extract.log 2>&1 || { tail -5 $(top_reports)/eco_reset_extract.log; exit 1; }
+	$(eco_environment) DB=$(top_routed) DB_OUT=$(top_routed).reset SPEF=$(top_reports)/eco_reset.spef \
+	  RESET_SOURCE='u_core_reset.stage2$$_DFF_PN0_' SLOW_LIBS="$(top_slow_libs)" SDC=constraints/saft_top.func.sdc \
+	  ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl $(openroad_run) flow/saft_top/eco_reset.tcl > $(top_reports)/eco_reset.log 2>&1 || \
+	  { grep -E "FLW|Error" $(top_reports)/eco_reset.log; rm -f $(top_routed).reset; exit 1; }
+	grep -E "FLW-099[34]" $(top_reports)/eco_reset.log
+	mv $(top_routed).reset $(top_routed)
+	touch $@
+
+$(top_final) $(top_gds) &: build/saft_top/stamps/final.sha $(top_reset)
 	python3 flow/scripts/fill_config.py $(FLOW_HOME)/platforms/$(PLATFORM)/fill.json build/saft_top/fill.json
 	$(saft_top_orfs) do-finish
 	$(saft_top_orfs) do-gds FOCUS_GDS=$(CURDIR)/$(focus_gds) GDS_ALLOW_EMPTY=$(gds_allow_empty)
