@@ -9,8 +9,8 @@ level, ``saft_top``, contains the framer, position tracker, sequencer, broadcast
 and test access port along a spine on its south edge. Above the spine are four instances of the
 hardened partition ``saft_focus`` (``u_focus0`` to ``u_focus3`` from west to east), each with
 five SRAMs. The ports, registers and stream formats are specified in the interface document,
-and the floorplan, clocking and budgets in the plan. The block is not signed off. The README
-lists the open items with their measured figures.
+and the floorplan, clocking and budgets in the plan. The README gives the sign-off status, the
+measured figures and the open items.
 
 
 Outline and pins
@@ -97,14 +97,17 @@ SRAMs are clocked about 0.4 ns ahead of the partition register mean.
      - measured
      - run
    * - partition, register mean from its ``clk`` pin
-     - 1.549 ns (skew 0.538 ns)
-     - focus-final-13
+     - 1.523 ns (skew 0.509 ns)
+     - rel-5
    * - partition, SRAMs ahead of its register mean
-     - 0.385 to 0.574 ns
-     - focus-final-13
+     - 0.452 to 0.492 ns
+     - rel-5
    * - top, register mean from the block's ``clk`` pin
-     - see README
-     - not yet measured on this outline
+     - 3.583 ns (skew 1.072 ns)
+     - rel-5b
+   * - partition registers against the top's register mean
+     - 0.036 to 0.071 ns later
+     - rel-5b
 
 The port budgets below count from the mean clock arrival at the registers inside the block, not
 from its ``clk`` pin. The chip clock tree must therefore deliver ``clk`` to the output registers
@@ -271,7 +274,7 @@ inside the outline.
 The specification allows 2% static drop at 1.25 times the streaming power. This is 1.6% at the
 streaming power, shared as 0.8% in the top level and 0.8% in each partition. Streaming power is
 the power in the window of the workload in which a sweep runs while the next A-scan streams in,
-from 348,270 to 350,420 ns of the workload run (signoff-focus-5 and signoff-top-4). The drop
+from 348,265 to 350,415 ns of the workload run (rel-5). The drop
 analysis of sign-off is static and runs at the typical corner, and the percentages are therefore
 of 1.20 V.
 
@@ -285,19 +288,18 @@ of 1.20 V.
      - power in the window
    * - ``saft_focus``, each
      - 0.8%
-     - see README
-     - see README
+     - 0.190%, 0.253%
+     - 26.96 mW
    * - ``saft_top``, with the partitions' current at their pins
      - 0.8%
-     - see README
-     - see README
+     - 0.185%, 0.176%
+     - 125.1 mW
    * - whole block, both levels added, x 1.25 (``scripts/ir_total.py``)
      - 2%
-     - see README
+     - 0.469%, 0.536%
      -
 
-The table in the README holds the last measured figures. They are for the earlier 4,130 um die
-and 1,000 um partition.
+The figures are from rel-5b.
 
 
 Test
@@ -347,7 +349,7 @@ backgrounds, which takes 7 x 5,120 = 35,840 cycles. A run has these steps:
    their engines 14 edges after that sample.
 2. Select MBIST_STATUS and poll until done reads 1. The engines finish 35,854 ``clk`` edges after
    they start. The testbench measures ``bench_mbist_cycles`` at 36,034 against the 50,000
-   allowed (signoff-focus-5), which is about 300 us at 120 MHz.
+   allowed (rel-5, also on the final top netlist), which is about 300 us at 120 MHz.
 3. Read the 20 fail bits, which are valid only with done at 1.
 4. Write ``REQUEST`` = 0, and done falls.
 5. Write ``SCALE`` and the tables again, because the contents of all macros are undefined after
@@ -380,21 +382,20 @@ Clock gates are open while ``scan_en`` or ``test_mode`` is 1.
      - 196
      - 691
      - 887
-     - own-5
+     - rel-5
    * - 1, 5
      - 196
      - 692
      - 888
-     - own-5
+     - rel-5
    * - 3, 7
      - 197
      - 692
      - 889
-     - own-5
+     - rel-5
 
 The lockup latch adds no cycle. The lengths were measured by shifting a pattern through the final
-netlists of the earlier outline. The top-level segments are stitched by location and can
-therefore change by a few registers on the current outline.
+netlists (``make final-checks``, 2,755 ``tck`` cycles for all eight chains at once).
 
 
 Spare cells
@@ -406,15 +407,15 @@ nand2_2, nor2_2, and2_2, or2_2, xor2_1, mux2_2, a21oi_2 and dfrbp_1. All inputs 
 tied low through the tie cell of the group on the net ``spare_N_low``. The gates are dont_touch
 but the flop is not, because a dont_touch flop stops the clock tree builder. The groups hold at
 least 1% of the instances (1.25% at placement in the top level, for the repairs that follow).
-Each row point is planned within 220 um of a group, against the 250 um required.
+In rel-5 the spares are 1.73% of the partition's instances, with every row point within
+228.2 um of a group, and 1.08% of the top level's, within 229.3 um, against 250 um.
 
 A metal-only fix is made on the final database of the level. Global routing is started in
 incremental mode. The inputs of the chosen spare are taken off ``spare_N_low`` and, with its
 output, joined to the nets of the change. The wires of all touched nets are removed, and global
 and detailed routing finish the change. Only wiring and vias change, and the base layers of the
 GDS stay as they are. The database is then finished as a new flow variant (``6_1_fill.odb`` with
-its ``.sdc``, then ``make do-6_report do-gds``) and signed off again with the same limits. The
-README gives the last measured share and reach of each level.
+its ``.sdc``, then ``make do-6_report do-gds``) and signed off again with the same limits.
 
 
 Hand-off views
@@ -486,18 +487,18 @@ Timing at the chip level takes these steps, which ``make flat-timing`` follows t
 Not checked
 -----------
 
-- The block is not signed off. The README lists every open item and its figure.
-- The top has no LEF or Liberty view, so no chip-level placement or hierarchical timing against
-  it has been tried.
-- Sign-off checked the GDS of the top level before its density fill and without the extra DRC
-  rules of the PDK.
-  The fill that the top adds outside the partitions was checked only on a clip of an early
-  placement (``runs/fill_density.rst``).
+- The release was signed off in rel-5b, which continued a clean build in its folder. A
+  clean-checkout run of the release commit has not been made.
+- No chip-level placement or hierarchical timing against the top's LEF and Liberty has been tried.
+- Sign-off checked the GDS of the top level before the spine's front-end fill and without the
+  extra DRC rules of the PDK. Sign-off's DRC of the filled top GDS passed on rel-4's layout only
+  (drc-fill-1), and the partitions are black boxes in the top's DRC, so no DRC of the whole chip
+  with the partitions flattened in was run.
 - The IR figures are static, at the typical corner, with ideal supplies at the taps. Dynamic drop
   and the drop in the chip grid are not analysed.
 - Scan capture is not simulated, and no test patterns or fault coverage exist for scan.
 - Timing against the front end and the image DMA rests on the port budgets alone. The skew of
   the chip clock tree against the insertion delay of the block must be checked at the chip level.
 - Antennas on nets that cross a partition edge are judged only by the PDK deck, which passes most
-  of them. No run of a stricter deck is recorded. Some top-level diodes at the partition inputs
-  are not in place, as the README lists.
+  of them. No run of a stricter deck is recorded. Every partition input and every gate fed by a
+  partition has a diode within 50 um (``scripts/check_layout.py``, rel-5b).

@@ -375,7 +375,9 @@ partition registers stayed 0.110 to 0.133 ns ahead of the top-level mean of 3.93
 same placed database (tree-trim-1), sg13g2_buf_8 at the root of the branch with no trim cell
 lands 0.019 ns late against the setting. The partition registers are then 0.057 to 0.081 ns
 ahead of the top-level register mean of 3.904 ns right after the balance, and 0.008 to 0.029 ns
-ahead once the repairs of the tree stage are placed.
+ahead once the repairs of the tree stage are placed. rel-5 built the same tree. On the final
+database of rel-5b, with its extraction, the partition registers are 0.036 to 0.071 ns later than
+the top-level register mean of 3.583 ns.
 
 Clock gates are ``saft_clock_gate`` instances of sg13g2_slgcp_1, with the test enable (SCE)
 driven by ``scan_en | test_mode``. They gate register groups that share an enable: the slot
@@ -482,6 +484,14 @@ lockup latch, which is open while the clock is low. Its budget therefore counts 
 edge, and the partition has 20.75 ns to its first scan flop. With a minimum of 0.0 ns, each side
 repairs hold on its side of the port against the mean arrival. ``rst_n`` is held to the input
 budget as recovery and removal. ``test_mode`` is static and set by case analysis in all modes.
+
+The core reset leaves its synchronizer in the top level through a tree of about 70 buffers to
+the top-level registers and the four partitions' ``rst_n`` pins. The partition views time
+``rst_n`` against its budget but do not carry the slew at the pin into the BIST collars' clock
+gates. In rel-5 the placement repairs had left sg13g2_buf_1 stages at 1.25 and 1.57 ns of slew in
+this tree, and flat timing missed by 0.275 ns in partition 0 while the top passed on the views.
+An ECO stage on the routed top (``flow/saft_top/eco_reset.tcl``) therefore sizes every buffer of
+the tree to sg13g2_buf_4 and the test-mode multiplexer to sg13g2_mux2_2.
 
 Crossings
 ~~~~~~~~~

@@ -554,6 +554,46 @@ was then committed as that commit with the same flow inputs.
      - 0
      - 0 markers
      - 476 of 476 partition inputs with a diode; tree_trim_diodes.rst
+   * - drc-fill-1
+     - tree
+     - saft_top
+     - sign-off's drc on rel-4's filled top GDS (``saft_top_fill.gds``)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 markers
+     - 590 rules with density, 56 min; the configured sign-off GDS is 6_final.gds, before the spine's front-end fill
+   * - rel-5
+     - f7f523d
+     - both
+     - make signoff with ``--release``, clean checkout, 12 threads
+     - partition +0.252, top +0.127
+     - 0
+     - +0.045, +0.044
+     - 0
+     - 0 markers
+     - partition SIGNOFF PASS; top FAIL on record; flat timing -0.275 ns on the reset tree; make_signoff_rel5.rst
+   * - eco-reset-1
+     - tree
+     - saft_top
+     - reset ECO on rel-5's routed top
+     - flat +0.403
+     - 0
+     - flat +0.086
+     - 0
+     - 0 markers
+     - 66 of 70 reset tree buffers sized up; make_signoff_rel5.rst
+   * - rel-5b
+     - cf972ee
+     - both
+     - rel-5's folder brought up to cf972ee, make signoff with ``--release`` again
+     - partition +0.252, top +0.570
+     - 0
+     - +0.045, +0.046
+     - 0
+     - 0 markers
+     - SIGNOFF PASS at both levels, own checks pass, exit 0; not a clean checkout; make_signoff_rel5.rst
    * - ci-10
      - bba1844
      - both
@@ -574,6 +614,26 @@ was then committed as that commit with the same flow inputs.
      - not run
      - not run
      - clean checkout with an empty HOME, passed in 10 min 6 s (with the write_views recipe)
+   * - ci-12
+     - 518da17
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - failed in 10 min 4 s: sign-off's exceptions check found the partition's test_mode case analysis without a reason after the comment pass; fixed in f7f523d
+   * - ci-13
+     - f7f523d
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed in 8 min 57 s
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are
