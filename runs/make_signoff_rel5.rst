@@ -156,3 +156,8 @@ On the final database with its extraction (``make top-final-timing``) the partit
 
 Not run: a clean-checkout ``make signoff`` of cf972ee, the PDK's extra DRC rules (left out at a
 release above 10,000 cells), and DRC of the top's GDS with the partitions flattened in.
+
+After rel-5b, ``make top-abstract handoff`` in the same folder wrote the top's LEF and Liberty and
+copied 24 views into ``build/handoff`` with their manifest, each naming its level's verdict line
+(``SIGNOFF PASS saft_top: 32 passed``). The manifest marks the commit ``cf972ee+dirty``, because
+``make focus-final-image top-final-image`` had redrawn the pictures in runs/ in that checkout.
