@@ -32,13 +32,18 @@ cf972ee and `make signoff` run again. The content hashes reran only the top's ne
 finishing, both sign-off runs and the project's own checks. A `make signoff` of cf972ee from an
 empty folder has not been run yet.
 
-Open and not run: the clean-checkout `make signoff` of cf972ee; DRC of the top's GDS with the
-filled partitions flattened in (sign-off takes the signed-off partition as a black box, and checks
-the top's 6_final.gds, before the spine's front-end fill; sign-off's drc on rel-4's filled top GDS
-passed, run drc-fill-1); the PDK's extra DRC rules, which a release leaves out above 10,000 cells
-(the partition passed them in rel-4); scan capture patterns and fault coverage. The partition
-views do not carry the slew at `rst_n` into the BIST collars' clock gates, which only flat timing
-shows (see doc/plan.rst, Port budgets).
+Open and not run:
+
+- the clean-checkout `make signoff` of cf972ee;
+- DRC of the top's GDS with the filled partitions flattened in. Sign-off takes the signed-off
+  partition as a black box and checks the top's 6_final.gds, before the spine's front-end fill.
+  Sign-off's drc on rel-4's filled top GDS passed (drc-fill-1);
+- the PDK's extra DRC rules, which a release leaves out above 10,000 cells (the partition passed
+  them in rel-4);
+- scan capture patterns and fault coverage.
+
+The partition views do not carry the slew at `rst_n` into the BIST collars' clock gates. Only flat
+timing shows that path (see doc/plan.rst, Port budgets).
 
 ![saft_focus, filled GDS](runs/saft_focus_final.png)
 
