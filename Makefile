@@ -202,7 +202,7 @@ done
 endef
 saft_focus_route_files = flow/scripts/fastroute.tcl flow/scripts/route_prepare.tcl flow/scripts/diode_spots.tcl flow/scripts/route_antennas.tcl \
   flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/route_antenna_eco.tcl \
-  flow/scripts/eco_timing.tcl flow/scripts/column_foot.tcl $(wildcard constraints/saft_focus.*.sdc)
+  flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/scripts/column_foot.tcl $(wildcard constraints/saft_focus.*.sdc)
 $(eval $(call stage_hash,saft_focus,route,$(saft_focus_route_files),libraries routing,cts))
 
 $(focus_routed): build/saft_focus/stamps/route.sha $(focus_tree)
@@ -264,7 +264,7 @@ saft_top_cts_files = $(addprefix flow/saft_top/,cts_detach.tcl cts_balance.tcl) 
 $(eval $(call stage_hash,saft_top,cts,$(saft_top_cts_files),libraries clock,place))
 saft_top_route_files = $(addprefix flow/saft_top/,fastroute.tcl route_prepare.tcl) flow/scripts/diode_spots.tcl flow/scripts/route_antennas.tcl \
   flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/route_antenna_eco.tcl \
-  flow/scripts/eco_timing.tcl flow/saft_top/fastroute.tcl $(wildcard constraints/saft_top.*.sdc)
+  flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/saft_top/fastroute.tcl $(wildcard constraints/saft_top.*.sdc)
 $(eval $(call stage_hash,saft_top,route,$(saft_top_route_files),libraries routing,cts))
 saft_top_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py flow/scripts/final_extraction.tcl $(focus_gds)
 $(eval $(call stage_hash,saft_top,final,$(saft_top_final_files),libraries finishing,reset))
@@ -284,7 +284,7 @@ $(top_routed): build/saft_top/stamps/route.sha $(top_tree)
 	  FAST_LIBS="$(top_fast_libs)" ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl,saft_top)
 
 # core reset tree sized up on the routed database
-saft_top_reset_files = flow/saft_top/eco_reset.tcl flow/scripts/eco_timing.tcl flow/saft_top/fastroute.tcl constraints/saft_top.func.sdc
+saft_top_reset_files = flow/saft_top/eco_reset.tcl flow/scripts/eco_route.tcl flow/scripts/eco_timing.tcl flow/saft_top/fastroute.tcl constraints/saft_top.func.sdc
 $(eval $(call stage_hash,saft_top,reset,$(saft_top_reset_files),libraries routing,route))
 top_reset = $(saft_top_results)/5_route.reset
 
@@ -295,7 +295,7 @@ $(top_reset): build/saft_top/stamps/reset.sha $(top_routed)
 	  RESET_SOURCE='u_core_reset.stage2$$_DFF_PN0_' SLOW_LIBS="$(top_slow_libs)" SDC=constraints/saft_top.func.sdc \
 	  ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl $(openroad_run) flow/saft_top/eco_reset.tcl > $(top_reports)/eco_reset.log 2>&1 || \
 	  { grep -E "FLW|Error" $(top_reports)/eco_reset.log; rm -f $(top_routed).reset; exit 1; }
-	grep -E "FLW-099[34]" $(top_reports)/eco_reset.log
+	grep -E "FLW-0(993|981)" $(top_reports)/eco_reset.log
 	mv $(top_routed).reset $(top_routed)
 	touch $@
 

@@ -34,10 +34,8 @@ while {[llength $nets]} {
   }
 }
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+source [file join [file dirname [info script]] .. scripts eco_route.tcl]
+set before [::instance_state]
 remove_fillers
 global_route -start_incremental
 set resized 0
@@ -51,35 +49,7 @@ foreach inst $buffers {
 utl::info FLW 993 "[llength $buffers] buffers in the reset tree of $::env(RESET_SOURCE), $resized sized up"
 detailed_placement
 
-# nets to route again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 994 "[dict size $touched] nets routed again"
-global_route -end_incremental -congestion_iterations 100
-detailed_route -droute_end_iter 64 -verbose 1
-set markers [detailed_route_num_drvs]
-set antennas [check_antennas]
-for {set round 0} {$antennas && $round < 4} {incr round} {
-  repair_antennas -iterations 1
-  detailed_route -droute_end_iter 64 -verbose 1
-  set markers [detailed_route_num_drvs]
-  set antennas [check_antennas]
-}
+lassign [::route_changes $before {}] markers antennas
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement

@@ -31,6 +31,7 @@ foreach script $::env(ROUTE_SCRIPTS) {
 }
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] diode_spots.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 proc misses {} {
   return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
@@ -129,10 +130,7 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $strays == 0} {
 }
 
 # state before the repairs
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set before [::instance_state]
 
 if {$::env(BLOCK_TOP_METAL1)} {
   block_top_metal1
@@ -150,41 +148,7 @@ if {$setup < 0} {
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 
-# nets to route again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [::reconnect_diode_spots $block] {
-  dict set touched [$net getName] $net
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 981 "[dict size $touched] nets routed again"
-global_route -end_incremental -congestion_iterations 100
-detailed_route -droute_end_iter 64 -verbose 1
-set markers [detailed_route_num_drvs]
-
-# one round of antenna repair was not always enough
-set antennas [check_antennas]
-for {set round 0} {$antennas && $round < 4} {incr round} {
-  repair_antennas -iterations 1
-  detailed_route -droute_end_iter 64 -verbose 1
-  set markers [detailed_route_num_drvs]
-  set antennas [check_antennas]
-}
+lassign [::route_changes $before [::reconnect_diode_spots $block]] markers antennas
 
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -30,7 +30,10 @@ the core reset's buffer tree ([runs/make_signoff_rel5.rst](runs/make_signoff_rel
 cf972ee added an ECO stage that sizes that tree up, and the same folder was then brought up to
 cf972ee and `make signoff` run again. The content hashes reran only the top's new stage, its
 finishing, both sign-off runs and the project's own checks. A `make signoff` of cf972ee from an
-empty folder has not been run yet.
+empty folder has not been run yet. After cf972ee, the rerouting that both ECO scripts repeated
+moved into one shared procedure (`flow/scripts/eco_route.tcl`) with the same commands, tested on
+copies of the rel-4 and rel-5 routed tops with the same layouts (identical database and DEF); the other later commits change
+documents and records only.
 
 Open and not run:
 
