@@ -5,18 +5,25 @@ PLATFORM = ihp-sg13g2
 .PHONY: all focus top ci FORCE
 all: focus
 
-# A stage reruns when the hash of its files, its config.mk section, the previous stage or the
-# command-line variables changes. File dates are ignored, so the do- targets run unconditionally.
+# A stage reruns when the hash of its files, its config.mk section, its recipe, the previous stage
+# or the command-line variables changes. File dates are ignored, so the do- targets run
+# unconditionally. Each stage's recipe is the variable LEVEL_STAGE_recipe, and the hash takes it
+# expanded, with every setting that it passes; only the thread count and the checkout's own path
+# are left out, because runs repeat at a fixed count and a kept build serves any count and place.
+
 stage_overrides = $(filter-out NUM_CORES=% SIGNOFF_CORES=% SIGNOFF_ARGS=% FOCUS_VIEWS_FROM=%,$(MAKEOVERRIDES))
+# $(1) recipe text
+recipe_text = $(subst $(CURDIR)/,,$(subst -threads $(NUM_CORES) ,-threads N ,$(subst NUM_CORES=$(NUM_CORES) ,NUM_CORES=N ,$(1))))
 
 # $(1) level, $(2) stage, $(3) files, $(4) config sections, $(5) previous stage
 define stage_hash
 build/$(1)/stamps/$(2).sha: FORCE $(if $(5),build/$(1)/stamps/$(5).sha)
-	@mkdir -p $$(@D)
 	@sha256sum $(3) /dev/null > $$@.files
+	$$(if $$(value $(1)_$(2)_recipe),,$$(error no recipe $(1)_$(2)_recipe for the stage hash))
+	@$$(shell mkdir -p $$(@D))$$(file >$$@.recipe,$$(call recipe_text,$$($(1)_$(2)_recipe)))
 	@$(foreach section,$(4),grep -Eq '^# $(section)([ ,]|$$$$)' $($(1)_config) || \
 	  { echo "$($(1)_config) has no section '# $(section)'"; exit 1; };)
-	@{ cat $$@.files; \
+	@{ cat $$@.files $$@.recipe; \
 	  $(foreach section,$(4),awk '/^# $(section)([ ,]|$$$$)/,/^$$$$/' $($(1)_config);) \
 	  $(if $(5),cat build/$(1)/stamps/$(5).sha;) \
 	  echo '$(stage_overrides)'; } | sha256sum > $$@.new
@@ -32,15 +39,18 @@ $(1)_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(eval $(call stage_hash,$(1),synth,$($(1)_synth_files),sources libraries synthesis,))
 $(eval $(call stage_hash,$(1),floorplan,$($(1)_floorplan_files),libraries floorplan,synth))
 $(eval $(call stage_hash,$(1),place,$($(1)_place_files),libraries placement,floorplan))
+$(1)_synth_recipe = $$($(1)_orfs) do-yosys-canonicalize do-yosys do-1_synth
+$(1)_floorplan_recipe = $$($(1)_orfs) do-floorplan
+$(1)_place_recipe = $$($(1)_orfs) do-place
 
 $$($(1)_results)/1_synth.odb: build/$(1)/stamps/synth.sha
-	$$($(1)_orfs) do-yosys-canonicalize do-yosys do-1_synth
+	$$($(1)_synth_recipe)
 
 $$($(1)_results)/2_floorplan.odb: build/$(1)/stamps/floorplan.sha $$($(1)_results)/1_synth.odb
-	$$($(1)_orfs) do-floorplan
+	$$($(1)_floorplan_recipe)
 
 $$($(1)_results)/3_place.odb: build/$(1)/stamps/place.sha $$($(1)_results)/2_floorplan.odb
-	$$($(1)_orfs) do-place
+	$$($(1)_place_recipe)
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-clean
 $(2)-synth: $$($(1)_results)/1_synth.odb
@@ -147,8 +157,9 @@ saft_focus_cts_files = flow/scripts/cts_detach_srams.tcl flow/scripts/cts_repair
 $(eval $(call stage_hash,saft_focus,cts,$(saft_focus_cts_files),libraries clock,place))
 focus_tree = $(saft_focus_results)/4_cts.odb
 
+saft_focus_cts_recipe = $(saft_focus_orfs) do-cts
 $(focus_tree): build/saft_focus/stamps/cts.sha $(focus_placed)
-	$(saft_focus_orfs) do-cts
+	$(saft_focus_cts_recipe)
 
 .PHONY: focus-cts focus-cts-timing focus-final-timing focus-tree-report
 focus-cts: $(focus_tree)
@@ -205,13 +216,16 @@ saft_focus_route_files = flow/scripts/fastroute.tcl flow/scripts/route_prepare.t
   flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/scripts/column_foot.tcl $(wildcard constraints/saft_focus.*.sdc)
 $(eval $(call stage_hash,saft_focus,route,$(saft_focus_route_files),libraries routing,cts))
 
+define saft_focus_route_recipe
+$(saft_focus_orfs) do-route
+DB=$@ BLOCK_TOP_METAL1=1 $(openroad_run) flow/scripts/route_antenna_eco.tcl > $(focus_reports)/route_antenna_eco.log 2>&1 || \
+  { grep -E "FLW|Error" $(focus_reports)/route_antenna_eco.log; rm -f $@; exit 1; }
+grep FLW-0961 $(focus_reports)/route_antenna_eco.log
+$(call eco_stage,$(focus_reports),BLOCK_TOP_METAL1=1 SLOW_LIBS="$(check_libs_slow)" \
+  FAST_LIBS="$(check_libs_fast)" ROUTE_SCRIPTS="flow/scripts/fastroute.tcl flow/scripts/column_foot.tcl",saft_focus)
+endef
 $(focus_routed): build/saft_focus/stamps/route.sha $(focus_tree)
-	$(saft_focus_orfs) do-route
-	DB=$@ BLOCK_TOP_METAL1=1 $(openroad_run) flow/scripts/route_antenna_eco.tcl > $(focus_reports)/route_antenna_eco.log 2>&1 || \
-	  { grep -E "FLW|Error" $(focus_reports)/route_antenna_eco.log; rm -f $@; exit 1; }
-	grep FLW-0961 $(focus_reports)/route_antenna_eco.log
-	$(call eco_stage,$(focus_reports),BLOCK_TOP_METAL1=1 SLOW_LIBS="$(check_libs_slow)" \
-	  FAST_LIBS="$(check_libs_fast)" ROUTE_SCRIPTS="flow/scripts/fastroute.tcl flow/scripts/column_foot.tcl",saft_focus)
+	$(saft_focus_route_recipe)
 
 # fill and final views
 saft_focus_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py flow/scripts/final_extraction.tcl
@@ -221,14 +235,17 @@ focus_tm2_lanes := $(shell sed -n 's/^export FOCUS_TM2_LANES = //p' $(saft_focus
 # the kit's SRAM GDS has empty cells beyond the platform's list
 gds_allow_empty = 'RM_IHPSG13_.P_BITKIT_16x2_.*'
 
+define saft_focus_final_recipe
+python3 flow/scripts/fill_config.py $(FLOW_HOME)/platforms/$(PLATFORM)/fill.json build/saft_focus/fill.json \
+  --drop TopMetal2
+$(saft_focus_orfs) do-finish
+$(saft_focus_orfs) do-gds GDS_ALLOW_EMPTY=$(gds_allow_empty)
+klayout -b -r flow/scripts/fill_density.py -rd in_gds=$(saft_focus_results)/6_final.gds \
+  -rd out_gds=$(focus_gds) -rd top_cell=saft_focus -rd lanes="$(focus_tm2_lanes)" \
+  -rd die="$$(awk '/^DIEAREA/ {print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit}' $(saft_focus_results)/6_final.def)"
+endef
 $(focus_final) $(focus_gds) &: build/saft_focus/stamps/final.sha $(focus_routed)
-	python3 flow/scripts/fill_config.py $(FLOW_HOME)/platforms/$(PLATFORM)/fill.json build/saft_focus/fill.json \
-	  --drop TopMetal2
-	$(saft_focus_orfs) do-finish
-	$(saft_focus_orfs) do-gds GDS_ALLOW_EMPTY=$(gds_allow_empty)
-	klayout -b -r flow/scripts/fill_density.py -rd in_gds=$(saft_focus_results)/6_final.gds \
-	  -rd out_gds=$(focus_gds) -rd top_cell=saft_focus -rd lanes="$(focus_tm2_lanes)" \
-	  -rd die="$$(awk '/^DIEAREA/ {print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit}' $(saft_focus_results)/6_final.def)"
+	$(saft_focus_final_recipe)
 
 .PHONY: focus-route focus-final
 focus-route: $(focus_routed)
@@ -267,45 +284,36 @@ saft_top_route_files = $(addprefix flow/saft_top/,fastroute.tcl route_prepare.tc
   flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/saft_top/fastroute.tcl $(wildcard constraints/saft_top.*.sdc)
 $(eval $(call stage_hash,saft_top,route,$(saft_top_route_files),libraries routing,cts))
 saft_top_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py flow/scripts/final_extraction.tcl $(focus_gds)
-$(eval $(call stage_hash,saft_top,final,$(saft_top_final_files),libraries finishing,reset))
+$(eval $(call stage_hash,saft_top,final,$(saft_top_final_files),libraries finishing,route))
 
 build/saft_top/stamps/cts.sha: $(focus_clock_report)
 build/saft_top/stamps/final.sha: $(focus_gds)
 
+saft_top_cts_recipe = $(saft_top_orfs) FOCUS_CLOCK_REPORT=$(CURDIR)/$(focus_clock_report) do-cts
 $(top_tree): build/saft_top/stamps/cts.sha $(top_placed)
-	$(saft_top_orfs) FOCUS_CLOCK_REPORT=$(CURDIR)/$(focus_clock_report) do-cts
+	$(saft_top_cts_recipe)
 
+define saft_top_route_recipe
+$(saft_top_orfs) do-route
+DB=$@ BLOCK_TOP_METAL1=0 $(openroad_run) flow/scripts/route_antenna_eco.tcl > $(top_reports)/route_antenna_eco.log 2>&1 || \
+  { grep -E "FLW|Error" $(top_reports)/route_antenna_eco.log; rm -f $@; exit 1; }
+grep FLW-0961 $(top_reports)/route_antenna_eco.log
+$(call eco_stage,$(top_reports),BLOCK_TOP_METAL1=0 SLOW_LIBS="$(top_slow_libs)" \
+  FAST_LIBS="$(top_fast_libs)" ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl,saft_top)
+endef
 $(top_routed): build/saft_top/stamps/route.sha $(top_tree)
-	$(saft_top_orfs) do-route
-	DB=$@ BLOCK_TOP_METAL1=0 $(openroad_run) flow/scripts/route_antenna_eco.tcl > $(top_reports)/route_antenna_eco.log 2>&1 || \
-	  { grep -E "FLW|Error" $(top_reports)/route_antenna_eco.log; rm -f $@; exit 1; }
-	grep FLW-0961 $(top_reports)/route_antenna_eco.log
-	$(call eco_stage,$(top_reports),BLOCK_TOP_METAL1=0 SLOW_LIBS="$(top_slow_libs)" \
-	  FAST_LIBS="$(top_fast_libs)" ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl,saft_top)
+	$(saft_top_route_recipe)
 
-# core reset tree sized up on the routed database
-saft_top_reset_files = flow/saft_top/eco_reset.tcl flow/scripts/eco_route.tcl flow/scripts/eco_timing.tcl flow/saft_top/fastroute.tcl constraints/saft_top.func.sdc
-$(eval $(call stage_hash,saft_top,reset,$(saft_top_reset_files),libraries routing,route))
-top_reset = $(saft_top_results)/5_route.reset
-
-$(top_reset): build/saft_top/stamps/reset.sha $(top_routed)
-	$(eco_environment) STEP=extract DB=$(top_routed) SPEF=$(top_reports)/eco_reset.spef $(openroad_run) \
-	  flow/scripts/eco_timing.tcl > $(top_reports)/eco_reset_extract.log 2>&1 || { tail -5 $(top_reports)/eco_reset_extract.log; exit 1; }
-	$(eco_environment) DB=$(top_routed) DB_OUT=$(top_routed).reset SPEF=$(top_reports)/eco_reset.spef \
-	  RESET_SOURCE='u_core_reset.stage2$$_DFF_PN0_' SLOW_LIBS="$(top_slow_libs)" SDC=constraints/saft_top.func.sdc \
-	  ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl $(openroad_run) flow/saft_top/eco_reset.tcl > $(top_reports)/eco_reset.log 2>&1 || \
-	  { grep -E "FLW|Error" $(top_reports)/eco_reset.log; rm -f $(top_routed).reset; exit 1; }
-	grep -E "FLW-0(993|981)" $(top_reports)/eco_reset.log
-	mv $(top_routed).reset $(top_routed)
-	touch $@
-
-$(top_final) $(top_gds) &: build/saft_top/stamps/final.sha $(top_reset)
-	python3 flow/scripts/fill_config.py $(FLOW_HOME)/platforms/$(PLATFORM)/fill.json build/saft_top/fill.json
-	$(saft_top_orfs) do-finish
-	$(saft_top_orfs) do-gds FOCUS_GDS=$(CURDIR)/$(focus_gds) GDS_ALLOW_EMPTY=$(gds_allow_empty)
-	klayout -b -r flow/scripts/fill_density.py -rd in_gds=$(saft_top_results)/6_final.gds \
-	  -rd out_gds=$(top_gds) -rd top_cell=saft_top \
-	  -rd die="$$(awk '/^DIEAREA/ {print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit}' $(saft_top_results)/6_final.def)"
+define saft_top_final_recipe
+python3 flow/scripts/fill_config.py $(FLOW_HOME)/platforms/$(PLATFORM)/fill.json build/saft_top/fill.json
+$(saft_top_orfs) do-finish
+$(saft_top_orfs) do-gds FOCUS_GDS=$(CURDIR)/$(focus_gds) GDS_ALLOW_EMPTY=$(gds_allow_empty)
+klayout -b -r flow/scripts/fill_density.py -rd in_gds=$(saft_top_results)/6_final.gds \
+  -rd out_gds=$(top_gds) -rd top_cell=saft_top \
+  -rd die="$$(awk '/^DIEAREA/ {print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit}' $(saft_top_results)/6_final.def)"
+endef
+$(top_final) $(top_gds) &: build/saft_top/stamps/final.sha $(top_routed)
+	$(saft_top_final_recipe)
 
 .PHONY: top-cts top-route top-final top-cts-timing top-final-timing top-tree-report
 top-cts: $(top_tree)
@@ -328,6 +336,7 @@ top-tree-report:
 	  FOCUS_CLOCK_REPORT=$(focus_reports)/clock_final_$(corner).txt RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
 	  REPORT=$(top_reports)/clock_$(TREE_TAG)_$(corner).txt \
 	  $(openroad_run) flow/saft_top/clock_report.tcl | grep -E "^(CLOCK|Error)" || status=1; \
+	  $(call reset_report,$(TREE_DB),$(TREE_SPEF),$(corner),1,$(top_reports)/reset_$(TREE_TAG)_$(corner).txt) || status=1; \
 	  $(foreach mode,$(focus_modes), \
 	  DB=$(TREE_DB) SPEF=$(TREE_SPEF) MODE=$(mode) SDC=constraints/saft_top.$(mode).sdc LIBS="$(top_$(corner)_libs)" \
 	  CLOCK_TREE=1 RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
@@ -358,7 +367,7 @@ top-abstract: $(top_final)
 	$(call write_views,saft_top,$(top_final),$(saft_top_results)/6_final.spef,$(top_reports),top_libs,)
 
 .PHONY: top-timing top-early
-# placed timing in every mode
+# placed timing in every mode, and the core reset's distribution
 top-timing: $(top_placed)
 	@mkdir -p $(top_reports)
 	for mode in $(focus_modes); do \
@@ -366,6 +375,12 @@ top-timing: $(top_placed)
 	  RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl REPORT=$(top_reports)/timing_$$mode.txt \
 	  $(openroad_run) flow/scripts/report_modes.tcl | grep TIMING || exit 1; \
 	done
+	$(call reset_report,$(top_placed),,slow,0,$(top_reports)/reset_placed_slow.txt)
+
+# $(1) database, $(2) SPEF or none, $(3) corner, $(4) tree built, $(5) report
+reset_report = DB=$(1) SPEF=$(2) CORNER=$(3) CLOCK_TREE=$(4) SDC=constraints/saft_top.func.sdc LIBS="$(top_$(3)_libs)" \
+  RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl RESET_SOURCE='u_core_reset.stage2$$_DFF_PN0_' REPORT=$(5) \
+  $(openroad_run) flow/saft_top/reset_report.tcl | grep -E "^(RESET|Error)"
 
 # early sign-off checks
 top-early-synth: $(saft_top_results)/1_synth.odb

@@ -20,8 +20,29 @@ set_case_analysis 1 [get_ports test_mode]
 # south port
 set inputs [get_ports {rst_n scan_en test_mode sample_* table_* sweep_start sweep_half sweep_entry* sweep_base* sweep_retire* sweep_load readout_start readout_entry* bist_start}]
 set outputs [get_ports {scan_out* sweep_done readout_valid readout_data* bist_done bist_fail*}]
-set_driving_cell -lib_cell sg13g2_buf_4 $inputs
-set_driving_cell -lib_cell sg13g2_buf_4 [get_ports scan_in*]
+# Transition budget. Each input reaches one input buffer, whose delay follows the ramp that the top
+# delivers, while the views give each input a single setup and hold value. The flow therefore builds
+# the partition for a ramp of up to input_transition_budget at every input but clk and test_mode
+# (held by case analysis in every mode), and the views give each of those pins that
+# max_transition, which the top must meet. Hold keeps buf_4's fast ramp, the worse case there.
+# Sign-off asks for a driving cell at both min and max, and OpenSTA ignores set_input_transition
+# where a driving cell is set, so sign-off times the inputs at buf_4's ramp.
+set input_transition_budget 0.5
+set budgeted_inputs [get_ports {rst_n scan_en sample_* table_* sweep_start sweep_half sweep_entry* sweep_base* sweep_retire* sweep_load readout_start readout_entry* bist_start}]
+set_driving_cell -lib_cell sg13g2_buf_4 [get_ports test_mode]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 $budgeted_inputs
+} else {
+  set_driving_cell -min -lib_cell sg13g2_buf_4 $budgeted_inputs
+  set_input_transition -max $input_transition_budget $budgeted_inputs
+}
+# scan_in, timed against the falling edge, under the same budget
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 [get_ports scan_in*]
+} else {
+  set_driving_cell -min -lib_cell sg13g2_buf_4 [get_ports scan_in*]
+  set_input_transition -max $input_transition_budget [get_ports scan_in*]
+}
 set_load 0.015 $outputs
 
 # every south port is registered on both sides

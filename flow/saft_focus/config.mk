@@ -56,6 +56,8 @@ export PDN_TCL = $(FOCUS_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FOCUS_SCRIPTS)/pdn_pins.tcl
 # diode spots beside input pins
 export BOUNDARY_DIODES = 1
+# diode spots beside the SRAMs' inputs, for the strict antenna deck
+export SRAM_INPUT_DIODES = 1
 export MAKE_TRACKS = $(FOCUS_SCRIPTS)/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -40,6 +40,40 @@ set_propagated_clock [all_clocks]
 # write_timing_model includes the source latency in the model
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(LIBRARY) $::env(LIB_OUT)
+
+# The SDC's transition budget becomes each budgeted input pin's max_transition, so that the top's
+# repair meets the ramp that the view was written for.
+if {[info exists ::input_transition_budget]} {
+  set budgeted {}
+  foreach port $::budgeted_inputs {
+    dict set budgeted [get_full_name $port] 1
+  }
+  set lib_file [open $::env(LIB_OUT)]
+  set lines [split [read $lib_file] "\n"]
+  close $lib_file
+  set out {}
+  set pin ""
+  set added 0
+  foreach line $lines {
+    lappend out $line
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+      if {[dict exists $budgeted $pin]} {
+        lappend out "${indent}max_transition : $::input_transition_budget;"
+        incr added
+      }
+      set pin ""
+    }
+  }
+  if {$added != [dict size $budgeted]} {
+    utl::error FLW 957 "[dict size $budgeted] inputs have a transition budget, $added pins in $::env(LIB_OUT) took it"
+  }
+  set lib_file [open $::env(LIB_OUT) w]
+  puts -nonewline $lib_file [join $out "\n"]
+  close $lib_file
+  utl::info FLW 958 "$added input pins with max_transition $::input_transition_budget in $::env(LIB_OUT)"
+}
 if {$::env(LEF_OUT) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT)
   # Each TopMetal2 fill lane becomes an obstruction, so that the top's fill keeps off it.

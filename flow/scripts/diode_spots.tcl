@@ -1,5 +1,7 @@
 # Each pin's diode spot is reserved at the floorplan by a placement blockage. Diodes placed only
 # at routing ended up to 71 um away, because the repairs had filled the rows at the pins.
+# Two kinds of spot are kept apart, each in a block property of its own and with instances named
+# after it: boundary (the partition's input ports) and sram (the SRAMs' inputs).
 
 set ::diode_reach_um 50.0
 
@@ -58,7 +60,7 @@ proc ::spot_free {taken x0 x1} {
 }
 
 # pins as name x0 y0 x1 y1 in database units
-proc ::reserve_diode_spots {block pins} {
+proc ::reserve_diode_spots {block pins {kind boundary}} {
   set master [::diode_master]
   set width [$master getWidth]
   set height [$master getHeight]
@@ -114,15 +116,15 @@ proc ::reserve_diode_spots {block pins} {
     }
     lappend spots [list $name $x $y $orient]
   }
-  odb::dbStringProperty_create $block boundary_diode_spots $spots
-  utl::info FLW 981 "[llength $spots] boundary diode spots reserved"
+  odb::dbStringProperty_create $block ${kind}_diode_spots $spots
+  utl::info FLW 981 "[llength $spots] $kind diode spots reserved"
 }
 
 # nets as a dict from pin name to net
-proc ::place_diode_spots {block nets} {
-  set property [odb::dbStringProperty_find $block boundary_diode_spots]
+proc ::place_diode_spots {block nets {kind boundary}} {
+  set property [odb::dbStringProperty_find $block ${kind}_diode_spots]
   if {$property eq "NULL"} {
-    utl::error FLW 982 "no boundary diode spots reserved at the floorplan"
+    utl::error FLW 982 "no $kind diode spots reserved at the floorplan"
   }
   set master [::diode_master]
   set spots [$property getValue]
@@ -139,7 +141,7 @@ proc ::place_diode_spots {block nets} {
         break
       }
     }
-    set inst [odb::dbInst_create $block $master "boundary_diode_$count"]
+    set inst [odb::dbInst_create $block $master "${kind}_diode_$count"]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
@@ -147,7 +149,7 @@ proc ::place_diode_spots {block nets} {
     incr count
   }
   if {$count != [dict size $nets]} {
-    utl::error FLW 984 "[dict size $nets] pins need a diode, $count spots reserved"
+    utl::error FLW 984 "[dict size $nets] pins need a $kind diode, $count spots reserved"
   }
   return $count
 }
@@ -155,36 +157,58 @@ proc ::place_diode_spots {block nets} {
 # A repair that buffers the net into a pin leaves the diode ahead of the buffer. This moves each
 # diode back to its pin's net and returns the nets to route again.
 proc ::reconnect_diode_spots {block {apply 1}} {
-  set property [odb::dbStringProperty_find $block boundary_diode_spots]
-  if {$property eq "NULL"} {
-    return {}
-  }
   set nets {}
-  set count 0
-  foreach spot [$property getValue] {
-    set name [lindex $spot 0]
-    set diode [$block findInst "boundary_diode_$count"]
-    incr count
-    if {[regexp {^([^/]+)/(.+)$} $name -> inst_name pin_name]} {
-      set pin [[$block findInst $inst_name] findITerm $pin_name]
-    } else {
-      set pin [$block findBTerm $name]
+  foreach kind {boundary sram} {
+    set property [odb::dbStringProperty_find $block ${kind}_diode_spots]
+    if {$property eq "NULL"} continue
+    set count 0
+    foreach spot [$property getValue] {
+      set name [lindex $spot 0]
+      set diode [$block findInst "${kind}_diode_$count"]
+      incr count
+      if {[regexp {^([^/]+)/(.+)$} $name -> inst_name pin_name]} {
+        set pin [[$block findInst $inst_name] findITerm $pin_name]
+      } else {
+        set pin [$block findBTerm $name]
+      }
+      if {$diode eq "NULL" || $pin eq "NULL"} {
+        utl::error FLW 987 "no diode or no pin for the $kind diode spot of $name"
+      }
+      set anode [$diode findITerm A]
+      set old [$anode getNet]
+      set new [$pin getNet]
+      if {$new eq "NULL" || $old eq $new} continue
+      lappend nets $new
+      if {!$apply} continue
+      if {$old ne "NULL"} {
+        $anode disconnect
+        lappend nets $old
+      }
+      $anode connect $new
+      utl::info FLW 988 "diode of pin $name moved to net [$new getName]"
     }
-    if {$diode eq "NULL" || $pin eq "NULL"} {
-      utl::error FLW 987 "no diode or no pin for the diode spot of $name"
-    }
-    set anode [$diode findITerm A]
-    set old [$anode getNet]
-    set new [$pin getNet]
-    if {$new eq "NULL" || $old eq $new} continue
-    lappend nets $new
-    if {!$apply} continue
-    if {$old ne "NULL"} {
-      $anode disconnect
-      lappend nets $old
-    }
-    $anode connect $new
-    utl::info FLW 988 "diode of pin $name moved to net [$new getName]"
   }
   return [lsort -unique $nets]
+}
+
+# An SRAM's inputs that need a diode spot, as name x0 y0 x1 y1: every input whose net has a
+# driver other than a tie cell. Clock pins are left out, since their nets come from the tree's
+# last buffer beside the macro, and so are tied inputs, whose tie cell stands beside the pin.
+proc ::sram_diode_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin_name [[$iterm getMTerm] getName]
+      if {[string match *CLK $pin_name]} continue
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+      if {$driver eq "NULL" && [llength [$net getBTerms]] == 0} continue
+      set box [$iterm getBBox]
+      lappend pins [list "[$inst getName]/$pin_name" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $pins
 }

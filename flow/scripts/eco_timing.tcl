@@ -60,18 +60,28 @@ proc next_size {master} {
   return ""
 }
 
-proc upsize_macro_feeds {} {
-  set block [ord::get_db_block]
-  set report [file join [file dirname $::env(SPEF)] eco_slew.rpt]
-  report_check_types -max_slew -violators > $report
+# pins over a limit, from report_check_types (check: slew or capacitance)
+proc violating_pins {check} {
+  set report [file join [file dirname $::env(SPEF)] eco_$check.rpt]
+  report_check_types -max_$check -violators > $report
   set file [open $report]
   set lines [split [read $file] "\n"]
   close $file
-  set gates {}
+  set pins {}
   foreach line $lines {
     if {![string match *VIOLATED* $line]} continue
     set pin [get_pins -quiet [lindex $line 0]]
-    if {$pin eq "" || ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    if {$pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc upsize_macro_feeds {} {
+  set gates {}
+  foreach pin [violating_pins slew] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
     set driver [[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst]
     lappend gates $driver
     foreach iterm [$driver getITerms] {
@@ -95,16 +105,8 @@ proc upsize_macro_feeds {} {
 
 # small drivers on long nets
 proc upsize_capacitance_drivers {} {
-  set report [file join [file dirname $::env(SPEF)] eco_capacitance.rpt]
-  report_check_types -max_capacitance -violators > $report
-  set file [open $report]
-  set lines [split [read $file] "\n"]
-  close $file
   set resized 0
-  foreach line $lines {
-    if {![string match *VIOLATED* $line]} continue
-    set pin [get_pins -quiet [lindex $line 0]]
-    if {$pin eq ""} continue
+  foreach pin [violating_pins capacitance] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set bigger [next_size [$inst getMaster]]
     if {$bigger ne ""} {

@@ -30,3 +30,12 @@ if {[info exists ::env(BOUNDARY_DIODES)] && $::env(BOUNDARY_DIODES)} {
   }
   ::reserve_diode_spots $block $pins
 }
+
+# SRAM input diode spots
+# The router can run a net along an SRAM's pin edge on Metal3 and join its driver only on Metal4,
+# and the driver's diffusion then protects none of that run while Metal3 is etched. A diode beside
+# each input covers whichever net that happens to, since which ones do is known only after routing.
+if {[info exists ::env(SRAM_INPUT_DIODES)] && $::env(SRAM_INPUT_DIODES)} {
+  source [file join [file dirname [info script]] diode_spots.tcl]
+  ::reserve_diode_spots $block [::sram_diode_pins $block] sram
+}
