@@ -10,8 +10,9 @@ all: focus
 # unconditionally. Each stage's recipe is the variable LEVEL_STAGE_recipe, and the hash takes it
 # expanded, with every setting that it passes; only the thread count and the checkout's own path
 # are left out, because runs repeat at a fixed count and a kept build serves any count and place.
-
-stage_overrides = $(filter-out NUM_CORES=% SIGNOFF_CORES=% SIGNOFF_ARGS=% FOCUS_VIEWS_FROM=%,$(MAKEOVERRIDES))
+# Command-line variables by name, since MAKEOVERRIDES splits a value with a space into words.
+stage_overrides = $(foreach variable,$(filter-out NUM_CORES SIGNOFF_CORES SIGNOFF_ARGS FOCUS_VIEWS_FROM,$(sort \
+  $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name))))),$(variable)=$($(variable)))
 # $(1) recipe text
 recipe_text = $(subst $(CURDIR)/,,$(subst -threads $(NUM_CORES) ,-threads N ,$(subst NUM_CORES=$(NUM_CORES) ,NUM_CORES=N ,$(1))))
 
