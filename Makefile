@@ -88,6 +88,7 @@ focus_slow_libs = $(cell_libs)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(sram_libs)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 PDK_ROOT ?= /opt/pdk
 openroad_run = openroad -no_init -exit -threads $(NUM_CORES)
+openroad_python = openroad -python -no_init -exit
 
 .PHONY: focus-timing focus-ci focus-congestion focus-abstract focus-image
 # placed timing in every mode
@@ -212,9 +213,30 @@ for mode in shift bist func; do \
     grep FLW-0980 $(1)/eco_report_$$mode.log || { rm -f $@; exit 1; }; \
 done
 endef
+# Diodes for the strict antenna ratio, after the timing ECO: two rounds of flow/scripts/strict_antennas.py
+# and flow/scripts/route_strict_antennas.tcl at a ratio of 150, and no gate left at 180 or more
+# against the strict check's limit of 200.
+# $(1) reports, $(2) settings
+define strict_antenna_stage
+for round in 1 2; do \
+  DB=$@ MARGIN=150 REPORT=$(1)/strict_antennas_$$round.txt GATES=$(1)/strict_gates_$$round.txt \
+    $(openroad_python) flow/scripts/strict_antennas.py > $(1)/strict_antennas_$$round.log 2>&1 || \
+    { tail -5 $(1)/strict_antennas_$$round.log; rm -f $@; exit 1; }; \
+  grep FLW-0971 $(1)/strict_antennas_$$round.log; \
+  $(2) DB=$@ GATES=$(1)/strict_gates_$$round.txt $(openroad_run) flow/scripts/route_strict_antennas.tcl \
+    > $(1)/route_strict_antennas_$$round.log 2>&1 || \
+    { grep -E "FLW|Error" $(1)/route_strict_antennas_$$round.log; rm -f $@; exit 1; }; \
+  grep -E "FLW-097[456]" $(1)/route_strict_antennas_$$round.log; \
+done
+DB=$@ MARGIN=180 VERIFY=1 REPORT=$(1)/strict_antennas.txt GATES=$(1)/strict_gates.txt \
+  $(openroad_python) flow/scripts/strict_antennas.py > $(1)/strict_antennas.log 2>&1 || \
+  { tail -5 $(1)/strict_antennas.log; rm -f $@; exit 1; }
+grep FLW-0971 $(1)/strict_antennas.log
+endef
 saft_focus_route_files = flow/scripts/fastroute.tcl flow/scripts/route_prepare.tcl flow/scripts/diode_spots.tcl flow/scripts/route_antennas.tcl \
   flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/route_antenna_eco.tcl \
-  flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/scripts/column_foot.tcl $(wildcard constraints/saft_focus.*.sdc)
+  flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/scripts/column_foot.tcl $(wildcard constraints/saft_focus.*.sdc) \
+  flow/scripts/strict_antennas.py flow/scripts/route_strict_antennas.tcl
 $(eval $(call stage_hash,saft_focus,route,$(saft_focus_route_files),libraries routing,cts))
 
 define saft_focus_route_recipe
@@ -224,6 +246,8 @@ DB=$@ BLOCK_TOP_METAL1=1 $(openroad_run) flow/scripts/route_antenna_eco.tcl > $(
 grep FLW-0961 $(focus_reports)/route_antenna_eco.log
 $(call eco_stage,$(focus_reports),BLOCK_TOP_METAL1=1 SLOW_LIBS="$(check_libs_slow)" \
   FAST_LIBS="$(check_libs_fast)" ROUTE_SCRIPTS="flow/scripts/fastroute.tcl flow/scripts/column_foot.tcl",saft_focus)
+$(call strict_antenna_stage,$(focus_reports),BLOCK_TOP_METAL1=1 \
+  ROUTE_SCRIPTS="flow/scripts/fastroute.tcl flow/scripts/column_foot.tcl")
 endef
 $(focus_routed): build/saft_focus/stamps/route.sha $(focus_tree)
 	$(saft_focus_route_recipe)
@@ -282,7 +306,8 @@ saft_top_cts_files = $(addprefix flow/saft_top/,cts_detach.tcl cts_balance.tcl) 
 $(eval $(call stage_hash,saft_top,cts,$(saft_top_cts_files),libraries clock,place))
 saft_top_route_files = $(addprefix flow/saft_top/,fastroute.tcl route_prepare.tcl) flow/scripts/diode_spots.tcl flow/scripts/route_antennas.tcl \
   flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/route_antenna_eco.tcl \
-  flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/saft_top/fastroute.tcl $(wildcard constraints/saft_top.*.sdc)
+  flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/saft_top/fastroute.tcl $(wildcard constraints/saft_top.*.sdc) \
+  flow/scripts/strict_antennas.py flow/scripts/route_strict_antennas.tcl
 $(eval $(call stage_hash,saft_top,route,$(saft_top_route_files),libraries routing,cts))
 saft_top_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py flow/scripts/final_extraction.tcl $(focus_gds)
 $(eval $(call stage_hash,saft_top,final,$(saft_top_final_files),libraries finishing,route))
@@ -301,6 +326,7 @@ DB=$@ BLOCK_TOP_METAL1=0 $(openroad_run) flow/scripts/route_antenna_eco.tcl > $(
 grep FLW-0961 $(top_reports)/route_antenna_eco.log
 $(call eco_stage,$(top_reports),BLOCK_TOP_METAL1=0 SLOW_LIBS="$(top_slow_libs)" \
   FAST_LIBS="$(top_fast_libs)" ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl,saft_top)
+$(call strict_antenna_stage,$(top_reports),BLOCK_TOP_METAL1=0 ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl)
 endef
 $(top_routed): build/saft_top/stamps/route.sha $(top_tree)
 	$(saft_top_route_recipe)
