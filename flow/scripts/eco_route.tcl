@@ -1,4 +1,4 @@
-# routing of an ECO on a routed database, shared by the timing and reset ECOs
+# routing of an ECO on a routed database, shared by the timing ECO and the strict antenna diodes
 
 proc ::instance_state {} {
   set state {}

@@ -185,9 +185,14 @@ def net_ratios(net):
 nets = 0
 gates = 0
 unknown = 0
+unrouted = []
 over = []
 for net in block.getNets():
-    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    if net.getWire() is None:
+        if len(net.getITerms()) + len(net.getBTerms()) > 1:
+            unrouted.append(net.getName())
         continue
     nets += 1
     for iterm in net.getITerms():
@@ -205,7 +210,9 @@ with open(os.environ["GATES"], "w") as out:
                   f"{iterm.getNet().getName()} {ratio:.1f}\n")
 with open(os.environ["REPORT"], "w") as report:
     report.write(f"STRICT nets {nets} gates {gates} without a gate area {unknown} "
-                 f"at or over {margin:g}: {len(over)}\n")
+                 f"at or over {margin:g}: {len(over)}; nets of several pins without wires {len(unrouted)}\n")
+    for name in unrouted:
+        report.write(f"UNROUTED {name}\n")
     for ratio, iterm, layers in over:
         box = iterm.getBBox()
         report.write(f"STRICT {ratio:.1f} {iterm.getInst().getName()}/{iterm.getMTerm().getName()} "
@@ -214,5 +221,7 @@ with open(os.environ["REPORT"], "w") as report:
 print(f"[INFO FLW-0971] strict antenna ratio: {nets} nets, {gates} gates, {len(over)} at or over {margin:g}"
       + (f", worst {over[0][0]:.1f} at {over[0][1].getInst().getName()}/{over[0][1].getMTerm().getName()}"
          if over else ""))
+if unrouted:
+    fail(f"{len(unrouted)} nets of several pins have no wires, first {unrouted[0]}")
 if verify and over:
     fail(f"{len(over)} gates at or over a strict antenna ratio of {margin:g}")
