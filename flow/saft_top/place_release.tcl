@@ -7,3 +7,5 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+
+source [file join [file dirname [info script]] buffer_pull.tcl]
