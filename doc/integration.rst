@@ -467,6 +467,14 @@ focus-abstract``, ``make top-abstract``) from the final database and its extract
 cell of the clocks is left out of the constraints for these views, because ``write_timing_model``
 would count it into each arc.
 
+Each input of ``saft_focus`` but ``clk`` and ``test_mode`` has ``max_transition : 0.5`` in every
+corner of its Liberty. The partition is built and its setup values are taken for a ramp of up to
+0.5 ns at those pins, and its hold values for sg13g2_buf_4's ramp, so a placement of the partition
+must keep the ramp at each of those pins between the two. The top level meets the limit by its
+repair at placement and by the timing ECO after routing. ``saft_top``'s own inputs have no such
+limit in its views: their setup and hold values are taken at sg13g2_buf_4's ramp, the driving
+cell of its SDC.
+
 The SDC files source ``/opt/signoff/sdc.tcl`` from the sign-off installation. Its
 ``at_mean_arrival`` makes each port budget count from the register nearest the mean clock
 arrival. The SDC files can be read only in OpenROAD or OpenSTA, with that file installed. Setting
@@ -489,8 +497,9 @@ Not checked
 
 - No chip-level placement or hierarchical timing against the top's LEF and Liberty has been tried.
 - Sign-off checks each level's filled GDS with the partitions in the top as black boxes. The
-  PDK's main rules and density on the top's GDS with the four filled partitions flattened in found
-  only 1,024 ``metal1_pin_Offgrid`` markers inside the PDK's single-port SRAM cell (drc-flat-1).
+  PDK's main rules and density on release 1.0's top GDS with the four filled partitions flattened
+  in found only 1,024 ``metal1_pin_Offgrid`` markers inside the PDK's single-port SRAM cell
+  (drc-flat-1, drc-flat-2).
   The PDK's extra rules ran on each level on its own (drc-extra-1), not on the whole chip.
 - The whole chip's LVS was not run. The top's LVS takes the signed-off partition as a black box.
 - The IR figures are static, at the typical corner, with ideal supplies at the taps. Dynamic drop
@@ -499,7 +508,12 @@ Not checked
 - Timing against the front end and the image DMA rests on the port budgets alone. The skew of
   the chip clock tree against the insertion delay of the block must be checked at the chip level.
 - The PDK's antenna deck and sign-off count a driver's diffusion on every layer. The strict copy
-  of the deck (``make antenna-focus antenna-top``) finds no marker on the top's own nets or the
-  partitions' inputs, and seven inputs inside each partition at cumulative ratios of 200.6 to
-  265.3 against 200, three 2P SRAM inputs among them over 220 (antenna-strict-1). They are not
-  mended.
+  of the deck (``make antenna-focus antenna-top``) finds no marker in release 1.1's partition or
+  in its whole chip (antenna-strict-3). A chip that places the partition must still protect its
+  own nets into the partition's inputs and from its outputs: each partition input has a diode
+  inside the partition within 2.8 um of the pin, and the flow's strict antenna stage judges only
+  the level that it routes.
+- The top's layout check finds one gate fed by a partition, added by the timing ECO, whose
+  nearest diode is 50.74 um away against the project's reach of 50 um (rel-13).
+- The PDK's extra DRC rules and the whole chip's DRC with the partitions flattened in ran on
+  release 1.0's layouts (drc-extra-1, drc-flat-2), not on release 1.1's.

@@ -201,6 +201,19 @@ Synthesis of the top level gives 7,267 cells and 133,344 um2 without the buffers
 inserts. After placement, with tie cells, scan, spare cells and repair buffers, the top level
 has 10,260 cells, which fill 25.9% of the spine rows (top-place-16).
 
+Timing-driven global placement leaves some repair buffers outside the box of the pins that they
+join, where they lengthen the wire to every one of those pins. On rel-12's top 153 buffers were
+more than 10 um out, the farthest 453 um; one of them (``place5110``) stood 425 um from its driver
+and 540 um from its load, and after routing the worst setup path through it had +0.088 ns at the
+timing ECO's 1.15 extraction scale, where rel-11 had had +0.649 ns. Before legalization,
+``flow/saft_top/buffer_pull.tcl`` moves each such buffer (not the clock buffers) onto the nearest
+point of its pins' box, so that no pin is farther from it than before and no slew or load that the
+repair met grows. On rel-12's resized placement that took the placed worst slack (ideal clocks,
+func, slow) from -0.491 to +0.166 ns with no new slew or capacitance miss. The partition's
+placement has the same effect on a smaller scale (64 buffers more than 20 um out on rel-12's
+routed partition, the farthest 216 um) and does not yet run this step, since its timing is met
+and its layout is signed off.
+
 Partition
 ~~~~~~~~~
 
@@ -330,6 +343,73 @@ The floorplan check, ``scripts/check_floorplan.py``, measures both utilization f
 channel widths, pin sides, macro orientation, routing layers and scan chains on the placed
 design. The layout check, ``scripts/check_layout.py``, measures decap and filler use, the share
 and reach of spare cells, and the diodes at the partition inputs on the final layout.
+
+Antenna diodes
+~~~~~~~~~~~~~~
+
+A partition has diodes of three kinds. Each input port has a diode spot reserved beside it at the
+floorplan, because the top cannot see the gates behind the pin. Each SRAM input fed by logic or
+by a port has one too (``SRAM_INPUT_DIODES``, ``flow/scripts/diode_spots.tcl``). Both kinds are
+placed on their spots before global routing, on the net that reaches the pin then, and moved back
+to that pin's net if a later repair buffers it. The flow's antenna repair at global routing
+(``flow/scripts/route_antennas.tcl``) adds diodes where OpenROAD finds a net over the rule.
+
+The SRAM input diodes answer a case that OpenROAD cannot see. The router runs address, BIST
+address and data nets along a 2P SRAM's pin edge on Metal3, for up to 374 um, and joins their
+driver in the logic column only on Metal4. While Metal3 is etched, the SRAM's input gate carries
+that whole run with no diffusion on it. The kit's antenna deck, OpenROAD's check_antennas and
+sign-off count a driver's diffusion on every layer, and OpenROAD gave the worst of these nets a
+required ratio of 28,272 at Metal3, so neither the flow's repair nor sign-off marks them. The
+strict copy of the kit's deck (``make antenna-focus``), which counts a diffusion only at the
+layers that reach it, found seven such inputs in each partition of release 1.0 at cumulative
+ratios of 200.6 to 265.3 against 200 (antenna-strict-1).
+
+Which nets the router treats so is known only after routing, and it changes from run to run. The
+fix had three forms to choose from: a diode beside each SRAM input, reserved at the floorplan; a
+scripted stage on the routed database that adds a diode beside each gate left unprotected; or
+routing that joins the driver before the long run. OpenROAD offers no way to make the router join
+a driver first, so the flow uses the first two:
+
+- a reserved spot beside each SRAM input covers the SRAM nets in every run, whatever the router
+  does. The rows at the SRAMs' pin edges are full after the repairs, and diodes placed there only
+  at routing had ended up to 71 um from the partition's input pins for the same reason, before
+  their spots were reserved;
+- the same pattern is not special to SRAMs. On rel-10's top, with the SRAM diodes in place, the
+  strict deck marked one standard-cell gate, ``u_sequencer.pend_retire[5]``'s D input, whose net
+  ran 190 um on Metal3 and joined its driver over Metal4 and Metal5 (cumulative ratio 200.9). So
+  the route stage of both levels ends with a scripted stage that computes the strict ratio of
+  every gate from the routed wires and protects each gate that comes near the limit.
+
+The scripted stage (``strict_antenna_stage`` in the Makefile) runs after the timing ECO, so that
+no later routing changes the nets that it judged. ``flow/scripts/strict_antennas.py`` reads the
+routed database in OpenROAD's Python: for each metal from Metal1 to TopMetal2, the part of each
+net that the metals so far join to a gate; that layer's metal area in it over the gate area in
+it, or nothing where a driver's output or a diode is in it; summed over the layers, as the strict
+deck sums them. The gate areas are the cells' ``ANTENNAGATEAREA``; a macro input, whose view has
+none, is taken as a 0.1 um2 gate, smaller than any cell input, so that one left without a diode
+stands out. ``flow/scripts/route_strict_antennas.tcl`` puts an sg13g2_antennanp on the gate's
+cell, legalises it with every other cell held, and routes the net again with the ECO's routing
+procedure. Two rounds run at a ratio of 150, a quarter under the limit, since the rerouted nets
+can change; the stage fails if any gate is then at 180 or more.
+
+The script was compared with the strict deck on three layouts before it entered the flow. On
+release 1.0's partition it finds all seven gates that the deck marked, among the gates it puts at
+150 or more, the one standard-cell gate at 201.9 against the deck's 200.6. On rel-11's top (the
+layout of rel-10) it puts the marked gate at 202.8 against the deck's 200.9, and on rel-11's
+partition, which the deck passed, its worst gate is at 200.8. Its figures therefore lie within
+about 1% above the deck's for standard cells, and above them for SRAM inputs, whose real gates
+are larger. Run on rel-11's routed databases, it added 29 diodes in the partition and 48 at the
+top (47 in the first round, one in the second on a net that the first had routed again), at most
+20.2 um from their gate's cell. The partition had no gate at 150 or more after the first round,
+and neither level any at 180 or more after the second. In release 1.1 (rel-13) the stage added 29
+diodes in the partition and 26 at the top, and the strict deck found no marker at either level
+(antenna-strict-3).
+
+Clock pins are left out, because the clock tree's last buffer stands beside the macro, and so are
+inputs tied to a constant, whose tie cell stands beside the pin. On the netlist of release 1.0
+that leaves 857 inputs on the five macros of a partition (144 on each sample buffer, 176 on each
+voxel SRAM and 217 on the table SRAM), whose spots lie 10.6 to 16.9 um from their pins, just
+outside the 10 um halo.
 
 All partition pins are on the south edge at the foot of the logic column, between the table
 halo and the east edge. From west to east they are grouped as table writes, sweep, memory BIST,
@@ -485,13 +565,45 @@ edge, and the partition has 20.75 ns to its first scan flop. With a minimum of 0
 repairs hold on its side of the port against the mean arrival. ``rst_n`` is held to the input
 budget as recovery and removal. ``test_mode`` is static and set by case analysis in all modes.
 
+Transition budget
+~~~~~~~~~~~~~~~~~
+
+Each partition input reaches one input buffer inside the partition, and the delay of that buffer
+follows the ramp that arrives at the pin. The partition's Liberty views hold a single setup and
+hold value for each input (``write_timing_model`` writes scalar constraints), taken at the ramp
+that the partition's constraints give. Before release 1.1 that ramp was sg13g2_buf_4's into the
+pin alone, about 0.05 ns, while the top delivered up to 1.9 ns at the partition inputs (rel-9,
+final, slow) and the views passed paths that flat timing had to judge. In rel-5 this hid a
+0.275 ns miss on ``rst_n`` into the BIST collars' clock gates, and an ECO stage on the routed top
+sized the core reset's buffers up by construction.
+
+The partition is now built for a ramp of up to 0.5 ns at every input but ``clk`` and
+``test_mode``:
+
+- the partition's SDC sets ``set_input_transition -max 0.5`` on those inputs in the flow and
+  keeps sg13g2_buf_4 as the driving cell for hold, where the faster ramp is the worse case;
+- ``flow/scripts/abstract.tcl`` writes the views from that SDC and gives each of those input pins
+  ``max_transition : 0.5`` in every corner's Liberty;
+- the top's repair at placement (and the timing ECO after routing) meets that limit at the
+  partition pins, as it meets any Liberty limit. The core reset's distribution is built there,
+  and no ECO stage sizes it after routing.
+
+``test_mode`` is held by case analysis in every mode and has no timing arc in the views, so it
+has no budget. ``clk`` is timed by the clock tree. Sign-off requires a driving cell at both
+``-min`` and ``-max``, and OpenSTA ignores ``set_input_transition`` where a driving cell is set,
+so under ``SIGNOFF_MODE`` the SDC keeps sg13g2_buf_4 at both. Sign-off therefore times the
+partition's inputs at the faster ramp, and the budget is timed by the flow's own reports, by the
+views at the top and by flat timing across the hierarchy.
+
+On rel-9's final partition the budget costs the input paths 0.140 ns (the worst input path from
++0.831 to +0.691 ns at the slow corner) and leaves the worst setup slack at +0.252 ns; ``rst_n``'s
+setup value in the slow view rises from 1.921 to 2.055 ns. On rel-9's placed top, with views that
+carry the limit, the repair at placement found 247 nets over it and put 453 buffers in them.
+
 The core reset leaves its synchronizer in the top level through a tree of about 70 buffers to
-the top-level registers and the four partitions' ``rst_n`` pins. The partition views time
-``rst_n`` against its budget but do not carry the slew at the pin into the BIST collars' clock
-gates. In rel-5 the placement repairs had left sg13g2_buf_1 stages at 1.25 and 1.57 ns of slew in
-this tree, and flat timing missed by 0.275 ns in partition 0 while the top passed on the views.
-An ECO stage on the routed top (``flow/saft_top/eco_reset.tcl``) therefore sizes every buffer of
-the tree to sg13g2_buf_4 and the test-mode multiplexer to sg13g2_mux2_2.
+the top-level registers and the four partitions' ``rst_n`` pins. ``make top-timing`` and ``make
+top-cts-timing``, ``top-final-timing`` report it with ``flow/saft_top/reset_report.tcl``: the
+buffers by size, the worst slew on the distribution and the worst at a partition's ``rst_n``.
 
 Crossings
 ~~~~~~~~~
@@ -636,6 +748,14 @@ cells for the reset pins of flops without reset, scan and repair buffers, the to
 macros (see Floorplan) then brought the partition to 6,989 cells and 117,724 um2 at synthesis,
 and to 10,043 cells placed. With the top level at 7,267 cells synthesized and 10,058 placed, the
 whole design has 35,223 cells at synthesis and 50,230 placed.
+
+In release 1.1 (rel-13) sign-off counts 12,600 placed cells in a partition and 12,531 in the top
+level, 62,931 in all levels (4 x 12,600 + 12,531), against the estimate of 71,000; at synthesis
+7,526, 7,619 and 35,774. The design stays under the estimate for the reasons above: it has fewer
+registers than planned, and no logic is added to reach a size. The placed count rose from release
+1.0's 11,614 in a partition and 12,408 in the top with the 857 SRAM input diodes, the diodes for
+the strict antenna ratio and the repairs for the partition inputs' 0.5 ns ramp (see Antenna diodes
+and Transition budget).
 
 
 Verification

@@ -764,8 +764,109 @@ was then committed as that commit with the same flow inputs.
      - not run
      - not run
      - clean checkout with an empty HOME, passed in 5 min 54 s
+   * - ci-20
+     - 99e4cc7
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed in 5 min 56 s
+   * - rel-10
+     - 99e4cc7
+     - both
+     - make signoff with ``--release --record``, clean checkout, 12 threads: layouts to the filled GDS, sign-off refused
+     - ECO partition +0.329, top +0.649 (1.15 scale)
+     - 0
+     - +0.033, +0.019
+     - 0
+     - 0 markers
+     - sign-off stopped: ``CI and releases compare figures with the record; write it in a run of your own``; a second make in the folder rebuilt from synthesis (``--record`` entered the stage hashes), fixed in 55a3a7a; stage_hashes.rst
+   * - antenna-strict-2
+     - 99e4cc7
+     - both
+     - the strict antenna deck on rel-10's filled GDS (SRAM input diodes)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 8 markers
+     - partition PASS (0 markers); top FAIL: 1 gate at 200.9 in the top's own cells; antenna_strict_2.rst
+   * - rel-11
+     - 55a3a7a
+     - both
+     - make signoff with ``--record``, clean checkout, 12 threads
+     - partition +0.341, top +0.726
+     - 0
+     - +0.032, +0.049
+     - 0
+     - 0 markers
+     - SIGNOFF PASS at both levels, own checks pass, 82 min; layouts as rel-10's; its record was not committed
+   * - stage-hash-1
+     - 55a3a7a
+     - both
+     - stage hashes in rel-11's folder with the top's tree recipe changed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - the top's tree, routing and finishing rerun, nothing before; stage_hashes.rst
+   * - rel-12
+     - 8b8161e
+     - both
+     - make signoff with ``--record``, clean checkout, 12 threads; stopped during the top's sign-off
+     - ECO partition +0.329, top +0.088 (1.15 scale)
+     - 0
+     - +0.033, +0.003
+     - 0
+     - not run
+     - the strict antenna stage at both levels (29 and 34 diodes); partition SIGNOFF PASS, strict deck PASS; the top's worst path ran through a buffer 425 um from its driver, so the run was stopped and 3613668 moves such buffers; doc/plan.rst, Floorplan
+   * - rel-13 record
+     - 3613668
+     - both
+     - make signoff with ``--record``, clean checkout, 12 threads
+     - partition +0.336, top +0.784
+     - 0
+     - +0.032, +0.035
+     - 0
+     - 0 markers
+     - SIGNOFF PASS at both levels; final-checks FAIL on one top layout item (a diode 50.74 um from an ECO buffer); 74 min 11 s; figures in signoff.csv at ee2c8b8; make_signoff_rel13.rst
+   * - antenna-strict-3
+     - 3613668
+     - both
+     - the strict antenna deck on rel-13's filled GDS
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 markers
+     - PASS at both levels: partition 4 min 24 s, whole chip 10 min 47 s; antenna_strict_2.rst
+   * - rel-13 release
+     - ee2c8b8
+     - both
+     - make signoff with ``--release`` in rel-13's folder: no stage rebuilt, sign-off and own checks only
+     - partition +0.336, top +0.784
+     - 0
+     - +0.032, +0.035
+     - 0
+     - 0 markers
+     - release 1.1: SIGNOFF PASS at both levels with lock and record compared; own checks as the record run's (not finished when recorded); make_signoff_rel13.rst
+   * - ci-21
+     - ee2c8b8
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed in 6 min 10 s
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are
 saft_focus_place.png and saft_top_place.png, and the pictures of the
 finished levels, drawn from their filled GDS, are saft_focus_final.png and saft_top_final.png.
+All four are drawn from rel-13's databases and GDS (release 1.1).

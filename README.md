@@ -16,79 +16,91 @@ where requests meet), [doc/plan.rst](doc/plan.rst) (structure, floorplan, clocki
 
 ## Status
 
-Release 1.0 is commit 137ddcd. A clean checkout of it, built from an empty folder with `make
-signoff NUM_CORES=12 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` (run rel-9), gives SIGNOFF PASS at
-both levels with `signoff run --release`, and the project's own checks pass (`make final-checks`).
-The command exited with status 0 after 1 h 28 min
-([runs/make_signoff_rel9.rst](runs/make_signoff_rel9.rst)). The top's sign-off reads its filled
-GDS, the one that is handed off. rel-8 (commit 4ef4c04) and rel-6 (6de7171, with the top's GDS
-before fill) had signed off in the same way, with the same timing, power, IR drop and cell
-figures. rel-9's layouts are those of rel-8 in every byte of the databases and every shape of the
-GDS, so the checks run on rel-8's layouts below hold for the release.
+Release 1.1 is commit ee2c8b8. Its layouts come from rel-13: a clean checkout of commit 3613668,
+built from an empty folder with `make signoff NUM_CORES=12 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record`,
+which gave SIGNOFF PASS at both levels and wrote runs/signoff.csv. Commit ee2c8b8 adds only that
+record. In the same folder, pulled to ee2c8b8, `make signoff NUM_CORES=12 SIGNOFF_CORES=6
+SIGNOFF_ARGS=--release` rebuilt no stage (every stage hash was unchanged) and gave SIGNOFF PASS at
+both levels with `signoff run --release`, `lock` and `record` compared
+([runs/make_signoff_rel13.rst](runs/make_signoff_rel13.rst)). Sign-off refuses `--release` and
+`--record` in one run ("CI and releases compare figures with the record; write it in a run of
+your own"), so the record and the release are two runs on the same layouts.
 
-| level | `signoff run --release`, run rel-9 |
+| level | `signoff run --release`, run rel-13 on commit ee2c8b8 |
 |---|---|
 | `saft_focus` | `SIGNOFF PASS saft_focus: 30 passed; not applicable: frozen, rebuilt, levels, faults` |
 | `saft_top` | `SIGNOFF PASS saft_top: 32 passed; not applicable: frozen, rebuilt` |
 
-Open and not run:
+The strict antenna check (`make antenna-focus antenna-top`) passes on rel-13's filled GDS at
+both levels: 0 markers in the partition and 0 in the whole chip (antenna-strict-3,
+[runs/antenna_strict_2.rst](runs/antenna_strict_2.rst)).
 
-- seven inputs inside each partition, six of them on 2P SRAMs, stand at cumulative antenna ratios
-  of 200.6 to 265.3 against 200 in the strict antenna deck (`make antenna-focus antenna-top`), and
-  the check fails. Three SRAM inputs on two nets are over 220 (231.5 to 265.3). The router joins
-  their drivers only on Metal4. The kit's deck, OpenROAD and sign-off count a driver's diffusion on
-  every layer, so they pass these nets. The diodes that would mend them are not in the flow
-  (antenna-strict-1, [runs/antenna_strict_1.rst](runs/antenna_strict_1.rst), and
-  signoff/pending). Every top-level net and every partition input passes the strict deck;
-- the whole chip's DRC, with the four filled partitions in the top's GDS, is clean but for 1,024
-  `metal1_pin_Offgrid` markers inside the kit's single-port SRAM layout (once in each of its four
-  instances), which sign-off takes as a black box (drc-flat-2 on rel-8's GDS,
-  [runs/drc_flat_1.rst](runs/drc_flat_1.rst)). The whole chip's LVS was not run, because the top's
-  LVS takes the signed-off partition as a black box;
+Open:
+
+- `make final-checks` fails one item of the top's layout check. The timing ECO's hold repair in
+  shift mode put a buffer (`hold7306`) on a net fed by a partition, and that new gate's nearest
+  diode is 50.74 um away against the project's reach of 50 um (298 of 299 such gates have one
+  within it). The strict antenna deck has no marker there. The flow places the diodes for gates
+  fed by partitions before routing and does not revisit them after the ECO; the fix, a diode for
+  each such gate that the ECO adds, is not yet in the flow (signoff/pending, under the project's
+own key). Every other own check passes: scan
+  shift, four-state reset, flat timing (6 of 6), the floorplan check, the partition's layout check
+  and the whole-chip IR drop;
+- the whole chip's DRC with the four filled partitions flattened in, and the PDK's extra rules,
+  were run on release 1.0's layouts (drc-flat-2, drc-extra-1), not on release 1.1's. The whole
+  chip's LVS was not run, because the top's LVS takes the signed-off partition as a black box;
+- the partition's placement does not yet move buffers onto their pins' box as the top's does
+  (64 buffers more than 20 um out on the routed partition, the farthest 216 um; doc/plan.rst,
+  Floorplan); its timing is met;
+- the partition's clock slew rose from 61.8 ps in release 1.0 to 142.8 ps, under the limit of
+  150 ps, and its register skew from 0.509 to 0.836 ns; the top's `clk` port skew from 0.253 to
+  0.352 ns (limit 0.5). The partition's change appeared with its rebuild in rel-10, and its cause
+  was not found ([runs/make_signoff_rel13.rst](runs/make_signoff_rel13.rst));
 - scan capture patterns and fault coverage;
 - dynamic IR drop.
 
-The partition views do not carry the slew at `rst_n` into the BIST collars' clock gates. Only flat
-timing shows that path (see doc/plan.rst, Port budgets), and the top's reset ECO stage sizes that
-tree by construction rather than by a check in the flow.
+Release 1.0 is commit 137ddcd (rel-9, [runs/make_signoff_rel9.rst](runs/make_signoff_rel9.rst)):
+SIGNOFF PASS at both levels from a clean checkout, own checks passing, with seven partition inputs
+over the strict antenna limit and the top's reset tree sized by an ECO after routing.
 
 ![saft_focus, filled GDS](runs/saft_focus_final.png)
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off verdict, `saft_focus` | SIGNOFF PASS at a release | SIGNOFF PASS, 30 checks | rel-9, 137ddcd |
-| sign-off verdict, `saft_top` | SIGNOFF PASS at a release | SIGNOFF PASS, 32 checks, `lock` and `record` compared | rel-9, 137ddcd |
-| project's own checks (`make final-checks`) | all pass | all pass: scan-shift, xcheck, flat timing (6 of 6), check_floorplan, check_layout at both levels, whole-chip IR | rel-9, 137ddcd |
-| partition core and starting utilization | 1,611,000 to 1,741,000 um2, 52% +/- 2 with the macros | 1,190 x 1,406.22 um = 1,673,402 um2; 52.1% (752,703 um2 of SRAMs and 118,765 um2 of cells); standard-cell density of the placeable area 14.1% | rel-9, 137ddcd |
-| die area and aspect | 7,600,000 to 8,220,000 um2; 2.8 to 3.2 | 4,890 x 1,620 um = 7,921,800 um2; 3.02 | rel-9, 137ddcd |
-| throughput, `bench_ascan_cycles` | at most 1,100 cycles | 1,100 | rel-9, 137ddcd |
-| memory BIST, `bench_mbist_cycles`, all 20 macros in parallel | at most 50,000 cycles | 36,034 at RTL and on the final top netlist | rel-9, 137ddcd |
-| egress latency, readout to first east beat | at most 6 cycles | 5 at every partition, at RTL and on the final netlists | rel-9, 137ddcd |
-| testbench runs | all pass, under 40 s together | 11 of 11 at both levels; gate level 22 of 22 at each level | rel-9, 137ddcd |
-| line and branch coverage | 90%, 90% | partition 100% (376 of 376), 100% (142 of 142); top 98.8% (859 of 869), 94.3% (333 of 353) | rel-9, 137ddcd |
-| mutants, `saft_top` | 85% of 30, 70% of 20 | 86.7% (26 of 30), 85% (17 of 20) | rel-9, 137ddcd |
-| mutants, `saft_focus` | 85% of 30, 70% of 20 | 90% (27 of 30), 90% (18 of 20) | rel-9, 137ddcd |
-| cells | partition ceiling 30,000, top 22,000, all about 71,000 (estimate) | partition 7,526 synthesized; top 7,619 synthesized, 12,408 placed; 35,774 synthesized in all levels | rel-9, 137ddcd |
-| setup and hold, partition | not negative | setup +0.252 ns (slow, a table SRAM's read data), hold +0.045 ns, in every mode | rel-9, 137ddcd |
-| setup and hold, top | not negative | setup +0.570 ns (slow, into the position multiplier), hold +0.046 ns (fast, shift); shift setup +0.774 ns | rel-9, 137ddcd |
-| slew, capacitance, fanout | Liberty and SDC limits | none over at either level | rel-9, 137ddcd |
-| clock slew, port skew | 150 ps; 0.5 ns (`tck` 1.5 ns) | partition 61.8 ps, 0.243 ns; top 71.2 ps, 0.253 ns (`tck` 0.582 ns in shift) | rel-9, 137ddcd |
-| partition clock tree | SRAMs about 0.4 ns ahead of the register mean | register mean 1.523 ns, skew 0.509 ns, SRAMs 0.452 to 0.492 ns ahead (slow) | rel-9, 137ddcd |
-| top clock tree, partitions' latency allowed for | partitions' registers within 0.1 ns of the top's register mean (slow) | 0.036 to 0.071 ns behind the top's register mean of 3.583 ns on the final database (`make top-final-timing`) | rel-9, 137ddcd |
-| global and detailed route | no overflow, no marker | 0 overflow and 0 markers at both levels | rel-9, 137ddcd |
-| antenna | no violation | sign-off: 0 nets at both levels | rel-9, 137ddcd |
-| antenna, strict deck (a diode counts only at the layers that reach it) | no marker (limit 200) | FAIL: top-level nets and partition inputs have no marker; inside the partition 7 inputs at 200.6 to 265.3, three of them over 220 (2P SRAM inputs) | antenna-strict-1 on rel-8's GDS, reports read by the check of e1ee27d |
-| DRC of the filled GDS | no marker | partition clean (590 rules with density); top clean (590 rules with density, the partitions as signed-off black boxes) | rel-9, 137ddcd |
-| DRC with the PDK's extra rules (`signoff run ... --only drc`, the top with `-D decks=extra_rules`) | no marker | partition clean (862 rules with density, 9 min 52 s); top clean (862 rules with density, 24 min 30 s) | drc-extra-1, 3285fbe on rel-8's GDS |
-| DRC of the whole chip, partitions flattened in | no marker | main rules and density (597 rule categories): 1,024 `metal1_pin_Offgrid` markers inside the kit's single-port SRAM cell, which each of its four instances holds; no other marker | drc-flat-2 on rel-8's GDS, 4ef4c04 (drc-flat-1 on rel-5b's, cf972ee, the same) |
-| LVS | pass | partition 66,185 instances compared; top 55,961 instances compared, the partition as a signed-off black box | rel-9, 137ddcd |
-| IR drop per level | at most 0.8% | partition VDD 0.190%, VSS 0.253%; top VDD 0.185%, VSS 0.176% (six TopMetal2 taps a rail) | rel-9, 137ddcd |
-| whole-chip IR drop at 1.25 times the window's power | under 2% per rail | VDD 0.469%, VSS 0.536% (`scripts/ir_total.py`, percent of 1.20 V) | rel-9, 137ddcd |
-| power in the workload window | none stated | partition 26.96 mW; top 125.1 mW with the partitions | rel-9, 137ddcd |
-| decap, filler, spares, boundary diodes | decap in free rows, spares 1% within 250 um, a diode within 50 um of every partition input | partition: 0 empty sites, spares 1.73% within 228 um, 119 of 119 input diodes within 2.8 um; top: 0 empty sites, spares 1.07% within 229 um, 476 of 476 partition inputs and 300 of 300 gates fed by partitions with a diode within 32.1 um | rel-9, 137ddcd |
-| flat timing across the hierarchy | no miss, parasitics on every driver | met in every mode at both corners on sign-off's netlists and extraction, every driver annotated; worst setup +0.260 ns (func, slow), worst hold +0.024 ns (shift, fast) | rel-9, 137ddcd |
-| scan chains, reset | 8 chains intact; no control output unknown | 8 chains of 887 to 889 bits intact (2,755 tck cycles); 23 of 23 control signals known after reset | rel-9, 137ddcd |
-| CI | passes on a clean checkout, near 20 min | passes in 5 min 54 s with an empty HOME | ci-19, 4f8e3c4 |
+| sign-off verdict, `saft_focus` | SIGNOFF PASS at a release | SIGNOFF PASS, 30 checks, `lock` and `record` compared | rel-13, ee2c8b8 |
+| sign-off verdict, `saft_top` | SIGNOFF PASS at a release | SIGNOFF PASS, 32 checks, `lock` and `record` compared | rel-13, ee2c8b8 |
+| project's own checks (`make final-checks`) | all pass | FAIL: the top's layout check, one gate fed by a partition (`hold7306/A`, added by the ECO) has its nearest diode 50.74 um away (limit 50); scan-shift, xcheck, flat timing (6 of 6), check_floorplan, the partition's check_layout and whole-chip IR pass | rel-13 record run, 3613668 (the same layouts as the release) |
+| partition core and starting utilization | 1,611,000 to 1,741,000 um2, 52% +/- 2 with the macros | 1,190 x 1,406.22 um = 1,673,402 um2; 52.1% with the macros | rel-13, 3613668 |
+| die area and aspect | 7,600,000 to 8,220,000 um2; 2.8 to 3.2 | 4,890 x 1,620 um = 7,921,800 um2; 3.02 | rel-13, ee2c8b8 |
+| throughput, `bench_ascan_cycles` | at most 1,100 cycles | 1,100 | rel-13, ee2c8b8 |
+| memory BIST, `bench_mbist_cycles`, all 20 macros in parallel | at most 50,000 cycles | 36,034 at RTL and on the final top netlist | rel-13, ee2c8b8 |
+| egress latency, readout to first east beat | at most 6 cycles | 5 at every partition, at RTL and on the final netlists | rel-13, ee2c8b8 |
+| testbench runs | all pass, under 40 s together | 11 of 11 at both levels; gate level 22 of 22 at each level | rel-13, ee2c8b8 |
+| line and branch coverage | 90%, 90% | partition 100% (376 of 376), 100% (142 of 142); top 98.8% (859 of 869), 94.3% (333 of 353) | rel-13, ee2c8b8 |
+| mutants, `saft_top` | 85% of 30, 70% of 20 | 86.7% (26 of 30), 85% (17 of 20) | rel-13, ee2c8b8 |
+| mutants, `saft_focus` | 85% of 30, 70% of 20 | 90% (27 of 30), 90% (18 of 20) | rel-13, ee2c8b8 |
+| cells | partition ceiling 30,000, top 22,000, all about 71,000 (estimate) | placed: partition 12,600, top 12,531, all levels 62,931 (4 x 12,600 + 12,531); synthesized 7,526, 7,619 and 35,774. All levels stay under the estimate because the design has fewer registers than planned and no logic is added to reach a size (doc/plan.rst, Size) | rel-13, ee2c8b8 |
+| setup and hold, partition | not negative | setup +0.336 ns (slow), hold +0.032 ns, in every mode | rel-13, ee2c8b8 |
+| setup and hold, top | not negative | setup +0.784 ns (slow, func and bist), hold +0.035 ns (fast, shift); shift setup +2.814 ns | rel-13, ee2c8b8 |
+| slew, capacitance, fanout | Liberty and SDC limits | none over at either level | rel-13, ee2c8b8 |
+| clock slew, port skew | 150 ps; 0.5 ns (`tck` 1.5 ns) | partition 142.8 ps, 0.251 ns; top 74.8 ps, 0.352 ns (`tck` 0.422 ns in shift) | rel-13, ee2c8b8 |
+| partition clock tree | SRAMs about 0.4 ns ahead of the register mean | register mean 1.613 ns, skew 0.836 ns, SRAMs 0.387 to 0.436 ns ahead (slow) | rel-13, ee2c8b8 (`make focus-final-timing` in the run) |
+| top clock tree, partitions' latency allowed for | partitions' registers within 0.1 ns of the top's register mean (slow) | 0.013 to 0.068 ns behind the top's register mean of 3.368 ns on the final database (`make top-final-timing`) | rel-13, ee2c8b8 |
+| core reset distribution | ramp at each partition's `rst_n` within its views' 0.5 ns; no slew miss | placed: 71 cells (63 sg13g2_buf_1), worst slew 0.991 ns on the distribution, 0.281 ns at `u_focus1/rst_n`, the same after the tree; final (flow extraction, slow): 0.955 ns and 0.291 ns; 0 slew misses; no ECO after routing | rel-13, ee2c8b8 (`flow/saft_top/reset_report.tcl`) |
+| global and detailed route | no overflow, no marker | 0 overflow and 0 markers at both levels | rel-13, ee2c8b8 |
+| antenna | no violation | sign-off: 0 nets at both levels | rel-13, ee2c8b8 |
+| antenna, strict deck (a diode counts only at the layers that reach it) | no marker (limit 200) | PASS: 0 markers in the partition (4 min 24 s) and 0 in the whole chip | antenna-strict-3 on rel-13's filled GDS, 3613668 |
+| DRC of the filled GDS | no marker | partition clean (590 rules with density); top clean (590 rules with density, the partitions as signed-off black boxes) | rel-13, ee2c8b8 |
+| DRC with the PDK's extra rules (`signoff run ... --only drc`, the top with `-D decks=extra_rules`) | no marker | release 1.0's layouts: partition clean (862 rules with density); top clean (862 rules with density). Not run on release 1.1's | drc-extra-1, 3285fbe on rel-8's GDS |
+| DRC of the whole chip, partitions flattened in | no marker | release 1.0's layouts: 1,024 `metal1_pin_Offgrid` markers inside the kit's single-port SRAM cell, no other marker. Not run on release 1.1's | drc-flat-2 on rel-8's GDS, 4ef4c04 |
+| LVS | pass | partition 66,873 instances compared; top 56,099 instances compared, the partition as a signed-off black box | rel-13, ee2c8b8 |
+| IR drop per level | at most 0.8% | partition VDD 0.180%, VSS 0.258%; top VDD 0.197%, VSS 0.194% (six TopMetal2 taps a rail) | rel-13, ee2c8b8 |
+| whole-chip IR drop at 1.25 times the window's power | under 2% per rail | VDD 0.472%, VSS 0.564% (`scripts/ir_total.py`, percent of 1.20 V) | rel-13 record run, 3613668 |
+| power in the workload window | none stated | partition 27.29 mW; top 126.2 mW with the partitions | rel-13, ee2c8b8 |
+| decap, filler, spares, boundary diodes | decap in free rows, spares 1% within 250 um, a diode within 50 um of every partition input | partition: 0 empty sites, spares 1.60% within 228 um, 119 of 119 input diodes within 2.8 um; top: 0 empty sites, spares 1.06% within 229 um, 476 of 476 partition inputs within 23.7 um; 298 of 299 gates fed by partitions, the last (`hold7306`) at 50.74 um | rel-13 record run, 3613668 |
+| flat timing across the hierarchy | no miss, parasitics on every driver | met in every mode at both corners on sign-off's netlists and extraction, every driver annotated; worst setup +0.340 ns (func and bist, slow), worst hold +0.031 ns (fast) | rel-13 record run, 3613668 |
+| scan chains, reset | 8 chains intact; no control output unknown | 8 chains intact (2,755 tck cycles); 23 of 23 control signals known after reset | rel-13 record run, 3613668 |
+| CI | passes on a clean checkout, near 20 min | passes in 6 min 10 s with an empty HOME | ci-21, ee2c8b8 |
 
 The runs are listed in [runs/README.rst](runs/README.rst). Hand-off views come from `make
 top-abstract handoff`, described in [doc/integration.rst](doc/integration.rst).
@@ -120,25 +132,29 @@ It builds the partition through every stage to the filled GDS, then runs the par
 run` beside the top's flow, then the top's, both in all three modes, and then the project's own
 checks on the final netlists and layouts (`make final-checks`, with the whole-chip IR drop of
 `scripts/ir_total.py`). `SIGNOFF_ARGS=--release` applies the release bars, and
-`SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv. These runs are recorded in
+`SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv. Sign-off takes the two only in
+separate runs, so a release is a run with `--record`, a commit of runs/signoff.csv, and a run
+with `--release` from that commit; in the same build folder the second run rebuilds nothing and
+only signs off. These runs are recorded in
 [runs/make_signoff_rel1.rst](runs/make_signoff_rel1.rst),
 [runs/make_signoff_rel4.rst](runs/make_signoff_rel4.rst),
 [runs/make_signoff_rel5.rst](runs/make_signoff_rel5.rst),
 [runs/make_signoff_rel6.rst](runs/make_signoff_rel6.rst),
-[runs/make_signoff_rel8.rst](runs/make_signoff_rel8.rst) and
-[runs/make_signoff_rel9.rst](runs/make_signoff_rel9.rst). On the machine of rel-8 and rel-9 the
-command takes 1 h 15 min to 1 h 30 min with these settings.
+[runs/make_signoff_rel8.rst](runs/make_signoff_rel8.rst),
+[runs/make_signoff_rel9.rst](runs/make_signoff_rel9.rst) and
+[runs/make_signoff_rel13.rst](runs/make_signoff_rel13.rst). On this machine the command takes
+1 h 15 min to 1 h 40 min with these settings from an empty folder.
 
 | target | what it builds |
 |---|---|
 | `make focus-synth`, `focus-floorplan`, `focus-place` | the partition's ORFS stages in build/saft_focus |
-| `make focus-cts`, `focus-route`, `focus-final` | its clock tree, routing (with the antenna ECO and the timing ECO on the routed database's own extraction, `flow/scripts/eco_timing.tcl`) and finishing, to the filled GDS `saft_focus_fill.gds` |
+| `make focus-cts`, `focus-route`, `focus-final` | its clock tree, routing (with the antenna ECO, the timing ECO on the routed database's own extraction, `flow/scripts/eco_timing.tcl`, and the diodes for the strict antenna ratio, `flow/scripts/strict_antennas.py` and `route_strict_antennas.tcl`) and finishing, to the filled GDS `saft_focus_fill.gds` |
 | `make focus-timing`, `focus-cts-timing`, `focus-final-timing` | timing of every mode, placed, after the tree and on the final database with its extracted parasitics, with the tree's arrivals |
 | `make focus-abstract` | the partition's LEF and Liberty (slow, typ, fast, one session each) from the final database, or from placement with `FOCUS_VIEWS_FROM=placed` |
 | `make focus-congestion` | a global route of the placed partition, to read congestion |
 | `make top-abstract` | the top's LEF and Liberty, one corner a session, from its final database |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC with a manifest in build/handoff, from the final databases and the sign-off runs (`flow/handoff.mk`) |
-| `make top-synth` to `top-final`, `top-cts-timing`, `top-final-timing` | the same stages and reports for the top, with the four partitions, and between routing and finishing the reset ECO (`flow/saft_top/eco_reset.tcl`) |
+| `make top-synth` to `top-final`, `top-timing`, `top-cts-timing`, `top-final-timing` | the same stages and reports for the top, with the four partitions; the timing reports include the core reset's distribution (`flow/saft_top/reset_report.tcl`) |
 | `make focus-image`, `top-image`, `focus-final-image`, `top-final-image` | the pictures in runs/ |
 | `make top-early`, `top-early-synth` | sign-off's early checks on the top |
 | `make scan-shift` | a pattern shifted through all eight scan chains of the netlists in Icarus, with each chain's length |
@@ -151,7 +167,10 @@ command takes 1 h 15 min to 1 h 30 min with these settings.
 | `make signoff` | everything above to the GDS, then `signoff run` at both levels and `final-checks` |
 | `make ci` | the continuous integration checks |
 
-A stage reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
+A stage reruns when its hash changes: the content of its input files, its sections of the level's
+config.mk, the text of its recipe, the make variables given on the command line and the hash of
+the stage before ([runs/stage_hashes.rst](runs/stage_hashes.rst)). `build/` may be a link to a
+cache folder.
 `python3 model/gen_cases.py` regenerates the vectors in tests/cases.
 
 ## Layout of the repository
