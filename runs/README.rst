@@ -853,7 +853,7 @@ was then committed as that commit with the same flow inputs.
      - +0.032, +0.035
      - 0
      - 0 markers
-     - release 1.1: SIGNOFF PASS at both levels with lock and record compared; own checks as the record run's (not finished when recorded); make_signoff_rel13.rst
+     - release 1.1: SIGNOFF PASS at both levels with lock and record compared; final-checks FAIL on the same one item as the record run; 45 min 24 s; make_signoff_rel13.rst
    * - ci-21
      - ee2c8b8
      - both

@@ -55,9 +55,10 @@ and the own checks ran.
    SIGNOFF PASS saft_focus: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS saft_top: 32 passed; not applicable: frozen, rebuilt
 
-``lock`` and ``record`` passed at both levels (19 and 21 figures within 2% of the record). The
-own checks of ``make final-checks`` were still running in this run when the release was written
-down; on the same layouts in the record run they passed but for the one item above.
+``lock`` and ``record`` passed at both levels (19 and 21 figures within 2% of the record). The run
+took 45 min 24 s and exited with status 2: ``make final-checks`` gave the record run's results line
+for line, all passing but the top layout check's one item above (scan_shift, xcheck, flat timing
+6 of 6, check_floorplan, the partition's check_layout and ir_total PASS).
 
 This is not a build from a clean checkout of the release commit: the layouts are those that the
 clean checkout of 3613668 built, with the same flow inputs (the stage hashes, which cover the

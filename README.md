@@ -69,7 +69,7 @@ over the strict antenna limit and the top's reset tree sized by an ECO after rou
 |---|---|---|---|
 | sign-off verdict, `saft_focus` | SIGNOFF PASS at a release | SIGNOFF PASS, 30 checks, `lock` and `record` compared | rel-13, ee2c8b8 |
 | sign-off verdict, `saft_top` | SIGNOFF PASS at a release | SIGNOFF PASS, 32 checks, `lock` and `record` compared | rel-13, ee2c8b8 |
-| project's own checks (`make final-checks`) | all pass | FAIL: the top's layout check, one gate fed by a partition (`hold7306/A`, added by the ECO) has its nearest diode 50.74 um away (limit 50); scan-shift, xcheck, flat timing (6 of 6), check_floorplan, the partition's check_layout and whole-chip IR pass | rel-13 record run, 3613668 (the same layouts as the release) |
+| project's own checks (`make final-checks`) | all pass | FAIL: the top's layout check, one gate fed by a partition (`hold7306/A`, added by the ECO) has its nearest diode 50.74 um away (limit 50); scan-shift, xcheck, flat timing (6 of 6), check_floorplan, the partition's check_layout and whole-chip IR pass | rel-13 record and release runs, 3613668 and ee2c8b8 |
 | partition core and starting utilization | 1,611,000 to 1,741,000 um2, 52% +/- 2 with the macros | 1,190 x 1,406.22 um = 1,673,402 um2; 52.1% with the macros | rel-13, 3613668 |
 | die area and aspect | 7,600,000 to 8,220,000 um2; 2.8 to 3.2 | 4,890 x 1,620 um = 7,921,800 um2; 3.02 | rel-13, ee2c8b8 |
 | throughput, `bench_ascan_cycles` | at most 1,100 cycles | 1,100 | rel-13, ee2c8b8 |
