@@ -46,3 +46,10 @@ proc ::route_changes {before extra} {
   }
   return [list $markers $antennas]
 }
+
+# decap and filler back into every free site after an ECO, and the supplies joined
+proc ::refill_rows {} {
+  filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+}

@@ -152,9 +152,7 @@ detailed_placement
 
 lassign [::route_changes $before [::reconnect_diode_spots $block]] markers antennas
 
-filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
+::refill_rows
 if {$::env(BLOCK_TOP_METAL1)} {
   unblock_top_metal1
 }

@@ -2,6 +2,7 @@
 # Decap and filler make way for the diodes and return to every free site after the reroute.
 read_db $::env(DB)
 source [file join [file dirname [info script]] fastroute.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 if {$::env(BLOCK_TOP_METAL1)} {
   block_top_metal1
 }
@@ -17,9 +18,7 @@ if {$found} {
     set found [check_antennas]
     incr rounds
   }
-  filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement
+  ::refill_rows
 }
 
 if {$::env(BLOCK_TOP_METAL1)} {

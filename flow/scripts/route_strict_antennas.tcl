@@ -81,9 +81,7 @@ foreach iterm $gates diode $diodes {
 utl::info FLW 976 [format "farthest diode %.2f um from its gate's cell" $farthest]
 
 lassign [::route_changes $before {}] markers antennas
-filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
+::refill_rows
 if {$::env(BLOCK_TOP_METAL1)} {
   unblock_top_metal1
 }

@@ -56,6 +56,11 @@ own key). Every other own check passes: scan
   150 ps, and its register skew from 0.509 to 0.836 ns; the top's `clk` port skew from 0.253 to
   0.352 ns (limit 0.5). The partition's change appeared with its rebuild in rel-10, and its cause
   was not found ([runs/make_signoff_rel13.rst](runs/make_signoff_rel13.rst));
+- after the release, the refill of decap and filler after an ECO became one procedure in
+  `flow/scripts/eco_route.tcl`, used by the antenna ECO, the timing ECO and the strict antenna
+  stage. It changes the routing stage's hash, so main's next build reroutes both levels; it was
+  run on copies of rel-11's and rel-13's routed tops (the strict antenna stage and the antenna
+  ECO, both as before), not through `make signoff`;
 - scan capture patterns and fault coverage;
 - dynamic IR drop.
 
