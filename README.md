@@ -105,7 +105,7 @@ over the strict antenna limit and the top's reset tree sized by an ECO after rou
 | decap, filler, spares, boundary diodes | decap in free rows, spares 1% within 250 um, a diode within 50 um of every partition input | partition: 0 empty sites, spares 1.60% within 228 um, 119 of 119 input diodes within 2.8 um; top: 0 empty sites, spares 1.06% within 229 um, 476 of 476 partition inputs within 23.7 um; 298 of 299 gates fed by partitions, the last (`hold7306`) at 50.74 um | rel-13 record run, 3613668 |
 | flat timing across the hierarchy | no miss, parasitics on every driver | met in every mode at both corners on sign-off's netlists and extraction, every driver annotated; worst setup +0.340 ns (func and bist, slow), worst hold +0.031 ns (fast) | rel-13 record run, 3613668 |
 | scan chains, reset | 8 chains intact; no control output unknown | 8 chains intact (2,755 tck cycles); 23 of 23 control signals known after reset | rel-13 record run, 3613668 |
-| CI | passes on a clean checkout, near 20 min | passes in 6 min 10 s with an empty HOME | ci-21, ee2c8b8 |
+| CI | passes on a clean checkout, near 20 min | passes in 6 min 10 s with an empty HOME on the release; 6 min 18 s on 4038c67 | ci-21, ee2c8b8; ci-22, 4038c67 |
 
 The runs are listed in [runs/README.rst](runs/README.rst). Hand-off views come from `make
 top-abstract handoff`, described in [doc/integration.rst](doc/integration.rst).
