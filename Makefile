@@ -69,7 +69,7 @@ saft_focus_synth_files = $(saft_focus_rtl) constraints/saft_focus.func.sdc \
   flow/scripts/synth_keep_gates.tcl flow/scripts/synth_report.tcl
 saft_focus_floorplan_files = flow/scripts/fastroute.tcl flow/scripts/tracks.tcl flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl \
   flow/scripts/pin_place.tcl flow/scripts/rows.tcl flow/scripts/pdn.tcl flow/scripts/pdn_pins.tcl flow/scripts/diode_spots.tcl
-saft_focus_place_files = flow/scripts/band_regions.tcl flow/scripts/place_restore.tcl flow/scripts/scan_stitch.tcl flow/scripts/band_adopt.tcl \
+saft_focus_place_files = flow/scripts/band_regions.tcl flow/scripts/place_restore.tcl flow/scripts/scan_stitch.tcl flow/scripts/band_adopt.tcl flow/scripts/buffer_pull.tcl \
   flow/scripts/place_supplies.tcl flow/scripts/spares.tcl flow/scripts/set_rc.tcl
 $(eval $(call orfs_level,saft_focus,focus))
 
@@ -202,7 +202,7 @@ for mode in shift bist func; do \
   $(eco_environment) $(2) MODE=$$mode SDC=constraints/$(3).$$mode.sdc STEP=repair DB=$@ DB_OUT=$@.eco \
     SPEF=$(1)/eco_routed.spef $(openroad_run) flow/scripts/eco_timing.tcl > $(1)/eco_timing_$$mode.log 2>&1 || \
     { grep -E "FLW|Error" $(1)/eco_timing_$$mode.log; rm -f $@ $@.eco; exit 1; }; \
-  grep -E "FLW-098[0-2]" $(1)/eco_timing_$$mode.log; \
+  grep -E "FLW-098[0-2]|FLW-099[02]" $(1)/eco_timing_$$mode.log; \
   if [ -f $@.eco ]; then mv $@.eco $@; fi; \
 done
 $(eco_environment) STEP=extract DB=$@ SPEF=$(1)/eco_repaired.spef $(openroad_run) flow/scripts/eco_timing.tcl \
@@ -244,7 +244,7 @@ $(saft_focus_orfs) do-route
 DB=$@ BLOCK_TOP_METAL1=1 $(openroad_run) flow/scripts/route_antenna_eco.tcl > $(focus_reports)/route_antenna_eco.log 2>&1 || \
   { grep -E "FLW|Error" $(focus_reports)/route_antenna_eco.log; rm -f $@; exit 1; }
 grep FLW-0961 $(focus_reports)/route_antenna_eco.log
-$(call eco_stage,$(focus_reports),BLOCK_TOP_METAL1=1 SLOW_LIBS="$(check_libs_slow)" \
+$(call eco_stage,$(focus_reports),BLOCK_TOP_METAL1=1 PARTITION_DIODES=0 SLOW_LIBS="$(check_libs_slow)" \
   FAST_LIBS="$(check_libs_fast)" ROUTE_SCRIPTS="flow/scripts/fastroute.tcl flow/scripts/column_foot.tcl",saft_focus)
 $(call strict_antenna_stage,$(focus_reports),BLOCK_TOP_METAL1=1 \
   ROUTE_SCRIPTS="flow/scripts/fastroute.tcl flow/scripts/column_foot.tcl")
@@ -285,7 +285,7 @@ saft_top_synth_files = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/saft_
   flow/scripts/synth_keep_gates.tcl flow/scripts/synth_report.tcl
 saft_top_floorplan_files = $(addprefix flow/saft_top/,floorplan.tcl macros.tcl pdn.tcl post_pdn.tcl scan_replace.tcl \
   fastroute.tcl) flow/scripts/tracks.tcl flow/scripts/diode_spots.tcl
-saft_top_place_files = $(addprefix flow/saft_top/,place.tcl place_release.tcl buffer_pull.tcl scan_stitch.tcl supplies.tcl) flow/scripts/spares.tcl flow/scripts/set_rc.tcl
+saft_top_place_files = $(addprefix flow/saft_top/,place.tcl place_release.tcl scan_stitch.tcl supplies.tcl) flow/scripts/buffer_pull.tcl flow/scripts/spares.tcl flow/scripts/set_rc.tcl
 $(eval $(call orfs_level,saft_top,top))
 $(saft_top_views) &: $(focus_view_db)
 	$(MAKE) focus-abstract
@@ -324,7 +324,7 @@ $(saft_top_orfs) do-route
 DB=$@ BLOCK_TOP_METAL1=0 $(openroad_run) flow/scripts/route_antenna_eco.tcl > $(top_reports)/route_antenna_eco.log 2>&1 || \
   { grep -E "FLW|Error" $(top_reports)/route_antenna_eco.log; rm -f $@; exit 1; }
 grep FLW-0961 $(top_reports)/route_antenna_eco.log
-$(call eco_stage,$(top_reports),BLOCK_TOP_METAL1=0 SLOW_LIBS="$(top_slow_libs)" \
+$(call eco_stage,$(top_reports),BLOCK_TOP_METAL1=0 PARTITION_DIODES=1 SLOW_LIBS="$(top_slow_libs)" \
   FAST_LIBS="$(top_fast_libs)" ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl,saft_top)
 $(call strict_antenna_stage,$(top_reports),BLOCK_TOP_METAL1=0 ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl)
 endef

@@ -8,4 +8,5 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-source [file join [file dirname [info script]] buffer_pull.tcl]
+source [file join [file dirname [info script]] .. scripts buffer_pull.tcl]
+::pull_all_buffers [ord::get_db_block]

@@ -104,6 +104,28 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 941 "$ports port buffers at their pins, $moved repair buffers moved to the column"
 
+# Buffers far outside the box of their pins move onto it, as at the top (buffer_pull.tcl). A pin's
+# zone is the band or column that holds it, or the nearest one for a pin on an SRAM's edge.
+set ::band_boxes [lmap entry $boxes {
+  lassign $entry group x0 y0 x1 y1
+  list [expr {$group eq $column ? "column" : [$group getName]}] $x0 $y0 $x1 $y1
+}]
+proc ::band_zone {x y} {
+  set nearest ""
+  set nearest_distance 0
+  foreach entry $::band_boxes {
+    lassign $entry name x0 y0 x1 y1
+    set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $name
+      set nearest_distance $distance
+    }
+  }
+  return $nearest
+}
+source [file join [file dirname [info script]] buffer_pull.tcl]
+::pull_all_buffers $block ::band_zone [$column_box xMin]
+
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }

@@ -61,6 +61,20 @@ proc clock_zone {x y} {
   return "band$gap"
 }
 
+# The tree builder's repeaters on long branch nets (-repair_clock_nets, named wire*) drive tree
+# nets too, and are treated as branch buffers below.
+proc tree_driver {inst} {
+  set name [$inst getName]
+  if {[string match clkbuf_* $name]} {
+    return 1
+  }
+  if {![string match wire* $name] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst findITerm X]
+  return [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
+}
+
 set moved 0
 set ::moved_drivers {}
 set moved_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -82,7 +96,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     set zones [lsort -unique $zones]
     if {$driver eq "" || "column" in $zones || [llength $zones] < 2} continue
-    if {![string match clkbuf_* [$driver getName]]} continue
+    if {![tree_driver $driver]} continue
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     $driver setLocation [expr {$::column_x + [ord::microns_to_dbu 2.0]}] $y
     # The net now crosses a band from the column, and at the tree's own size it left 243 ps of
@@ -103,6 +117,20 @@ proc tree_root {name} {
   }
   return $root
 }
+# the tree of a branch buffer or repeater, from the nearest clkbuf_* at or above it
+proc driver_root {inst} {
+  for {set step 0} {$step < 8} {incr step} {
+    if {[string match clkbuf_* [$inst getName]]} {
+      return [tree_root [$inst getName]]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set source [[$input getNet] getFirstOutput]
+    if {$source eq "NULL"} break
+    set inst [$source getInst]
+  }
+  return ""
+}
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -116,18 +144,22 @@ set reach [ord::microns_to_dbu 200]
 set stranded {}
 set branch_drivers {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
+  if {[tree_driver $inst] && ![string match clkbuf_leaf_* [$inst getName]]} {
     lappend branch_drivers $inst
   }
 }
 foreach driver $branch_drivers {
-  set root [tree_root [$driver getName]]
+  set root [driver_root $driver]
   set net [[$driver findITerm X] getNet]
   lassign [center [$driver getBBox]] driver_x driver_y
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     if {[string match clk* [$inst getName]]} continue
+    # Only registers and clock gates move. A repeater that the tree builder put on a long branch
+    # net (wire*) carries leaves below it: hung on a leaf net, it added a buffer and a 1,090 um net
+    # ahead of five leaves.
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
     lassign [center [$inst getBBox]] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) < $reach} continue
     set zone [clock_zone $x $y]

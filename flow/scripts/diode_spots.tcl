@@ -212,3 +212,99 @@ proc ::sram_diode_pins {block} {
   }
   return $pins
 }
+
+# Gates fed by a partition, as the inputs of the level's own cells on nets that a partition drives.
+# The partition's abstract has no antenna figures, so each needs a diode beside it.
+proc ::partition_fed_gates {block} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        lappend gates $load
+      }
+    }
+  }
+  return $gates
+}
+
+# a diode on net beside a gate's cell (box), at the cell's lower right corner; legalised later
+proc ::gate_diode {block net box name} {
+  set master [::diode_master]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {[$box xMax] - [$master getWidth] / 2}] [$box yMin]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  return $inst
+}
+
+# After an ECO on a routed top: each gate fed by a partition that has no diode on its net within
+# reach (the ECO's new buffers) gets one, placed as before routing and legalised with every other
+# cell held. Decap and filler must be out of the rows. Returns the number of diodes added.
+proc ::eco_partition_diodes {block} {
+  set master [::diode_master]
+  # a micron short of the reach, so that a diode found here is within it at sign-off too
+  set reach [$block micronsToDbu [expr {$::diode_reach_um - 1.0}]]
+  set needs {}
+  foreach gate [::partition_fed_gates $block] {
+    set inst [$gate getInst]
+    if {[$inst getMaster] eq $master} continue
+    set pin [$gate getBBox]
+    set pin_box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    set near 0
+    foreach other [[$gate getNet] getITerms] {
+      if {[[$other getInst] getMaster] ne $master} continue
+      set box [[$other getInst] getBBox]
+      if {[::box_gap $pin_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] <= $reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend needs $gate
+    }
+  }
+  if {![llength $needs]} {
+    utl::info FLW 990 "every gate fed by a partition has a diode within reach"
+    return 0
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    lappend held [list $inst [$inst getPlacementStatus]]
+    if {[$inst isPlaced]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  set count 0
+  while {[$block findInst "eco_diode_$count"] ne "NULL"} {
+    incr count
+  }
+  set diodes {}
+  foreach gate $needs {
+    lappend diodes [::gate_diode $block [$gate getNet] [[$gate getInst] getBBox] "eco_diode_$count"]
+    incr count
+  }
+  detailed_placement
+  foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  set farthest 0
+  foreach gate $needs diode $diodes {
+    set pin [$gate getBBox]
+    set box [$diode getBBox]
+    set gap [::box_gap [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    set farthest [expr {max($farthest, $gap)}]
+    utl::info FLW 991 "diode [$diode getName] for gate [[$gate getInst] getName]/[[$gate getMTerm] getName]"
+  }
+  utl::info FLW 992 [format "%d diodes added beside gates fed by a partition, the farthest %.2f um from its pin" \
+    [llength $diodes] [$block dbuToMicrons $farthest]]
+  if {$farthest > [$block micronsToDbu $::diode_reach_um]} {
+    utl::error FLW 993 "a diode landed beyond the reach of $::diode_reach_um um"
+  }
+  return [llength $diodes]
+}

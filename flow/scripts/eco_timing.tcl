@@ -149,6 +149,10 @@ if {$setup < 0} {
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+# at the top, a diode beside each new gate on a net that a partition drives
+if {$::env(PARTITION_DIODES)} {
+  ::eco_partition_diodes $block
+}
 
 lassign [::route_changes $before [::reconnect_diode_spots $block]] markers antennas
 

@@ -5,12 +5,18 @@
 # Timing-driven global placement left 116 of them more than 20 um out at the top, the farthest
 # 425 um from its driver and 540 um from its load, which cost the worst path 0.56 ns.
 # Clock buffers are left to the tree. Three passes let a buffer follow one that moved before it.
+#
+# A level may give a zone procedure, which names the zone of a point. The partition's zones are its
+# bands and its column: a net that joins two bands can only turn in the column, since no vertical
+# track crosses an SRAM, so the box of such a buffer reaches east to the column's edge.
 
 proc ::pin_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc ::pull_buffers {block limit_um} {
+# zone: a procedure of x and y that returns a zone name, with "column" for the column, or ""
+# column_x: the column's west edge
+proc ::pull_buffers {block limit_um {zone ""} {column_x 0}} {
   set limit [$block micronsToDbu $limit_um]
   set core [$block getCoreArea]
   set moved 0
@@ -45,6 +51,15 @@ proc ::pull_buffers {block limit_um} {
     set x1 [tcl::mathfunc::max {*}$xs]
     set y0 [tcl::mathfunc::min {*}$ys]
     set y1 [tcl::mathfunc::max {*}$ys]
+    if {$zone ne ""} {
+      set bands [lsort -unique [lmap x $xs y $ys {
+        set name [$zone $x $y]
+        expr {$name in {"" column} ? [continue] : $name}
+      }]]
+      if {[llength $bands] > 1} {
+        set x1 [expr {max($x1, $column_x)}]
+      }
+    }
     set gap [expr {max(0, $x0 - $cx, $cx - $x1) + max(0, $y0 - $cy, $cy - $y1)}]
     if {$gap <= $limit} continue
     set master [$inst getMaster]
@@ -59,10 +74,11 @@ proc ::pull_buffers {block limit_um} {
   return [list $moved [$block dbuToMicrons $farthest]]
 }
 
-set block [ord::get_db_block]
-for {set pass 1} {$pass <= 3} {incr pass} {
-  lassign [::pull_buffers $block 10.0] moved farthest
-  utl::info FLW 945 [format "pass %d: %d buffers moved onto their pins' box, the farthest %.1f um outside its pins' box" \
-    $pass $moved $farthest]
-  if {!$moved} break
+proc ::pull_all_buffers {block {zone ""} {column_x 0}} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    lassign [::pull_buffers $block 10.0 $zone $column_x] moved farthest
+    utl::info FLW 945 [format "pass %d: %d buffers moved onto their pins' box, the farthest %.1f um outside its pins' box" \
+      $pass $moved $farthest]
+    if {!$moved} break
+  }
 }
