@@ -95,7 +95,9 @@ while {$crowded} {
 utl::info FLW 971 "$cloned tree buffers cloned for fanout"
 
 # Registers hung on a buffer over 200 um away (one at 1.06 mm saw 239 ps of clock slew) get a
-# buffer of their own beside them.
+# buffer of their own beside them. The tree builder's repeaters on long nets (wire*, from
+# -repair_clock_nets) count as tree buffers: a lockup latch left on one, 1,000 um away, had
+# 183 ps of clock slew at sign-off.
 set reach [$block micronsToDbu 200.0]
 set cluster_span [$block micronsToDbu 100.0]
 set leaf_master [$db findMaster sg13g2_buf_8]
@@ -103,7 +105,10 @@ set added 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+  if {$driver eq "NULL"} continue
+  set driver_name [[$driver getInst] getName]
+  if {![string match clkbuf* $driver_name] && !([string match wire* $driver_name] && \
+      [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]])} continue
   lassign [[$driver getInst] getLocation] driver_x driver_y
   set far {}
   foreach iterm [$net getITerms] {
