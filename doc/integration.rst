@@ -497,10 +497,10 @@ Not checked
 
 - No chip-level placement or hierarchical timing against the top's LEF and Liberty has been tried.
 - Sign-off checks each level's filled GDS with the partitions in the top as black boxes. The
-  PDK's main rules and density on release 1.0's top GDS with the four filled partitions flattened
-  in found only 1,024 ``metal1_pin_Offgrid`` markers inside the PDK's single-port SRAM cell
-  (drc-flat-1, drc-flat-2).
-  The PDK's extra rules ran on each level on its own (drc-extra-1), not on the whole chip.
+  PDK's main rules and density on the top GDS with the four filled partitions flattened in are
+  recorded in runs/drc_flat_1.rst (release 1.0's layouts in drc-flat-1 and drc-flat-2); it was
+  not run on later layouts. The PDK's extra rules ran on each level on its own (drc-extra-1), not
+  on the whole chip.
 - The whole chip's LVS was not run. The top's LVS takes the signed-off partition as a black box.
 - The IR figures are static, at the typical corner, with ideal supplies at the taps. Dynamic drop
   and the drop in the chip grid are not analysed.
@@ -508,12 +508,8 @@ Not checked
 - Timing against the front end and the image DMA rests on the port budgets alone. The skew of
   the chip clock tree against the insertion delay of the block must be checked at the chip level.
 - The PDK's antenna deck and sign-off count a driver's diffusion on every layer. The strict copy
-  of the deck (``make antenna-focus antenna-top``) finds no marker in release 1.1's partition or
-  in its whole chip (antenna-strict-3). A chip that places the partition must still protect its
+  of the deck (``make antenna-focus antenna-top``) is recorded in runs/antenna_strict_2.rst for
+  release 1.1 (antenna-strict-3), and for main's partition (antenna-strict-4). A chip that places the partition must still protect its
   own nets into the partition's inputs and from its outputs: each partition input has a diode
   inside the partition within 2.8 um of the pin, and the flow's strict antenna stage judges only
   the level that it routes.
-- The top's layout check finds one gate fed by a partition, added by the timing ECO, whose
-  nearest diode is 50.74 um away against the project's reach of 50 um (rel-13).
-- The PDK's extra DRC rules and the whole chip's DRC with the partitions flattened in ran on
-  release 1.0's layouts (drc-extra-1, drc-flat-2), not on release 1.1's.

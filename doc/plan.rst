@@ -206,13 +206,27 @@ join, where they lengthen the wire to every one of those pins. On rel-12's top 1
 more than 10 um out, the farthest 453 um; one of them (``place5110``) stood 425 um from its driver
 and 540 um from its load, and after routing the worst setup path through it had +0.088 ns at the
 timing ECO's 1.15 extraction scale, where rel-11 had had +0.649 ns. Before legalization,
-``flow/saft_top/buffer_pull.tcl`` moves each such buffer (not the clock buffers) onto the nearest
+``flow/scripts/buffer_pull.tcl`` moves each such buffer (not the clock buffers) onto the nearest
 point of its pins' box, so that no pin is farther from it than before and no slew or load that the
 repair met grows. On rel-12's resized placement that took the placed worst slack (ideal clocks,
-func, slow) from -0.491 to +0.166 ns with no new slew or capacitance miss. The partition's
-placement has the same effect on a smaller scale (64 buffers more than 20 um out on rel-12's
-routed partition, the farthest 216 um) and does not yet run this step, since its timing is met
-and its layout is signed off.
+func, slow) from -0.491 to +0.166 ns with no new slew or capacitance miss.
+
+The partition runs the same step (``flow/scripts/buffer_pull.tcl``, shared by both levels) in
+``flow/scripts/band_adopt.tcl``, after the repair buffers that stand in a band they do not serve
+have moved into the column. A net that joins two bands can only turn in the column, because no
+vertical track crosses an SRAM, so the box of such a buffer's pins is taken to reach east to the
+column's edge; a buffer in the column between its bands stays there. On the partition of release
+1.1's flow (tree-2 in runs/partition_clock_tree.rst) the placed database had 117 buffers more than
+10 um outside their pins' box and 28 more than 20 um, the farthest ``wire2815`` at 199.8 um: the
+band step had moved it into the column, although its driver (a table SRAM output) and its load
+(a register at (601, 64)) both lie in the south band. With the step (tree-3), one pass moved 7
+buffers, the farthest from 204.9 um out, and the placed database has 114 and 21 buffers out, the
+farthest 29.0 um; the rest are where legalization put them in full rows. The placed worst slack
+(func, slow) went from +0.299 to +0.349 ns. Repairs after placement add buffers that the step
+does not see: on tree-2's final database 64 buffers were more than 20 um out, the farthest
+217.4 um (``wire2815`` again), and on tree-3's 47, the farthest 46.1 um (the port buffer
+``output2003``). The counts come from ``flow/scripts/buffer_report.tcl``, which measures the plain
+box of the pins without the column rule.
 
 Partition
 ~~~~~~~~~
@@ -405,6 +419,19 @@ and neither level any at 180 or more after the second. In release 1.1 (rel-13) t
 diodes in the partition and 26 at the top, and the strict deck found no marker at either level
 (antenna-strict-3).
 
+At the top, the partitions' abstract has no antenna figures either. Each partition input has a
+diode spot reserved beside its pin at the floorplan, and before global routing each gate that a
+partition drives gets a diode beside its cell (``flow/saft_top/route_prepare.tcl``), so that the
+layout check finds a diode on the same net within 50 um of every such gate. A later ECO can add
+gates on those nets: in release 1.1 the timing ECO's hold repair in shift mode put ``hold7306`` on
+a net from a partition, and its nearest diode was 50.74 um away. The timing ECO therefore ends its
+repair at the top with the same placement (``::eco_partition_diodes`` in
+``flow/scripts/diode_spots.tcl``): each gate fed by a partition with no diode on its net within
+49 um gets one beside its cell, legalised with every other cell held, before the changed nets are
+routed again and the rows refilled. On the routed top of 4038c67, which repeats release 1.1's ECO,
+it added one diode, for ``hold7306/A``, 5.80 um from the pin, and the layout check then found
+299 of 299 gates with a diode, the farthest at 45.94 um.
+
 Clock pins are left out, because the clock tree's last buffer stands beside the macro, and so are
 inputs tied to a constant, whose tie cell stands beside the pin. On the netlist of release 1.0
 that leaves 857 inputs on the five macros of a partition (144 on each sample buffer, 176 on each
@@ -463,6 +490,31 @@ Clock gates are ``saft_clock_gate`` instances of sg13g2_slgcp_1, with the test e
 driven by ``scan_en | test_mode``. They gate register groups that share an enable: the slot
 pipeline and the BIST engine in each partition, and the position multiplier and the egress
 stages in the top level. In ``shift`` all gates are open.
+
+Partition clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's tree is the tree builder's, with clusters of at most 8 sinks and buffers every
+100 um, and then ``flow/scripts/cts_repair.tcl`` adapts it to the bands. The SRAM clock pins are
+taken off the clock while the tree is built (``cts_detach_srams.tcl``). After it, a tree net that
+joins two bands and has no end in the column gets its driver moved into the column as an
+sg13g2_buf_16, since only the column has vertical tracks; a register more than 200 um from its
+branch buffer moves to the nearest leaf of its own tree in its zone, or to a new leaf beside it;
+and each SRAM gets one sg13g2_buf_8 hung on the tree net whose arrival comes nearest to the
+register mean less 0.4 ns. The top's tree script (``flow/saft_top/cts_balance.tcl``) gives its
+registers more than 200 um from their clock buffer a buffer beside them in the same way.
+
+The tree builder's repeaters (``wire*``, from ``-repair_clock_nets``) count as branch buffers in
+both steps, and no buffer or inverter is ever moved to a leaf. Before that rule, release 1.1's
+tree had one repeater, on a level-5 net that its placement made long, and the register step took
+it for a register: it hung the repeater with five leaves below it on a leaf net in the south band,
+and their net was routed round the table SRAM. That net set both the clock slew at sign-off
+(142.8 ps at ``u_table.a_dout[21]``, against 61.8 ps in release 1.0) and the latest registers
+(register skew 0.836 ns against 0.509). On the same placement the rule gives 55.0 ps and 0.570 ns,
+with the SRAMs 0.384 to 0.425 ns ahead of the register mean (runs/partition_clock_tree.rst, with
+the reports of each run). The top's script had the same blind spot: in rel-14 it left a lockup
+latch on a repeater's net 1,000 um away (183 ps of clock slew at sign-off), and it too takes the
+repeaters as tree buffers since commit 439dbbe (runs/make_signoff_rel14.rst).
 
 Macro timing
 ~~~~~~~~~~~~

@@ -874,7 +874,96 @@ was then committed as that commit with the same flow inputs.
      - not run
      - not run
      - clean checkout with an empty HOME, passed in 6 min 18 s
-
+   * - tree-1
+     - 137ddcd
+     - saft_focus
+     - release 1.0's partition rebuilt to the final database, clock tree read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - register skew 0.509 ns, clock slew 61.84 ps, as in rel-9; partition_clock_tree.rst
+   * - tree-2
+     - 4038c67
+     - saft_focus
+     - final database, clock tree read
+     - +0.329 (ECO report)
+     - 0
+     - +0.033 (ECO report)
+     - not read
+     - not read
+     - release 1.1's tree: register skew 0.836 ns, clock slew 142.84 ps; cause found; partition_clock_tree.rst
+   * - top-eco-1
+     - c26a674 tree
+     - saft_top
+     - the ECO diode procedure on a copy of 4038c67's routed top, then the layout check
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 markers
+     - one diode for hold7306/A, 5.80 um from its pin; 299 of 299 gates fed by partitions with a diode, farthest 45.94 um; plan.rst, Antenna diodes
+   * - tree-3
+     - c26a674 tree
+     - saft_focus
+     - tree-2's placement with the fixed tree step and the buffer pull, to the final database
+     - +0.359 (ECO report)
+     - 0
+     - +0.038 (ECO report)
+     - not read
+     - not read
+     - register skew 0.570 ns, clock slew 55.02 ps, SRAMs 0.384 to 0.425 ns ahead; partition_clock_tree.rst
+   * - ci-23
+     - c26a674
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed in 12 min 21 s beside the rel-14 run
+   * - rel-14
+     - c26a674
+     - both
+     - make signoff with ``--record`` from an empty folder; stopped in the top's sign-off
+     - partition +0.370
+     - 0
+     - +0.040 (partition)
+     - 0
+     - 0 markers (partition, 862 rules)
+     - partition SIGNOFF PASS, 29 checks; top clocks FAIL, 183 ps at ``scan_lockup_1/GATE_N``; make_signoff_rel14.rst
+   * - antenna-strict-4
+     - c26a674
+     - saft_focus
+     - the strict antenna deck on rel-14's filled partition GDS
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 markers
+     - PASS, 9 min 6 s beside two builds; antenna_strict_2.rst
+   * - rel-15
+     - c26a674, then 439dbbe
+     - both
+     - a second clean build from an empty folder; stopped after the partition, pulled to 439dbbe, stopped in the top's strict antenna stage
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - partition identical to rel-14's (GDS digest, final netlist and DEF); make_signoff_rel14.rst
+   * - rel-14b
+     - 439dbbe
+     - both
+     - rel-14's folder pulled to 439dbbe: the top rebuilt from its clock tree, both sign-offs with ``--record``, final-checks
+     - top +0.510 (ECO report)
+     - 0
+     - not read
+     - not read
+     - not read
+     - partition SIGNOFF PASS, 29 checks, again; the top's tree step added 56 far-register buffers (54 in rel-14); stopped in the top's strict antenna stage; make_signoff_rel14.rst
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are
 saft_focus_place.png and saft_top_place.png, and the pictures of the

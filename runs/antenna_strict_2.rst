@@ -96,3 +96,17 @@ The script was run on three layouts that the deck had judged:
 
 For standard cells its figures lie up to about 1% above the deck's. The stage places diodes at 150
 and fails at 180, so neither the margin nor that difference is close.
+
+antenna-strict-4 on rel-14's partition
+--------------------------------------
+
+``make antenna-focus`` in rel-14's folder (commit c26a674), on its filled partition GDS, with the
+deck, script and cases unchanged. It took 9 min 6 s beside two builds:
+
+.. code-block:: text
+
+   check_antenna: 31 rules, 0 markers, 0 gate polygons over a metal rule, 0 of them over 220
+   check_antenna: PASS
+
+The partition's strict stage had put 31 diodes in that run (29 in release 1.1). ``make
+antenna-top`` was not run on main's layouts, since main's top was not finished.

@@ -24,7 +24,11 @@ SIGNOFF_ARGS=--release` rebuilt no stage (every stage hash was unchanged) and ga
 both levels with `signoff run --release`, `lock` and `record` compared
 ([runs/make_signoff_rel13.rst](runs/make_signoff_rel13.rst)). Sign-off refuses `--release` and
 `--record` in one run ("CI and releases compare figures with the record; write it in a run of
-your own"), so the record and the release are two runs on the same layouts.
+your own"), so the record and the release are two runs on the same layouts. Release 1.1's
+`make final-checks` failed one item: the top's layout check found `hold7306/A`, a gate that the
+timing ECO had added on a net fed by a partition, 50.74 um from its nearest diode against the
+project's reach of 50 um. Its partition clock slew was 142.8 ps, and its whole-chip and
+extra-rule DRC were last run on release 1.0's layouts.
 
 | level | `signoff run --release`, run rel-13 on commit ee2c8b8 |
 |---|---|
@@ -35,32 +39,45 @@ The strict antenna check (`make antenna-focus antenna-top`) passes on rel-13's f
 both levels: 0 markers in the partition and 0 in the whole chip (antenna-strict-3,
 [runs/antenna_strict_2.rst](runs/antenna_strict_2.rst)).
 
+Since release 1.1, main changes the flow at three of its open items. The partition of main
+signs off (rel-14, a clean build of c26a674 from an empty folder: `SIGNOFF PASS saft_focus: 29
+passed`, [runs/make_signoff_rel14.rst](runs/make_signoff_rel14.rst)); the top of main has no
+sign-off yet:
+
+- the partition's clock slew and register skew are back near release 1.0's: 55.0 ps and 0.570
+  ns against 61.8 ps and 0.509 ns (release 1.1: 142.8 ps and 0.836 ns), with the SRAMs 0.384 to
+  0.425 ns ahead of the register mean. The cause was one repeater of the tree builder that
+  `cts_repair.tcl` took for a register and hung, with five leaves below it, on a leaf net routed
+  round the table SRAM ([runs/partition_clock_tree.rst](runs/partition_clock_tree.rst),
+  doc/plan.rst, Clocking);
+- the partition's placement pulls far buffers onto their pins' box as the top's does
+  (`flow/scripts/buffer_pull.tcl`; placed, 28 -> 21 buffers more than 20 um out, the farthest
+  199.8 -> 29.0 um, placed setup +0.299 -> +0.349 ns; doc/plan.rst, Floorplan);
+- the top's timing ECO gives each gate that it adds on a net fed by a partition a diode beside it
+  (doc/plan.rst, Antenna diodes). On a copy of the routed top of 4038c67, which repeats release
+  1.1's ECO, it added the one diode for `hold7306/A`, and the layout check then passed with 299 of
+  299 gates (top-eco-1). In rel-14 no gate needed one.
+
+rel-14's top failed sign-off's clock slew: 183 ps at the lockup latch `scan_lockup_1`, hung on
+another of the tree builder's repeaters 1,000 um away, which the top's own tree script
+(`cts_balance.tcl`) also passed over. Commit 439dbbe fixes that step, and rel-14b rebuilt the top
+from its clock tree in rel-14's folder; it was still in the strict antenna stage's routing when
+this session's runs ended. A second clean build of c26a674 (rel-15) gave a partition identical to
+rel-14's (the same GDS digest, final netlist and DEF).
+
 Open:
 
-- `make final-checks` fails one item of the top's layout check. The timing ECO's hold repair in
-  shift mode put a buffer (`hold7306`) on a net fed by a partition, and that new gate's nearest
-  diode is 50.74 um away against the project's reach of 50 um (298 of 299 such gates have one
-  within it). The strict antenna deck has no marker there. The flow places the diodes for gates
-  fed by partitions before routing and does not revisit them after the ECO; the fix, a diode for
-  each such gate that the ECO adds, is not yet in the flow (signoff/pending, under the project's
-own key). Every other own check passes: scan
-  shift, four-state reset, flat timing (6 of 6), the floorplan check, the partition's layout check
-  and the whole-chip IR drop;
-- the whole chip's DRC with the four filled partitions flattened in, and the PDK's extra rules,
-  were run on release 1.0's layouts (drc-flat-2, drc-extra-1), not on release 1.1's. The whole
-  chip's LVS was not run, because the top's LVS takes the signed-off partition as a black box;
-- the partition's placement does not yet move buffers onto their pins' box as the top's does
-  (64 buffers more than 20 um out on the routed partition, the farthest 216 um; doc/plan.rst,
-  Floorplan); its timing is met;
-- the partition's clock slew rose from 61.8 ps in release 1.0 to 142.8 ps, under the limit of
-  150 ps, and its register skew from 0.509 to 0.836 ns; the top's `clk` port skew from 0.253 to
-  0.352 ns (limit 0.5). The partition's change appeared with its rebuild in rel-10, and its cause
-  was not found ([runs/make_signoff_rel13.rst](runs/make_signoff_rel13.rst));
-- after the release, the refill of decap and filler after an ECO became one procedure in
-  `flow/scripts/eco_route.tcl`, used by the antenna ECO, the timing ECO and the strict antenna
-  stage. It changes the routing stage's hash, so main's next build reroutes both levels; it was
-  run on copies of rel-11's and rel-13's routed tops (the strict antenna stage and the antenna
-  ECO, both as before), not through `make signoff`;
+- a sign-off of main's top (rel-14b's rerun), the record run of main at both levels, and the
+  release run from a clean checkout of its record commit: release 1.2. runs/signoff.csv still
+  holds release 1.1's record;
+- the top's worst setup path in rel-14 was +0.396 ns against release 1.1's +0.784 ns: a
+  sg13g2_xor2_1 drives 96.6 fF in the position unit (make_signoff_rel14.rst); not mended;
+- the whole chip's DRC with the partitions flattened in, the PDK's extra rules at the top and the
+  strict antenna deck at the top ran on release 1.0's or 1.1's layouts, not on main's; on main's
+  partition the extra rules (rel-14's sign-off, 862 rules) and the strict deck (antenna-strict-4)
+  are clean;
+- the whole chip's LVS was not run, because the top's LVS takes the signed-off partition as a
+  black box;
 - scan capture patterns and fault coverage;
 - dynamic IR drop.
 
@@ -69,6 +86,9 @@ SIGNOFF PASS at both levels from a clean checkout, own checks passing, with seve
 over the strict antenna limit and the top's reset tree sized by an ECO after routing.
 
 ![saft_focus, filled GDS](runs/saft_focus_final.png)
+
+The table gives release 1.1's figures. The figures of main's partition that differ from them,
+from rel-14 on commit c26a674 (the partition is the same at 439dbbe), are below it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -106,6 +126,25 @@ over the strict antenna limit and the top's reset tree sized by an ECO after rou
 | flat timing across the hierarchy | no miss, parasitics on every driver | met in every mode at both corners on sign-off's netlists and extraction, every driver annotated; worst setup +0.340 ns (func and bist, slow), worst hold +0.031 ns (fast) | rel-13 record run, 3613668 |
 | scan chains, reset | 8 chains intact; no control output unknown | 8 chains intact (2,755 tck cycles); 23 of 23 control signals known after reset | rel-13 record run, 3613668 |
 | CI | passes on a clean checkout, near 20 min | passes in 6 min 10 s with an empty HOME on the release; 6 min 18 s on 4038c67 | ci-21, ee2c8b8; ci-22, 4038c67 |
+
+Main's partition, rel-14 on c26a674 (`make signoff ... SIGNOFF_ARGS=--record` from an empty
+folder; sign-off's figures unless named):
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| sign-off verdict, `saft_focus` | SIGNOFF PASS | SIGNOFF PASS, 29 checks (a record run: `lock` compared, `record` written) | rel-14, c26a674 |
+| setup and hold, partition | not negative | setup +0.370 ns (slow), hold +0.040 ns (fast), in every mode | rel-14, c26a674 |
+| clock slew, port skew, partition | 150 ps; 0.5 ns | 55.0 ps at `u_sample1.a_dout[27]`; `clk` 0.243 ns (slow) | rel-14, c26a674 |
+| partition clock tree | SRAMs about 0.4 ns ahead of the register mean | register mean 1.582 ns, skew 0.570 ns, SRAMs 0.384 to 0.425 ns ahead (slow, `make focus-final-timing`) | rel-14, c26a674 |
+| placed cells, partition | ceiling 30,000 | 12,581 | rel-14, c26a674 |
+| DRC of the filled GDS, partition | no marker | clean with the PDK's extra rules (862 rules with density) | rel-14, c26a674 |
+| antenna, strict deck, partition | no marker (limit 200) | PASS, 0 markers | antenna-strict-4 on rel-14's GDS, c26a674 |
+| LVS, partition | pass | 66,889 instances compared | rel-14, c26a674 |
+| IR drop, partition | at most 0.8% | VDD 0.190%, VSS 0.255% | rel-14, c26a674 |
+| power, partition | none stated | 27.29 mW | rel-14, c26a674 |
+| buffers outside their pins' box, partition | none stated | placed: 21 more than 20 um, farthest 29.0 um; final: 47, farthest 46.1 um (tree-3, the same flow inputs) | tree-3, c26a674 tree (`flow/scripts/buffer_report.tcl`) |
+| two clean builds agree | same layout | partition filled GDS, final GDS (digest without dates), netlist and DEF equal in rel-14 and rel-15 | rel-14 and rel-15, c26a674 |
+| CI | passes on a clean checkout, near 20 min | passes in 12 min 21 s with an empty HOME, beside rel-14 | ci-23, c26a674 |
 
 The runs are listed in [runs/README.rst](runs/README.rst). Hand-off views come from `make
 top-abstract handoff`, described in [doc/integration.rst](doc/integration.rst).
@@ -177,6 +216,8 @@ config.mk, the text of its recipe, the make variables given on the command line 
 the stage before ([runs/stage_hashes.rst](runs/stage_hashes.rst)). `build/` may be a link to a
 cache folder.
 `python3 model/gen_cases.py` regenerates the vectors in tests/cases.
+`python3 scripts/gds_digest.py FILE...` prints a GDS file's SHA-256 with its dates set to zero, to
+compare the layouts of two builds.
 
 ## Layout of the repository
 
