@@ -964,6 +964,16 @@ was then committed as that commit with the same flow inputs.
      - not read
      - not read
      - partition SIGNOFF PASS, 29 checks, again; the top's tree step added 56 far-register buffers (54 in rel-14); stopped in the top's strict antenna stage; make_signoff_rel14.rst
+   * - ci-24
+     - f3e1102
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed in 10 min 36 s beside rel-14b
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are
 saft_focus_place.png and saft_top_place.png, and the pictures of the
