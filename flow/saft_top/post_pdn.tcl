@@ -9,13 +9,8 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
 source [file join [file dirname [info script]] .. scripts diode_spots.tcl]
 set block [ord::get_db_block]
 set pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
-    set box [$iterm getBBox]
-    lappend pins [list "[$inst getName]/[[$iterm getMTerm] getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+foreach iterm [::partition_signal_pins $block input] {
+  set box [$iterm getBBox]
+  lappend pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 ::reserve_diode_spots $block $pins

@@ -6,13 +6,8 @@ source [file join [file dirname [info script]] fastroute.tcl]
 source [file join [file dirname [info script]] .. scripts diode_spots.tcl]
 set block [ord::get_db_block]
 set nets {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
-    dict set nets "[$inst getName]/[[$iterm getMTerm] getName]" $net
-  }
+foreach iterm [::partition_signal_pins $block input] {
+  dict set nets "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$iterm getNet]
 }
 set ::boundary_diodes [::place_diode_spots $block $nets]
 foreach gate [::partition_fed_gates $block] {

@@ -213,19 +213,31 @@ proc ::sram_diode_pins {block} {
   return $pins
 }
 
-# Gates fed by a partition, as the inputs of the level's own cells on nets that a partition drives.
-# The partition's abstract has no antenna figures, so each needs a diode beside it.
-proc ::partition_fed_gates {block} {
-  set gates {}
+# The signal pins of the partitions (the level's block instances) in one direction, input or
+# output, as their iterms on nets other than the supplies.
+proc ::partition_signal_pins {block direction} {
+  set pins {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-        lappend gates $load
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {$direction eq "input" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+        lappend pins $iterm
       }
+    }
+  }
+  return $pins
+}
+
+# Gates fed by a partition, as the inputs of the level's own cells on nets that a partition drives.
+# The partition's abstract has no antenna figures, so each needs a diode beside it.
+proc ::partition_fed_gates {block} {
+  set gates {}
+  foreach iterm [::partition_signal_pins $block output] {
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+      lappend gates $load
     }
   }
   return $gates
