@@ -62,7 +62,8 @@ rel-14's top failed sign-off's clock slew: 183 ps at the lockup latch `scan_lock
 another of the tree builder's repeaters 1,000 um away, which the top's own tree script
 (`cts_balance.tcl`) also passed over. Commit 439dbbe fixes that step, and rel-14b rebuilt the top
 from its clock tree in rel-14's folder; it was still in the strict antenna stage's routing when
-this session's runs ended. A second clean build of c26a674 (rel-15) gave a partition identical to
+this session's runs ended. The failure stands in signoff/pending until main's top passes
+`clocks`. A second clean build of c26a674 (rel-15) gave a partition identical to
 rel-14's (the same GDS digest, final netlist and DEF).
 
 Open:
