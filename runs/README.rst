@@ -974,6 +974,16 @@ was then committed as that commit with the same flow inputs.
      - not run
      - not run
      - clean checkout with an empty HOME, passed in 10 min 36 s beside rel-14b
+   * - ci-25
+     - 3a8c715
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed in 11 min 50 s
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are
 saft_focus_place.png and saft_top_place.png, and the pictures of the

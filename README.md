@@ -145,7 +145,7 @@ folder; sign-off's figures unless named):
 | power, partition | none stated | 27.29 mW | rel-14, c26a674 |
 | buffers outside their pins' box, partition | none stated | placed: 21 more than 20 um, farthest 29.0 um; final: 47, farthest 46.1 um (tree-3, the same flow inputs) | tree-3, c26a674 tree (`flow/scripts/buffer_report.tcl`) |
 | two clean builds agree | same layout | partition filled GDS, final GDS (digest without dates), netlist and DEF equal in rel-14 and rel-15 | rel-14 and rel-15, c26a674 |
-| CI | passes on a clean checkout, near 20 min | passes in 12 min 21 s with an empty HOME, beside rel-14; 10 min 36 s on f3e1102, beside rel-14b | ci-23, c26a674; ci-24, f3e1102 |
+| CI | passes on a clean checkout, near 20 min | passes in 12 min 21 s with an empty HOME, beside rel-14; 10 min 36 s on f3e1102, beside rel-14b; 11 min 50 s on 3a8c715 | ci-23, c26a674; ci-24, f3e1102; ci-25, 3a8c715 |
 
 The runs are listed in [runs/README.rst](runs/README.rst). Hand-off views come from `make
 top-abstract handoff`, described in [doc/integration.rst](doc/integration.rst).
