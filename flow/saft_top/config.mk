@@ -65,7 +65,7 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
 export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/place.tcl
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/place_pull.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/place_release.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/supplies.tcl
 # Spares are sized for 1.25%, because later repairs add about 12% more instances.
@@ -84,9 +84,12 @@ export TOP_CTS_SDC = $(PROJECT_DIR)/constraints/saft_top.func.sdc
 export FOCUS_CLOCK_REPORT ?= $(PROJECT_DIR)/build/saft_focus/reports/clock_final_slow.txt
 # timing repaired in cts_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Routing adds about 0.4 ns to the worst setup paths, and a hold margin of 0.03 ns left a 6 ps
+# The repair after the tree works only on paths under this margin at its estimates. At 0.3 the
+# placement of rel-14 left weak drivers on long nets at +0.306 ns there, +0.521 ns at the timing
+# ECO's extraction (u_framer.write_data[24] through two sg13g2_buf_2 at 310 and 130 fF); at 0.6,
+# 7 cells sized up gave +0.634 ns at the tree's estimates. A hold margin of 0.03 ns left a 6 ps
 # miss at sign-off.
-export SETUP_SLACK_MARGIN = 0.3
+export SETUP_SLACK_MARGIN = 0.6
 export HOLD_SLACK_MARGIN = 0.06
 
 # routing

@@ -98,7 +98,15 @@ utl::info FLW 971 "$cloned tree buffers cloned for fanout"
 # buffer of their own beside them. The tree builder's repeaters on long nets (wire*, from
 # -repair_clock_nets) count as tree buffers: a lockup latch left on one, 1,000 um away, had
 # 183 ps of clock slew at sign-off.
+#
+# A clock gate counts as a register here, with a reach of 600 um instead of 200. A buffer before a
+# gate delays its whole group, which the tree builder balanced without it: in rel-14 the worst
+# setup path was launched through clkbuf_far_28 (0.143 ns) before u_framer.u_word_gate, 419 um
+# from its leaf buffer, and captured in a group without one. Up to 600 um the wire from an
+# sg13g2_buf_16 keeps a gate's clock ramp well under the 150 ps limit (a register at 1.06 mm had
+# 239 ps, and the ramp grows with the square of the length); beyond it the buffer is needed.
 set reach [$block micronsToDbu 200.0]
+set gate_reach [$block micronsToDbu 600.0]
 set cluster_span [$block micronsToDbu 100.0]
 set leaf_master [$db findMaster sg13g2_buf_8]
 set added 0
@@ -115,7 +123,8 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} continue
     lassign [$inst getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+    set limit [expr {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] ? $gate_reach : $reach}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
       lappend far [list $x $y $iterm]
     }
   }

@@ -9,4 +9,4 @@ foreach region [$block getRegions] {
 }
 
 source [file join [file dirname [info script]] .. scripts buffer_pull.tcl]
-::pull_all_buffers [ord::get_db_block]
+::pull_all_buffers [ord::get_db_block] "" 0 1
