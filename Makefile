@@ -189,22 +189,66 @@ focus-tree-report:
 
 # routing and timing ECO
 # A failed step deletes the routed database, so that make never takes it for a finished one.
+# The ECO repairs hold to 0.1 ns. A pass repairs hold on its own extraction, and its new buffers
+# come out faster once routed and extracted: at 0.06 ns the worst hold fell to +0.001 to +0.010
+# ns at the next pass's extraction at both levels, and the partition's second pass then changed
+# 210 to 271 nets to repair it again, which left nets over OpenROAD's antenna rule. The last pass
+# repairs only where hold is under 0.03 ns (runs/route_passes.rst).
 eco_environment = PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) RC=$(CURDIR)/flow/scripts/set_rc.tcl \
   RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules \
-  ECO_SLOW_CAP_SCALE=1.15 ECO_FAST_CAP_SCALE=0.85 HOLD_MARGIN=0.03
+  ECO_SLOW_CAP_SCALE=1.15 ECO_FAST_CAP_SCALE=0.85 HOLD_MARGIN=0.1 HOLD_FLOOR=0.03
+# ECO passes after the main detailed route (flow/scripts/eco_route.tcl), two at each level. A pass
+# extracts the routed database (at 1.15 and 0.85) and keeps its instance state; lists the gates at
+# a strict antenna ratio of 150 or more on its starting wires, and in the last pass also those from
+# 120 that share a net with one of them (flow/scripts/strict_antennas.py);
+# repairs timing in one session for each mode on that extraction, the functional mode last so that
+# its setup repair is kept, and on the last pass only what fails; gives diodes to the listed gates
+# and to the gates over OpenROAD's own antenna rule (flow/scripts/eco_diodes.tcl); and routes every
+# changed net once (flow/scripts/eco_reroute.tcl).
+# A pass that changes nothing routes nothing. The second pass must leave no routing marker and no
+# antenna net, and then no gate may stand at a strict ratio of 180 or more. Each pass's time is
+# written to route_passes.txt, and its database kept as a copy (.pass1, .pass2) for its reports.
 # $(1) reports, $(2) settings, $(3) level
-# The functional mode is repaired last, so that its setup repair is kept.
-define eco_stage
-rm -f $@.eco
-for mode in shift bist func; do \
-  $(eco_environment) STEP=extract DB=$@ SPEF=$(1)/eco_routed.spef $(openroad_run) flow/scripts/eco_timing.tcl \
-    > $(1)/eco_extract_$$mode.log 2>&1 || { tail -5 $(1)/eco_extract_$$mode.log; rm -f $@; exit 1; }; \
-  $(eco_environment) $(2) MODE=$$mode SDC=constraints/$(3).$$mode.sdc STEP=repair DB=$@ DB_OUT=$@.eco \
-    SPEF=$(1)/eco_routed.spef $(openroad_run) flow/scripts/eco_timing.tcl > $(1)/eco_timing_$$mode.log 2>&1 || \
-    { grep -E "FLW|Error" $(1)/eco_timing_$$mode.log; rm -f $@ $@.eco; exit 1; }; \
-  grep -E "FLW-098[0-2]|FLW-099[02]" $(1)/eco_timing_$$mode.log; \
-  if [ -f $@.eco ]; then mv $@.eco $@; fi; \
+define eco_passes
+rm -f $@.eco $(1)/route_passes.txt
+printf 'main detailed route: %s\n' "$$(grep -h '^Elapsed time' build/$(3)/logs/$(PLATFORM)/$(3)/base/5_2_route.log)" \
+  >> $(1)/route_passes.txt
+for pass in 1 2; do \
+  start=$$(date +%s); \
+  last=$$([ $$pass = 2 ] && echo 1 || echo 0); \
+  $(eco_environment) STEP=extract DB=$@ SPEF=$(1)/eco_pass$$pass.spef STATE=$(1)/eco_state_$$pass.tcl \
+    NOTED=$(1)/eco_noted_$$pass.txt $(openroad_run) flow/scripts/eco_timing.tcl \
+    > $(1)/eco_extract_pass$$pass.log 2>&1 || { tail -5 $(1)/eco_extract_pass$$pass.log; rm -f $@; exit 1; }; \
+  DB=$@ MARGIN=$$([ $$last = 1 ] && echo 120 || echo 150) REPORT=$(1)/strict_antennas_$$pass.txt GATES=$(1)/strict_gates_$$pass.txt \
+    $(openroad_python) flow/scripts/strict_antennas.py > $(1)/strict_antennas_$$pass.log 2>&1 || \
+    { tail -5 $(1)/strict_antennas_$$pass.log; rm -f $@; exit 1; }; \
+  grep FLW-0971 $(1)/strict_antennas_$$pass.log; \
+  for mode in shift bist func; do \
+    $(eco_environment) $(2) MODE=$$mode SDC=constraints/$(3).$$mode.sdc STEP=repair DB=$@ DB_OUT=$@.eco \
+      ECO_SCOPE=$$([ $$last = 1 ] && echo misses || echo all) SPEF=$(1)/eco_pass$$pass.spef \
+      NOTED=$(1)/eco_noted_$$pass.txt $(openroad_run) flow/scripts/eco_timing.tcl \
+      > $(1)/eco_timing_$${mode}_$$pass.log 2>&1 || \
+      { grep -E "FLW|Error" $(1)/eco_timing_$${mode}_$$pass.log; rm -f $@ $@.eco; exit 1; }; \
+    grep -E "FLW-098[0-2]|FLW-099[02]" $(1)/eco_timing_$${mode}_$$pass.log; \
+    if [ -f $@.eco ]; then mv $@.eco $@; fi; \
+  done; \
+  $(eco_environment) $(2) PASS=$$pass DB=$@ GATES=$(1)/strict_gates_$$pass.txt DIODE_RATIO=150 \
+    ANTENNA_REPORT=$(1)/antennas_diodes_$$pass.txt \
+    $(openroad_run) flow/scripts/eco_diodes.tcl > $(1)/eco_diodes_$$pass.log 2>&1 || \
+    { grep -E "FLW|Error" $(1)/eco_diodes_$$pass.log; rm -f $@; exit 1; }; \
+  grep -E "FLW-09(60|74|75|76)" $(1)/eco_diodes_$$pass.log; \
+  $(eco_environment) $(2) PASS=$$pass LAST_PASS=$$last DB=$@ \
+    STATE=$(1)/eco_state_$$pass.tcl NOTED=$(1)/eco_noted_$$pass.txt REPORT=$(1)/route_passes.txt \
+    ANTENNA_REPORT=$(1)/antennas_pass$$pass.txt $(openroad_run) flow/scripts/eco_reroute.tcl \
+    > $(1)/eco_reroute_$$pass.log 2>&1 || { grep -E "FLW|Error" $(1)/eco_reroute_$$pass.log; rm -f $@; exit 1; }; \
+  grep FLW-0998 $(1)/eco_reroute_$$pass.log; \
+  cp $@ $@.pass$$pass; \
+  echo "pass $$pass: $$(( $$(date +%s) - start )) s from extraction to the routed database" >> $(1)/route_passes.txt; \
 done
+DB=$@ MARGIN=180 VERIFY=1 REPORT=$(1)/strict_antennas.txt GATES=$(1)/strict_gates.txt \
+  $(openroad_python) flow/scripts/strict_antennas.py > $(1)/strict_antennas.log 2>&1 || \
+  { tail -5 $(1)/strict_antennas.log; rm -f $@; exit 1; }
+grep FLW-0971 $(1)/strict_antennas.log
 $(eco_environment) STEP=extract DB=$@ SPEF=$(1)/eco_repaired.spef $(openroad_run) flow/scripts/eco_timing.tcl \
   > $(1)/eco_extract_repaired.log 2>&1 || { rm -f $@; exit 1; }
 for mode in shift bist func; do \
@@ -212,42 +256,18 @@ for mode in shift bist func; do \
     $(openroad_run) flow/scripts/eco_timing.tcl > $(1)/eco_report_$$mode.log 2>&1 && \
     grep FLW-0980 $(1)/eco_report_$$mode.log || { rm -f $@; exit 1; }; \
 done
-endef
-# Diodes for the strict antenna ratio, after the timing ECO: two rounds of flow/scripts/strict_antennas.py
-# and flow/scripts/route_strict_antennas.tcl at a ratio of 150, and no gate left at 180 or more
-# against the strict check's limit of 200.
-# $(1) reports, $(2) settings
-define strict_antenna_stage
-for round in 1 2; do \
-  DB=$@ MARGIN=150 REPORT=$(1)/strict_antennas_$$round.txt GATES=$(1)/strict_gates_$$round.txt \
-    $(openroad_python) flow/scripts/strict_antennas.py > $(1)/strict_antennas_$$round.log 2>&1 || \
-    { tail -5 $(1)/strict_antennas_$$round.log; rm -f $@; exit 1; }; \
-  grep FLW-0971 $(1)/strict_antennas_$$round.log; \
-  $(2) DB=$@ GATES=$(1)/strict_gates_$$round.txt $(openroad_run) flow/scripts/route_strict_antennas.tcl \
-    > $(1)/route_strict_antennas_$$round.log 2>&1 || \
-    { grep -E "FLW|Error" $(1)/route_strict_antennas_$$round.log; rm -f $@; exit 1; }; \
-  grep -E "FLW-097[456]" $(1)/route_strict_antennas_$$round.log; \
-done
-DB=$@ MARGIN=180 VERIFY=1 REPORT=$(1)/strict_antennas.txt GATES=$(1)/strict_gates.txt \
-  $(openroad_python) flow/scripts/strict_antennas.py > $(1)/strict_antennas.log 2>&1 || \
-  { tail -5 $(1)/strict_antennas.log; rm -f $@; exit 1; }
-grep FLW-0971 $(1)/strict_antennas.log
+cat $(1)/route_passes.txt
 endef
 saft_focus_route_files = flow/scripts/fastroute.tcl flow/scripts/route_prepare.tcl flow/scripts/diode_spots.tcl flow/scripts/route_antennas.tcl \
-  flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/route_antenna_eco.tcl \
+  flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/eco_diodes.tcl flow/scripts/eco_reroute.tcl \
   flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/scripts/column_foot.tcl $(wildcard constraints/saft_focus.*.sdc) \
-  flow/scripts/strict_antennas.py flow/scripts/route_strict_antennas.tcl
+  flow/scripts/strict_antennas.py
 $(eval $(call stage_hash,saft_focus,route,$(saft_focus_route_files),libraries routing,cts))
 
 define saft_focus_route_recipe
 $(saft_focus_orfs) do-route
-DB=$@ BLOCK_TOP_METAL1=1 $(openroad_run) flow/scripts/route_antenna_eco.tcl > $(focus_reports)/route_antenna_eco.log 2>&1 || \
-  { grep -E "FLW|Error" $(focus_reports)/route_antenna_eco.log; rm -f $@; exit 1; }
-grep FLW-0961 $(focus_reports)/route_antenna_eco.log
-$(call eco_stage,$(focus_reports),BLOCK_TOP_METAL1=1 PARTITION_DIODES=0 SLOW_LIBS="$(check_libs_slow)" \
+$(call eco_passes,$(focus_reports),BLOCK_TOP_METAL1=1 PARTITION_DIODES=0 SLOW_LIBS="$(check_libs_slow)" \
   FAST_LIBS="$(check_libs_fast)" ROUTE_SCRIPTS="flow/scripts/fastroute.tcl flow/scripts/column_foot.tcl",saft_focus)
-$(call strict_antenna_stage,$(focus_reports),BLOCK_TOP_METAL1=1 \
-  ROUTE_SCRIPTS="flow/scripts/fastroute.tcl flow/scripts/column_foot.tcl")
 endef
 $(focus_routed): build/saft_focus/stamps/route.sha $(focus_tree)
 	$(saft_focus_route_recipe)
@@ -305,9 +325,9 @@ saft_top_cts_files = $(addprefix flow/saft_top/,cts_detach.tcl cts_balance.tcl) 
   $(focus_clock_report)
 $(eval $(call stage_hash,saft_top,cts,$(saft_top_cts_files),libraries clock,place))
 saft_top_route_files = $(addprefix flow/saft_top/,fastroute.tcl route_prepare.tcl) flow/scripts/diode_spots.tcl flow/scripts/route_antennas.tcl \
-  flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/route_antenna_eco.tcl \
+  flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/eco_diodes.tcl flow/scripts/eco_reroute.tcl \
   flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/saft_top/fastroute.tcl $(wildcard constraints/saft_top.*.sdc) \
-  flow/scripts/strict_antennas.py flow/scripts/route_strict_antennas.tcl
+  flow/scripts/strict_antennas.py
 $(eval $(call stage_hash,saft_top,route,$(saft_top_route_files),libraries routing,cts))
 saft_top_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py flow/scripts/final_extraction.tcl $(focus_gds)
 $(eval $(call stage_hash,saft_top,final,$(saft_top_final_files),libraries finishing,route))
@@ -321,12 +341,8 @@ $(top_tree): build/saft_top/stamps/cts.sha $(top_placed)
 
 define saft_top_route_recipe
 $(saft_top_orfs) do-route
-DB=$@ BLOCK_TOP_METAL1=0 $(openroad_run) flow/scripts/route_antenna_eco.tcl > $(top_reports)/route_antenna_eco.log 2>&1 || \
-  { grep -E "FLW|Error" $(top_reports)/route_antenna_eco.log; rm -f $@; exit 1; }
-grep FLW-0961 $(top_reports)/route_antenna_eco.log
-$(call eco_stage,$(top_reports),BLOCK_TOP_METAL1=0 PARTITION_DIODES=1 SLOW_LIBS="$(top_slow_libs)" \
+$(call eco_passes,$(top_reports),BLOCK_TOP_METAL1=0 PARTITION_DIODES=1 SLOW_LIBS="$(top_slow_libs)" \
   FAST_LIBS="$(top_fast_libs)" ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl,saft_top)
-$(call strict_antenna_stage,$(top_reports),BLOCK_TOP_METAL1=0 ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl)
 endef
 $(top_routed): build/saft_top/stamps/route.sha $(top_tree)
 	$(saft_top_route_recipe)
@@ -341,6 +357,20 @@ klayout -b -r flow/scripts/fill_density.py -rd in_gds=$(saft_top_results)/6_fina
 endef
 $(top_final) $(top_gds) &: build/saft_top/stamps/final.sha $(top_routed)
 	$(saft_top_final_recipe)
+
+# The ECO passes alone, from a copy of the main detailed route (5_3_fillcell.odb), into
+# 5_route_eco.odb: for work on the passes, outside the stage hashes.
+$(saft_top_results)/5_route_eco.odb: FORCE
+	cp $(saft_top_results)/5_3_fillcell.odb $@
+	$(call eco_passes,$(top_reports),BLOCK_TOP_METAL1=0 PARTITION_DIODES=1 SLOW_LIBS="$(top_slow_libs)" \
+	  FAST_LIBS="$(top_fast_libs)" ROUTE_SCRIPTS=flow/saft_top/fastroute.tcl,saft_top)
+$(saft_focus_results)/5_route_eco.odb: FORCE
+	cp $(saft_focus_results)/5_3_fillcell.odb $@
+	$(call eco_passes,$(focus_reports),BLOCK_TOP_METAL1=1 PARTITION_DIODES=0 SLOW_LIBS="$(check_libs_slow)" \
+	  FAST_LIBS="$(check_libs_fast)" ROUTE_SCRIPTS="flow/scripts/fastroute.tcl flow/scripts/column_foot.tcl",saft_focus)
+.PHONY: top-eco focus-eco
+top-eco: $(saft_top_results)/5_route_eco.odb
+focus-eco: $(saft_focus_results)/5_route_eco.odb
 
 .PHONY: top-cts top-route top-final top-cts-timing top-final-timing top-tree-report
 top-cts: $(top_tree)

@@ -211,6 +211,23 @@ point of its pins' box, so that no pin is farther from it than before and no sle
 repair met grows. On rel-12's resized placement that took the placed worst slack (ideal clocks,
 func, slow) from -0.491 to +0.166 ns with no new slew or capacitance miss.
 
+At the top that step ran only before legalization, after repair_design, and two misplaced
+buffers in series could keep each other inside their boxes. rel-14's worst setup path (+0.396 ns
+at sign-off, against +0.784 ns in release 1.1) shows it: timing-driven global placement put
+``place5129`` (sg13g2_buf_8) at x = 1,209 um, while its driver ``_09251_`` (an xor2_1) and its load
+``u_position.partial[66]`` stand at 1,888 and 1,910 um; repair_design then put the repeater
+``wire6856`` half way, at 1,604 um; and the pull moved ``place5129`` only to 1,605 um, the edge of
+a box that the repeater now defined. The xor2_1 drove 96.6 fF of that detour (1.04 ns, with a
+1.26 ns ramp). The top now pulls right after global placement, before repair_design
+(``flow/saft_top/place_pull.tcl``), and again before legalization, and in both it looks through
+buffers: a pin of another data buffer stands for the first gate or port upstream of it, or for
+the gates and ports downstream. On rel-14's placement the first pull moved 182 buffers (the
+farthest 706.9 um out); repair_design then found 81 slew misses and inserted 99 buffers in
+86 nets, against 92 misses and 124 buffers in 110 nets, and the second pull moved 11 buffers
+(102.8 um out) against 99 (634.3 um). ``place5129`` now stands at 1,901 um beside its driver and
+load.
+The partition's pull keeps its plain boxes.
+
 The partition runs the same step (``flow/scripts/buffer_pull.tcl``, shared by both levels) in
 ``flow/scripts/band_adopt.tcl``, after the repair buffers that stand in a band they do not serve
 have moved into the column. A net that joins two bands can only turn in the column, because no
@@ -394,17 +411,16 @@ a driver first, so the flow uses the first two:
   the route stage of both levels ends with a scripted stage that computes the strict ratio of
   every gate from the routed wires and protects each gate that comes near the limit.
 
-The scripted stage (``strict_antenna_stage`` in the Makefile) runs after the timing ECO, so that
-no later routing changes the nets that it judged. ``flow/scripts/strict_antennas.py`` reads the
-routed database in OpenROAD's Python: for each metal from Metal1 to TopMetal2, the part of each
-net that the metals so far join to a gate; that layer's metal area in it over the gate area in
-it, or nothing where a driver's output or a diode is in it; summed over the layers, as the strict
-deck sums them. The gate areas are the cells' ``ANTENNAGATEAREA``; a macro input, whose view has
-none, is taken as a 0.1 um2 gate, smaller than any cell input, so that one left without a diode
-stands out. ``flow/scripts/route_strict_antennas.tcl`` puts an sg13g2_antennanp on the gate's
-cell, legalises it with every other cell held, and routes the net again with the ECO's routing
-procedure. Two rounds run at a ratio of 150, a quarter under the limit, since the rerouted nets
-can change; the stage fails if any gate is then at 180 or more.
+The strict check runs in each of the route stage's two ECO passes (Route stage, below), on the
+wires that the pass starts from. ``flow/scripts/strict_antennas.py`` reads the routed database in
+OpenROAD's Python: for each metal from Metal1 to TopMetal2, the part of each net that the metals
+so far join to a gate; that layer's metal area in it over the gate area in it, or nothing where a
+driver's output or a diode is in it; summed over the layers, as the strict deck sums them. The
+gate areas are the cells' ``ANTENNAGATEAREA``; a macro input, whose view has none, is taken as a
+0.1 um2 gate, smaller than any cell input, so that one left without a diode stands out.
+``flow/scripts/eco_diodes.tcl`` puts an sg13g2_antennanp on each gate at a ratio of 150 or more,
+a quarter under the limit, and legalises it with every other cell held; the pass then routes the
+net again. The stage fails if any gate is at 180 or more after the second pass.
 
 The script was compared with the strict deck on three layouts before it entered the flow. On
 release 1.0's partition it finds all seven gates that the deck marked, among the gates it puts at
@@ -448,6 +464,76 @@ global routing spilled across the table. With all pins at the foot of the column
 cross.
 
 
+Route stage
+-----------
+
+Both levels route in one stage (``make focus-route``, ``make top-route``): global routing with
+the diodes placed before it (Antenna diodes above) and OpenROAD's antenna repair on the guides at
+a 20% ratio margin (``flow/scripts/route_antennas.tcl``), the main detailed route, and then two
+ECO passes on the routed database (``eco_passes`` in the Makefile, ``flow/scripts/eco_route.tcl``).
+Each pass
+
+1. extracts the routed database at 1.15 and 0.85 of the kit's capacitance and keeps the state of
+   every instance (master, place, orientation and the nets on its pins);
+2. lists the gates at a strict antenna ratio of 150 or more on its starting wires
+   (``flow/scripts/strict_antennas.py``), and in the second pass also the gates from 120 that
+   share a net with one of them, since a diode joined to a net adds a little metal to its other
+   gates' parts;
+3. repairs the timing of each mode in a session of its own on that extraction, shift, bist and
+   then func, so that the functional mode's setup repair is kept (``flow/scripts/eco_timing.tcl``).
+   Hold is repaired to a margin of 0.1 ns, since the new buffers come out faster once routed
+   and extracted (at 0.06 ns the worst hold fell to +0.001 to +0.010 ns by the next pass). Only
+   the new and resized cells move in legalisation. The second pass mends only setup, capacitance
+   and hold under 0.03 ns, and leaves slew misses at the ECO's 1.15 scale to sign-off, because every
+   net that it changes is routed on a new path with no pass after it. The sessions change the
+   database inside incremental global routing, so that the guides follow every change, and route
+   nothing in detail; a later mode reads the pass's extraction, which the nets that an earlier
+   mode changed no longer match (their new wires count only their pins until the next pass
+   extracts them);
+4. puts a diode beside each listed gate and each gate over OpenROAD's own rule on the wires as they
+   stand (``check_antennas``), legalised with every other cell held, inside incremental global
+   routing so that the guides take in the diodes' pins (``flow/scripts/eco_diodes.tcl``);
+5. runs one detailed route (``flow/scripts/eco_reroute.tcl``): the wires of every net whose pins
+   changed are destroyed and routed again, and a net whose only change is a new diode keeps its
+   wires and is joined to the diode.
+
+A pass that changes nothing routes nothing. The stage fails if the second pass leaves a routing
+marker or a net over OpenROAD's rule, or a gate at a strict ratio of 180 or more. Every pass's
+time is written to ``route_passes.txt`` in the level's reports and to the stage's log (FLW-0998).
+
+Before, the stage ran an antenna ECO, a timing ECO for each mode and two rounds of strict diodes,
+each with its own detailed route, and inside each of those up to four more rounds of
+``repair_antennas`` with a detailed route after each. On rel-14b's top (12 threads) the main
+detailed route took 15 min 48 s; then the antenna ECO (11 nets over OpenROAD's rule, one round)
+4 min 29 s; the shift mode's hold repair (124 nets) 4 min 57 s, and bist and func had nothing to
+mend; the first strict round's 42 diodes (34 nets) took one detailed route of 31 min 53 s, of
+which 29 min 41 s went to a single worker in its third iteration, with two Metal2 shorts left;
+OpenROAD then found 3 nets over its rule, and the round's second detailed route was still in its
+third iteration when the run was stopped, 36 minutes into the round. The logs, and trials of the
+passes on rel-14b's and rel-14's main routes (runs/route_passes.rst), show four causes:
+
+- every detailed route after an ECO routes only the nets whose wires were destroyed, but its pin
+  access and its iterations cover the whole die, so each costs 2.5 to 6 minutes however few nets
+  changed (2 nets took 3 min 48 s), and a worker on a long net can take far longer;
+- read back from the database, the router marks the spacing of the clock tree's nets that carry
+  the tree's non-default rule (94 markers on rel-14's partition with nothing changed, none of them
+  an error at sign-off), and each ECO route ripped up and routed again the clock nets and their
+  neighbours to clear them: one diode added on the partition changed the wires of 41 nets;
+- the strict ratio depends on the layer at which the router joins a gate's driver, which only
+  the detailed wires show. The global route's ``repair_antennas`` judges OpenROAD's rule on the
+  guides: on the main route it found 1 of the 11 nets that ``check_antennas`` found on the wires,
+  so its rounds could not be counted on to end;
+- a net that gets a diode was routed again from its guides, on new paths: the wires before the
+  first strict round had no net over OpenROAD's rule, and its route of 34 nets left 3. In a trial
+  of the passes, a net whose strict gate had its diode in the first pass came out with another
+  gate over the rule, and that gate's diode in the second pass did not mend it, because the net
+  was routed again once more.
+
+The passes answer them in turn: one detailed route for all the changes of a pass; the tree's
+non-default rule taken off before each ECO route, so that the router leaves the clock nets as
+they are; the diodes for OpenROAD's rule taken from ``check_antennas`` on the wires, like the
+strict ones; and a net that only gains a diode keeps its wires.
+
 Clocking
 --------
 
@@ -490,6 +576,17 @@ Clock gates are ``saft_clock_gate`` instances of sg13g2_slgcp_1, with the test e
 driven by ``scan_en | test_mode``. They gate register groups that share an enable: the slot
 pipeline and the BIST engine in each partition, and the position multiplier and the egress
 stages in the top level. In ``shift`` all gates are open.
+
+A clock gate gets a buffer of its own from the top's far-register step
+(``flow/saft_top/cts_balance.tcl``) only when it stands more than 600 um from its clock buffer,
+where registers get one beyond 200 um. A buffer before a gate delays the whole group behind it,
+which the tree builder balanced without that buffer, so it is spent only where the clock ramp
+needs it: the ramp at the end of a wire grows with the square of its length, a register 1.06 mm
+from an sg13g2_buf_16 had 239 ps against the 150 ps limit, and up to 600 um a gate's ramp stays
+well under the limit. In rel-14b's tree the step gave all seven of the top's gates that stood more than
+200 um away a buffer (262 to 1,289 um), and rel-14's worst setup path was launched through
+``clkbuf_far_28`` (0.143 ns) before ``u_framer.u_word_gate``, 419 um from its leaf buffer, and
+captured in a group without one.
 
 Partition clock tree
 ~~~~~~~~~~~~~~~~~~~~

@@ -3,6 +3,12 @@
 # refuses wires that extraction has read (DRT-1010).
 read_db $::env(DB)
 if {$::env(STEP) eq "extract"} {
+  # at the start of an ECO pass, the instance state for the pass's last session
+  if {[info exists ::env(STATE)]} {
+    source [file join [file dirname [info script]] eco_route.tcl]
+    ::write_state $::env(STATE)
+    close [open $::env(NOTED) w]
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   adjust_rc -cc_factor $::env(ECO_SLOW_CAP_SCALE) -gndc_factor $::env(ECO_SLOW_CAP_SCALE)
@@ -126,20 +132,33 @@ set strays [llength [::reconnect_diode_spots $block 0]]
 if {$strays} {
   utl::info FLW 989 "$strays boundary diodes are off their pin's net"
 }
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $strays == 0} {
+# ECO_SCOPE all mends slew misses and repairs hold up to HOLD_MARGIN whenever anything is mended.
+# misses, on the last pass, mends only setup, capacitance, a diode off its pin's net and hold under
+# HOLD_FLOOR: every change there is routed with no pass after it, and a net routed again takes a
+# new path that can break an antenna rule (runs/route_passes.rst). Slew misses at the ECO's scale
+# of 1.15 are left to sign-off there.
+set full [expr {$::env(ECO_SCOPE) eq "all"}]
+set hold_low [expr {$full ? $hold < 0 : $hold < [sta::time_ui_sta $::env(HOLD_FLOOR)]}]
+if {$setup >= 0 && !$hold_low && $caps == 0 && $strays == 0 && ($slews == 0 || !$full)} {
   utl::info FLW 982 "nothing to mend"
   exit
 }
 
-# state before the repairs
-set before [::instance_state]
-
+# The repairs change the database inside incremental global routing and leave the detailed route
+# to the pass's last session (flow/scripts/eco_reroute.tcl). A later mode of the same pass reads
+# this pass's extraction, which nets changed here no longer match (STA-1651 warnings): new nets
+# count their pins only, until the next pass extracts them.
 if {$::env(BLOCK_TOP_METAL1)} {
   block_top_metal1
 }
 remove_fillers
 global_route -start_incremental
-if {$slews || $caps} {
+# the masters before the repairs, so that only new and resized cells move in legalisation
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+if {$caps || ($slews && $full)} {
   repair_design
   upsize_macro_feeds
   upsize_capacitance_drivers
@@ -147,20 +166,35 @@ if {$slews || $caps} {
 if {$setup < 0} {
   repair_timing -setup -repair_tns 100
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$full || $hold_low} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
+# Every cell that the repairs kept as it was is held, so that legalisation moves only the new and
+# resized ones: when it could move any cell, the partition's first pass routed 963 nets again for
+# 66 hold endpoints and 34 slew misses, each of them a chance to break an antenna rule and a
+# change to the hold that the repair had just met.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst isPlaced] && [dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} {
+    lappend held [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus FIRM
+  }
+}
 detailed_placement
+foreach entry $held {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
 # at the top, a diode beside each new gate on a net that a partition drives
 if {$::env(PARTITION_DIODES)} {
   ::eco_partition_diodes $block
 }
+::note_nets $::env(NOTED) [::reconnect_diode_spots $block]
+global_route -end_incremental -congestion_iterations 100
+report_state "$::env(MODE), repaired on this pass's extraction"
 
-lassign [::route_changes $before [::reconnect_diode_spots $block]] markers antennas
-
-::refill_rows
 if {$::env(BLOCK_TOP_METAL1)} {
   unblock_top_metal1
 }
 write_db $::env(DB_OUT)
-if {$markers || $antennas} {
-  utl::error FLW 983 "the ECO left $markers routing markers and $antennas antenna nets"
-}

@@ -193,7 +193,8 @@ only signs off. These runs are recorded in
 | target | what it builds |
 |---|---|
 | `make focus-synth`, `focus-floorplan`, `focus-place` | the partition's ORFS stages in build/saft_focus |
-| `make focus-cts`, `focus-route`, `focus-final` | its clock tree, routing (with the antenna ECO, the timing ECO on the routed database's own extraction, `flow/scripts/eco_timing.tcl`, and the diodes for the strict antenna ratio, `flow/scripts/strict_antennas.py` and `route_strict_antennas.tcl`) and finishing, to the filled GDS `saft_focus_fill.gds` |
+| `make focus-cts`, `focus-route`, `focus-final` | its clock tree, routing (the main detailed route, then two ECO passes, each with one detailed route of the nets that it changed: timing repair of every mode on the pass's own extraction, `flow/scripts/eco_timing.tcl`, and diodes for the strict antenna ratio and OpenROAD's rule, `flow/scripts/strict_antennas.py` and `eco_diodes.tcl`; doc/plan.rst, Route stage) and finishing, to the filled GDS `saft_focus_fill.gds` |
+| `make focus-eco`, `top-eco` | the two ECO passes alone, from a copy of the level's main detailed route into `5_route_eco.odb`, outside the stage hashes (for work on the passes) |
 | `make focus-timing`, `focus-cts-timing`, `focus-final-timing` | timing of every mode, placed, after the tree and on the final database with its extracted parasitics, with the tree's arrivals |
 | `make focus-abstract` | the partition's LEF and Liberty (slow, typ, fast, one session each) from the final database, or from placement with `FOCUS_VIEWS_FROM=placed` |
 | `make focus-congestion` | a global route of the placed partition, to read congestion |
