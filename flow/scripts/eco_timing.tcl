@@ -132,14 +132,15 @@ set strays [llength [::reconnect_diode_spots $block 0]]
 if {$strays} {
   utl::info FLW 989 "$strays boundary diodes are off their pin's net"
 }
-# ECO_SCOPE all mends slew misses and repairs hold up to HOLD_MARGIN whenever anything is mended.
-# misses, on the last pass, mends only setup, capacitance, a diode off its pin's net and hold under
-# HOLD_FLOOR: every change there is routed with no pass after it, and a net routed again takes a
-# new path that can break an antenna rule (runs/route_passes.rst). Slew misses at the ECO's scale
-# of 1.15 are left to sign-off there.
+# ECO_SCOPE all mends slew misses with repair_design and repairs hold up to HOLD_MARGIN whenever
+# anything is mended. misses, on the last pass, changes as little as it can, since every change
+# there is routed with no pass after it and a net routed again takes a new path that can break an
+# antenna rule (runs/route_passes.rst): a slew miss only by a larger driver, with no new buffer
+# (a first pass's route left SRAM inputs at 0.66 to 0.75 ns against their 0.60), and hold only
+# under HOLD_FLOOR.
 set full [expr {$::env(ECO_SCOPE) eq "all"}]
 set hold_low [expr {$full ? $hold < 0 : $hold < [sta::time_ui_sta $::env(HOLD_FLOOR)]}]
-if {$setup >= 0 && !$hold_low && $caps == 0 && $strays == 0 && ($slews == 0 || !$full)} {
+if {$setup >= 0 && !$hold_low && $caps == 0 && $strays == 0 && $slews == 0} {
   utl::info FLW 982 "nothing to mend"
   exit
 }
@@ -158,8 +159,10 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
-if {$caps || ($slews && $full)} {
+if {$full && ($slews || $caps)} {
   repair_design
+}
+if {$slews || $caps} {
   upsize_macro_feeds
   upsize_capacitance_drivers
 }
