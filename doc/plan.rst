@@ -481,11 +481,13 @@ Each pass
    gates' parts;
 3. repairs the timing of each mode in a session of its own on that extraction, shift, bist and
    then func, so that the functional mode's setup repair is kept (``flow/scripts/eco_timing.tcl``).
-   Hold is repaired to a margin of 0.1 ns, since the new buffers come out faster once routed
-   and extracted (at 0.06 ns the worst hold fell to +0.001 to +0.010 ns by the next pass). Only
-   the new and resized cells move in legalisation. The second pass mends only setup, capacitance
-   and hold under 0.03 ns, and leaves slew misses at the ECO's 1.15 scale to sign-off, because every
-   net that it changes is routed on a new path with no pass after it. The sessions change the
+   Hold is repaired to a margin of 0.1 ns, since the routed and extracted design comes out
+   faster than the repair's estimate (at 0.06 ns the worst hold fell to +0.001 to +0.010 ns by
+   the next pass). Only the new and resized cells move in legalisation; when any cell could move,
+   the partition's first pass routed 963 nets again. The second pass changes as little as it can,
+   because every net that it changes is routed on a new path with no pass after it: it mends a
+   slew miss only by giving the driver the next size, with no new buffer, and hold only where it
+   is under 0.03 ns. The sessions change the
    database inside incremental global routing, so that the guides follow every change, and route
    nothing in detail; a later mode reads the pass's extraction, which the nets that an earlier
    mode changed no longer match (their new wires count only their pins until the next pass
@@ -532,7 +534,18 @@ passes on rel-14b's and rel-14's main routes (runs/route_passes.rst), show four 
 The passes answer them in turn: one detailed route for all the changes of a pass; the tree's
 non-default rule taken off before each ECO route, so that the router leaves the clock nets as
 they are; the diodes for OpenROAD's rule taken from ``check_antennas`` on the wires, like the
-strict ones; and a net that only gains a diode keeps its wires.
+strict ones; a net that only gains a diode keeps its wires; and as few nets as possible routed
+again in the last pass, with only the new and resized cells moving in legalisation.
+
+Two weaknesses remain, and are not hidden by a further pass. A detailed route can still move the
+wires of nets that its pass did not change, and a net routed again takes a new path, so the last
+pass can leave a net over OpenROAD's rule: the stage then fails rather than route again (trials
+eco-10 and eco-12 failed so, routing 210 to 271 nets again in the last pass to repair hold that
+the first pass's route had left at +0.006 to +0.010 ns; with the first pass's margin at 0.1 ns,
+trial eco-14's last pass routed 40). And the router's "guides tiles" iterations
+can spend many minutes in one worker (29 min 41 s in rel-14b, more than 10 min in trial eco-8,
+where 50 nets were joined to new diodes at once); the passes keep the number of routes fixed, not
+the time of each.
 
 Clocking
 --------

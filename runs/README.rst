@@ -984,6 +984,77 @@ was then committed as that commit with the same flow inputs.
      - not run
      - not run
      - clean checkout with an empty HOME, passed in 11 min 50 s
+   * - place-1
+     - 8eaf904 tree
+     - saft_top
+     - placement, in rel-14's folder on its floorplan
+     - +0.826 (placed, ideal)
+     - 0
+     - not run
+     - not read
+     - not read
+     - buffer pull after global placement, through buffers: 182 moved (706.9 um); repair_design 99 buffers in 86 nets (124 in 110 in rel-14); ``place5129`` beside its driver; route_passes.rst
+   * - cts-1
+     - 8eaf904 tree, margin 0.3
+     - saft_top
+     - clock tree on place-1
+     - +0.306 (tree estimate)
+     - 0
+     - 273 hold buffers
+     - not read
+     - not read
+     - 52 far-register buffers with the 600 um reach for clock gates; route-1 its main route, 38 min 39 s at 4 threads; route_passes.rst
+   * - cts-2
+     - 8eaf904
+     - saft_top
+     - clock tree on place-1, setup margin 0.6
+     - +0.634 (tree estimate)
+     - 0
+     - 273 hold buffers
+     - not read
+     - not read
+     - 7 cells sized up; route-2 its main route, 22 min 20 s at 6 threads; timing ECO's first extraction +0.890 ns against +0.521 on route-1; route_passes.rst
+   * - drt-reload-1, -2, inc-1
+     - b5e1cb3 tree
+     - saft_focus
+     - rel-14's main route read back into the router
+     - not read
+     - not read
+     - not read
+     - not read
+     - 94 markers, 0 with the non-default rule off; one diode changed 41 nets
+     - the tree's non-default rule made every ECO route rip up clock nets; route_passes.rst
+   * - eco-1 to eco-13
+     - trees between b5e1cb3 and 210b68a
+     - both
+     - the two ECO passes alone, on rel-14's, rel-14b's, route-1's and route-2's main routes
+     - top +0.849 (eco-11, ECO report)
+     - 0
+     - top +0.048 (eco-11)
+     - not read
+     - 0 markers
+     - structures A to D: eco-1 and eco-11 passed; eco-3, -4, -5, -7, -9, -10 and -12 left a net over OpenROAD's rule or a strict gate at 180 in the last pass; eco-8 stopped in a slow router worker; route_passes.rst
+   * - eco-14, eco-15
+     - b5e1cb3, 210b68a
+     - saft_focus
+     - the two ECO passes, structure E
+     - +0.360 (ECO report)
+     - 0
+     - +0.100
+     - not read
+     - 0 markers, 0 nets over the rule
+     - eco-14: passes clean but 5 SRAM inputs over 0.60 ns slew; eco-15, the last pass of 210b68a on eco-14's first: no slew miss, 0 strict gates at 180; route_passes.rst
+   * - slew-1
+     - 210b68a (flow/scripts/slew_report.tcl)
+     - both
+     - rel-14's final databases, slow, flow extraction
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - largest data-net slew: partition 1.960 ns at ``u_table_load.table_addr[5]`` D (642 pins over 1.0 ns); top 2.098 ns at ``place6451/A`` on ``focus_readout_data[87]`` (764 over 1.0 ns); route_passes.rst
+
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are
 saft_focus_place.png and saft_top_place.png, and the pictures of the

@@ -1,12 +1,13 @@
 The route stage's ECO passes, the top's buffer pull and its setup margin
-=======================================================================
+========================================================================
 
-Trials in a copy of rel-14's build folder (rel-14's partition, and the top's floorplan and
-placement of 439dbbe), with the flow scripts of the commits named below. The ECO trials ran with
-``make focus-eco`` or ``make top-eco``, which copy the level's main detailed route
-(``5_3_fillcell.odb``) and run the two passes on the copy. Figures from the flow's own reports:
-FLW-0980 is the timing ECO's view at 1.15 (setup) and 0.85 (hold) of the kit's capacitance, not
-sign-off's.
+Trials in a copy of rel-14's build folder: rel-14's partition (c26a674), and the top's floorplan,
+placement and clock tree of 439dbbe (rel-14b) or, from place-1 on, the top rebuilt in that folder
+with the flow of commit 8eaf904. The ECO trials ran with ``make focus-eco`` or ``make top-eco``,
+which copy the level's main detailed route (``5_3_fillcell.odb``) and run the two passes on the
+copy, with the scripts of the structure named in each row; the last structure is commit 210b68a's.
+FLW-0980 figures are the timing ECO's own view at 1.15 (setup) and 0.85 (hold) of the kit's
+capacitance, with both corners in one session, not sign-off's.
 
 The route stage before (rel-14b)
 --------------------------------
@@ -38,24 +39,61 @@ route stage, from its stage log and reports:
      - 0 min 36 s
    * - strict round 1
      - 42 diodes, 34 nets; its detailed route took 31 min 53 s, 29 min 41 s of it in one worker
-       of the third iteration, 2 Metal2 shorts left and mended by the fifth; then 3 nets over
+       of the third iteration, with 2 Metal2 shorts, mended in the fifth; then 3 nets over
        OpenROAD's rule, ``repair_antennas`` inserted 7 diodes, and the round's second detailed
        route was still in its third iteration when the run was stopped
      - more than 36 min 42 s
 
+Probes of the router
+--------------------
+
+- drt-reload-1: rel-14's partition main route read back, fillers removed, one iteration of
+  ``detailed_route``: 94 markers (Metal1 50, Metal2 43, Metal3 1), every one of them on a net
+  of the clock tree that carries the tree's non-default rule or beside one (``clk``,
+  ``clk_regs``, ``clknet_*``). drt-reload-2, the same with the rule taken off every net: 0
+  markers.
+- inc-1: on the same route, one diode beside ``_11168_/A`` with its net's wires kept, inside
+  incremental global routing, then ``detailed_route``: 115 markers in the first iteration, 0
+  after six, and the wires of 41 nets changed, among them ``clk`` and four other clock nets.
+
+The top's placement and tree
+----------------------------
+
+- place-1 (8eaf904's placement scripts, rel-14's floorplan): the pull after global placement
+  moved 182 buffers, the farthest 706.9 um outside its pins' box; repair_design found 81 slew
+  misses and inserted 99 buffers in 86 nets (rel-14: 92 misses, 124 buffers in 110 nets); the
+  pull before legalization moved 11 (102.8 um; rel-14: 99, 634.3 um). ``place5129`` stands at
+  x = 1,901 um beside its driver ``_09251_`` (1,893 um) and its load (1,908 um); in rel-14 it
+  stood at 1,605 um behind the repeater ``wire6856``.
+- cts-1 (place-1, setup margin 0.3, clock gates reached at 600 um): 52 far-register buffers
+  (57 with the 200 um reach for gates); the repair after the tree took the worst setup from
+  -0.131 to +0.306 ns at its estimates by resizing 5 cells. route-1: its main detailed route,
+  38 min 39 s at 4 threads, 11 iterations.
+- cts-2 (place-1, setup margin 0.6): the repair resized 7 cells, to +0.634 ns; 273 hold buffers
+  as in cts-1. route-2: its main detailed route, 22 min 20 s at 6 threads.
+
+On route-1 the timing ECO's first extraction read +0.521 ns (func), on a path from
+``u_framer.write_data[24]`` through ``place5831`` and ``place5829`` (sg13g2_buf_2 at 310 and
+130 fF, 0.94 and 0.90 ns); on route-2 it read +0.890 ns.
+
 Trials of the passes
 --------------------
 
-Each row is one trial of the two passes. The structures:
+The structures tried:
 
-- A (commit 4dccb00's parent, ``wip`` history): diodes first, then the modes; OpenROAD's rule
-  mended by ``repair_antennas`` in the diodes session; every changed net routed again.
+- A: diodes first, then the modes; OpenROAD's rule mended by ``repair_antennas`` in the diodes
+  session; every changed net routed again.
 - B: the modes first, then the diodes; the pins over OpenROAD's rule taken from
   ``check_antennas`` on the wires; in the second pass a diode also beside every gate of every
   changed net with no diode within 20 um.
-- C: B without the second pass's extra diodes, and the second pass repairing only what fails.
-- D: C, with a net whose only change is a new diode keeping its wires, and the tree's
-  non-default rule taken off before each ECO route.
+- C: B without the second pass's extra diodes, the second pass mending only what fails.
+- D: C, with a net whose only change is a new diode keeping its wires, the tree's non-default
+  rule taken off before each ECO route, hold repaired to 0.06 ns and, in the second pass, where
+  it is under 0.03 ns; the second pass lists strict gates from 120 and gives a diode to those
+  under 150 that share a net with one at 150 or more.
+- E: D with only the new and resized cells moving in the timing repair's legalisation, and hold
+  repaired to 0.1 ns (b5e1cb3); and the last pass mending a slew miss by giving its driver the
+  next size, with no new buffer (210b68a).
 
 .. list-table::
    :header-rows: 1
@@ -69,12 +107,12 @@ Each row is one trial of the two passes. The structures:
    * - eco-1
      - top, rel-14b
      - A
-     - 55 strict gates, ``repair_antennas`` found 1 of the 11 nets that ``check_antennas``
+     - 55 strict gates; ``repair_antennas`` found 1 of the 11 nets that ``check_antennas``
        found; shift hold -0.134 -> +0.033; 160 nets routed again, 344 s (pass 428 s); 2 nets
        over OpenROAD's rule after it
-     - 3 strict gates, ``repair_antennas`` found 0 of the 2 nets; 2 nets routed again, 228 s
-       (pass 287 s); 0 over the rule
-     - passed: 0 gates at 180 or more, func setup +0.547 ns, shift hold +0.030 ns
+     - 3 strict gates, ``repair_antennas`` found neither of the 2 nets; 2 nets routed again,
+       228 s (pass 287 s); 0 over the rule
+     - passed: 0 gates at 180 or more, func setup +0.547 ns, hold +0.030 ns
    * - eco-3
      - partition, rel-14
      - B
@@ -88,9 +126,9 @@ Each row is one trial of the two passes. The structures:
      - C
      - as eco-3
      - 5 strict gates; 5 nets routed again, 307 s; ``_07464_/B_N`` still over the rule (Metal2,
-       291.4): the first pass had given a diode to ``_11168_/A`` on the same net, whose new
-       route then ran 291 um-ratio of Metal2 to ``_07464_``, and the second pass's diode beside
-       it was joined only at Metal3 after the net was routed again
+       291.4): the first pass had given ``_11168_/A`` on the same net a diode, the net's new
+       route ran to ``_07464_`` on Metal2, and the diode that the second pass put beside it was
+       joined only at Metal3 once the net was routed again
      - failed
    * - eco-5
      - top, route-1
@@ -99,3 +137,73 @@ Each row is one trial of the two passes. The structures:
      - 3 strict gates; 20 nets routed again, 340 s; ``fanout7256/A`` (net6829) still over the
        rule
      - failed
+   * - eco-7
+     - top, route-2
+     - D, second pass listing from 150 only
+     - 47 strict gates; 391 nets routed again and 40 joined to a diode, 223 s; 7 nets over the
+       rule; hold +0.062 -> +0.001
+     - 10 strict gates; 0 nets routed again, 10 joined, 0 over the rule
+     - failed: ``place5800/A`` at 181.7, from under 150, on ``u_broadcast.write_data[31]``,
+       which the pass had joined to a diode
+   * - eco-8
+     - top, route-2
+     - D
+     - as eco-7
+     - 59 gates from 120; 50 nets joined; 1,113 markers in the first iteration (550 Metal3
+       shorts), and a worker of the third ("guides tiles") iteration ran for more than 10 min
+     - stopped
+   * - eco-8b
+     - top, eco-8's first pass
+     - D, the diodes without incremental global routing
+     - (eco-8's)
+     - 59 diodes; the router saw 0 markers and finished in 42 s, leaving the diodes unjoined:
+       the same 7 nets over the rule
+     - rejected: the guides must take in the diodes
+   * - eco-9
+     - partition, rel-14
+     - D, hold repaired to 0.1 ns, any cell moving in legalisation
+     - shift hold -0.073 -> +0.101; 1,901 nets routed again, 24 over the rule
+     - (with the diodes of eco-8b) 4 nets over the rule
+     - failed
+   * - eco-10
+     - partition, rel-14
+     - D
+     - 963 nets routed again, 26 joined, 626 s; 9 over the rule; hold -> +0.006
+     - hold +0.006 repaired to +0.060: 271 nets routed again, 16 joined; 6 over the rule
+     - failed
+   * - eco-11
+     - top, route-2
+     - D
+     - 391 nets routed again, 40 joined, 234 s (pass 329 s); 7 over the rule; func setup
+       +0.890 ns
+     - hold +0.001 repaired to +0.062: 13 nets routed again, 10 joined, 213 s (pass 279 s);
+       0 over the rule
+     - passed: 0 strict gates at 180 or more; func setup +0.849 ns, hold +0.048 ns
+   * - eco-12
+     - partition, rel-14
+     - D, only new and resized cells moving
+     - 139 nets routed again, 28 joined, 175 s (pass 226 s); 1 over the rule; hold +0.010
+     - hold +0.010 repaired to +0.060: 210 nets routed again, 4 joined; 5 over the rule
+     - failed
+   * - eco-13
+     - top, route-2
+     - D, only new and resized cells moving
+     - stopped in its first pass, when structure E was set
+     -
+     - stopped
+   * - eco-14
+     - partition, rel-14
+     - E, b5e1cb3's last pass (slew misses left to sign-off)
+     - shift hold -0.073 -> +0.101; 366 nets routed again, 28 joined, 416 s (pass 490 s); 1 net
+       over the rule; hold at the next extraction +0.012
+     - hold repaired to +0.100: 40 nets routed again, 3 joined, 331 s (pass 440 s); 0 over the
+       rule
+     - passes clean, 0 strict gates at 180 or more; final func setup +0.360 ns, hold +0.100 ns;
+       but 5 SRAM inputs over their 0.60 ns slew limit (0.66 to 0.75 ns) at the final extraction
+   * - eco-15
+     - partition, eco-14's first pass
+     - E, 210b68a's last pass
+     - (eco-14's)
+     - hold +0.012 -> +0.100 and 5 slew misses -> 0 by sizing; 46 nets routed again, 3 joined,
+       126 s; 0 over the rule
+     - passed: at the final extraction no slew or capacitance miss, 0 strict gates at 180 or more
