@@ -217,7 +217,8 @@ for pass in 1 2; do \
   start=$$(date +%s); \
   last=$$([ $$pass = 2 ] && echo 1 || echo 0); \
   $(eco_environment) STEP=extract DB=$@ SPEF=$(1)/eco_pass$$pass.spef STATE=$(1)/eco_state_$$pass.tcl \
-    NOTED=$(1)/eco_noted_$$pass.txt $(openroad_run) flow/scripts/eco_timing.tcl \
+    NOTED=$(1)/eco_noted_$$pass.txt ANTENNA_REPORT=$(1)/antennas_start_$$pass.txt \
+    $(openroad_run) flow/scripts/eco_timing.tcl \
     > $(1)/eco_extract_pass$$pass.log 2>&1 || { tail -5 $(1)/eco_extract_pass$$pass.log; rm -f $@; exit 1; }; \
   DB=$@ MARGIN=$$([ $$last = 1 ] && echo 120 || echo 150) REPORT=$(1)/strict_antennas_$$pass.txt GATES=$(1)/strict_gates_$$pass.txt \
     $(openroad_python) flow/scripts/strict_antennas.py > $(1)/strict_antennas_$$pass.log 2>&1 || \
@@ -233,7 +234,7 @@ for pass in 1 2; do \
     if [ -f $@.eco ]; then mv $@.eco $@; fi; \
   done; \
   $(eco_environment) $(2) PASS=$$pass DB=$@ GATES=$(1)/strict_gates_$$pass.txt DIODE_RATIO=150 \
-    ANTENNA_REPORT=$(1)/antennas_diodes_$$pass.txt \
+    ANTENNA_REPORT=$(1)/antennas_start_$$pass.txt \
     $(openroad_run) flow/scripts/eco_diodes.tcl > $(1)/eco_diodes_$$pass.log 2>&1 || \
     { grep -E "FLW|Error" $(1)/eco_diodes_$$pass.log; rm -f $@; exit 1; }; \
   grep -E "FLW-09(60|74|75|76)" $(1)/eco_diodes_$$pass.log; \

@@ -511,5 +511,5 @@ Not checked
   of the deck (``make antenna-focus antenna-top``) is recorded in runs/antenna_strict_2.rst for
   release 1.1 (antenna-strict-3), and for main's partition (antenna-strict-4). A chip that places the partition must still protect its
   own nets into the partition's inputs and from its outputs: each partition input has a diode
-  inside the partition within 2.8 um of the pin, and the flow's strict antenna stage judges only
-  the level that it routes.
+  inside the partition within 2.8 um of the pin, and the flow's strict antenna check (in the
+  route stage's ECO passes) judges only the level that it routes.

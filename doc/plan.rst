@@ -544,8 +544,10 @@ eco-10 and eco-12 failed so, routing 210 to 271 nets again in the last pass to r
 the first pass's route had left at +0.006 to +0.010 ns; with the first pass's margin at 0.1 ns,
 trial eco-14's last pass routed 40). And the router's "guides tiles" iterations
 can spend many minutes in one worker (29 min 41 s in rel-14b, more than 10 min in trial eco-8,
-where 50 nets were joined to new diodes at once); the passes keep the number of routes fixed, not
-the time of each.
+where 50 nets were joined to new diodes at once, and in rel-16 the top's main detailed route
+itself, whose one running worker stood in the design-rule checker's setup of the shapes in its
+box); the passes keep the number of routes fixed, not the time of each, and the cause of the
+stalls is not yet found.
 
 Clocking
 --------

@@ -1054,6 +1054,46 @@ was then committed as that commit with the same flow inputs.
      - not read
      - not read
      - largest data-net slew: partition 1.960 ns at ``u_table_load.table_addr[5]`` D (642 pins over 1.0 ns); top 2.098 ns at ``place6451/A`` on ``focus_readout_data[87]`` (764 over 1.0 ns); route_passes.rst
+   * - eco-16
+     - 210b68a
+     - saft_top
+     - the two ECO passes (structure E) on route-2, 3 threads
+     - +0.815 (ECO report)
+     - 0
+     - +0.073
+     - not read
+     - 0 markers, 0 nets over the rule
+     - pass 1 397 nets routed again, 39 joined (643 s); pass 2 5 joined, none routed again (417 s); 0 strict gates at 180; route_passes.rst
+   * - rel-16
+     - 210b68a
+     - both
+     - record run from an empty folder; partition signed off, the top stopped in its main detailed route
+     - partition +0.402
+     - 0
+     - partition +0.093
+     - 0
+     - partition clean (862 rules)
+     - partition SIGNOFF PASS, 29 checks, 12,718 placed cells, route stage 11 min 13 s + 201 s + 163 s; the top's main route stood in a "guides tiles" iteration with 22 markers until stopped; make_signoff_rel16.rst
+   * - slew-2
+     - 210b68a
+     - saft_focus
+     - rel-16's final database, slow, flow extraction
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - largest data-net slew 1.952 ns at ``u_table_load.table_addr[5]`` D, 677 pins over 1.0 ns; route_passes.rst
+   * - ci-26
+     - 9dd515f
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed in 8 min 31 s beside rel-16
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are

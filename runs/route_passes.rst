@@ -207,3 +207,71 @@ The structures tried:
      - hold +0.012 -> +0.100 and 5 slew misses -> 0 by sizing; 46 nets routed again, 3 joined,
        126 s; 0 over the rule
      - passed: at the final extraction no slew or capacitance miss, 0 strict gates at 180 or more
+   * - eco-16
+     - top, route-2
+     - E, 210b68a (3 threads)
+     - 47 strict gates; shift hold -0.087 -> +0.100; 397 nets routed again, 39 joined, 547 s
+       (pass 643 s); 5 nets over the rule; hold at the next extraction +0.072
+     - 5 diodes joined, no net routed again (hold over 0.03 ns), 327 s (pass 417 s); 0 over
+       the rule
+     - passed: 0 strict gates at 180 or more; func setup +0.815 ns, hold +0.073 ns, no slew or
+       capacitance miss
+
+The record run rel-16
+---------------------
+
+rel-16 (runs/make_signoff_rel16.rst) built commit 210b68a from an empty folder at 12 threads.
+Its partition's route stage, from ``route_passes.txt``: main detailed route 11 min 13 s; pass 1
+routed 366 nets again and joined 28 diodes (route 138 s, pass 201 s), leaving 1 net over
+OpenROAD's rule; pass 2 routed 46 again and joined 3 (route 98 s, pass 163 s): 0 markers, 0 nets
+over the rule, no gate at a strict ratio of 180 or more; final ECO report func setup +0.356 ns,
+hold +0.100 ns, no slew or capacitance miss. The passes gave the same counts as trials eco-14 and
+eco-15 on the same main route.
+
+The top's main detailed route (before any pass) reached its fourth ("guides tiles") iteration
+with 22 markers 12 minutes after it started, and stood there, at 30% of its workers with one
+worker running, for @@STALL@@ until the run was stopped. Three backtraces of the running thread
+(gdb, a minute apart) all stood in that worker's setup, in the design-rule checker's
+``FlexGCWorker::Impl::initNet_pins_polygonCorners_helper``, which builds the corners of every
+net's shapes in the worker's box. That the box is large, taking in much of the supply grid,
+because a guides-tiles worker follows the guides of a long net with a marker, is a guess, not a
+finding: in the top's global route the longest net is ``test_mode`` (3,866 um of
+half-perimeter, 12 pins), and a dozen two-pin nets reach about 2,000 um.
+
+Data-net slews
+--------------
+
+``flow/scripts/slew_report.tcl`` on each level's final database with the flow's final extraction,
+func, slow corner (slew-1 and slew-2). The repair limit for data nets is the Liberty's 2.507 ns
+less the flow's 20% margin, about 2.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, run
+     - largest data-net slew
+     - pins over 1.0 ns
+     - pins over 0.5 ns
+   * - partition, rel-14
+     - 1.960 ns at ``u_table_load.table_addr[5]`` D (net ``_00155_``)
+     - 642
+     - 2,672
+   * - partition, rel-16
+     - 1.952 ns at the same pin
+     - 677
+     - 2,571
+   * - top, rel-14
+     - 2.098 ns at ``place6451/A`` on ``focus_readout_data[87]``, a partition output
+     - 764
+     - 3,273
+   * - top, rel-16
+     - not measured: the run's top did not reach its final database
+     -
+     -
+
+The partition's placement is the same in both runs, so its slews are too; the worst of them
+come from the table loader's registers, far from their drivers on the table SRAM's pin edge. The
+top's worst are partition outputs into long nets. The data-net limit stays the Liberty's: a
+margin of 40% at the partition had overflowed its band edges with 112 buffers at the SRAMs' pin
+rows (config.mk), and the worst setup path of rel-14 came from the misplaced buffers, whose xor2_1
+drove 1.26 ns within that limit, not from the limit itself.

@@ -2,9 +2,10 @@
 # detailed route. A diode goes beside each gate that
 #   - flow/scripts/strict_antennas.py listed on the pass's starting wires (GATES), unless the
 #     timing repair has since taken its pin off that net;
-#   - OpenROAD's check_antennas finds over its own rule on the wires as they stand. Its
-#     repair_antennas judges the guides instead, which differ from the wires: on rel-14b's main
-#     route it found 1 of the 11 nets that check_antennas found;
+#   - OpenROAD's check_antennas found over its own rule on the pass's starting wires (ANTENNA_REPORT,
+#     written by the pass's extraction session). Its repair_antennas judges the guides instead,
+#     which differ from the wires: on rel-14b's main route it found 1 of the 11 nets that
+#     check_antennas found;
 # Each diode is a new cell in a routed design, and the detailed route that follows may move the
 # wires of neighbouring nets to make room for it: on a partition whose second pass added 395
 # diodes (one beside every gate of each net that the pass changed), a net that the pass had not
@@ -57,21 +58,27 @@ foreach line [split [read $list_file] "\n"] {
 }
 close $list_file
 
-set antennas [check_antennas -report_violating_nets -report_file $::env(ANTENNA_REPORT)]
+# the pins over OpenROAD's rule on the pass's starting wires, from its extraction session
 set rule 0
+set antennas 0
 set report [open $::env(ANTENNA_REPORT)]
 set net ""
 set pin ""
 foreach line [split [read $report] "\n"] {
-  if {[regexp {^Net:\s+(\S+)} $line -> net]} continue
+  if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+    incr antennas
+    continue
+  }
   if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
   if {[string match *VIOLATED* $line] && $pin ne ""} {
     if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
       utl::error FLW 978 "cannot read the pin $pin in $::env(ANTENNA_REPORT)"
     }
     set iterm [::find_pin $block $inst_name $pin_name]
-    if {$iterm eq "NULL"} {
-      utl::error FLW 978 "no pin $pin, which $::env(ANTENNA_REPORT) lists"
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      incr moved
+      set pin ""
+      continue
     }
     if {![dict exists $gates [$iterm getId]]} {
       dict set gates [$iterm getId] $iterm

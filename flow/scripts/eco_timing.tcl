@@ -3,11 +3,14 @@
 # refuses wires that extraction has read (DRT-1010).
 read_db $::env(DB)
 if {$::env(STEP) eq "extract"} {
-  # at the start of an ECO pass, the instance state for the pass's last session
+  # at the start of an ECO pass, the instance state for the pass's last session, and the pins over
+  # OpenROAD's antenna rule for its diodes. check_antennas writes its report only when its session
+  # ends: read in the same session, it was empty, and rel-16's top kept place6557/A over the rule.
   if {[info exists ::env(STATE)]} {
     source [file join [file dirname [info script]] eco_route.tcl]
     ::write_state $::env(STATE)
     close [open $::env(NOTED) w]
+    check_antennas -report_violating_nets -report_file $::env(ANTENNA_REPORT)
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -39,44 +39,52 @@ The strict antenna check (`make antenna-focus antenna-top`) passes on rel-13's f
 both levels: 0 markers in the partition and 0 in the whole chip (antenna-strict-3,
 [runs/antenna_strict_2.rst](runs/antenna_strict_2.rst)).
 
-Since release 1.1, main changes the flow at three of its open items. The partition of main
-signs off (rel-14, a clean build of c26a674 from an empty folder: `SIGNOFF PASS saft_focus: 29
-passed`, [runs/make_signoff_rel14.rst](runs/make_signoff_rel14.rst)); the top of main has no
-sign-off yet:
+Since release 1.1, main has changed the flow in these ways; main's partition signs off
+(rel-16, a record run of 210b68a from an empty folder: `SIGNOFF PASS saft_focus: 29 passed`,
+[runs/make_signoff_rel16.rst](runs/make_signoff_rel16.rst)), and main's top has no sign-off yet:
 
-- the partition's clock slew and register skew are back near release 1.0's: 55.0 ps and 0.570
-  ns against 61.8 ps and 0.509 ns (release 1.1: 142.8 ps and 0.836 ns), with the SRAMs 0.384 to
-  0.425 ns ahead of the register mean. The cause was one repeater of the tree builder that
-  `cts_repair.tcl` took for a register and hung, with five leaves below it, on a leaf net routed
-  round the table SRAM ([runs/partition_clock_tree.rst](runs/partition_clock_tree.rst),
-  doc/plan.rst, Clocking);
-- the partition's placement pulls far buffers onto their pins' box as the top's does
-  (`flow/scripts/buffer_pull.tcl`; placed, 28 -> 21 buffers more than 20 um out, the farthest
-  199.8 -> 29.0 um, placed setup +0.299 -> +0.349 ns; doc/plan.rst, Floorplan);
-- the top's timing ECO gives each gate that it adds on a net fed by a partition a diode beside it
-  (doc/plan.rst, Antenna diodes). On a copy of the routed top of 4038c67, which repeats release
-  1.1's ECO, it added the one diode for `hold7306/A`, and the layout check then passed with 299 of
-  299 gates (top-eco-1). In rel-14 no gate needed one.
+- the route stage at both levels runs the main detailed route and then exactly two ECO passes,
+  each with one detailed route (doc/plan.rst, Route stage;
+  [runs/route_passes.rst](runs/route_passes.rst)). A pass extracts once, repairs every mode on
+  that extraction, gives diodes to the gates over the strict margin and over OpenROAD's rule on
+  the wires, and routes once; a net that only gains a diode keeps its wires, the tree's
+  non-default rule comes off before each ECO route, and only new and resized cells move. The
+  second pass must leave no marker, no net over OpenROAD's rule and no gate at a strict ratio of
+  180. In rel-16's partition the passes took 201 s and 163 s after an 11 min 13 s main route.
+  Before, rel-14b's top ran at least five detailed routes after its main one and was stopped
+  36 minutes into its first strict round;
+- the top pulls misplaced buffers onto their pins' box before repair_design as well as before
+  legalization, looking past other buffers: rel-14's worst setup path (+0.396 ns) ran through a
+  buffer that timing-driven placement had left 680 um from its driver and load, and that the
+  later pull could only bring to a repeater half way. The repair after the top's tree works on
+  paths under 0.6 ns (0.3 before), and clock gates get a far-register buffer only beyond 600 um
+  (doc/plan.rst, Floorplan and Clocking). In trials of the whole route stage on the rebuilt top
+  the timing ECO's final report read func setup +0.815 ns (eco-16), against +0.510 ns in rel-14b
+  at the same 1.15 scale; sign-off has not measured it;
+- from before: the partition's tree keeps the tree builder's repeaters on their branch (clock
+  slew 56.2 ps in rel-16, release 1.1 142.8 ps), the partition pulls its buffers too, and the
+  top's timing ECO gives a diode to each gate that it adds on a net fed by a partition.
 
-rel-14's top failed sign-off's clock slew: 183 ps at the lockup latch `scan_lockup_1`, hung on
-another of the tree builder's repeaters 1,000 um away, which the top's own tree script
-(`cts_balance.tcl`) also passed over. Commit 439dbbe fixes that step, and rel-14b rebuilt the top
-from its clock tree in rel-14's folder; it was still in the strict antenna stage's routing when
-this session's runs ended. The failure stands in signoff/pending until main's top passes
-`clocks`. A second clean build of c26a674 (rel-15) gave a partition identical to
-rel-14's (the same GDS digest, final netlist and DEF).
+rel-16's top was still in its main detailed route when this session's runs ended: the router's
+fourth ("guides tiles") iteration held 22 markers with one worker running for @@STALL@@ (the
+same kind of stall as rel-14b's ECO route). So main's top has neither sign-off nor record, no
+release 1.2 is named, and runs/signoff.csv still holds release 1.1's record. The top's clock
+slew miss of rel-14 stays in signoff/pending until main's top passes `clocks`.
 
 Open:
 
-- a sign-off of main's top (rel-14b's rerun), the record run of main at both levels, and the
-  release run from a clean checkout of its record commit: release 1.2. runs/signoff.csv still
-  holds release 1.1's record;
-- the top's worst setup path in rel-14 was +0.396 ns against release 1.1's +0.784 ns: a
-  sg13g2_xor2_1 drives 96.6 fF in the position unit (make_signoff_rel14.rst); not mended;
+- the record run and the release run of main from empty folders (release 1.2), `make
+  final-checks` on the release, and the comparison of the two runs' layouts;
+- the router's stalls in its "guides tiles" iterations (rel-14b's ECO route, trial eco-8 and
+  rel-16's main route at the top), whose cause is not found; the passes bound the number of
+  detailed routes, not the time of each;
+- a last pass can still leave a net over OpenROAD's rule, since a detailed route moves nets that
+  the pass did not change; the stage then fails (trials eco-10 and eco-12);
 - the whole chip's DRC with the partitions flattened in, the PDK's extra rules at the top and the
   strict antenna deck at the top ran on release 1.0's or 1.1's layouts, not on main's; on main's
-  partition the extra rules (rel-14's sign-off, 862 rules) and the strict deck (antenna-strict-4)
-  are clean;
+  partition the extra rules (rel-16's sign-off, 862 rules) are clean;
+- data-net slews reach about 2.0 ns at both levels, the Liberty's limit less the flow's 20%
+  margin (slew-1, runs/route_passes.rst); the limit was not tightened;
 - the whole chip's LVS was not run, because the top's LVS takes the signed-off partition as a
   black box;
 - scan capture patterns and fault coverage;
@@ -89,7 +97,7 @@ over the strict antenna limit and the top's reset tree sized by an ECO after rou
 ![saft_focus, filled GDS](runs/saft_focus_final.png)
 
 The table gives release 1.1's figures. The figures of main's partition that differ from them,
-from rel-14 on commit c26a674 (the partition is the same at 439dbbe), are below it.
+from rel-16 on commit 210b68a, are below it; main's top has no sign-off figures yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -128,24 +136,23 @@ from rel-14 on commit c26a674 (the partition is the same at 439dbbe), are below 
 | scan chains, reset | 8 chains intact; no control output unknown | 8 chains intact (2,755 tck cycles); 23 of 23 control signals known after reset | rel-13 record run, 3613668 |
 | CI | passes on a clean checkout, near 20 min | passes in 6 min 10 s with an empty HOME on the release; 6 min 18 s on 4038c67 | ci-21, ee2c8b8; ci-22, 4038c67 |
 
-Main's partition, rel-14 on c26a674 (`make signoff ... SIGNOFF_ARGS=--record` from an empty
+Main's partition, rel-16 on 210b68a (`make signoff ... SIGNOFF_ARGS=--record` from an empty
 folder; sign-off's figures unless named):
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off verdict, `saft_focus` | SIGNOFF PASS | SIGNOFF PASS, 29 checks (a record run: `lock` compared, `record` written) | rel-14, c26a674 |
-| setup and hold, partition | not negative | setup +0.370 ns (slow), hold +0.040 ns (fast), in every mode | rel-14, c26a674 |
-| clock slew, port skew, partition | 150 ps; 0.5 ns | 55.0 ps at `u_sample1.a_dout[27]`; `clk` 0.243 ns (slow) | rel-14, c26a674 |
-| partition clock tree | SRAMs about 0.4 ns ahead of the register mean | register mean 1.582 ns, skew 0.570 ns, SRAMs 0.384 to 0.425 ns ahead (slow, `make focus-final-timing`) | rel-14, c26a674 |
-| placed cells, partition | ceiling 30,000 | 12,581 | rel-14, c26a674 |
-| DRC of the filled GDS, partition | no marker | clean with the PDK's extra rules (862 rules with density) | rel-14, c26a674 |
-| antenna, strict deck, partition | no marker (limit 200) | PASS, 0 markers | antenna-strict-4 on rel-14's GDS, c26a674 |
-| LVS, partition | pass | 66,889 instances compared | rel-14, c26a674 |
-| IR drop, partition | at most 0.8% | VDD 0.190%, VSS 0.255% | rel-14, c26a674 |
-| power, partition | none stated | 27.29 mW | rel-14, c26a674 |
-| buffers outside their pins' box, partition | none stated | placed: 21 more than 20 um, farthest 29.0 um; final: 47, farthest 46.1 um (tree-3, the same flow inputs) | tree-3, c26a674 tree (`flow/scripts/buffer_report.tcl`) |
-| two clean builds agree | same layout | partition filled GDS, final GDS (digest without dates), netlist and DEF equal in rel-14 and rel-15 | rel-14 and rel-15, c26a674 |
-| CI | passes on a clean checkout, near 20 min | passes in 12 min 21 s with an empty HOME, beside rel-14; 10 min 36 s on f3e1102, beside rel-14b; 11 min 50 s on 3a8c715 | ci-23, c26a674; ci-24, f3e1102; ci-25, 3a8c715 |
+| sign-off verdict, `saft_focus` | SIGNOFF PASS | SIGNOFF PASS, 29 checks (a record run: `lock` compared; the record is written by the top's run, which did not finish) | rel-16, 210b68a |
+| setup and hold, partition | not negative | setup +0.402 ns (slow), hold +0.093 ns (fast), in every mode (rel-14, c26a674: +0.370, +0.040) | rel-16, 210b68a |
+| clock slew, port skew, partition | 150 ps; 0.5 ns | 56.2 ps at `u_sample1.a_dout[27]`; `clk` 0.233 ns (func, slow) | rel-16, 210b68a |
+| placed cells, partition | ceiling 30,000 | 12,718 (rel-14: 12,581; the ECO's hold margin of 0.1 ns adds buffers) | rel-16, 210b68a |
+| route stage, partition | at most two detailed routes after the main one, each timed | main route 11 min 13 s; pass 1 201 s (366 nets routed again, 28 joined to a diode); pass 2 163 s (46 and 3); 0 markers, 0 nets over OpenROAD's rule, no strict gate at 180 | rel-16, 210b68a (`route_passes.txt`) |
+| DRC of the filled GDS, partition | no marker | clean with the PDK's extra rules (862 rules with density) | rel-16, 210b68a |
+| antenna, partition | no violation | sign-off: 0 nets; the strict deck not run on rel-16's GDS | rel-16, 210b68a |
+| LVS, partition | pass | 66,837 instances compared | rel-16, 210b68a |
+| IR drop, partition | at most 0.8% | VDD 0.178%, VSS 0.269% | rel-16, 210b68a |
+| power, partition | none stated | 27.37 mW | rel-16, 210b68a |
+| largest data-net slew, partition (flow extraction, func, slow) | Liberty limit | 1.952 ns at `u_table_load.table_addr[5]` D; 677 pins over 1.0 ns | slew-2, rel-16's final database |
+| CI | passes on a clean checkout, near 20 min | passes in 8 min 31 s with an empty HOME on 9dd515f (the flow of 210b68a), beside rel-16 | ci-26, 9dd515f |
 
 The runs are listed in [runs/README.rst](runs/README.rst). Hand-off views come from `make
 top-abstract handoff`, described in [doc/integration.rst](doc/integration.rst).
