@@ -492,8 +492,9 @@ Each pass
    nothing in detail; a later mode reads the pass's extraction, which the nets that an earlier
    mode changed no longer match (their new wires count only their pins until the next pass
    extracts them);
-4. puts a diode beside each listed gate and each gate over OpenROAD's own rule on the wires as they
-   stand (``check_antennas``), legalised with every other cell held, inside incremental global
+4. puts a diode beside each listed gate and each gate over OpenROAD's own rule on the pass's
+   starting wires (``check_antennas`` in the extraction session, since it writes its report only
+   when its session ends), legalised with every other cell held, inside incremental global
    routing so that the guides take in the diodes' pins (``flow/scripts/eco_diodes.tcl``);
 5. runs one detailed route (``flow/scripts/eco_reroute.tcl``): the wires of every net whose pins
    changed are destroyed and routed again, and a net whose only change is a new diode keeps its
@@ -542,7 +543,9 @@ wires of nets that its pass did not change, and a net routed again takes a new p
 pass can leave a net over OpenROAD's rule: the stage then fails rather than route again (trials
 eco-10 and eco-12 failed so, routing 210 to 271 nets again in the last pass to repair hold that
 the first pass's route had left at +0.006 to +0.010 ns; with the first pass's margin at 0.1 ns,
-trial eco-14's last pass routed 40). And the router's "guides tiles" iterations
+trial eco-14's last pass routed 40). On rel-16's top the last pass routed no net again and only
+joined 13 to 15 diodes, and still moved the wires of net6557, which then broke the rule at
+``place6557/A`` (rel-16 and trial eco-17): main's top does not pass its route stage yet. And the router's "guides tiles" iterations
 can spend many minutes in one worker (29 min 41 s in rel-14b, more than 10 min in trial eco-8,
 where 50 nets were joined to new diodes at once, and in rel-16 the top's main detailed route
 itself, whose one running worker stood in the design-rule checker's setup of the shapes in its

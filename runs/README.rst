@@ -1067,13 +1067,13 @@ was then committed as that commit with the same flow inputs.
    * - rel-16
      - 210b68a
      - both
-     - record run from an empty folder; partition signed off, the top stopped in its main detailed route
+     - record run from an empty folder; partition signed off, the top's route stage failed
      - partition +0.402
      - 0
      - partition +0.093
      - 0
      - partition clean (862 rules)
-     - partition SIGNOFF PASS, 29 checks, 12,718 placed cells, route stage 11 min 13 s + 201 s + 163 s; the top's main route stood in a "guides tiles" iteration with 22 markers until stopped; make_signoff_rel16.rst
+     - partition SIGNOFF PASS, 29 checks, 12,718 placed cells, route stage 11 min 13 s + 201 s + 163 s; the top's main route stood 28 min 30 s in one worker of a "guides tiles" iteration, then its last ECO pass left net6557 over OpenROAD's rule (FLW-0983); make_signoff_rel16.rst
    * - slew-2
      - 210b68a
      - saft_focus
@@ -1084,6 +1084,16 @@ was then committed as that commit with the same flow inputs.
      - not read
      - not read
      - largest data-net slew 1.952 ns at ``u_table_load.table_addr[5]`` D, 677 pins over 1.0 ns; route_passes.rst
+   * - eco-17
+     - a88ff53
+     - saft_top
+     - the two ECO passes on rel-16's top main route, 12 threads
+     - +0.713 (pass 2 extraction)
+     - 0
+     - +0.094
+     - not read
+     - 0 markers
+     - 2 diodes for OpenROAD's rule alone now given; pass 1 203 s, pass 2 (15 joined, none routed again) left net6557 over the rule again: failed; route_passes.rst
    * - ci-26
      - 9dd515f
      - both

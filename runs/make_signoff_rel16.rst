@@ -77,7 +77,21 @@ The top's placement pulled 197 buffers before repair_design (the farthest 402.9 
 pins' box) and 7 before legalization (205.5 um); its tree step cloned 9 tree buffers and added 55
 far-register buffers. Its main detailed route started at 08:31 and reached the fourth
 ("guides tiles") iteration with 22 markers at 08:43; it then stood at 30% of that iteration's
-workers, with one worker running in the design-rule checker's setup
-(runs/route_passes.rst), for @@STALL@@, until the run was stopped at the end of the session's
-time for runs. The top has no routed database, no sign-off and no record; runs/signoff.csv was not
-written, and no release run was made.
+workers for 28 min 30 s, with one worker running in the design-rule checker's setup, and ended
+with 0 markers after 40 min 48 s.
+
+The ECO passes then failed the top's route stage:
+
+.. code-block:: text
+
+   pass 1: 341 nets routed again, 37 joined to a new diode, 0 routing markers, 9 antenna nets, detailed route session 135 s
+   pass 1: 221 s from extraction to the routed database
+   pass 2: 0 nets routed again, 13 joined to a new diode, 0 routing markers, 1 antenna nets, detailed route session 128 s
+   [ERROR FLW-0983] pass 2 left 0 routing markers and 1 antenna nets
+
+The net left was net6557, at ``place6557/A`` (cumulative ratio 290.6 on Metal3 against 200).
+The diodes session had read OpenROAD's antenna report in the session that wrote it, before the
+command had written it, so no gate got a diode for OpenROAD's rule alone; commit a88ff53 mends
+that (runs/route_passes.rst). The make then began the top's route stage again for the top's
+sign-off, and the run was stopped there by hand at 09:21. The top has no final database, no
+sign-off and no record; runs/signoff.csv was not written, and no release run was made.

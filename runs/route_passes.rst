@@ -230,13 +230,32 @@ eco-15 on the same main route.
 
 The top's main detailed route (before any pass) reached its fourth ("guides tiles") iteration
 with 22 markers 12 minutes after it started, and stood there, at 30% of its workers with one
-worker running, for @@STALL@@ until the run was stopped. Three backtraces of the running thread
-(gdb, a minute apart) all stood in that worker's setup, in the design-rule checker's
+worker running, for 28 min 30 s (its elapsed time equal to its processor time), before it ended
+with 0 markers; the main route took 40 min 48 s. Three backtraces of the running thread
+(gdb, taken during the stall) all stood in that worker's setup, in the design-rule checker's
 ``FlexGCWorker::Impl::initNet_pins_polygonCorners_helper``, which builds the corners of every
 net's shapes in the worker's box. That the box is large, taking in much of the supply grid,
 because a guides-tiles worker follows the guides of a long net with a marker, is a guess, not a
 finding: in the top's global route the longest net is ``test_mode`` (3,866 um of
 half-perimeter, 12 pins), and a dozen two-pin nets reach about 2,000 um.
+
+The top's passes then failed the stage. Pass 1 routed 341 nets again and joined 37 diodes (route
+135 s, pass 221 s), leaving 9 nets over OpenROAD's rule; pass 2 joined 13 diodes and routed no
+net again (route 128 s), and left one net over the rule: ``place6557/A`` on net6557, at a
+cumulative ratio of 290.6 on Metal3 against 200, a gate that the strict list (from 120) did not
+hold. ``eco_diodes.tcl`` had read the report of ``check_antennas`` in the session that wrote it,
+and the command writes its report only when the session ends: the report was empty, and no
+trial had given a diode for OpenROAD's rule alone (FLW-0960 said 0 in every one of them).
+Commit a88ff53 has the pass's extraction session write the report and the diodes session read
+it. Trial eco-17 ran the two passes of a88ff53 on rel-16's top main route (``make top-eco``
+in rel-16's folder, 12 threads). The first pass now gave 2 diodes for OpenROAD's rule beside
+its 49 strict ones (7 strict gates left out: the timing repair had moved their pins), routed 341
+nets again and joined 37 diodes (route 136 s, pass 203 s), and left 10 nets over the rule, all
+of them on the second pass's strict list. The second pass joined 15 diodes and routed no net
+again (route 132 s), and net6557 came out over the rule at ``place6557/A`` once more, with the
+same ratio (290.6 on Metal3): a net that was over neither rule at the pass's start, so the
+route that joined the diodes had moved its wires. The stage failed again (FLW-0983). Timing at
+the passes' extractions: func setup +0.785 and then +0.713 ns, hold +0.101 and then +0.094 ns.
 
 Data-net slews
 --------------

@@ -50,7 +50,8 @@ Since release 1.1, main has changed the flow in these ways; main's partition sig
   the wires, and routes once; a net that only gains a diode keeps its wires, the tree's
   non-default rule comes off before each ECO route, and only new and resized cells move. The
   second pass must leave no marker, no net over OpenROAD's rule and no gate at a strict ratio of
-  180. In rel-16's partition the passes took 201 s and 163 s after an 11 min 13 s main route.
+  180. In rel-16's partition the passes took 201 s and 163 s after an 11 min 13 s main route; its
+  top failed the stage (below).
   Before, rel-14b's top ran at least five detailed routes after its main one and was stopped
   36 minutes into its first strict round;
 - the top pulls misplaced buffers onto their pins' box before repair_design as well as before
@@ -65,16 +66,26 @@ Since release 1.1, main has changed the flow in these ways; main's partition sig
   slew 56.2 ps in rel-16, release 1.1 142.8 ps), the partition pulls its buffers too, and the
   top's timing ECO gives a diode to each gate that it adds on a net fed by a partition.
 
-rel-16's top was still in its main detailed route when this session's runs ended: the router's
-fourth ("guides tiles") iteration held 22 markers with one worker running for @@STALL@@ (the
-same kind of stall as rel-14b's ECO route). So main's top has neither sign-off nor record, no
-release 1.2 is named, and runs/signoff.csv still holds release 1.1's record. The top's clock
-slew miss of rel-14 stays in signoff/pending until main's top passes `clocks`.
+rel-16's top failed its route stage: its last ECO pass left one net over OpenROAD's antenna
+rule (`place6557/A`), because the diodes session read `check_antennas`' report before the
+command had written it, so no gate ever got a diode for OpenROAD's rule alone; commit a88ff53
+mends that (runs/make_signoff_rel16.rst, runs/route_passes.rst). The passes of a88ff53 on the
+same main route (trial eco-17) still failed on that net: it was over no rule at the last pass's
+start, and that pass's route, which joined 15 diodes and routed no net again, moved its wires.
+Its main detailed route had also stood 28 min 30 s in one worker of the router's fourth
+iteration. So main's top has neither
+sign-off nor record, no release 1.2 is named, and runs/signoff.csv still holds release 1.1's
+record. The top's clock slew miss of rel-14 stays in signoff/pending until main's top passes
+`clocks`.
 
 Open:
 
 - the record run and the release run of main from empty folders (release 1.2), `make
   final-checks` on the release, and the comparison of the two runs' layouts;
+- main's top fails its route stage: on rel-16's top, the last pass's route, which only joined
+  13 to 15 diodes, moved the wires of net6557 and left `place6557/A` over OpenROAD's rule (rel-16
+  and trial eco-17, runs/route_passes.rst); the stage fails there by design, and a remedy that
+  keeps the number of routes fixed is not found yet;
 - the router's stalls in its "guides tiles" iterations (rel-14b's ECO route, trial eco-8 and
   rel-16's main route at the top), whose cause is not found; the passes bound the number of
   detailed routes, not the time of each;
