@@ -257,6 +257,17 @@ same ratio (290.6 on Metal3): a net that was over neither rule at the pass's sta
 route that joined the diodes had moved its wires. The stage failed again (FLW-0983). Timing at
 the passes' extractions: func setup +0.785 and then +0.713 ns, hold +0.101 and then +0.094 ns.
 
+eco-17b repeated eco-17's second pass alone on a copy of its first pass's database, with the
+same result (15 diodes joined, net6557 over the rule, route 117 s), and kept the database.
+net6557 is a two-pin net from ``place6558/X`` at x = 1,289 um to ``place6557/A`` at x = 2,643 um,
+1,354 um between two repair buffers. The route that joined the diodes took 27 of its 35 wire
+shapes away and laid 21 new ones, 274 um of them on Metal3 into ``place6557/A``; the nearest new
+diode (``strict_diode_62``, on net7500) stands at x = 2,405 um under the net's span. Such long
+two-pin nets between repair buffers, a dozen of them near 2,000 um in the top's global route,
+are both where a neighbour's diode makes the router move a whole net and, perhaps, where its
+workers stall; bounding the top's wire length in repair_design would cut them, and is not yet
+tried.
+
 Data-net slews
 --------------
 

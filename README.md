@@ -84,8 +84,9 @@ Open:
   final-checks` on the release, and the comparison of the two runs' layouts;
 - main's top fails its route stage: on rel-16's top, the last pass's route, which only joined
   13 to 15 diodes, moved the wires of net6557 and left `place6557/A` over OpenROAD's rule (rel-16
-  and trial eco-17, runs/route_passes.rst); the stage fails there by design, and a remedy that
-  keeps the number of routes fixed is not found yet;
+  and trial eco-17, runs/route_passes.rst); the stage fails there by design. net6557 is a
+  1,354 um two-pin net between two repair buffers that the route rerouted whole; bounding the
+  top's wire length in repair_design, which would cut such nets, is the next thing to try;
 - the router's stalls in its "guides tiles" iterations (rel-14b's ECO route, trial eco-8 and
   rel-16's main route at the top), whose cause is not found; the passes bound the number of
   detailed routes, not the time of each;
