@@ -253,6 +253,23 @@ proc ::gate_diode {block net box name} {
   return $inst
 }
 
+# Legalises the placement with the given instances held where they stand, so that only the others
+# (new or resized cells) move; their placement status is restored after.
+proc ::legalise_holding {held} {
+  set saved {}
+  foreach inst $held {
+    if {[$inst isPlaced]} {
+      lappend saved [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus FIRM
+    }
+  }
+  detailed_placement
+  foreach entry $saved {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+}
+
 # After an ECO on a routed top: each gate fed by a partition that has no diode on its net within
 # reach (the ECO's new buffers) gets one, placed as before routing and legalised with every other
 # cell held. Decap and filler must be out of the rows. Returns the number of diodes added.
@@ -283,13 +300,7 @@ proc ::eco_partition_diodes {block} {
     utl::info FLW 990 "every gate fed by a partition has a diode within reach"
     return 0
   }
-  set held {}
-  foreach inst [$block getInsts] {
-    lappend held [list $inst [$inst getPlacementStatus]]
-    if {[$inst isPlaced]} {
-      $inst setPlacementStatus FIRM
-    }
-  }
+  set held [$block getInsts]
   set count 0
   while {[$block findInst "eco_diode_$count"] ne "NULL"} {
     incr count
@@ -299,11 +310,7 @@ proc ::eco_partition_diodes {block} {
     lappend diodes [::gate_diode $block [$gate getNet] [[$gate getInst] getBBox] "eco_diode_$count"]
     incr count
   }
-  detailed_placement
-  foreach entry $held {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-  }
+  ::legalise_holding $held
   set farthest 0
   foreach gate $needs diode $diodes {
     set pin [$gate getBBox]

@@ -114,14 +114,8 @@ remove_fillers
 # inside incremental global routing, so that the guides take in the diodes' pins: without it the
 # router left a trial's 59 new diodes unjoined
 global_route -start_incremental
-# each diode starts on its gate's cell and is legalised with every other cell held
-set held {}
-foreach inst [$block getInsts] {
-  lappend held [list $inst [$inst getPlacementStatus]]
-  if {[$inst isPlaced]} {
-    $inst setPlacementStatus FIRM
-  }
-}
+# each diode starts on its gate's pin and is legalised with every other cell held
+set held [$block getInsts]
 set count 0
 while {[$block findInst "strict_diode_$count"] ne "NULL"} {
   incr count
@@ -147,11 +141,7 @@ dict for {id iterm} $gates {
   lappend diodes $diode
 }
 utl::info FLW 975 "[llength $diodes] diodes added, strict_diode_$first to strict_diode_[expr {$count - 1}]"
-detailed_placement
-foreach entry $held {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
-}
+::legalise_holding $held
 
 # the farthest diode from its gate's pin
 set farthest 0

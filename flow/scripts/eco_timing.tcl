@@ -182,16 +182,11 @@ if {$full || $hold_low} {
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst isPlaced] && [dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} {
-    lappend held [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus FIRM
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} {
+    lappend held $inst
   }
 }
-detailed_placement
-foreach entry $held {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
-}
+::legalise_holding $held
 # at the top, a diode beside each new gate on a net that a partition drives
 if {$::env(PARTITION_DIODES)} {
   ::eco_partition_diodes $block
