@@ -268,6 +268,11 @@ are both where a neighbour's diode makes the router move a whole net and, perhap
 workers stall; bounding the top's wire length in repair_design would cut them, and is not yet
 tried.
 
+eco-17c repeated eco-17b with commit 0898292, which only moves the three scripts' legalisation
+with the other cells held into one procedure (``::legalise_holding``): the same 15 diodes, the
+farthest 10.11 um from its gate's pin as in eco-17b, and the same result (net6557 over the rule,
+route 118 s).
+
 Data-net slews
 --------------
 
