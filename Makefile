@@ -202,9 +202,11 @@ eco_environment = PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) RC=$(CURDIR)/f
 # a strict antenna ratio of 150 or more on its starting wires, and in the last pass also those from
 # 120 that share a net with one of them (flow/scripts/strict_antennas.py);
 # repairs timing in one session for each mode on that extraction, the functional mode last so that
-# its setup repair is kept, and on the last pass only what fails; gives diodes to the listed gates
-# and to the gates over OpenROAD's own antenna rule (flow/scripts/eco_diodes.tcl); and routes every
-# changed net once (flow/scripts/eco_reroute.tcl).
+# its setup repair is kept, and on the last pass only what fails; on the last pass, lists the gates
+# on the nets that its repairs changed whose guides could give them a strict ratio of 100 or more
+# (flow/scripts/eco_changed.tcl, then flow/scripts/strict_antennas.py with GUARD=1); gives diodes
+# to the listed gates and to the gates over OpenROAD's own antenna rule (flow/scripts/eco_diodes.tcl);
+# and routes every changed net once (flow/scripts/eco_reroute.tcl).
 # A pass that changes nothing routes nothing. The second pass must leave no routing marker and no
 # antenna net, and then no gate may stand at a strict ratio of 180 or more. Each pass's time is
 # written to route_passes.txt, and its database kept as a copy (.pass1, .pass2) for its reports.
@@ -233,11 +235,23 @@ for pass in 1 2; do \
     grep -E "FLW-098[0-2]|FLW-099[02]" $(1)/eco_timing_$${mode}_$$pass.log; \
     if [ -f $@.eco ]; then mv $@.eco $@; fi; \
   done; \
+  guard=""; \
+  if [ $$last = 1 ]; then \
+    DB=$@ STATE=$(1)/eco_state_$$pass.tcl NOTED=$(1)/eco_noted_$$pass.txt CHANGED=$(1)/eco_changed_$$pass.txt \
+      $(openroad_run) flow/scripts/eco_changed.tcl > $(1)/eco_changed_$$pass.log 2>&1 || \
+      { tail -5 $(1)/eco_changed_$$pass.log; rm -f $@; exit 1; }; \
+    grep FLW-0995 $(1)/eco_changed_$$pass.log; \
+    DB=$@ GUARD=1 NETS=$(1)/eco_changed_$$pass.txt MARGIN=100 REPORT=$(1)/guard_$$pass.txt GATES=$(1)/guard_gates_$$pass.txt \
+      $(openroad_python) flow/scripts/strict_antennas.py > $(1)/guard_$$pass.log 2>&1 || \
+      { tail -5 $(1)/guard_$$pass.log; rm -f $@; exit 1; }; \
+    grep FLW-0973 $(1)/guard_$$pass.log; \
+    guard=$(1)/guard_gates_$$pass.txt; \
+  fi; \
   $(eco_environment) $(2) PASS=$$pass DB=$@ GATES=$(1)/strict_gates_$$pass.txt DIODE_RATIO=150 \
-    ANTENNA_REPORT=$(1)/antennas_start_$$pass.txt \
+    ANTENNA_REPORT=$(1)/antennas_start_$$pass.txt GUARD_GATES=$$guard \
     $(openroad_run) flow/scripts/eco_diodes.tcl > $(1)/eco_diodes_$$pass.log 2>&1 || \
     { grep -E "FLW|Error" $(1)/eco_diodes_$$pass.log; rm -f $@; exit 1; }; \
-  grep -E "FLW-09(60|74|75|76)" $(1)/eco_diodes_$$pass.log; \
+  grep -E "FLW-09(60|74|75|76|77)" $(1)/eco_diodes_$$pass.log; \
   $(eco_environment) $(2) PASS=$$pass LAST_PASS=$$last DB=$@ \
     STATE=$(1)/eco_state_$$pass.tcl NOTED=$(1)/eco_noted_$$pass.txt REPORT=$(1)/route_passes.txt \
     ANTENNA_REPORT=$(1)/antennas_pass$$pass.txt $(openroad_run) flow/scripts/eco_reroute.tcl \
@@ -261,7 +275,7 @@ cat $(1)/route_passes.txt
 endef
 saft_focus_route_files = flow/scripts/fastroute.tcl flow/scripts/route_prepare.tcl flow/scripts/diode_spots.tcl flow/scripts/route_antennas.tcl \
   flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/eco_diodes.tcl flow/scripts/eco_reroute.tcl \
-  flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/scripts/column_foot.tcl $(wildcard constraints/saft_focus.*.sdc) \
+  flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/scripts/eco_changed.tcl flow/scripts/column_foot.tcl $(wildcard constraints/saft_focus.*.sdc) \
   flow/scripts/strict_antennas.py
 $(eval $(call stage_hash,saft_focus,route,$(saft_focus_route_files),libraries routing,cts))
 
@@ -327,7 +341,7 @@ saft_top_cts_files = $(addprefix flow/saft_top/,cts_detach.tcl cts_balance.tcl) 
 $(eval $(call stage_hash,saft_top,cts,$(saft_top_cts_files),libraries clock,place))
 saft_top_route_files = $(addprefix flow/saft_top/,fastroute.tcl route_prepare.tcl) flow/scripts/diode_spots.tcl flow/scripts/route_antennas.tcl \
   flow/scripts/route_fill.tcl flow/scripts/route_finish.tcl flow/scripts/eco_diodes.tcl flow/scripts/eco_reroute.tcl \
-  flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/saft_top/fastroute.tcl $(wildcard constraints/saft_top.*.sdc) \
+  flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/scripts/eco_changed.tcl flow/saft_top/fastroute.tcl $(wildcard constraints/saft_top.*.sdc) \
   flow/scripts/strict_antennas.py
 $(eval $(call stage_hash,saft_top,route,$(saft_top_route_files),libraries routing,cts))
 saft_top_final_files = flow/scripts/fill_density.py flow/scripts/fill_config.py flow/scripts/final_extraction.tcl $(focus_gds)

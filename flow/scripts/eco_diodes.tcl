@@ -2,6 +2,9 @@
 # detailed route. A diode goes beside each gate that
 #   - flow/scripts/strict_antennas.py listed on the pass's starting wires (GATES), unless the
 #     timing repair has since taken its pin off that net;
+#   - on the last pass, the guard listed (GUARD_GATES, from flow/scripts/strict_antennas.py with
+#     GUARD=1): a gate on a net that the pass's timing repairs changed, whose guides could join it
+#     to enough metal to reach the guard's ratio once the net is routed again;
 #   - OpenROAD's check_antennas found over its own rule on the pass's starting wires (ANTENNA_REPORT,
 #     written by the pass's extraction session). Its repair_antennas judges the guides instead,
 #     which differ from the wires: on rel-14b's main route it found 1 of the 11 nets that
@@ -12,7 +15,16 @@
 # changed came out over OpenROAD's rule. So the last pass adds only the diodes that are needed.
 # Only the new diodes move: every other cell is held while they are legalised.
 #
-# Environment: DB, GATES, DIODE_RATIO, PASS, ANTENNA_REPORT, BLOCK_TOP_METAL1, ROUTE_SCRIPTS
+# The detailed route joins a diode only to a net without wires, so each joined net's wires are
+# destroyed here and the net is routed again whole. Its global route stays as it was, with Metal1
+# and Metal2 guides over the gcells from the gate's pin to the diode added: incremental global
+# routing (as before) gave the joined nets new global routes, whose detailed routes then crossed
+# other nets' wires along new paths and moved them. On the top's second pass of rel-16 that moved
+# net6557, which no pass had changed, from a strict ratio of 6.4 to 290.6 (runs/route_passes.rst,
+# trial eco-18).
+#
+# Environment: DB, GATES, DIODE_RATIO, PASS, ANTENNA_REPORT, BLOCK_TOP_METAL1, ROUTE_SCRIPTS;
+# GUARD_GATES (optional)
 read_db $::env(DB)
 foreach script $::env(ROUTE_SCRIPTS) {
   source $script
@@ -58,6 +70,40 @@ foreach line [split [read $list_file] "\n"] {
 }
 close $list_file
 
+# the centre of a net's driver pin (an output or a port), or nothing
+proc ::driver_centre {net} {
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set box [$other getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  return ""
+}
+
+# the guard's gates, each on the net that it was judged on
+set guarded 0
+if {[info exists ::env(GUARD_GATES)] && $::env(GUARD_GATES) ne ""} {
+  set list_file [open $::env(GUARD_GATES)]
+  foreach line [split [read $list_file] "\n"] {
+    if {[string trim $line] eq ""} continue
+    lassign [split [string trim $line] " "] inst_name pin_name net_name ratio
+    set iterm [::find_pin $block $inst_name $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+      utl::error FLW 979 "guard gate $inst_name/$pin_name is not on net $net_name"
+    }
+    if {![dict exists $gates [$iterm getId]]} {
+      dict set gates [$iterm getId] $iterm
+      incr guarded
+    }
+  }
+  close $list_file
+}
+
 # the pins over OpenROAD's rule on the pass's starting wires, from its extraction session
 set rule 0
 set antennas 0
@@ -100,8 +146,8 @@ foreach iterm $near {
     incr neighbours
   }
 }
-utl::info FLW 960 [format "pass %s: diodes for %d gates over the strict margin (%d left out, their pin moved), %d more over OpenROAD's rule on %d nets, %d beside them on the same nets" \
-  $::env(PASS) $strict $moved $rule $antennas $neighbours]
+utl::info FLW 960 [format "pass %s: diodes for %d gates over the strict margin (%d left out, their pin moved), %d more by the guard, %d more over OpenROAD's rule on %d nets, %d beside them on the same nets" \
+  $::env(PASS) $strict $moved $guarded $rule $antennas $neighbours]
 if {![dict size $gates]} {
   utl::info FLW 974 "pass $::env(PASS): no gate needs a diode"
   exit
@@ -111,9 +157,6 @@ if {$::env(BLOCK_TOP_METAL1)} {
   block_top_metal1
 }
 remove_fillers
-# inside incremental global routing, so that the guides take in the diodes' pins: without it the
-# router left a trial's 59 new diodes unjoined
-global_route -start_incremental
 # each diode starts on its gate's pin and is legalised with every other cell held
 set held [$block getInsts]
 set count 0
@@ -127,10 +170,25 @@ dict for {id iterm} $gates {
   set inst [$iterm getInst]
   set diode [odb::dbInst_create $block $master "strict_diode_$count"]
   incr count
-  # on the pin, which for an SRAM or a partition lies far from the instance's origin
+  # on the pin, which for an SRAM or a partition lies far from the instance's origin, moved two
+  # diode widths towards the net's driver, so that the diode stands under the wires that reach the
+  # gate: a diode beyond the gate was joined through Metal4 or Metal5 and left the gate's Metal3
+  # unprotected (wire2252/A in trial eco-19)
   set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+  set driver [::driver_centre [$iterm getNet]]
+  if {$driver ne ""} {
+    lassign $driver dx dy
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+    set distance [expr {hypot($dx - $px, $dy - $py)}]
+    set shift [expr {min($distance, 2.0 * [$master getWidth])}]
+    if {$distance > 0} {
+      set x [expr {round($x + ($dx - $px) / $distance * $shift)}]
+      set y [expr {round($y + ($dy - $py) / $distance * $shift)}]
+    }
+  }
   if {![[$inst getMaster] isBlock]} {
     $diode setOrient [$inst getOrient]
   }
@@ -152,7 +210,60 @@ foreach iterm $pins diode $diodes {
   set farthest [expr {max($farthest, [$block dbuToMicrons $gap])}]
 }
 utl::info FLW 976 [format "farthest diode %.2f um from its gate's pin" $farthest]
-global_route -end_incremental -congestion_iterations 100
+
+# The gcell lines at or below a coordinate, and at or above it.
+proc ::gcell_below {lines value} {
+  set found [lindex $lines 0]
+  foreach line $lines {
+    if {$line > $value} break
+    set found $line
+  }
+  return $found
+}
+proc ::gcell_above {lines value last} {
+  foreach line $lines {
+    if {$line >= $value} {
+      return $line
+    }
+  }
+  return $last
+}
+
+# Guides that join each diode to its gate's pin, on the net's own global route; then the joined
+# nets lose their wires, so that the detailed route routes them again with the diode.
+set tech [ord::get_db_tech]
+set grid [$block getGCellGrid]
+set die [$block getDieArea]
+set xs [lsort -integer [$grid getGridX]]
+set ys [lsort -integer [$grid getGridY]]
+set guides 0
+set joined {}
+foreach iterm $pins diode $diodes {
+  set a [$iterm getBBox]
+  set b [[$diode findITerm A] getBBox]
+  set x0 [::gcell_below $xs [expr {min([$a xMin], [$b xMin])}]]
+  set y0 [::gcell_below $ys [expr {min([$a yMin], [$b yMin])}]]
+  set x1 [::gcell_above $xs [expr {max([$a xMax], [$b xMax]) + 1}] [$die xMax]]
+  set y1 [::gcell_above $ys [expr {max([$a yMax], [$b yMax]) + 1}] [$die yMax]]
+  foreach {layer_name via_name} {Metal1 Metal2 Metal2 Metal3} {
+    set guide [odb::dbGuide_create [$iterm getNet] [$tech findLayer $layer_name] [$tech findLayer $via_name] \
+      [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+    if {$layer_name eq "Metal1"} {
+      $guide setIsConnectedToTerm 1
+    }
+    incr guides
+  }
+  dict set joined [[$iterm getNet] getName] [$iterm getNet]
+}
+set destroyed 0
+dict for {name net} $joined {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 977 "$guides guide boxes join the diodes to [dict size $joined] nets, $destroyed of them lose their wires"
 
 if {$::env(BLOCK_TOP_METAL1)} {
   unblock_top_metal1

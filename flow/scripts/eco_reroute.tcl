@@ -1,7 +1,8 @@
 # The last session of an ECO pass (flow/scripts/eco_route.tcl): the wires of every net whose pins
 # the pass changed are destroyed, and one detailed route joins them again from the guides that the
-# pass's sessions left, joins each new diode to its net's wires, and keeps every other wire. Decap
-# and filler return to every free site.
+# pass's sessions left, together with the nets that got a new diode (their wires destroyed by the
+# diodes session), and keeps every other wire where it can. Decap and filler return to every free
+# site.
 # Markers fail the pass; nets over OpenROAD's antenna rule are counted, and fail only at
 # LAST_PASS=1, since the next pass gives them diodes.
 #
@@ -40,7 +41,7 @@ if {[dict size $changed] || [dict size $joined]} {
       odb::dbWire_destroy $wire
     }
   }
-  utl::info FLW 981 "pass $::env(PASS): [dict size $changed] nets routed again, [dict size $joined] nets keep their wires and join a new diode"
+  utl::info FLW 981 "pass $::env(PASS): [dict size $changed] nets routed again, [dict size $joined] nets routed again on their global route with a new diode"
   detailed_route -droute_end_iter 64 -verbose 1
   set markers [detailed_route_num_drvs]
   ::refill_rows

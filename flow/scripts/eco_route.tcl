@@ -1,12 +1,13 @@
 # Routing of the ECO passes on a routed database, shared by both levels.
 #
-# A pass changes the database in several sessions (the timing repair of each mode, then the
-# diodes), each inside global_route -start_incremental and -end_incremental, so that the guides in
-# the database follow every change while the old wires stay. The pass's last session
-# (flow/scripts/eco_reroute.tcl) destroys the wires of every net whose pins changed and runs one
-# detailed route, which also joins each new diode to the wires of its net. The instance state at
-# the start of the pass, and the nets that a session moved a diode between, are kept in files
-# between the sessions.
+# A pass changes the database in several sessions: the timing repair of each mode, inside
+# global_route -start_incremental and -end_incremental, so that the guides in the database follow
+# every change; then the diodes, each joined to its net by guides added to the net's own global
+# route (flow/scripts/eco_diodes.tcl). The pass's last session (flow/scripts/eco_reroute.tcl)
+# destroys the wires of every net whose pins changed and runs one detailed route, which routes
+# them again, and the nets that got a diode with them. The instance state at the start of the
+# pass, and the nets that a session moved a diode between, are kept in files between the
+# sessions.
 
 # each instance's master, place, orientation and the net on each of its pins, as pin net pairs
 proc ::inst_entry {inst} {
@@ -70,10 +71,9 @@ proc ::note_nets {path nets} {
 
 # The nets that a pass changed, as two dicts from name to net: changed nets, whose wires no longer
 # fit their pins (a new, removed, resized or moved instance on them, a pin moved to or from them,
-# or a noted net), and joined nets, whose only change is a new diode on them. A joined net keeps
-# its wires, and the router only joins the diode to them: routed again from its guides, a net
-# takes a new path, and in the first trials a gate on such a net came out over OpenROAD's antenna
-# rule although a diode had been put beside it.
+# or a noted net), and joined nets, whose only change is a new diode on them. The detailed route
+# joins a diode only to a net without wires, so the diodes session has destroyed a joined net's
+# wires and kept its global route, with guides to the diode added (flow/scripts/eco_diodes.tcl).
 proc ::changed_nets {before noted_path} {
   set block [ord::get_db_block]
   set diode [::diode_master]

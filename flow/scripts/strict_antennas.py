@@ -8,7 +8,15 @@
 # nothing once a driver's or a diode's diffusion is in it; summed over the layers. Gates at or over
 # the margin are written to GATES, one "instance pin net ratio" a line.
 #
-# Environment: DB, REPORT, GATES, MARGIN; VERIFY=1 fails if any gate is at or over the margin.
+# With GUARD=1 the script judges instead the nets named in NETS (one a line), which the detailed
+# route is to route again whole, by their global route: each gate's ratio is taken as the metal of
+# all the net's guides (their length less their width, at the layer's wire width) over its gate
+# area, the most that a route inside the guides could join to it on any layer. On rel-16's
+# partition after its first ECO pass this bound held every gate's strict ratio (no gate at 100 or
+# more on its wires stood under 100 by the bound; runs/route_passes.rst, probe guard-1).
+#
+# Environment: DB, REPORT, GATES, MARGIN; VERIFY=1 fails if any gate is at or over the margin;
+# GUARD=1 and NETS as above.
 
 import os
 import sys
@@ -181,6 +189,59 @@ def net_ratios(net):
     return {iterm_id: entry for iterm_id, entry in gates.items()
             if gate_area(entry[0].getMTerm()) > 0}
 
+
+def guard(names):
+    """Gates on the named nets by the bound of their guides, as (ratio, iterm, []) at or over the margin."""
+    widths = {layer.getName(): layer.getWidth() for layer in block.getTech().getLayers()
+              if layer.getType() == "ROUTING"}
+    found = []
+    judged = 0
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            fail(f"no net {name} in the database")
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        guides = list(net.getGuides())
+        if not guides:
+            if len(net.getITerms()) + len(net.getBTerms()) > 1:
+                fail(f"net {name} has no guides")
+            continue
+        area = 0.0
+        for guide in guides:
+            layer = guide.getLayer().getName()
+            if layer not in widths:
+                continue
+            box = guide.getBox()
+            area += (max(box.dx(), box.dy()) - min(box.dx(), box.dy())) * widths[layer] / (dbu * dbu)
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal() or has_diffusion(iterm):
+                continue
+            gate = gate_area(iterm.getMTerm())
+            if gate <= 0:
+                continue
+            judged += 1
+            if area / gate >= margin:
+                found.append((area / gate, iterm, []))
+    return judged, found
+
+
+if os.environ.get("GUARD", "0") == "1":
+    with open(os.environ["NETS"]) as listed:
+        names = [line.strip() for line in listed if line.strip()]
+    judged, over = guard(names)
+    over.sort(key=lambda entry: -entry[0])
+    with open(os.environ["GATES"], "w") as out:
+        for ratio, iterm, _layers in over:
+            out.write(f"{iterm.getInst().getName()} {iterm.getMTerm().getName()} "
+                      f"{iterm.getNet().getName()} {ratio:.1f}\n")
+    with open(os.environ["REPORT"], "w") as report:
+        report.write(f"GUARD nets {len(names)} gates {judged} at or over {margin:g} by their guides: {len(over)}\n")
+        for ratio, iterm, _layers in over:
+            report.write(f"GUARD {ratio:.1f} {iterm.getInst().getName()}/{iterm.getMTerm().getName()} "
+                         f"net {iterm.getNet().getName()}\n")
+    print(f"[INFO FLW-0973] guard by the guides: {len(names)} nets, {judged} gates, {len(over)} at or over {margin:g}")
+    sys.exit(0)
 
 nets = 0
 gates = 0
