@@ -203,8 +203,9 @@ eco_environment = PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) RC=$(CURDIR)/f
 # 120 that share a net with one of them (flow/scripts/strict_antennas.py);
 # repairs timing in one session for each mode on that extraction, the functional mode last so that
 # its setup repair is kept, and on the last pass only what fails; on the last pass, lists the gates
-# on the nets that its repairs changed whose guides could give them a strict ratio of 100 or more
-# (flow/scripts/eco_changed.tcl, then flow/scripts/strict_antennas.py with GUARD=1); gives diodes
+# on the nets that it routes again whole (changed by its repairs, or with a gate on its lists)
+# whose guides could give them a strict ratio of 100 or more (flow/scripts/eco_changed.tcl, then
+# flow/scripts/strict_antennas.py with GUARD=1); gives diodes
 # to the listed gates and to the gates over OpenROAD's own antenna rule (flow/scripts/eco_diodes.tcl);
 # and routes every changed net once (flow/scripts/eco_reroute.tcl).
 # A pass that changes nothing routes nothing. The second pass must leave no routing marker and no
@@ -238,6 +239,7 @@ for pass in 1 2; do \
   guard=""; \
   if [ $$last = 1 ]; then \
     DB=$@ STATE=$(1)/eco_state_$$pass.tcl NOTED=$(1)/eco_noted_$$pass.txt CHANGED=$(1)/eco_changed_$$pass.txt \
+      GATES=$(1)/strict_gates_$$pass.txt ANTENNA_REPORT=$(1)/antennas_start_$$pass.txt \
       $(openroad_run) flow/scripts/eco_changed.tcl > $(1)/eco_changed_$$pass.log 2>&1 || \
       { tail -5 $(1)/eco_changed_$$pass.log; rm -f $@; exit 1; }; \
     grep FLW-0995 $(1)/eco_changed_$$pass.log; \

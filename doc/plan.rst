@@ -492,13 +492,20 @@ Each pass
    nothing in detail; a later mode reads the pass's extraction, which the nets that an earlier
    mode changed no longer match (their new wires count only their pins until the next pass
    extracts them);
-4. puts a diode beside each listed gate and each gate over OpenROAD's own rule on the pass's
+4. in the second pass only, lists the nets that it will route again whole: those that its
+   timing repairs changed, and those with a gate on its strict list or over OpenROAD's rule, which
+   may get a diode (``flow/scripts/eco_changed.tcl``). It bounds each gate's strict ratio on them
+   by the metal of all the net's guides over its gate area (``flow/scripts/strict_antennas.py``
+   with ``GUARD=1``), and lists each gate at 100 or more by the bound too, since no pass follows
+   to mend it;
+5. puts a diode beside each listed gate and each gate over OpenROAD's own rule on the pass's
    starting wires (``check_antennas`` in the extraction session, since it writes its report only
-   when its session ends), legalised with every other cell held, inside incremental global
-   routing so that the guides take in the diodes' pins (``flow/scripts/eco_diodes.tcl``);
-5. runs one detailed route (``flow/scripts/eco_reroute.tcl``): the wires of every net whose pins
-   changed are destroyed and routed again, and a net whose only change is a new diode keeps its
-   wires and is joined to the diode.
+   when its session ends), started two diode widths from the gate's pin towards the net's driver
+   and legalised with every other cell held (``flow/scripts/eco_diodes.tcl``). A net that gets a
+   diode keeps its global route, with Metal1 and Metal2 guides from the gate's pin to the diode
+   added, and loses its wires, since the router joins a diode only to a net without wires;
+6. runs one detailed route (``flow/scripts/eco_reroute.tcl``): the wires of every net whose pins
+   changed are destroyed, and these nets and those with a new diode are routed again.
 
 A pass that changes nothing routes nothing. The stage fails if the second pass leaves a routing
 marker or a net over OpenROAD's rule, or a gate at a strict ratio of 180 or more. Every pass's
@@ -535,17 +542,33 @@ passes on rel-14b's and rel-14's main routes (runs/route_passes.rst), show four 
 The passes answer them in turn: one detailed route for all the changes of a pass; the tree's
 non-default rule taken off before each ECO route, so that the router leaves the clock nets as
 they are; the diodes for OpenROAD's rule taken from ``check_antennas`` on the wires, like the
-strict ones; a net that only gains a diode keeps its wires; and as few nets as possible routed
-again in the last pass, with only the new and resized cells moving in legalisation.
+strict ones; a net that gains a diode routed again on its own global route; as few nets as
+possible routed again in the last pass, with only the new and resized cells moving in
+legalisation; and the last pass's guard on the nets it changes.
 
-Two weaknesses remain, and are not hidden by a further pass. A detailed route can still move the
-wires of nets that its pass did not change, and a net routed again takes a new path, so the last
-pass can leave a net over OpenROAD's rule: the stage then fails rather than route again (trials
-eco-10 and eco-12 failed so, routing 210 to 271 nets again in the last pass to repair hold that
-the first pass's route had left at +0.006 to +0.010 ns; with the first pass's margin at 0.1 ns,
-trial eco-14's last pass routed 40). On rel-16's top the last pass routed no net again and only
-joined 13 to 15 diodes, and still moved the wires of net6557, which then broke the rule at
-``place6557/A`` (rel-16 and trial eco-17): main's top does not pass its route stage yet. And the router's "guides tiles" iterations
+The first form of the passes joined diodes inside incremental global routing, in the belief that
+a net that only gained a diode kept its wires. It did not: incremental global routing gave each
+such net a new global route and destroyed its wires, and the detailed route then laid the net
+along its new path and moved other nets' wires on the way. On rel-16's top the last pass so moved
+net6557, which no pass had changed, from a strict ratio of 6.4 to 290.6 (runs/route_passes.rst,
+trials eco-17 to eco-18). With the global route kept, the same pass moved 4 other nets instead of
+7, none of them over a rule. The partition's last pass then failed on a net that its own hold
+repair had changed (eco-18f), and on a gate whose two diodes stood beyond it, away from its
+driver, and were joined through Metal4 and Metal5 (eco-19f), which the diodes' start towards the
+driver answers for that gate; the top's then failed on a net that got a diode for one gate and
+came out with two others over OpenROAD's rule (eco-20). The guard now covers both kinds of net
+that the last pass routes again whole.
+
+Three weaknesses remain, and are not hidden by a further pass. A detailed route can still move
+the wires of nets that its pass did not change (4 such nets in the top's last pass of eco-18), and
+nothing bounds what such a net then joins to its gates: the last pass can leave a net over
+OpenROAD's rule or a gate at 180, and the stage then fails rather than route again (trials eco-10
+and eco-12 failed so, routing 210 to 271 nets again in the last pass to repair hold that the
+first pass's route had left at +0.006 to +0.010 ns; with the first pass's margin at 0.1 ns, trial
+eco-14's last pass routed 40; rel-16's top failed so on net6557). The router places a diode's
+connection where it likes, so a diode beside a gate protects it only if the router joins the two
+below the gate's long metal, which nothing enforces; the start towards the driver makes that
+likelier, not certain. And the router's "guides tiles" iterations
 can spend many minutes in one worker (29 min 41 s in rel-14b, more than 10 min in trial eco-8,
 where 50 nets were joined to new diodes at once, and in rel-16 the top's main detailed route
 itself, whose one running worker stood in the design-rule checker's setup of the shapes in its

@@ -273,6 +273,88 @@ with the other cells held into one procedure (``::legalise_holding``): the same 
 farthest 10.11 um from its gate's pin as in eco-17b, and the same result (net6557 over the rule,
 route 118 s).
 
+The cause of net6557, and the last pass's guard (eco-18 to eco-20)
+------------------------------------------------------------------
+
+Probes on eco-17b's first-pass database (rel-16's folder, 12 threads), comparing every net's
+guides and wire shapes before and after the second pass's sessions:
+
+- The diodes session's incremental global routing gave new guides to the 13 nets that got a
+  diode and to no other net (net6557's guides, Metal5 from end to end with a stack at each end,
+  did not change), and it destroyed those 13 nets' wires. So a joined net did not keep its
+  wires, as the flow's comments said: the router routed it again whole, on its new global route.
+- After the second pass's detailed route 20 nets had new wires: the 13 joined nets (most of their
+  shapes new) and 7 that the pass had not changed, net6557 among them (strict ratio 6.4 at the
+  pass's start, 290.6 after).
+- With the diodes' guides added and the wires kept, the router changed no wire and joined none of
+  the 15 diodes (10 nets left over OpenROAD's rule): it joins a diode only to a net without wires.
+- With each joined net's wires destroyed but its own global route kept, plus Metal1 and Metal2
+  guides over the gcells from the gate's pin to its diode: 17 nets changed (the 13 and 4 others,
+  net6557 not among them), 0 markers, 0 nets over OpenROAD's rule, route 106 s.
+
+Trial eco-18 ran both passes with that change (``make top-eco`` on rel-16's top main route, 12
+threads): pass 1 gave 51 diodes (49 strict, 2 for OpenROAD's rule), routed 341 nets again and
+41 on their kept global route with a diode (route 135 s, pass 197 s), and left 6 nets over the
+rule; pass 2 gave 13 diodes and routed no other net again (route 99 s, pass 153 s): 0 markers,
+0 nets over the rule, no gate at a strict ratio of 180 or more; final ECO report func setup
++0.709 ns, hold +0.091 ns. The top's route stage passes.
+
+eco-18f ran the same on rel-16's partition main route (``make focus-eco``), which rel-16 had
+passed: its second pass routed 35 nets again for the shift mode's hold and slew repair and left
+one net over OpenROAD's rule, ``port_bist_addr[7]`` at the scan input of
+``g_slot[0].u_slot.s5_old[11]`` (cumulative ratio 356.7 against 200), a net that the pass had
+changed and so routed again whole, with no pass after it to mend it. The stage failed.
+
+The last pass therefore guards the nets it changes before they are routed again (commit
+b0997b5): ``flow/scripts/eco_changed.tcl`` lists them, and ``flow/scripts/strict_antennas.py``
+with ``GUARD=1`` bounds each gate's strict ratio on them by the metal of all the net's guides
+(each guide's length less its width, at the layer's wire width) over its gate area; each gate
+at 100 or more by that bound gets a diode. Probe guard-1 checked the bound on eco-18f's partition
+after its first pass: of 24,187 gates, 70 stood at a strict ratio of 100 or more on their wires,
+and none of them under 100 by the bound (none at 150 or 200 either); 3,911 gates without a diode
+on their net stand at 100 or more by the bound, which is why it is used only on the few nets
+that the last pass changes.
+
+Trial eco-19f (the guard added) on the partition: the second pass changed 35 nets, and the guard
+gave 31 diodes on them beside 6 strict ones; 0 nets over OpenROAD's rule, but the final strict
+check found ``wire2252/A`` at 181.7 (186.7 at the pass's start), against 180: the stage failed.
+Both its diodes, one from each pass, 10 and 17 um from the pin on the far side from the driver,
+were joined through Metal4 and Metal5, so neither was in the gate's part of the net up to Metal3,
+which holds a 181 um Metal3 run from the driver side. eco-19 on the top passed as eco-18.
+
+Commit b0997b5 therefore also starts each diode two diode widths from its gate's pin towards the
+net's driver, so that legalisation tends to put it under the wires that reach the gate. Trial
+eco-20f (b0997b5) on the partition: pass 1 gave 39 diodes, routed 366 nets again and 28 with a
+diode (route 151 s, pass 235 s; 3 nets over the rule); pass 2 changed 40 nets, gave 5 strict and
+38 guard diodes (the farthest 37.7 um from its pin), routed 40 nets again and 5 with a diode
+(route 118 s, pass 183 s): 0 markers, 0 nets over the rule, no gate at 180 or more; final ECO
+report func setup +0.359 ns, hold +0.069 ns.
+
+Trial eco-20 (b0997b5) on the top then failed: its second pass changed no net by timing repair,
+gave 14 strict diodes (the farthest 10.11 um from its pin) and routed their 14 nets again whole
+(route 151 s), and ``u_broadcast.g_spine[1].write_data_q[15]``, which had got a diode for
+``hold7518/A`` (251.9 at the pass's start), came out with two other gates over OpenROAD's rule
+(cumulative 277.0 and 255.5 against 200). A net that gets a diode is routed again whole as much
+as a changed one, so the guard must cover it too: from the next commit the last pass guards the
+nets changed by its repairs, the nets of the gates on its strict list and the nets over
+OpenROAD's rule at its start (``flow/scripts/eco_changed.tcl``). A record run (rel-17) of b0997b5
+had been started from an empty folder at 13:16 and was stopped by hand at 13:36, in its
+partition's second pass, when eco-20 failed.
+
+Trials eco-21f and eco-21 ran that structure on the same two main routes, side by side at 12
+threads each. Partition: pass 1 as in eco-20f (route 149 s, pass 204 s); pass 2 guarded 68 nets
+(40 changed by its repairs, 28 with a gate on its strict list), gave 5 strict and 113 guard
+diodes (the farthest 37.7 um from its pin), routed 40 nets again and 28 with a diode (route
+117 s, pass 174 s): 0 markers, 0 nets over OpenROAD's rule, no gate at a strict ratio of 180 or
+more; final ECO report func setup +0.350 ns, hold +0.069 ns. Top: pass 1 as in eco-20 (route
+157 s, pass 226 s); pass 2 guarded 43 nets (all with a gate on its strict list; its repairs
+changed none), gave 14 strict and 98 guard diodes (the farthest 10.11 um from its pin) and routed
+43 nets again with them (route 118 s, pass 183 s): 0 markers, 0 nets over the rule, no gate at
+180 or more; final ECO report func setup +0.708 ns, hold +0.086 ns. Both levels' route stages
+pass with two passes after the main detailed route.
+
+These trials ran beside other runs, so their times are longer than a run alone would take.
+
 Data-net slews
 --------------
 

@@ -3,8 +3,9 @@
 #   - flow/scripts/strict_antennas.py listed on the pass's starting wires (GATES), unless the
 #     timing repair has since taken its pin off that net;
 #   - on the last pass, the guard listed (GUARD_GATES, from flow/scripts/strict_antennas.py with
-#     GUARD=1): a gate on a net that the pass's timing repairs changed, whose guides could join it
-#     to enough metal to reach the guard's ratio once the net is routed again;
+#     GUARD=1): a gate on a net that the pass routes again whole (changed by its timing repairs,
+#     or with a gate that may get a diode; flow/scripts/eco_changed.tcl), whose guides could join
+#     it to enough metal to reach the guard's ratio once the net is routed again;
 #   - OpenROAD's check_antennas found over its own rule on the pass's starting wires (ANTENNA_REPORT,
 #     written by the pass's extraction session). Its repair_antennas judges the guides instead,
 #     which differ from the wires: on rel-14b's main route it found 1 of the 11 nets that
