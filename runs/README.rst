@@ -1094,6 +1094,106 @@ was then committed as that commit with the same flow inputs.
      - not read
      - 0 markers
      - 2 diodes for OpenROAD's rule alone now given; pass 1 203 s, pass 2 (15 joined, none routed again) left net6557 over the rule again: failed; route_passes.rst
+   * - eco-18
+     - tree of b0997b5 (joined nets keep their global route)
+     - saft_top
+     - the two ECO passes on rel-16's top main route, 12 threads
+     - +0.709 (ECO report)
+     - 0
+     - +0.091
+     - not read
+     - 0 markers, 0 nets over the rule
+     - pass 1 197 s (341 routed again, 41 with a diode); pass 2 153 s (13 with a diode); passed; route_passes.rst
+   * - eco-18f
+     - tree of b0997b5 (as eco-18)
+     - saft_focus
+     - the two ECO passes on rel-16's partition main route
+     - +0.360 (pass 2 extraction)
+     - 0
+     - +0.100
+     - not read
+     - 0 markers
+     - pass 2 routed 35 nets again and left port_bist_addr[7] over OpenROAD's rule: failed; route_passes.rst
+   * - guard-1
+     - b0997b5 (strict_antennas.py GUARD)
+     - saft_focus
+     - the guides' bound against the wires' strict ratio on eco-18f's first-pass database
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 24,187 gates: 70 at 100 or more on their wires, none under 100 by the bound; route_passes.rst
+   * - eco-19, eco-19f
+     - tree of b0997b5 (with the guard on changed nets)
+     - both
+     - the two ECO passes on rel-16's main routes
+     - top +0.709, partition +0.360 (pass 2 extraction)
+     - 0
+     - top +0.091, partition +0.100
+     - not read
+     - 0 markers
+     - top passed as eco-18; partition failed: wire2252/A at 181.7 (strict, 180), its diodes joined through Metal4 and Metal5; route_passes.rst
+   * - eco-20f
+     - b0997b5
+     - saft_focus
+     - the two ECO passes on rel-16's partition main route
+     - +0.359 (ECO report)
+     - 0
+     - +0.069
+     - not read
+     - 0 markers, 0 nets over the rule
+     - pass 1 235 s, pass 2 183 s (40 changed, 5 strict and 38 guard diodes); passed; route_passes.rst
+   * - eco-20
+     - b0997b5
+     - saft_top
+     - the two ECO passes on rel-16's top main route
+     - +0.710 (pass 2 extraction)
+     - 0
+     - +0.089
+     - not read
+     - 0 markers
+     - pass 2 (14 diodes) left write_data_q[15] with two gates over OpenROAD's rule: failed; route_passes.rst
+   * - rel-17
+     - b0997b5
+     - both
+     - record run from an empty folder, stopped by hand at 13:37 in the partition's second pass when eco-20 failed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - no figures; route_passes.rst
+   * - eco-21f
+     - 4b59271
+     - saft_focus
+     - the two ECO passes on rel-16's partition main route, 12 threads beside eco-21
+     - +0.350 (ECO report)
+     - 0
+     - +0.069
+     - not read
+     - 0 markers, 0 nets over the rule
+     - pass 1 204 s; pass 2 174 s (68 nets guarded, 5 strict and 113 guard diodes); no strict gate at 180; passed; route_passes.rst
+   * - eco-21
+     - 4b59271
+     - saft_top
+     - the two ECO passes on rel-16's top main route, 12 threads beside eco-21f
+     - +0.708 (ECO report)
+     - 0
+     - +0.086
+     - not read
+     - 0 markers, 0 nets over the rule
+     - pass 1 226 s; pass 2 183 s (43 nets guarded, 14 strict and 98 guard diodes); no strict gate at 180; passed; route_passes.rst
+   * - slew-3
+     - 4b59271
+     - both
+     - eco-21f's and eco-21's routed databases, slow, extraction at 1.0 before fill
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - largest data-net slew 1.750 ns (partition), 1.856 ns (top); route_passes.rst
    * - ci-26
      - 9dd515f
      - both
@@ -1124,6 +1224,16 @@ was then committed as that commit with the same flow inputs.
      - not run
      - not run
      - clean checkout with an empty HOME, passed in 8 min 14 s
+   * - ci-29
+     - 4b59271
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed in 11 min 9 s
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are

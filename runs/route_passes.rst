@@ -338,7 +338,7 @@ gave 14 strict diodes (the farthest 10.11 um from its pin) and routed their 14 n
 as a changed one, so the guard must cover it too: from the next commit the last pass guards the
 nets changed by its repairs, the nets of the gates on its strict list and the nets over
 OpenROAD's rule at its start (``flow/scripts/eco_changed.tcl``). A record run (rel-17) of b0997b5
-had been started from an empty folder at 13:16 and was stopped by hand at 13:36, in its
+had been started from an empty folder at 13:16 and was stopped by hand at 13:37, in its
 partition's second pass, when eco-20 failed.
 
 Trials eco-21f and eco-21 ran that structure on the same two main routes, side by side at 12
@@ -385,6 +385,19 @@ less the flow's 20% margin, about 2.0 ns.
      - not measured: the run's top did not reach its final database
      -
      -
+   * - partition, eco-21f (slew-3)
+     - 1.750 ns at ``u_table_load.table_addr[5]`` D
+     - 488
+     - 2,299
+   * - top, eco-21 (slew-3)
+     - 1.856 ns at ``place6485/A`` on ``focus_readout_data[79]``, a partition output
+     - 590
+     - 2,571
+
+slew-3 read the routed databases of trials eco-21f and eco-21 (4b59271's passes on rel-16's main
+routes), extracted at 1.0 of the kit's capacitance with its extraction rules
+(``eco_timing.tcl`` STEP=extract), before fill: not the final extraction that slew-1 and slew-2
+read, so its figures are not to be compared with theirs closely.
 
 The partition's placement is the same in both runs, so its slews are too; the worst of them
 come from the table loader's registers, far from their drivers on the table SRAM's pin edge. The

@@ -47,11 +47,14 @@ Since release 1.1, main has changed the flow in these ways; main's partition sig
   each with one detailed route (doc/plan.rst, Route stage;
   [runs/route_passes.rst](runs/route_passes.rst)). A pass extracts once, repairs every mode on
   that extraction, gives diodes to the gates over the strict margin and over OpenROAD's rule on
-  the wires, and routes once; a net that only gains a diode keeps its wires, the tree's
-  non-default rule comes off before each ECO route, and only new and resized cells move. The
-  second pass must leave no marker, no net over OpenROAD's rule and no gate at a strict ratio of
-  180. In rel-16's partition the passes took 201 s and 163 s after an 11 min 13 s main route; its
-  top failed the stage (below).
+  the wires, and routes once; a net that gains a diode is routed again on its own global route,
+  the tree's non-default rule comes off before each ECO route, and only new and resized cells
+  move. The second pass gives a diode to every gate on the nets that it routes again whole whose
+  guides could put it at a strict ratio of 100, and must leave no marker, no net over OpenROAD's
+  rule and no gate at a strict ratio of 180. In rel-16's partition the passes (of 210b68a) took
+  201 s and 163 s after an 11 min 13 s main route; its top failed the stage (below). The passes
+  of 4b59271 pass both levels on rel-16's main routes (trials eco-21f and eco-21: 204 s and
+  174 s in the partition, 226 s and 183 s at the top, side by side at 12 threads each).
   Before, rel-14b's top ran at least five detailed routes after its main one and was stopped
   36 minutes into its first strict round;
 - the top pulls misplaced buffers onto their pins' box before repair_design as well as before
@@ -66,37 +69,40 @@ Since release 1.1, main has changed the flow in these ways; main's partition sig
   slew 56.2 ps in rel-16, release 1.1 142.8 ps), the partition pulls its buffers too, and the
   top's timing ECO gives a diode to each gate that it adds on a net fed by a partition.
 
-rel-16's top failed its route stage: its last ECO pass left one net over OpenROAD's antenna
-rule (`place6557/A`), because the diodes session read `check_antennas`' report before the
-command had written it, so no gate ever got a diode for OpenROAD's rule alone; commit a88ff53
-mends that (runs/make_signoff_rel16.rst, runs/route_passes.rst). The passes of a88ff53 on the
-same main route (trial eco-17) still failed on that net: it was over no rule at the last pass's
-start, and that pass's route, which joined 15 diodes and routed no net again, moved its wires.
-Its main detailed route had also stood 28 min 30 s in one worker of the router's fourth
-iteration. So main's top has neither
-sign-off nor record, no release 1.2 is named, and runs/signoff.csv still holds release 1.1's
-record. The top's clock slew miss of rel-14 stays in signoff/pending until main's top passes
-`clocks`.
+rel-16's top failed its route stage: its last ECO pass left `place6557/A` on net6557 over
+OpenROAD's antenna rule (runs/make_signoff_rel16.rst). The cause (runs/route_passes.rst, probes
+on trial eco-17b's database): the diodes session's incremental global routing gave each net that
+got a diode a new global route and destroyed its wires, so the router laid those nets along new
+paths and moved other nets' wires, net6557's among them, from a strict ratio of 6.4 to 290.6.
+Commits b0997b5 and 4b59271 keep such a net's own global route, start each diode towards the
+net's driver, and have the last pass guard every net that it routes again whole; trials eco-18
+to eco-21 on rel-16's main routes show each step and the failures it answered. Its main
+detailed route had also stood 28 min 30 s in one worker of the router's fourth iteration. A
+record run of b0997b5 (rel-17) was stopped by hand when trial eco-20 failed; no record run of
+4b59271 has been made. So main's top has neither sign-off nor record, no release 1.2 is named,
+and runs/signoff.csv still holds release 1.1's record. The top's clock slew miss of rel-14 stays
+in signoff/pending until main's top passes `clocks`.
 
 Open:
 
 - the record run and the release run of main from empty folders (release 1.2), `make
   final-checks` on the release, and the comparison of the two runs' layouts;
-- main's top fails its route stage: on rel-16's top, the last pass's route, which only joined
-  13 to 15 diodes, moved the wires of net6557 and left `place6557/A` over OpenROAD's rule (rel-16
-  and trial eco-17, runs/route_passes.rst); the stage fails there by design. net6557 is a
-  1,354 um two-pin net between two repair buffers that the route rerouted whole; bounding the
-  top's wire length in repair_design, which would cut such nets, is the next thing to try;
+- main's top has not been built with the flow of 4b59271 from an empty folder: its route stage
+  passes only in trials on rel-16's main route (eco-21), and its sign-off is not run;
 - the router's stalls in its "guides tiles" iterations (rel-14b's ECO route, trial eco-8 and
   rel-16's main route at the top), whose cause is not found; the passes bound the number of
   detailed routes, not the time of each;
-- a last pass can still leave a net over OpenROAD's rule, since a detailed route moves nets that
-  the pass did not change; the stage then fails (trials eco-10 and eco-12);
+- a last pass can still leave a net over OpenROAD's rule or a gate at 180, since a detailed
+  route moves nets that the pass did not change (4 in the top's last pass of eco-18) and joins a
+  diode where it likes (through Metal4 in eco-19f); the stage then fails (trials eco-10, eco-12,
+  eco-18f to eco-20). The guard bounds only the nets that the pass routes again whole;
 - the whole chip's DRC with the partitions flattened in, the PDK's extra rules at the top and the
   strict antenna deck at the top ran on release 1.0's or 1.1's layouts, not on main's; on main's
   partition the extra rules (rel-16's sign-off, 862 rules) are clean;
 - data-net slews reach about 2.0 ns at both levels, the Liberty's limit less the flow's 20%
-  margin (slew-1, runs/route_passes.rst); the limit was not tightened;
+  margin (slew-1, runs/route_passes.rst); the limit was not tightened. On eco-21's routed
+  databases (slew-3, extraction at 1.0 of the kit's rules, not the final extraction) the largest
+  are 1.750 ns in the partition and 1.856 ns at the top;
 - the whole chip's LVS was not run, because the top's LVS takes the signed-off partition as a
   black box;
 - scan capture patterns and fault coverage;
@@ -164,7 +170,7 @@ folder; sign-off's figures unless named):
 | IR drop, partition | at most 0.8% | VDD 0.178%, VSS 0.269% | rel-16, 210b68a |
 | power, partition | none stated | 27.37 mW | rel-16, 210b68a |
 | largest data-net slew, partition (flow extraction, func, slow) | Liberty limit | 1.952 ns at `u_table_load.table_addr[5]` D; 677 pins over 1.0 ns | slew-2, rel-16's final database |
-| CI | passes on a clean checkout, near 20 min | passes in 8 min 31 s with an empty HOME on 9dd515f (the flow of 210b68a), beside rel-16; 9 min 8 s on 1a28d8b; 8 min 14 s on 0898292 | ci-26, 9dd515f; ci-27, 1a28d8b; ci-28, 0898292 |
+| CI | passes on a clean checkout, near 20 min | passes in 8 min 31 s with an empty HOME on 9dd515f (the flow of 210b68a), beside rel-16; 8 min 14 s on 0898292; 11 min 9 s on 4b59271 | ci-26, 9dd515f; ci-28, 0898292; ci-29, 4b59271 |
 
 The runs are listed in [runs/README.rst](runs/README.rst). Hand-off views come from `make
 top-abstract handoff`, described in [doc/integration.rst](doc/integration.rst).
