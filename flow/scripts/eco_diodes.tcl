@@ -49,16 +49,31 @@ proc ::find_pin {block inst_name pin_name} {
 # and beside those between the two that share a net with a gate that gets one: a diode joined to
 # a net's wires adds a little metal to its other gates' parts (181.7 at place5800/A in a trial,
 # from under 150, after a diode on u_broadcast.write_data[31]).
+# A gate list's lines ("instance pin net ratio", from flow/scripts/strict_antennas.py) as
+# {iterm ratio name net}, with iterm NULL where the gate's pin is no longer on that net.
+proc ::read_gates {block path} {
+  set entries {}
+  set list_file [open $path]
+  foreach line [split [read $list_file] "\n"] {
+    if {[string trim $line] eq ""} continue
+    lassign [split [string trim $line] " "] inst_name pin_name net_name ratio
+    set iterm [::find_pin $block $inst_name $pin_name]
+    if {$iterm ne "NULL" && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name)} {
+      set iterm "NULL"
+    }
+    lappend entries [list $iterm $ratio "$inst_name/$pin_name" $net_name]
+  }
+  close $list_file
+  return $entries
+}
+
 set gates {}
 set strict 0
 set moved 0
 set near {}
-set list_file [open $::env(GATES)]
-foreach line [split [read $list_file] "\n"] {
-  if {[string trim $line] eq ""} continue
-  lassign [split [string trim $line] " "] inst_name pin_name net_name ratio
-  set iterm [::find_pin $block $inst_name $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+foreach entry [::read_gates $block $::env(GATES)] {
+  lassign $entry iterm ratio
+  if {$iterm eq "NULL"} {
     incr moved
     continue
   }
@@ -69,7 +84,6 @@ foreach line [split [read $list_file] "\n"] {
   dict set gates [$iterm getId] $iterm
   incr strict
 }
-close $list_file
 
 # the centre of a net's driver pin (an output or a port), or nothing
 proc ::driver_centre {net} {
@@ -89,20 +103,16 @@ proc ::driver_centre {net} {
 # the guard's gates, each on the net that it was judged on
 set guarded 0
 if {[info exists ::env(GUARD_GATES)] && $::env(GUARD_GATES) ne ""} {
-  set list_file [open $::env(GUARD_GATES)]
-  foreach line [split [read $list_file] "\n"] {
-    if {[string trim $line] eq ""} continue
-    lassign [split [string trim $line] " "] inst_name pin_name net_name ratio
-    set iterm [::find_pin $block $inst_name $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
-      utl::error FLW 979 "guard gate $inst_name/$pin_name is not on net $net_name"
+  foreach entry [::read_gates $block $::env(GUARD_GATES)] {
+    lassign $entry iterm ratio pin_name net_name
+    if {$iterm eq "NULL"} {
+      utl::error FLW 979 "guard gate $pin_name is not on net $net_name"
     }
     if {![dict exists $gates [$iterm getId]]} {
       dict set gates [$iterm getId] $iterm
       incr guarded
     }
   }
-  close $list_file
 }
 
 # the pins over OpenROAD's rule on the pass's starting wires, from its extraction session

@@ -190,6 +190,14 @@ def net_ratios(net):
             if gate_area(entry[0].getMTerm()) > 0}
 
 
+def write_gates(over):
+    """The listed gates to GATES, one "instance pin net ratio" a line."""
+    with open(os.environ["GATES"], "w") as out:
+        for ratio, iterm, _layers in over:
+            out.write(f"{iterm.getInst().getName()} {iterm.getMTerm().getName()} "
+                      f"{iterm.getNet().getName()} {ratio:.1f}\n")
+
+
 def guard(names):
     """Gates on the named nets by the bound of their guides, as (ratio, iterm, []) at or over the margin."""
     widths = {layer.getName(): layer.getWidth() for layer in block.getTech().getLayers()
@@ -231,10 +239,7 @@ if os.environ.get("GUARD", "0") == "1":
         names = [line.strip() for line in listed if line.strip()]
     judged, over = guard(names)
     over.sort(key=lambda entry: -entry[0])
-    with open(os.environ["GATES"], "w") as out:
-        for ratio, iterm, _layers in over:
-            out.write(f"{iterm.getInst().getName()} {iterm.getMTerm().getName()} "
-                      f"{iterm.getNet().getName()} {ratio:.1f}\n")
+    write_gates(over)
     with open(os.environ["REPORT"], "w") as report:
         report.write(f"GUARD nets {len(names)} gates {judged} at or over {margin:g} by their guides: {len(over)}\n")
         for ratio, iterm, _layers in over:
@@ -265,10 +270,7 @@ for net in block.getNets():
             over.append((ratio, iterm, layers))
 
 over.sort(key=lambda entry: -entry[0])
-with open(os.environ["GATES"], "w") as out:
-    for ratio, iterm, _layers in over:
-        out.write(f"{iterm.getInst().getName()} {iterm.getMTerm().getName()} "
-                  f"{iterm.getNet().getName()} {ratio:.1f}\n")
+write_gates(over)
 with open(os.environ["REPORT"], "w") as report:
     report.write(f"STRICT nets {nets} gates {gates} without a gate area {unknown} "
                  f"at or over {margin:g}: {len(over)}; nets of several pins without wires {len(unrouted)}\n")
