@@ -115,7 +115,10 @@ over the strict antenna limit and the top's reset tree sized by an ECO after rou
 ![saft_focus, filled GDS](runs/saft_focus_final.png)
 
 The table gives release 1.1's figures. The figures of main's partition that differ from them,
-from rel-16 on commit 210b68a, are below it; main's top has no sign-off figures yet.
+from rel-16 on commit 210b68a, are below it; main's top has no sign-off figures yet. Main's route
+stage has changed since 210b68a (4b59271 and 114bddf): its partition figures below are rel-16's,
+and the changed stage has been run only as trials on rel-16's main routes (eco-21f, eco-21), not
+signed off.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
