@@ -173,7 +173,7 @@ folder; sign-off's figures unless named):
 | IR drop, partition | at most 0.8% | VDD 0.178%, VSS 0.269% | rel-16, 210b68a |
 | power, partition | none stated | 27.37 mW | rel-16, 210b68a |
 | largest data-net slew, partition (flow extraction, func, slow) | Liberty limit | 1.952 ns at `u_table_load.table_addr[5]` D; 677 pins over 1.0 ns | slew-2, rel-16's final database |
-| CI | passes on a clean checkout, near 20 min | passes in 8 min 31 s with an empty HOME on 9dd515f (the flow of 210b68a), beside rel-16; 8 min 14 s on 0898292; 11 min 9 s on 4b59271; 9 min 1 s on 0231934 | ci-26, 9dd515f; ci-28, 0898292; ci-29, 4b59271; ci-30, 0231934 |
+| CI | passes on a clean checkout, near 20 min | passes in 8 min 31 s with an empty HOME on 9dd515f (the flow of 210b68a), beside rel-16; 8 min 14 s on 0898292; 11 min 9 s on 4b59271; 9 min 1 s on 0231934; 9 min 9 s on 114bddf | ci-26, 9dd515f; ci-28, 0898292; ci-29, 4b59271; ci-30, 0231934; ci-31, 114bddf |
 
 The runs are listed in [runs/README.rst](runs/README.rst). Hand-off views come from `make
 top-abstract handoff`, described in [doc/integration.rst](doc/integration.rst).
