@@ -575,6 +575,13 @@ itself, whose one running worker stood in the design-rule checker's setup of the
 box); the passes keep the number of routes fixed, not the time of each, and the cause of the
 stalls is not yet found.
 
+In the record run of release 1.2 (rel-18, runs/make_signoff_rel18.rst) the stage passed at both
+levels with its two passes: the top's took 22 min 33 s from the tree's database to the routed
+one (main detailed route 10 min 17 s, passes 242 s and 415 s), the partition's 20 min 4 s (11 min
+20 s, 213 s and 189 s); neither main route stalled. The top's second pass routed 35 nets in
+353 s, three times as long as the same pass on 43 nets in a trial, which shows again that the
+time of a route is not bounded.
+
 Clocking
 --------
 

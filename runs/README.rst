@@ -1254,6 +1254,26 @@ was then committed as that commit with the same flow inputs.
      - not run
      - not run
      - clean checkout with an empty HOME, passed in 9 min 9 s
+   * - rel-18
+     - 69f9567, 7759d8f
+     - both
+     - record run from an empty folder; the top's first sign-off failed only the emptied pending row and was stopped; sign-off of the top and final-checks again on 7759d8f in the same folder, no stage rebuilt
+     - partition +0.397, top +0.796
+     - 0
+     - partition +0.090, top +0.034
+     - 0
+     - partition clean (862 rules), top clean (590 rules)
+     - SIGNOFF PASS at both levels (29 and 31 checks), record written (commit 9f57518), final-checks PASS; route stage partition 20 min 4 s, top 22 min 33 s; make_signoff_rel18.rst
+   * - slew-4
+     - 69f9567
+     - both
+     - rel-18's final databases, slow, flow extraction
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - largest data-net slew partition 1.952 ns (700 pins over 1.0 ns), top 2.148 ns on a partition output's net (790); route_passes.rst
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are

@@ -355,6 +355,43 @@ pass with two passes after the main detailed route.
 
 These trials ran beside other runs, so their times are longer than a run alone would take.
 
+The record run rel-18
+---------------------
+
+rel-18 (runs/make_signoff_rel18.rst) built commit 69f9567, which has these passes, from an empty
+folder at 12 threads. Each level's route stage, from ``route_passes.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - main detailed route
+     - pass 1
+     - pass 2
+     - tree's database to routed database
+   * - partition
+     - 11 min 20 s
+     - 366 nets routed again, 28 joined to a diode, 1 net left over OpenROAD's rule; route
+       145 s, pass 213 s
+     - 40 nets routed again, 28 joined to a diode (5 strict and 113 guard diodes); route 119 s,
+       pass 189 s
+     - 20 min 4 s
+   * - top
+     - 10 min 17 s
+     - 279 nets routed again, 36 joined to a diode, 1 net left over OpenROAD's rule; route
+       174 s, pass 242 s
+     - no net changed by its repairs; 35 joined to a diode (3 strict and 110 guard diodes);
+       route 353 s, pass 415 s
+     - 22 min 33 s
+
+Both levels ended their stage with 0 markers, 0 nets over OpenROAD's rule and no gate at a
+strict ratio of 180, after two passes. The top's stage took 22 min 33 s from its tree's database,
+where rel-14b's had run at least five detailed routes after the main one and was stopped more than
+64 minutes in, and where rel-16's main route alone took 40 min 48 s. The top's pass 2
+route took 353 s for 35 nets, three times the 118 s of trial eco-21 for 43: the number of
+routes is bounded, the time of each is not. Pass 2's diodes ran at most 14.86 um from their
+gates at the top and 37.7 um in the partition.
+
 Data-net slews
 --------------
 
@@ -393,11 +430,29 @@ less the flow's 20% margin, about 2.0 ns.
      - 1.856 ns at ``place6485/A`` on ``focus_readout_data[79]``, a partition output
      - 590
      - 2,571
+   * - partition, rel-18 (slew-4)
+     - 1.952 ns at ``u_table_load.table_addr[5]`` D
+     - 700
+     - 2,607
+   * - top, rel-18 (slew-4)
+     - 2.148 ns at ``boundary_diode_622/A`` on ``u_egress.g_side[1].u_side_gate.enable``, fed by
+       the partition output ``u_focus1/readout_valid``
+     - 790
+     - 3,069
 
 slew-3 read the routed databases of trials eco-21f and eco-21 (4b59271's passes on rel-16's main
 routes), extracted at 1.0 of the kit's capacitance with its extraction rules
 (``eco_timing.tcl`` STEP=extract), before fill: not the final extraction that slew-1 and slew-2
 read, so its figures are not to be compared with theirs closely.
+
+slew-4 read rel-18's final databases with the flow's final extraction, like slew-1 and slew-2.
+The partition's worst pin is the same as in rel-14 and rel-16. The top's worst net runs from the
+partition pin ``u_focus1/readout_valid`` (x = 2,216 um, on the partition's south edge) to a clock
+gate's enable at x = 3,326 um; the placement's one repeater on it, ``place6377``, stands at x =
+2,952 um, 737 um from the pin, inside its pins' box, so the buffer pull left it there, and the
+partition's output cell drives that wire alone. It is under the Liberty limit of 2.507 ns, which
+sign-off holds (no slew miss at either level), and over the flow's 2.0 ns repair target, which
+the repair at the top cannot meet by sizing a driver inside the partition.
 
 The partition's placement is the same in both runs, so its slews are too; the worst of them
 come from the table loader's registers, far from their drivers on the table SRAM's pin edge. The
