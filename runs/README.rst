@@ -1274,9 +1274,89 @@ was then committed as that commit with the same flow inputs.
      - not read
      - not read
      - largest data-net slew partition 1.952 ns (700 pins over 1.0 ns), top 2.148 ns on a partition output's net (790); route_passes.rst
+   * - antenna-strict-4
+     - 69f9567
+     - both
+     - the strict antenna deck on rel-18's filled GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - PASS at both levels, 0 markers; antenna_strict_2.rst
+   * - drc-flat-3
+     - 69f9567
+     - both
+     - the kit's DRC (main rules, density) on rel-18's top GDS with the partitions flattened in
+     - not read
+     - not read
+     - not read
+     - not read
+     - 1,024 metal1_pin_Offgrid in the kit's 1P SRAM, no other
+     - 42 min 54 s at 4 parts; make_signoff_rel18.rst
+   * - drc-extra-2
+     - 69f9567
+     - saft_top
+     - sign-off's drc with the PDK's extra rules on rel-18's top GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - clean (862 rules)
+     - 2,969 s at -j 3; make_signoff_rel18.rst
+   * - rel-19
+     - 9f57518
+     - both
+     - release run from an empty folder
+     - partition +0.397, top +0.796
+     - 0
+     - partition +0.090, top +0.034
+     - 0
+     - partition clean, top clean (590 rules)
+     - SIGNOFF PASS at both levels (30 and 32 checks) with the release bars, lock and record compared; final-checks PASS; 2 h 15 min 51 s; make_signoff_rel19.rst
+   * - digest-1
+     - 9f57518
+     - both
+     - rel-18 against rel-19: gds_digest.py on the filled GDS, sha256sum on netlist, DEF, database
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - identical at both levels; make_signoff_rel19.rst
+   * - antenna-strict-5
+     - 9f57518
+     - both
+     - the strict antenna deck on rel-19's filled GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - PASS at both levels, 0 markers; antenna_strict_2.rst
+   * - drc-extra-3
+     - 9f57518
+     - both
+     - sign-off's drc with the PDK's extra rules on rel-19's filled GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - clean at both levels (862 rules)
+     - make_signoff_rel19.rst
+   * - drc-flat-4
+     - 9f57518
+     - both
+     - the kit's DRC (main rules, density) on rel-19's top GDS with the partitions flattened in
+     - not read
+     - not read
+     - not read
+     - not read
+     - 1,024 metal1_pin_Offgrid in the kit's 1P SRAM, no other
+     - make_signoff_rel19.rst
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are
 saft_focus_place.png and saft_top_place.png, and the pictures of the
 finished levels, drawn from their filled GDS, are saft_focus_final.png and saft_top_final.png.
-All four are drawn from rel-13's databases and GDS (release 1.1).
+All four are drawn from rel-19's databases and GDS (release 1.2).

@@ -26,3 +26,11 @@ minutes on the top without reaching the main rules.
 
 Not run: the extra rules on the whole chip with the partitions flattened in (drc-flat-1 ran the
 main rules and density only).
+
+drc-extra-2 and -3 on release 1.2
+---------------------------------
+
+The same two commands ran on release 1.2's layouts: the top's on rel-18's GDS (drc-extra-2), and
+both levels' on rel-19's (drc-extra-3), which is the same layout. Their results and times are in
+runs/make_signoff_rel18.rst and runs/make_signoff_rel19.rst. The partition's extra rules also run
+inside its own sign-off outside a release (rel-18: 862 rules, clean).

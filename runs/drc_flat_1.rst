@@ -49,3 +49,11 @@ categories), and found the same markers and no other:
 
    Violated rules are : {'metal1_pin_Offgrid'}
    metal1_pin_Offgrid   RM_IHPSG13_1P_512x64_c2_bm_bist   1024 markers
+
+drc-flat-3 and -4 on release 1.2
+--------------------------------
+
+The same command, with ``--mp=4 --density_thr=4``, ran on rel-18's hand-off GDS (drc-flat-3) and
+on rel-19's (drc-flat-4), which are the same layout (runs/make_signoff_rel19.rst). Both found the
+1,024 ``metal1_pin_Offgrid`` markers in ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and no other marker;
+the times and commands are in runs/make_signoff_rel18.rst and runs/make_signoff_rel19.rst.

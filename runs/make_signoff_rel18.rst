@@ -154,9 +154,9 @@ The top's figures, with release 1.1's:
    * - setup (slow): func and bist; shift
      - +0.796 ns; +2.060 ns
      - +0.784 ns; +2.814 ns
-   * - hold (fast)
-     - +0.034 ns
-     - +0.035 ns
+   * - hold
+     - +0.034 ns (slow, every mode; fast +0.076 ns)
+     - +0.035 ns (fast, shift)
    * - clock slew
      - 97.6 ps at ``u_sequencer.readout_start[3]``
      - 74.8 ps
@@ -188,3 +188,21 @@ Where a figure is worse, the final database and sign-off's paths give the cause:
   of 70 sg13g2_buf_1 in series (``place6622`` to ``place6831``, 36.9 ns), which repair_design
   built in placement for the net's fanout limit of 8 (in rel-14's top the worst ``scan_en``
   path had 58 in series and 5.64 ns of slack). The ``tck`` period of 50 ns holds it with 2.06 ns; in func and bist ``scan_en`` is held at 0.
+
+Layout checks on rel-18's filled GDS
+------------------------------------
+
+Run in rel-18's folder beside its sign-off, before the release run had a GDS; the release run's
+GDS turned out identical (runs/make_signoff_rel19.rst), where the same checks ran again:
+
+- antenna-strict-4: ``make antenna-focus antenna-top`` (``ANTENNA_THREADS=4``): PASS at both
+  levels, 31 rules and 0 markers in the partition (597 s) and in the whole chip, the top's cells
+  and the four partitions (1,670 s);
+- drc-flat-3: the kit's runner on ``saft_top_fill.gds`` (md5 276a9d2fd636d85624f960932e62e965),
+  which holds the four filled partitions: ``run_drc.py --topcell=saft_top --run_mode=deep --mp=4
+  --density_thr=4 --disable_extra_rules``, 42 min 54 s. Its verdict: ``Violated rules are :
+  {'metal1_pin_Offgrid'}``, 1,024 markers, all in ``RM_IHPSG13_1P_512x64_c2_bm_bist``, the kit's
+  single-port SRAM, as in drc-flat-1 and -2 (runs/drc_flat_1.rst); no other rule has a marker;
+- drc-extra-2, top: ``signoff run signoff/saft_top.toml -D decks=extra_rules --only drc -j 3
+  --out build/signoff/saft_top.extra``: PASS, 862 KLayout rules and density, 0 markers, 2,969 s.
+  The partition's own sign-off in rel-18 had run the same 862 rules (clean).
