@@ -1354,6 +1354,16 @@ was then committed as that commit with the same flow inputs.
      - not read
      - 1,024 metal1_pin_Offgrid in the kit's 1P SRAM, no other
      - make_signoff_rel19.rst
+   * - ci-32
+     - 16ec667
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed in 10 min 50 s
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are

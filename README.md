@@ -160,7 +160,7 @@ row names another run; release 1.1's figure follows in brackets where it differs
 | decap, filler, spares, boundary diodes | decap in free rows, spares 1% within 250 um, a diode within 50 um of every partition input and of every gate that a partition feeds | partition: 0 empty sites, spares 1.57% within 228.2 um, 119 of 119 input diodes within 2.78 um; top: 0 empty sites, spares 1.05% within 229.3 um, 476 of 476 partition inputs within 23.68 um, 300 of 300 gates fed by partitions within 26.27 um [298 of 299, 50.74 um] | rel-19, 9f57518 |
 | flat timing across the hierarchy | no miss, parasitics on every driver | met in every mode at both corners on sign-off's netlists and extraction, every driver annotated; worst setup +0.403 ns (func and bist, slow) [+0.340], worst hold +0.037 ns (fast) [+0.031] | rel-19, 9f57518 |
 | scan chains, reset | 8 chains intact; no control output unknown | 8 chains intact (2,755 tck cycles); 23 of 23 control signals known after reset | rel-19, 9f57518 |
-| CI | passes on a clean checkout, near 20 min | @@CI@@ | @@CI_RUN@@ |
+| CI | passes on a clean checkout, near 20 min | passes in 10 min 50 s with an empty HOME on the commit that records release 1.2 (the flow of 9f57518) [6 min 10 s on ee2c8b8] | ci-32, 16ec667 |
 
 The runs are listed in [runs/README.rst](runs/README.rst). Hand-off views come from `make
 top-abstract handoff`, described in [doc/integration.rst](doc/integration.rst).
