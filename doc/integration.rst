@@ -509,7 +509,8 @@ Not checked
   the chip clock tree against the insertion delay of the block must be checked at the chip level.
 - The PDK's antenna deck and sign-off count a driver's diffusion on every layer. The strict copy
   of the deck (``make antenna-focus antenna-top``) is recorded in runs/antenna_strict_2.rst for
-  release 1.1 (antenna-strict-3), and for main's partition (antenna-strict-4). A chip that places the partition must still protect its
+  release 1.1 (antenna-strict-3) and release 1.2 (antenna-strict-6: 0 markers in the partition
+  and in the whole chip). A chip that places the partition must still protect its
   own nets into the partition's inputs and from its outputs: each partition input has a diode
   inside the partition within 2.8 um of the pin, and the flow's strict antenna check (in the
   route stage's ECO passes) judges only the level that it routes.

@@ -1274,7 +1274,7 @@ was then committed as that commit with the same flow inputs.
      - not read
      - not read
      - largest data-net slew partition 1.952 ns (700 pins over 1.0 ns), top 2.148 ns on a partition output's net (790); route_passes.rst
-   * - antenna-strict-4
+   * - antenna-strict-5
      - 69f9567
      - both
      - the strict antenna deck on rel-18's filled GDS
@@ -1324,7 +1324,7 @@ was then committed as that commit with the same flow inputs.
      - not read
      - not read
      - identical at both levels; make_signoff_rel19.rst
-   * - antenna-strict-5
+   * - antenna-strict-6
      - 9f57518
      - both
      - the strict antenna deck on rel-19's filled GDS

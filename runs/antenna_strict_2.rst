@@ -30,11 +30,11 @@ Before and after
      - the SRAM diodes and the route stage's diodes for the strict ratio
      - PASS: 31 rules, 0 markers (4 min 24 s)
      - PASS: 31 rules, 0 markers, in the top's cells and the four partitions (10 min 47 s)
-   * - antenna-strict-4, rel-18 (69f9567)
+   * - antenna-strict-5, rel-18 (69f9567)
      - the route stage's two ECO passes with the last pass's guard
      - PASS: 31 rules, 0 markers (9 min 57 s, 4 threads beside other runs)
      - PASS: 31 rules, 0 markers, in the top's cells and the four partitions (27 min 50 s)
-   * - antenna-strict-5, rel-19 (9f57518; release 1.2's layouts, identical to rel-18's)
+   * - antenna-strict-6, rel-19 (9f57518; release 1.2's layouts, identical to rel-18's)
      - as rel-18
      - PASS: 31 rules, 0 markers (14 min 9 s, 3 threads beside other runs)
      - PASS: 31 rules, 0 markers, in the top's cells and the four partitions (28 min 53 s)

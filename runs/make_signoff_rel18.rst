@@ -195,7 +195,7 @@ Layout checks on rel-18's filled GDS
 Run in rel-18's folder beside its sign-off, before the release run had a GDS; the release run's
 GDS turned out identical (runs/make_signoff_rel19.rst), where the same checks ran again:
 
-- antenna-strict-4: ``make antenna-focus antenna-top`` (``ANTENNA_THREADS=4``): PASS at both
+- antenna-strict-5: ``make antenna-focus antenna-top`` (``ANTENNA_THREADS=4``): PASS at both
   levels, 31 rules and 0 markers in the partition (597 s) and in the whole chip, the top's cells
   and the four partitions (1,670 s);
 - drc-flat-3: the kit's runner on ``saft_top_fill.gds`` (md5 276a9d2fd636d85624f960932e62e965),

@@ -89,7 +89,7 @@ Layout checks on rel-19's filled GDS
 
 Each ran in rel-19's folder beside the run's sign-off, with its own output folder:
 
-- antenna-strict-5: ``make antenna-focus`` (``ANTENNA_THREADS=3``) and ``make antenna-top``
+- antenna-strict-6: ``make antenna-focus`` (``ANTENNA_THREADS=3``) and ``make antenna-top``
   (``ANTENNA_THREADS=4``): PASS at both levels, 31 rules and 0 markers in the partition (14 min
   9 s) and in the whole chip, the top's cells and the four partitions (28 min 53 s);
 - drc-extra-3: sign-off's drc with the PDK's extra rules, which a release of over 10,000 cells

@@ -40,7 +40,7 @@ build folder, at 12 threads:
 
 On rel-19's filled GDS ([runs/make_signoff_rel19.rst](runs/make_signoff_rel19.rst)): the strict
 antenna deck (`make antenna-focus antenna-top`) passes with 0 markers in the partition and in the
-whole chip (antenna-strict-5); sign-off's drc with the PDK's extra rules (862 rules with density)
+whole chip (antenna-strict-6); sign-off's drc with the PDK's extra rules (862 rules with density)
 is clean at both levels (drc-extra-3); and the kit's DRC of the whole chip with the four filled
 partitions flattened in (main rules and density) finds only the 1,024 `metal1_pin_Offgrid`
 markers inside the kit's single-port SRAM cell, as on every release, and no other marker
@@ -149,7 +149,7 @@ row names another run; release 1.1's figure follows in brackets where it differs
 | core reset distribution | ramp at each partition's `rst_n` within its views' 0.5 ns; no slew miss | final (flow extraction, slow): 70 cells (61 sg13g2_buf_1), worst slew 0.974 ns on the distribution, 0.236 ns at `u_focus3/rst_n`; 0 slew misses [71 cells, 0.955 ns, 0.291 ns]; placed figures not read in this release | `make top-final-timing` in rel-19's folder, 9f57518 |
 | route stage | at most two detailed routes after the main one, each timed; no overflow, no marker | 0 overflow and 0 markers at both levels. Partition: main route 11 min 20 s, passes 204 s and 179 s, 19 min 56 s from the tree's database to the routed one; top: 14 min 6 s, 228 s and 364 s, 26 min 1 s, beside other runs (rel-18, with less beside it: 10 min 17 s, 242 s, 415 s, 22 min 33 s). rel-14b's top ran at least five routes after the main one and was stopped more than 64 minutes into the stage | rel-19, 9f57518 (`route_passes.txt`) |
 | antenna | no violation | sign-off: 0 nets at both levels | rel-19, 9f57518 |
-| antenna, strict deck (a diode counts only at the layers that reach it) | no marker (limit 200) | PASS: 0 markers in the partition (31 rules) and 0 in the whole chip, the top's cells and the four partitions | antenna-strict-5 on rel-19's filled GDS, 9f57518 |
+| antenna, strict deck (a diode counts only at the layers that reach it) | no marker (limit 200) | PASS: 0 markers in the partition (31 rules) and 0 in the whole chip, the top's cells and the four partitions | antenna-strict-6 on rel-19's filled GDS, 9f57518 |
 | DRC of the filled GDS | no marker | partition clean (590 rules with density); top clean (590 rules with density, the partitions as signed-off black boxes) | rel-19, 9f57518 |
 | DRC with the PDK's extra rules (`signoff run ... --only drc`, the top with `-D decks=extra_rules`) | no marker | partition clean (862 rules with density, 1,659 s); top clean (862 rules with density, 3,018 s) [release 1.1: run on release 1.0's layouts only] | drc-extra-3 on rel-19's filled GDS, 9f57518 |
 | DRC of the whole chip, partitions flattened in | no marker | 1,024 `metal1_pin_Offgrid` markers inside the kit's single-port SRAM cell, no other marker (38 tables and density, 48 min 26 s) [release 1.1: run on release 1.0's layouts only] | drc-flat-4 on rel-19's filled GDS, 9f57518 |
