@@ -82,6 +82,11 @@ Worse than release 1.1, with the cause (runs/make_signoff_rel18.rst):
 - top shift setup +2.814 -> +2.060 ns: `scan_en` reaches its registers through a chain of 70
   sg13g2_buf_1 in series (36.9 ns) that repair_design builds for the net's fanout limit of 8;
   the 50 ns `tck` period holds it, and func and bist hold `scan_en` at 0;
+- top `tck` port skew in shift 0.422 -> 0.562 ns (limit 1.5 ns), at `u_tap.tdo` 0.562 ns after
+  the mean of the 1,592 scan registers that `tck` clocks in that mode; its cause was not examined;
+- partition placed cells 12,600 -> 12,827 (+1.8%, under the ceiling of 30,000), with hold
+  +0.032 -> +0.090 ns, which fits the route stage's hold repair to a margin of 0.1 ns
+  (doc/plan.rst, Route stage); the buffers were not counted by step, so that is not established;
 - top placed cells 12,531 -> 12,709 (+1.4%, under the ceiling of 22,000): the final database
   holds 531 hold buffers; release 1.1's count was not read, so which step added the cells is not
   established.
