@@ -74,7 +74,7 @@ What release 1.2 changed from release 1.1 (ee2c8b8), with the flow's reasons in 
   mends release 1.1's failed own check (`hold7306/A` at 50.74 um): now 300 of 300 such gates
   within 26.27 um.
 
-Worse than release 1.1, with the cause (runs/make_signoff_rel18.rst):
+Worse than release 1.1, with the cause where one was found (runs/make_signoff_rel18.rst):
 
 - top clock slew 74.8 -> 97.6 ps (limit 150) and `clk` port skew 0.352 -> 0.437 ns (limit 0.5):
   one leaf buffer at x = 4,230 um drives registers 140 um west of it and a far-register buffer
