@@ -105,11 +105,17 @@ utl::info FLW 971 "$cloned tree buffers cloned for fanout"
 # from its leaf buffer, and captured in a group without one. Up to 600 um the wire from an
 # sg13g2_buf_16 keeps a gate's clock ramp well under the 150 ps limit (a register at 1.06 mm had
 # 239 ps, and the ramp grows with the square of the length); beyond it the buffer is needed.
+#
+# A register far from a leaf buffer gets its buffer on the leaf's input net, as a leaf of its own,
+# so that its clock passes as many buffers as its neighbors'. Below the leaf, in release 1.2, the
+# extra buffer and the leaf's 650 um of wire made u_egress.east_valid the latest port register.
+# Where the input net has no room under the fanout limit, the buffer goes below the leaf.
 set reach [$block micronsToDbu 200.0]
 set gate_reach [$block micronsToDbu 600.0]
 set cluster_span [$block micronsToDbu 100.0]
 set leaf_master [$db findMaster sg13g2_buf_8]
 set added 0
+set beside_leaf 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -118,44 +124,61 @@ foreach net [$block getNets] {
   if {![string match clkbuf* $driver_name] && !([string match wire* $driver_name] && \
       [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]])} continue
   lassign [[$driver getInst] getLocation] driver_x driver_y
+  set leaf_input ""
+  if {[string match clkbuf_leaf_* $driver_name]} {
+    set leaf_input [[[$driver getInst] findITerm A] getNet]
+  }
   set far {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} continue
     lassign [$inst getLocation] x y
-    set limit [expr {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] ? $gate_reach : $reach}]
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
-      lappend far [list $x $y $iterm]
+    set gate [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > ($gate ? $gate_reach : $reach)} {
+      dict lappend far [expr {$gate || $leaf_input eq "" ? $net : $leaf_input}] [list $x $y $iterm]
     }
   }
-  set clusters {}
-  foreach entry [lsort -integer -index 0 $far] {
-    set last [lindex $clusters end]
-    if {[llength $last] && [llength $last] < 8 && [lindex $entry 0] - [lindex $last 0 0] <= $cluster_span} {
-      lset clusters end [concat $last [list $entry]]
-    } else {
-      lappend clusters [list $entry]
+  dict for {source entries} $far {
+    set clusters {}
+    foreach entry [lsort -integer -index 0 $entries] {
+      set last [lindex $clusters end]
+      if {[llength $last] && [llength $last] < 8 && [lindex $entry 0] - [lindex $last 0 0] <= $cluster_span} {
+        lset clusters end [concat $last [list $entry]]
+      } else {
+        lappend clusters [list $entry]
+      }
     }
-  }
-  foreach cluster $clusters {
-    set buffer [odb::dbInst_create $block $leaf_master "clkbuf_far_$added"]
-    set leaf [odb::dbNet_create $block "clknet_far_$added"]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $leaf
-    set xs [lmap entry $cluster {lindex $entry 0}]
-    set ys [lmap entry $cluster {lindex $entry 1}]
-    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $buffer setPlacementStatus PLACED
-    foreach entry $cluster {
-      set iterm [lindex $entry 2]
-      $iterm disconnect
-      $iterm connect $leaf
+    foreach cluster $clusters {
+      set input $source
+      if {$source ne $net} {
+        set loads [llength [lsearch -all -inline -not [lmap iterm [$source getITerms] {
+          expr {[$iterm isInputSignal] ? $iterm : ""}
+        }] ""]]
+        if {$loads < 8} {
+          incr beside_leaf
+        } else {
+          set input $net
+        }
+      }
+      set buffer [odb::dbInst_create $block $leaf_master "clkbuf_far_$added"]
+      set leaf [odb::dbNet_create $block "clknet_far_$added"]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm X] connect $leaf
+      set xs [lmap entry $cluster {lindex $entry 0}]
+      set ys [lmap entry $cluster {lindex $entry 1}]
+      $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $buffer setPlacementStatus PLACED
+      foreach entry $cluster {
+        set iterm [lindex $entry 2]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      incr added
     }
-    incr added
   }
 }
-utl::info FLW 972 "$added buffers added beside registers far from their clock buffer"
+utl::info FLW 972 "$added buffers added beside registers far from their clock buffer, $beside_leaf of them beside a leaf"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
