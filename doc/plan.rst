@@ -636,6 +636,17 @@ well under the limit. In rel-14b's tree the step gave all seven of the top's gat
 ``clkbuf_far_28`` (0.143 ns) before ``u_framer.u_word_gate``, 419 um from its leaf buffer, and
 captured in a group without one.
 
+A register more than 200 um from its leaf buffer gets its own buffer on the leaf's input net, so
+that its clock passes as many buffers as that of the registers left on the leaf. Only where that
+net already drives eight loads does the buffer go below the leaf. Far registers on a leaf come
+from the tree builder's clustering. It scales each side of the register sinks' box to one unit
+before it checks a cluster's diameter, so in the spine (4,725 by 140 um) its 50 um limit lets a
+cluster run 1,683 um along the die. In release 1.2's tree one cluster ran from x = 3,426 to
+4,741 um, and the buffer below its leaf made ``u_egress.east_valid`` the latest port register
+(0.437 ns from the mean at sign-off). A diameter scaled back to 400 um along the spine was tried
+and rejected, because the H-tree then reached the lone east leaf through 1.8 mm of wire and a
+repeater (runs/clock_leaf.rst).
+
 Partition clock tree
 ~~~~~~~~~~~~~~~~~~~~
 
