@@ -32,8 +32,8 @@ Each tree database was read with ``make top-cts-timing`` (``flow/saft_top/clock_
 and latest arrival but not the port registers, so these were read in a separate openroad
 session, outside the flow. It loads the constraints as sign-off does (``SIGNOFF_MODE`` set), takes
 each register's latency as the midpoint of its early and late arrival and lists the registers on
-port paths against the mean. It ran once with placement estimates and once after a global route of the tree database
-with ``flow/saft_top/fastroute.tcl``. On clock-leaf-1 it gives 0.419 ns at ``u_egress.east_valid``
+port paths against the mean. It ran once with placement estimates and once after a global route
+of the tree database with ``flow/saft_top/fastroute.tcl``. On clock-leaf-1 it gives 0.419 ns at ``u_egress.east_valid``
 (sign-off on rel-18's final database: 0.437 ns) and a clock slew of 105.6 ps at
 ``u_sequencer.readout_start[3]`` (sign-off: 97.6 ps at the same pin), so the tree stage tracks
 sign-off within about 0.02 ns and 8 ps.
@@ -219,7 +219,7 @@ clock-leaf-1 has one, and does not mention ``clkbuf_far_37``.
 
 The top's tree has a larger weakness than this leaf. Its H-tree splits the 140 um height at one of
 its three levels and stops with sub-regions of about 1,100 by 64 um, so each bottom branch buffer
-drives leaves across up to 2 mm of wire. In clock-leaf-3 ``clknet_3_5_3_core_clk_regs`` runs from
-x = 2,765 to 4,737 um, with 0.37 to 0.59 ns of slew at its leaves' inputs at the slow corner, and the
-registers spread over 1.0 ns at the tree stage. The clock gates' tree clusters four gates within
+drives leaves across up to 2 mm of wire. In clock-leaf-3 ``clknet_3_5_3_core_clk_regs`` runs
+from x = 2,765 to 4,737 um, with 0.37 to 0.59 ns of slew at its leaves' inputs at the slow
+corner, and the registers spread over 1.0 ns at the tree stage. The clock gates' tree clusters four gates within
 a diameter of 2,820 um. A trunk along the spine would address both and was not tried.
