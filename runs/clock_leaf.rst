@@ -170,6 +170,10 @@ Tree stage, slow corner and ``func`` unless named.
      - +0.523
      - +0.343
      - +0.280
+   * - ``tck`` port skew in ``shift`` after a global route, slow (ns)
+     - 0.549, ``u_tap.tdo``
+     - not run
+     - 0.583, ``u_egress.side_valid[0]``
 
 In clock-leaf-3 the shift hold misses are on the crossings from the test port into the core's
 synchronizers (``u_tap.mbist_request`` to ``u_sequencer.u_request_sync.stage1``, -0.077 ns),
@@ -202,7 +206,10 @@ and ``tdo`` 0.523 ns. In clock-leaf-3 the balance landed 0.018 ns early, and the
 
 The figure therefore follows where the coarse balance lands, plus a fixed 0.2 ns for the
 falling edge. Against the specification's 1.5 ns for ``tck`` neither calls for a change, and the
-flow was left as it was. Release 1.1's tree was not rebuilt, so why it landed at 0.422 ns was
+flow was left as it was. After a global route clock-leaf-1 reads 0.549 ns at ``tdo``, near
+sign-off's 0.562 ns. In clock-leaf-3 ``tdo`` reads 0.326 ns, and the figure (0.583 ns) is set
+instead by the core tree's latest scan registers, such as ``u_egress.side_valid[0]`` and
+``u_broadcast.side_bist_fail[3]``, which were 0.502 ns from the mean in clock-leaf-1. Release 1.1's tree was not rebuilt, so why it landed at 0.422 ns was
 not established.
 
 Not checked
@@ -211,9 +218,9 @@ Not checked
 No run was routed in detail or signed off, so the figures above are the tree stage's, with
 placement estimates or a global route. The sign-off figures for clock-leaf-3 are expected near
 its tree-stage ones, as clock-leaf-1's were near rel-18's. The session that lists the port
-registers is not part of the flow. In ``shift`` it puts scan registers up to 0.656 ns (clock-leaf-1)
-and 0.695 ns (clock-leaf-3) from the mean at the tree stage, above sign-off's 0.562 ns on rel-18's
-final database, and that difference was not traced. Whether rel-18's database had the same
+registers is not part of the flow. With placement estimates it puts scan registers in ``shift``
+up to 0.656 ns (clock-leaf-1) and 0.695 ns (clock-leaf-3) from the mean, above the global route's
+figures and sign-off's, so the ``shift`` figures are taken from the global route. Whether rel-18's database had the same
 cluster was not checked: its record names two other registers on ``clkbuf_far_38``, where
 clock-leaf-1 has one, and does not mention ``clkbuf_far_37``.
 
