@@ -108,7 +108,7 @@ utl::info FLW 971 "$cloned tree buffers cloned for fanout"
 #
 # A register far from a leaf buffer gets its buffer on the leaf's input net, as a leaf of its own,
 # so that its clock passes as many buffers as its neighbors'. Below the leaf, in release 1.2, the
-# extra buffer and the leaf's 650 um of wire made u_egress.east_valid the latest port register.
+# extra buffer and the leaf's 1,315 um net made u_egress.east_valid the latest port register.
 # Where the input net has no room under the fanout limit, the buffer goes below the leaf.
 set reach [$block micronsToDbu 200.0]
 set gate_reach [$block micronsToDbu 600.0]
