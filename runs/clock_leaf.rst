@@ -29,8 +29,8 @@ All three start from one placed top, so only the tree stage differs.
 
 Each tree database was read with ``make top-cts-timing`` (``flow/saft_top/clock_report.tcl`` and
 ``report_modes.tcl``, placement estimates). The flow's reports give the register mean, earliest
-and latest arrival but not the port registers, so these were read in a separate openroad
-session, outside the flow. It loads the constraints as sign-off does (``SIGNOFF_MODE`` set), takes
+and latest arrival but not the port registers, so these were read by a separate openroad
+script, outside the flow. It loads the constraints as sign-off does (``SIGNOFF_MODE`` set), takes
 each register's latency as the midpoint of its early and late arrival and lists the registers on
 port paths against the mean. It ran once with placement estimates and once after a global route
 of the tree database with ``flow/saft_top/fastroute.tcl``. On clock-leaf-1 it gives 0.419 ns at ``u_egress.east_valid``
@@ -217,8 +217,8 @@ Not checked
 
 No run was routed in detail or signed off, so the figures above are the tree stage's, with
 placement estimates or a global route. The sign-off figures for clock-leaf-3 are expected near
-its tree-stage ones, as clock-leaf-1's were near rel-18's. The session that lists the port
-registers is not part of the flow. With placement estimates it puts scan registers in ``shift``
+its tree-stage ones, as clock-leaf-1's were near rel-18's. The script that lists the port
+registers is not part of the repository. With placement estimates it puts scan registers in ``shift``
 up to 0.656 ns (clock-leaf-1) and 0.695 ns (clock-leaf-3) from the mean, above the global route's
 figures and sign-off's, so the ``shift`` figures are taken from the global route. Whether rel-18's database had the same
 cluster was not checked: its record names two other registers on ``clkbuf_far_38``, where
