@@ -218,11 +218,13 @@ Not checked
 No run was routed in detail or signed off, so the figures above are the tree stage's, with
 placement estimates or a global route. The sign-off figures for clock-leaf-3 are expected near
 its tree-stage ones, as clock-leaf-1's were near rel-18's. The script that lists the port
-registers is not part of the repository. With placement estimates it puts scan registers in ``shift``
-up to 0.656 ns (clock-leaf-1) and 0.695 ns (clock-leaf-3) from the mean, above the global route's
-figures and sign-off's, so the ``shift`` figures are taken from the global route. Whether rel-18's database had the same
-cluster was not checked: its record names two other registers on ``clkbuf_far_38``, where
-clock-leaf-1 has one, and does not mention ``clkbuf_far_37``.
+registers is not part of the repository. With placement estimates it puts scan registers in
+``shift`` up to 0.656 ns (clock-leaf-1) and 0.695 ns (clock-leaf-3) from the mean, above the
+global route's figures and sign-off's, so the ``shift`` figures are taken from the global route.
+Whether rel-18's database had the same cluster was not checked: its record names two other
+registers on ``clkbuf_far_38``, where clock-leaf-1 has one, and does not mention
+``clkbuf_far_37``. Rebuilt at efef77b, which changes only a comment, the tree database is the
+same as clock-leaf-3's.
 
 The top's tree has a larger weakness than this leaf. Its H-tree splits the 140 um height at one of
 its three levels and stops with sub-regions of about 1,100 by 64 um, so each bottom branch buffer
