@@ -29,14 +29,14 @@ All three start from one placed top, so only the tree stage differs.
 
 Each tree database was read with ``make top-cts-timing`` (``flow/saft_top/clock_report.tcl`` and
 ``report_modes.tcl``, placement estimates). The flow's reports give the register mean, earliest
-and latest arrival but not the port registers, so these were read by a separate openroad
-script, outside the flow. It loads the constraints as sign-off does (``SIGNOFF_MODE`` set), takes
-each register's latency as the midpoint of its early and late arrival and lists the registers on
-port paths against the mean. It ran once with placement estimates and once after a global route
-of the tree database with ``flow/saft_top/fastroute.tcl``. On clock-leaf-1 it gives 0.419 ns at ``u_egress.east_valid``
-(sign-off on rel-18's final database: 0.437 ns) and a clock slew of 105.6 ps at
-``u_sequencer.readout_start[3]`` (sign-off: 97.6 ps at the same pin), so the tree stage tracks
-sign-off within about 0.02 ns and 8 ps.
+and latest arrival but not the port registers, so these were read by a separate openroad script,
+outside the flow. It loads the constraints as sign-off does (``SIGNOFF_MODE`` set), takes each
+register's latency as the midpoint of its early and late arrival and lists the registers on port
+paths against the mean. It ran once with placement estimates and once after a global route of the
+tree database with ``flow/saft_top/fastroute.tcl``. On clock-leaf-1 it gives 0.419 ns at
+``u_egress.east_valid`` (sign-off on rel-18's final database: 0.437 ns) and a clock slew of
+105.6 ps at ``u_sequencer.readout_start[3]`` (sign-off: 97.6 ps at the same pin), so the tree
+stage tracks sign-off within about 0.02 ns and 8 ps.
 
 Why the east port registers shared a western leaf
 -------------------------------------------------
@@ -66,12 +66,12 @@ buffers below the leaf, one stage deeper than every other register. Running
    [INFO CTS-0019]  Total number of sinks after clustering: 41.
 
 The spans are in 18.9 um wire units, so the register sinks lie in a box of 4,725 by 140 um. The
-clustering scales each side of that box to one unit and compares a cluster's diameter with
-50 um over the shorter side (0.356). Along the spine that is 1,683 um. The sinks are taken in the
-order of a space-filling curve over the scaled box, and each joins the current cluster until it
-holds eight or the next sink lies beyond that diameter. At the die's east end only
-``east_valid`` and ``merge_valid`` are ungated, so five sinks in that order spanned 1,315 um. In
-the replay 23 registers of the ungated tree sit more than 200 um from their leaf.
+clustering scales each side of that box to one unit and compares a cluster's diameter with 50 um
+over the shorter side (0.356). Along the spine that is 1,683 um. The sinks are taken in the order
+of a space-filling curve over the scaled box, and each joins the current cluster until it holds
+eight or the next sink lies beyond that diameter. At the die's east end only ``east_valid`` and
+``merge_valid`` are ungated, so five sinks in that order spanned 1,315 um. In the replay 23
+registers of the ungated tree sit more than 200 um from their leaf.
 
 The leaf's net spanned the same 1,315 um, so its own registers had the worst clock slew. Their
 late arrival at the slow corner was 3.813 ns against a mean of 3.548 ns, and the buffer below the
@@ -100,14 +100,14 @@ the leaf. In clock-leaf-3 (late arrivals at the slow corner, placement estimates
 No clock net drives more than eight loads. ``signoff run --early`` on clock-leaf-3's tree database
 gave SIGNOFF PARTIAL with lock, exceptions, constrained and sdc passed.
 
-Scaling the cluster diameter back (clock-leaf-2) fixes the clustering itself, and was tried
-first. At 11.9 um the tool makes 63 clusters, and the two east registers get a leaf of their own
-at x = 4,748 um. But the H-tree reaches that lone leaf from a branch buffer at x = 2,984 um,
-through 1.8 mm of wire and a repeater (``wire6919``), and hangs a single register on another
-repeater's net. ``east_valid`` then came 0.573 ns after the mean, and the clock slew rose to
-171.2 ps at ``u_position.stage_valid[4]``. Replays of the tree builder at 6, 12 and 25 um gave
-104, 63 and 47 clusters, and 20, 3 and 4 registers of the ungated tree more than 200 um from the
-buffer that drives them.
+Scaling the cluster diameter back (clock-leaf-2) fixes the clustering itself, and was tried first.
+At 11.9 um the tool makes 63 clusters, and the two east registers get a leaf of their own at
+x = 4,748 um. But the H-tree reaches that lone leaf from a branch buffer at x = 2,984 um, through
+1.8 mm of wire and a repeater (``wire6919``), and hangs a single register on another repeater's
+net. ``east_valid`` then came 0.573 ns after the mean, and the clock slew rose to 171.2 ps at
+``u_position.stage_valid[4]``. Replays of the tree builder at 6, 12 and 25 um gave 104, 63 and 47
+clusters, and 20, 3 and 4 registers of the ungated tree more than 200 um from the buffer that
+drives them.
 
 Figures
 -------
@@ -176,18 +176,18 @@ Tree stage, slow corner and ``func`` unless named.
      - 0.583, ``u_egress.side_valid[0]``
 
 In clock-leaf-3 the shift hold misses are on the crossings from the test port into the core's
-synchronizers (``u_tap.mbist_request`` to ``u_sequencer.u_request_sync.stage1``, -0.077 ns),
-which are false paths for hold in ``func``, the only mode that the tree step repairs. The route
-stage's timing ECO repairs hold in every mode. It was not run here, and clock-leaf-1's misses
-were not traced to their endpoints.
+synchronizers (``u_tap.mbist_request`` to ``u_sequencer.u_request_sync.stage1``, -0.077 ns), which
+are false paths for hold in ``func``, the only mode that the tree step repairs. The route stage's
+timing ECO repairs hold in every mode. It was not run here, and clock-leaf-1's misses were not
+traced to their endpoints.
 
 The ``tck`` port skew in shift
 ------------------------------
 
 In ``shift`` the core registers get ``tck`` through the clock multiplexer and the core tree, and
-the test port's registers are held back by a chain of delay cells (``test_clock_delay_*``) to
-meet them. The balance tries four chains and keeps the one nearest its target. In clock-leaf-1 it
-kept a chain 0.215 ns late:
+the test port's registers are held back by a chain of delay cells (``test_clock_delay_*``) to meet
+them. The balance tries four chains and keeps the one nearest its target. In clock-leaf-1 it kept
+a chain 0.215 ns late:
 
 .. code-block:: text
 
@@ -198,37 +198,36 @@ kept a chain 0.215 ns late:
 
 ``u_tap.tdo`` is the one test port register on the falling edge, an sg13g2_dfrbpq_1 behind an
 sg13g2_inv_1. The falling edge runs through the same 3.5 ns chain, whose cells are slower to fall
-than to rise, about 3.60 against 3.42 ns at the slow corner (from the derated delays on
-``tdo``'s hold path). With the inverter that puts ``tdo`` about 0.22 ns after the other 102 test
-port registers. In ``shift`` at the slow corner those sit 0.299 ns after the mean in clock-leaf-1
-and ``tdo`` 0.523 ns. In clock-leaf-3 the balance landed 0.018 ns early, and the figures are
-0.079 and 0.280 ns.
+than to rise, about 3.60 against 3.42 ns at the slow corner (from the derated delays on ``tdo``'s
+hold path). With the inverter that puts ``tdo`` about 0.22 ns after the other 102 test port
+registers. In ``shift`` at the slow corner those sit 0.299 ns after the mean in clock-leaf-1 and
+``tdo`` 0.523 ns. In clock-leaf-3 the balance landed 0.018 ns early, and the figures are 0.079 and
+0.280 ns.
 
-The figure therefore follows where the coarse balance lands, plus a fixed 0.2 ns for the
-falling edge. Against the specification's 1.5 ns for ``tck`` neither calls for a change, and the
-flow was left as it was. After a global route clock-leaf-1 reads 0.549 ns at ``tdo``, near
-sign-off's 0.562 ns. In clock-leaf-3 ``tdo`` reads 0.326 ns, and the figure (0.583 ns) is set
-instead by the core tree's latest scan registers, such as ``u_egress.side_valid[0]`` and
-``u_broadcast.side_bist_fail[3]``, which were 0.502 ns from the mean in clock-leaf-1. Release 1.1's tree was not rebuilt, so why it landed at 0.422 ns was
-not established.
+The figure therefore follows where the coarse balance lands, plus a fixed 0.2 ns for the falling
+edge. Against the specification's 1.5 ns for ``tck`` neither calls for a change, and the flow was
+left as it was. After a global route clock-leaf-1 reads 0.549 ns at ``tdo``, near sign-off's
+0.562 ns. In clock-leaf-3 ``tdo`` reads 0.326 ns, and the figure (0.583 ns) is set instead by the
+core tree's latest scan registers, such as ``u_egress.side_valid[0]`` and
+``u_broadcast.side_bist_fail[3]``, which were 0.502 ns from the mean in clock-leaf-1. Release
+1.1's tree was not rebuilt, so why it landed at 0.422 ns was not established.
 
 Not checked
 -----------
 
 No run was routed in detail or signed off, so the figures above are the tree stage's, with
-placement estimates or a global route. The sign-off figures for clock-leaf-3 are expected near
-its tree-stage ones, as clock-leaf-1's were near rel-18's. The script that lists the port
-registers is not part of the repository. With placement estimates it puts scan registers in
-``shift`` up to 0.656 ns (clock-leaf-1) and 0.695 ns (clock-leaf-3) from the mean, above the
-global route's figures and sign-off's, so the ``shift`` figures are taken from the global route.
-Whether rel-18's database had the same cluster was not checked: its record names two other
-registers on ``clkbuf_far_38``, where clock-leaf-1 has one, and does not mention
-``clkbuf_far_37``. Rebuilt at efef77b, which changes only a comment, the tree database is the
-same as clock-leaf-3's.
+placement estimates or a global route. The sign-off figures for clock-leaf-3 are expected near its
+tree-stage ones, as clock-leaf-1's were near rel-18's. The script that lists the port registers is
+not part of the repository. With placement estimates it puts scan registers in ``shift`` up to
+0.656 ns (clock-leaf-1) and 0.695 ns (clock-leaf-3) from the mean, above the global route's
+figures and sign-off's, so the ``shift`` figures are taken from the global route. Whether rel-18's
+database had the same cluster was not checked: its record names two other registers on
+``clkbuf_far_38``, where clock-leaf-1 has one, and does not mention ``clkbuf_far_37``. Rebuilt at
+efef77b, which changes only a comment, the tree database is the same as clock-leaf-3's.
 
 The top's tree has a larger weakness than this leaf. Its H-tree splits the 140 um height at one of
 its three levels and stops with sub-regions of about 1,100 by 64 um, so each bottom branch buffer
-drives leaves across up to 2 mm of wire. In clock-leaf-3 ``clknet_3_5_3_core_clk_regs`` runs
-from x = 2,765 to 4,737 um, with 0.37 to 0.59 ns of slew at its leaves' inputs at the slow
-corner, and the registers spread over 1.0 ns at the tree stage. The clock gates' tree clusters four gates within
-a diameter of 2,820 um. A trunk along the spine would address both and was not tried.
+drives leaves across up to 2 mm of wire. In clock-leaf-3 ``clknet_3_5_3_core_clk_regs`` runs from
+x = 2,765 to 4,737 um, with 0.37 to 0.59 ns of slew at its leaves' inputs at the slow corner, and
+the registers spread over 1.0 ns at the tree stage. The clock gates' tree clusters four gates
+within a diameter of 2,820 um. A trunk along the spine would address both and was not tried.
