@@ -208,9 +208,9 @@ The figure therefore follows where the coarse balance lands, plus a fixed 0.2 ns
 edge. Against the specification's 1.5 ns for ``tck`` neither calls for a change, and the flow was
 left as it was. After a global route clock-leaf-1 reads 0.549 ns at ``tdo``, near sign-off's
 0.562 ns. In clock-leaf-3 ``tdo`` reads 0.326 ns, and the figure (0.583 ns) is set instead by the
-core tree's latest scan registers, such as ``u_egress.side_valid[0]`` and
-``u_broadcast.side_bist_fail[3]``, which were 0.502 ns from the mean in clock-leaf-1. Release
-1.1's tree was not rebuilt, so why it landed at 0.422 ns was not established.
+core tree's latest scan registers, ``u_egress.side_valid[0]`` and
+``u_broadcast.side_bist_fail[3]``. The first of them was 0.502 ns from the mean in clock-leaf-1.
+Release 1.1's tree was not rebuilt, so why it landed at 0.422 ns was not established.
 
 Not checked
 -----------
