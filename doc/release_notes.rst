@@ -1,0 +1,355 @@
+Adelaide-SAFT release notes
+===========================
+
+A release of Adelaide-SAFT is a commit on which ``make signoff`` from a clean checkout gives
+SIGNOFF PASS at both levels, ``saft_focus`` and ``saft_top``, with the release bars, and on which
+the project's own checks pass. Sign-off takes ``--record`` and ``--release`` only in separate
+runs. A release is therefore made by a record run, a commit of runs/signoff.csv, and a release
+run of that commit. The newest release is described first.
+
+The full sign-off runs are recorded in runs/make_signoff_rel1.rst, runs/make_signoff_rel4.rst
+(rel-2 to rel-4), runs/make_signoff_rel5.rst, runs/make_signoff_rel6.rst,
+runs/make_signoff_rel8.rst, runs/make_signoff_rel9.rst, runs/make_signoff_rel13.rst,
+runs/make_signoff_rel14.rst, runs/make_signoff_rel16.rst, runs/make_signoff_rel18.rst and
+runs/make_signoff_rel19.rst. Every run is listed in runs/README.rst.
+
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 9f57518. It was made as two runs at 12 threads, each from a clean checkout
+in an empty build folder.
+
+The record run, rel-18 (runs/make_signoff_rel18.rst), cloned commit 69f9567 and ran
+``make signoff NUM_CORES=12 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record``. The partition gave SIGNOFF
+PASS. The top's sign-off failed on one item only, the pending row for rel-14's clock slew miss,
+because nothing failed under that row any more. Commit 7759d8f empties signoff/pending, which no
+stage hash reads. In the same folder, pulled to 7759d8f, ``make signoff-top final-checks`` with
+``--record`` rebuilt no stage, gave SIGNOFF PASS for the top, passed all of the project's own
+checks and wrote runs/signoff.csv. Commit 9f57518 adds only that record.
+
+The release run, rel-19 (runs/make_signoff_rel19.rst), cloned commit 9f57518 into another empty
+folder and ran ``make signoff NUM_CORES=12 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release``, which ends
+with ``make final-checks``. Both levels gave SIGNOFF PASS with ``lock`` and ``record`` compared,
+all of the project's own checks passed, and make exited with 0 after 2 h 15 min 51 s.
+``make final-checks`` also passed when it was run again on its own afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - level
+     - ``signoff run --release``, run rel-19 on commit 9f57518
+   * - ``saft_focus``
+     - ``SIGNOFF PASS saft_focus: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+   * - ``saft_top``
+     - ``SIGNOFF PASS saft_top: 32 passed; not applicable: frozen, rebuilt``
+
+.. image:: ../runs/saft_focus_final.png
+   :alt: saft_focus, filled GDS
+   :width: 480
+
+
+Layout checks
+~~~~~~~~~~~~~
+
+The checks below ran on rel-19's filled GDS (runs/make_signoff_rel19.rst). The same checks gave
+the same results on rel-18's GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - check
+     - result
+     - run
+   * - strict antenna deck, in which a diode counts only at the layers that reach it
+       (``make antenna-focus antenna-top``, limit 200)
+     - PASS with 0 markers in the partition (31 rules) and 0 in the whole chip, which holds the
+       top's cells and the four partitions
+     - antenna-strict-6
+   * - sign-off's drc with the PDK's extra rules (``signoff run ... --only drc``, the top with
+       ``-D decks=extra_rules``)
+     - clean at both levels with 862 rules and density, in 1,659 s for the partition and
+       3,018 s for the top
+     - drc-extra-3
+   * - the kit's DRC of the whole chip, with the four filled partitions flattened in (main rules
+       and density, 38 tables)
+     - 1,024 ``metal1_pin_Offgrid`` markers inside the kit's single-port SRAM cell, as on every
+       release, and no other marker, in 48 min 26 s
+     - drc-flat-4
+   * - layout digest of rel-18 against rel-19
+     - ``scripts/gds_digest.py`` gives the same digest for each level's filled GDS in both runs,
+       and the final netlists, DEF and databases have the same SHA-256
+     - digest-1
+
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is commit ee2c8b8. The reasons for the flow's changes are given in doc/plan.rst.
+
+The route stage at both levels now runs the main detailed route and then exactly two ECO passes,
+each with one detailed route (doc/plan.rst, Route stage, and runs/route_passes.rst). A pass
+extracts once, repairs every mode on that extraction, gives diodes to the gates over the strict
+margin and over OpenROAD's rule on the wires, and routes once. A net that gains a diode is routed
+again on its own global route, with guides to the diode. The second pass gives a diode to every
+gate whose guides could put it at a strict ratio of 100, on the nets that it routes again whole.
+The stage fails if the second pass leaves a routing marker, a net over OpenROAD's antenna rule or
+a gate at a strict ratio of 180. Before this change, rel-14b's top ran at least five detailed
+routes after its main one, one route of a strict round stood 29 min 41 s in one worker, and the
+run was stopped more than 64 minutes into the stage. The stage's times in the two runs of
+release 1.2 are given below, from ``route_passes.txt``. In rel-19 the top's route ran beside
+other runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - run
+     - level
+     - main detailed route
+     - first pass
+     - second pass
+     - tree's database to routed database
+   * - rel-18
+     - ``saft_top``
+     - 10 min 17 s
+     - 242 s
+     - 415 s
+     - 22 min 33 s
+   * - rel-18
+     - ``saft_focus``
+     - 11 min 20 s
+     - 213 s
+     - 189 s
+     - 20 min 4 s
+   * - rel-19
+     - ``saft_top``
+     - 14 min 6 s
+     - 228 s
+     - 364 s
+     - 26 min 1 s
+   * - rel-19
+     - ``saft_focus``
+     - 11 min 20 s
+     - 204 s
+     - 179 s
+     - 19 min 56 s
+
+The top's setup margin is back to +0.796 ns (func and bist, slow), against +0.784 ns in release
+1.1 and +0.396 ns in rel-14. rel-14's worst path ran through a buffer that timing-driven
+placement had left 680 um from its driver and load. The top now pulls misplaced buffers onto
+their pins' box before repair_design as well as before legalization. The repair after the tree
+works on paths under 0.6 ns, and clock gates get a far-register buffer only beyond 600 um
+(doc/plan.rst, Floorplan and Clocking).
+
+The partition's clock tree keeps the tree builder's repeaters on their branch, and the partition
+pulls its misplaced buffers too. Its clock slew fell from 142.8 ps to 56.1 ps and its register
+skew from 0.836 ns to 0.575 ns.
+
+The top's timing ECO gives a diode to each gate that it adds on a net fed by a partition. This
+mends release 1.1's failed own check, in which ``hold7306/A`` stood 50.74 um from its nearest
+diode. Now 300 of 300 such gates are within 26.27 um.
+
+
+Figures changed from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives every figure of the README's targets table that differs between the two
+releases. Release 1.1's figures are from rel-13 on ee2c8b8, and release 1.2's from rel-19 on
+9f57518 unless the row names another run. Timing is at the slow corner unless the row says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - project's own checks (``make final-checks``)
+     - the top's check_layout failed on ``hold7306/A``
+     - all pass
+   * - placed cells, partition
+     - 12,600
+     - 12,827
+   * - placed cells, top
+     - 12,531
+     - 12,709
+   * - placed cells, all levels
+     - 62,931
+     - 64,017 (4 x 12,827 + 12,709)
+   * - partition setup
+     - +0.336 ns
+     - +0.397 ns
+   * - partition hold (fast)
+     - +0.032 ns
+     - +0.090 ns
+   * - top setup (func and bist)
+     - +0.784 ns
+     - +0.796 ns
+   * - top hold
+     - +0.035 ns (fast, shift)
+     - +0.034 ns (slow, every mode)
+   * - top shift setup
+     - +2.814 ns
+     - +2.060 ns
+   * - partition clock slew, ``clk`` port skew
+     - 142.8 ps, 0.251 ns
+     - 56.1 ps, 0.233 ns
+   * - top clock slew, ``clk`` port skew
+     - 74.8 ps, 0.352 ns
+     - 97.6 ps, 0.437 ns
+   * - top ``tck`` port skew in shift
+     - 0.422 ns
+     - 0.562 ns
+   * - partition tree, register mean and skew
+     - 1.613 ns, 0.836 ns
+     - 1.591 ns, 0.575 ns
+   * - partitions' registers against the top's register mean
+     - 0.013 to 0.068 ns behind 3.368 ns
+     - 0.026 to 0.058 ns ahead of 3.561 ns
+   * - core reset distribution, final
+     - 71 cells, worst slew 0.955 ns, 0.291 ns at ``u_focus3/rst_n``
+     - 70 cells, worst slew 0.974 ns, 0.236 ns at ``u_focus3/rst_n``
+   * - DRC with the PDK's extra rules, DRC of the whole chip
+     - run on release 1.0's layouts only
+     - clean (drc-extra-3), SRAM cell markers only (drc-flat-4)
+   * - power in the workload window
+     - partition 27.29 mW, top 126.2 mW
+     - partition 27.37 mW, top 126.5 mW
+   * - gates fed by partitions with a diode within 50 um
+     - 298 of 299, worst 50.74 um
+     - 300 of 300, worst 26.27 um
+   * - flat timing, worst setup (func and bist) and hold (fast)
+     - +0.340 ns, +0.031 ns
+     - +0.403 ns, +0.037 ns
+   * - CI time
+     - 6 min 10 s on ee2c8b8
+     - 10 min 50 s (ci-32, 16ec667)
+
+
+Worse than release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The causes below were found in runs/make_signoff_rel18.rst, where one was found.
+
+- The top's clock slew rose from 74.8 ps to 97.6 ps (limit 150 ps) and its ``clk`` port skew
+  from 0.352 ns to 0.437 ns (limit 0.5 ns). One leaf buffer at x = 4,230 um drives registers
+  140 um west of it, and also a far-register buffer 506 um east of it for
+  ``u_egress.east_valid`` and two other registers at the die's east end.
+- The top's shift setup fell from +2.814 ns to +2.060 ns. ``scan_en`` reaches its registers
+  through a chain of 70 sg13g2_buf_1 in series (36.9 ns), which repair_design builds for the
+  net's fanout limit of 8. The 50 ns ``tck`` period holds it, and func and bist hold
+  ``scan_en`` at 0.
+- The top's ``tck`` port skew in shift rose from 0.422 ns to 0.562 ns (limit 1.5 ns). It is at
+  ``u_tap.tdo``, 0.562 ns after the mean of the 1,592 scan registers that ``tck`` clocks in that
+  mode. Its cause was not examined.
+- The partition's placed cells rose from 12,600 to 12,827 (+1.8%, under the ceiling of 30,000),
+  with hold from +0.032 ns to +0.090 ns. That fits the route stage's hold repair to a margin of
+  0.1 ns (doc/plan.rst, Route stage), but the buffers were not counted by step, so the cause is
+  not established.
+- The top's placed cells rose from 12,531 to 12,709 (+1.4%, under the ceiling of 22,000). The
+  final database holds 531 hold buffers. Release 1.1's count was not read, so the step that
+  added the cells is not established.
+
+
+Notes on the figures
+~~~~~~~~~~~~~~~~~~~~
+
+The README's targets table gives release 1.2's figures in short form. The counts behind them are
+given here, from rel-19 on 9f57518 unless a paragraph names another run.
+
+The project's own checks are scan-shift through 8 chains (2,755 tck cycles), xcheck with 23 of 23
+control signals known after reset, flat timing with 6 of 6 modes and corners met, check_floorplan,
+check_layout at both levels and the whole-chip IR drop. Flat timing ran on sign-off's netlists
+and extraction with every driver annotated. Memory BIST took 36,034 cycles at RTL and on the
+final top netlist, and the egress latency was 5 cycles at RTL and on the final netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - figure
+     - ``saft_focus``
+     - ``saft_top``
+   * - line coverage
+     - 100% (376 of 376)
+     - 98.8% (859 of 869)
+   * - branch coverage
+     - 100% (142 of 142)
+     - 94.3% (333 of 353)
+   * - mutants, set of 30 (limit 85%)
+     - 90% (27 of 30)
+     - 86.7% (26 of 30)
+   * - mutants, set of 20 (limit 70%)
+     - 90% (18 of 20)
+     - 85% (17 of 20)
+
+The top's DRC of the filled GDS takes the partitions as signed-off black boxes. The IR drop of
+each level is for six TopMetal2 taps a rail, and the whole-chip IR drop is given in percent of
+1.20 V. Every pass of the route stage is timed in ``route_passes.txt``.
+
+All levels stay under the estimate of about 71,000 cells, because the design has fewer registers
+than planned and no logic is added to reach a size (doc/plan.rst, Size).
+
+The largest data-net slews come from the flow's extraction of rel-18's final databases on
+69f9567, in func at the slow corner (slew-4). In the partition the largest is 1.952 ns at the D
+pin of ``u_table_load.table_addr[5]``, with 700 pins over 1.0 ns. In the top it is 2.148 ns on
+``u_egress.g_side[1].u_side_gate.enable``, driven from ``u_focus1/readout_valid``, with 790 pins
+over 1.0 ns. rel-14's top had 2.098 ns.
+
+The top clock tree's and the core reset distribution's figures are from
+``make top-final-timing`` in rel-19's folder, on the final database with the flow's extraction at
+the slow corner. Of the reset distribution's 70 cells, 61 are sg13g2_buf_1. Its placed figures
+were not read in this release.
+
+The partition clock tree's figures are from ``clock_final_slow.txt`` of rel-19.
+
+CI passed in 10 min 50 s with an empty HOME (ci-32) on commit 16ec667, which records release 1.2
+and holds the flow of 9f57518.
+
+
+Open items
+~~~~~~~~~~
+
+- The router stalls in its "guides tiles" iterations, in rel-14b's ECO route, trial eco-8 and
+  rel-16's top main route, and the cause is not found. The passes bound the number of detailed
+  routes but not the time of each. The top's second pass routed 35 nets in 353 s in rel-18,
+  against 118 s for 43 nets in trial eco-21.
+- A last pass can still leave a net over OpenROAD's rule or a gate at a strict ratio of 180,
+  since a detailed route moves nets that the pass did not change and joins a diode where it
+  likes. The stage then fails, as in trials eco-10, eco-12 and eco-18f to eco-20. The guard
+  bounds only the nets that the pass routes again whole, and one guard diode in the partition
+  stands 37.7 um from its gate.
+- ``scan_en`` reaches its registers through a chain of 70 buffers. A tree would take a few ns,
+  and nothing in the flow builds one.
+- The largest data-net slew is 2.148 ns at the top and 1.952 ns in the partition (slew-4). Both
+  are under the Liberty's 2.507 ns, which sign-off holds, but the top's is over the flow's 2.0 ns
+  repair target. That net runs from the partition output ``u_focus1/readout_valid`` to a clock
+  gate's enable, and its one repeater stands 737 um from the pin.
+- The whole chip's LVS was not run, because the top's LVS takes the signed-off partition as a
+  black box.
+- Scan capture patterns and a fault coverage figure have not been produced.
+- Dynamic IR drop has not been analysed.
+
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ee2c8b8 (rel-13, runs/make_signoff_rel13.rst). A record run of 3613668
+from an empty folder, and a release run of ee2c8b8 in the same folder with no stage rebuilt,
+gave SIGNOFF PASS at both levels with 30 and 32 checks. Its ``make final-checks`` failed one
+item. The top's layout check found ``hold7306/A``, a gate that the timing ECO had added on a net
+fed by a partition, 50.74 um from its nearest diode against the project's reach of 50 um. Its
+partition clock slew was 142.8 ps. Its whole-chip DRC and its DRC with the extra rules were last
+run on release 1.0's layouts.
+
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 137ddcd (rel-9, runs/make_signoff_rel9.rst). It gave SIGNOFF PASS at both
+levels from a clean checkout, with the project's own checks passing. Seven partition inputs were
+over the strict antenna limit, and the top's reset tree was sized by an ECO after routing.
