@@ -70,7 +70,7 @@ saft_focus_synth_files = $(saft_focus_rtl) constraints/saft_focus.func.sdc \
 saft_focus_floorplan_files = flow/scripts/fastroute.tcl flow/scripts/tracks.tcl flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl \
   flow/scripts/pin_place.tcl flow/scripts/rows.tcl flow/scripts/pdn.tcl flow/scripts/pdn_pins.tcl flow/scripts/diode_spots.tcl
 saft_focus_place_files = flow/scripts/band_regions.tcl flow/scripts/place_restore.tcl flow/scripts/scan_stitch.tcl flow/scripts/band_adopt.tcl flow/scripts/buffer_pull.tcl \
-  flow/scripts/place_supplies.tcl flow/scripts/spares.tcl flow/scripts/set_rc.tcl
+  flow/scripts/place_supplies.tcl flow/scripts/spares.tcl flow/scripts/set_rc.tcl flow/scripts/test_tree.tcl
 $(eval $(call orfs_level,saft_focus,focus))
 
 focus: focus-place focus-timing
@@ -99,6 +99,16 @@ focus-timing: $(focus_placed)
 	  RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl REPORT=$(focus_reports)/timing_$$mode.txt \
 	  $(openroad_run) flow/scripts/report_modes.tcl | grep TIMING || exit 1; \
 	done
+	$(call test_trees,$(focus_placed),$(focus_slow_libs),$(focus_reports))
+
+# $(1) database, $(2) libraries, $(3) reports
+tree_bounds = TREE_MAX_DEPTH=4 TREE_MAX_INSERTION=2.5 TREE_MAX_SLEW=0.5
+define test_trees
+DB=$(1) LIBS="$(2)" RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl TREE_PORTS="scan_en test_mode" \
+  REPORT=$(3)/test_trees.txt $(tree_bounds) $(openroad_run) flow/scripts/test_tree_report.tcl > $(3)/test_trees.log 2>&1 || \
+  { grep -E "^TREE|ERROR|Error" $(3)/test_trees.log; exit 1; }
+grep "^TREE" $(3)/test_trees.log
+endef
 
 # CI checks of the placed partition
 focus-ci: $(focus_placed)
@@ -322,7 +332,8 @@ saft_top_synth_files = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/saft_
   flow/scripts/synth_keep_gates.tcl flow/scripts/synth_report.tcl
 saft_top_floorplan_files = $(addprefix flow/saft_top/,floorplan.tcl macros.tcl pdn.tcl post_pdn.tcl scan_replace.tcl \
   fastroute.tcl) flow/scripts/tracks.tcl flow/scripts/diode_spots.tcl
-saft_top_place_files = $(addprefix flow/saft_top/,place.tcl place_pull.tcl place_release.tcl scan_stitch.tcl supplies.tcl) flow/scripts/buffer_pull.tcl flow/scripts/spares.tcl flow/scripts/set_rc.tcl
+saft_top_place_files = $(addprefix flow/saft_top/,place.tcl place_pull.tcl place_release.tcl scan_stitch.tcl supplies.tcl) flow/scripts/buffer_pull.tcl flow/scripts/spares.tcl flow/scripts/set_rc.tcl \
+  flow/scripts/test_tree.tcl
 $(eval $(call orfs_level,saft_top,top))
 $(saft_top_views) &: $(focus_view_db)
 	$(MAKE) focus-abstract
@@ -338,7 +349,8 @@ top_tree = $(saft_top_results)/4_cts.odb
 top_routed = $(saft_top_results)/5_route.odb
 top_final = $(saft_top_results)/6_final.odb
 top_gds = $(saft_top_results)/saft_top_fill.gds
-saft_top_cts_files = $(addprefix flow/saft_top/,cts_detach.tcl cts_balance.tcl) flow/scripts/rebuffer_chains.tcl constraints/saft_top.func.sdc \
+saft_top_cts_files = $(addprefix flow/saft_top/,cts_detach.tcl cts_balance.tcl) flow/scripts/rebuffer_chains.tcl flow/scripts/test_tree.tcl \
+  constraints/saft_top.func.sdc \
   $(focus_clock_report)
 $(eval $(call stage_hash,saft_top,cts,$(saft_top_cts_files),libraries clock,place))
 saft_top_route_files = $(addprefix flow/saft_top/,fastroute.tcl route_prepare.tcl) flow/scripts/diode_spots.tcl flow/scripts/route_antennas.tcl \
@@ -450,6 +462,7 @@ top-timing: $(top_placed)
 	  $(openroad_run) flow/scripts/report_modes.tcl | grep TIMING || exit 1; \
 	done
 	$(call reset_report,$(top_placed),,slow,0,$(top_reports)/reset_placed_slow.txt)
+	$(call test_trees,$(top_placed),$(top_slow_libs),$(top_reports))
 
 # $(1) database, $(2) SPEF or none, $(3) corner, $(4) tree built, $(5) report
 reset_report = DB=$(1) SPEF=$(2) CORNER=$(3) CLOCK_TREE=$(4) SDC=constraints/saft_top.func.sdc LIBS="$(top_$(3)_libs)" \

@@ -73,6 +73,11 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FOCUS_SCRIPTS)/band_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FOCUS_SCRIPTS)/place_restore.tcl
+# test control trees, built ahead of repair_design while the bands are regions
+export PRE_RESIZE_TCL = $(FOCUS_SCRIPTS)/test_tree.tcl
+export TEST_TREE_PORTS = scan_en test_mode
+export TEST_TREE_REACH_UM = 700
+export TEST_TREE_SLEW = 0.35
 # the detailed placement optimizer would move cells across the band edges
 export ENABLE_DPO = 0
 export PRE_DETAIL_PLACE_TCL = $(FOCUS_SCRIPTS)/band_adopt.tcl

@@ -66,6 +66,12 @@ export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/place.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/place_pull.tcl
+# test control trees, built ahead of repair_design
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/test_tree.tcl
+export TEST_TREE_PORTS = scan_en test_mode
+# A reach of 700 um kept every tree net under 0.4 ns at the slow corner's estimates.
+export TEST_TREE_REACH_UM = 700
+export TEST_TREE_SLEW = 0.35
 export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/place_release.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/supplies.tcl
 # Spares are sized for 1.25%, because later repairs add about 12% more instances.

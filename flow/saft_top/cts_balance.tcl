@@ -406,6 +406,10 @@ set ::clock_tree_built 1
 source $::env(TOP_CTS_SDC)
 estimate_parasitics -placement
 
+# The tree builder moves and clones clock gates, so their test enables are built again.
+set ::env(TEST_TREE_PORTS) {}
+source [file join [file dirname [info script]] .. scripts test_tree.tcl]
+
 # slew and capacitance first: the tree builder moves clock gates away from their enable logic
 repair_design_helper
 estimate_parasitics -placement
