@@ -854,6 +854,68 @@ chains on its south edge. Top chain k is a segment of top-level registers follow
 k mod 2 of partition k/2, with a lockup latch where the chain enters the partition. Chain lengths
 are balanced after scan insertion. A shift simulation through each chain is part of sign-off.
 
+The test controls reach their loads through planned buffer trees. At each level
+``flow/scripts/test_tree.tcl`` builds them after global placement and before repair_design, for
+``scan_en`` and ``test_mode`` from their ports and for the clock gates' test enable from the gate
+that makes it. Any buffer that placement left on such a net is removed first. From the driver
+down, the loads are split by location into at most 8 groups, each small enough to need one level
+less, and a buffer is placed at the centre of each group. In the partition a group never spans
+two bands, and a buffer that serves more than one band stands in the column, where its net can
+turn. A group more than 700 um from its driver is reached through a buffer placed 700 um along
+the way (1,050 um for a group that a single buffer drives), so no tree net is much longer than
+that. The gate that makes the test enable is placed at the centre of its clock gates and is
+driven from the first buffer in reach. A partition's ``scan_en`` pin is a leaf load, like a
+register. Every buffer is then given the smallest size that keeps the ramp at its loads under
+0.35 ns at the slow corner, from the leaves up, so repair_design finds nothing to do on these
+nets. The clock tree builder moves and clones clock gates, so the top level builds its enable
+tree again after the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 10 22 22
+
+   * - tree, level
+     - loads
+     - fanout limit
+     - depth before, after
+     - insertion before, after (ns)
+   * - ``scan_en``, ``saft_top``
+     - 1,575
+     - 8
+     - 71, 4
+     - 32.50, 1.61
+   * - ``scan_en``, ``saft_focus``
+     - 1,384
+     - 8
+     - 10, 4
+     - 3.28, 1.56
+   * - ``test_mode``, ``saft_top``
+     - 8
+     - 8
+     - 0, 4
+     - 1.47, 1.27
+   * - clock gate enable, ``saft_top``
+     - 31
+     - 8
+     - 6, 4
+     - 30.52, 1.79
+   * - clock gate enable, ``saft_focus``
+     - 12
+     - 8
+     - 1, 2
+     - 3.50, 1.17
+
+Depth counts the buffers in series from the port, or from the gate that makes the enable.
+Insertion delay is the latest arrival at a load at the slow corner with placement estimates,
+with the port driven by sg13g2_buf_4 at time 0 and no case analysis. The enable's insertion
+includes the path from ``scan_en`` through its gate. The top's ``test_mode`` had no buffer
+before, and its 2.21 ns ramp at the partitions' pins is the reason for its tree. From the
+``scan_en`` port to a register inside a partition at most 8 buffers are in series, 4 at the top
+and 4 in the partition, with an insertion delay of about 3.1 ns. Hold repair after the clock tree
+adds one delay cell ahead of each level's ``scan_en`` port buffer. ``make focus-timing`` and ``make top-timing``
+report every tree with ``flow/scripts/test_tree_report.tcl`` and fail when a tree is deeper than
+4, has an insertion delay over 2.5 ns or a ramp over 0.5 ns.
+
 Memory BIST tests all macros in parallel through their BIST ports and is started from the test
 access port. A March C- pass over 512 words takes 5,120 cycles. The six port-A backgrounds of
 the two-port macros run alongside the first six backgrounds of the table, and their port-B pass
