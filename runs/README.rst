@@ -1364,6 +1364,86 @@ was then committed as that commit with the same flow inputs.
      - not run
      - not run
      - clean checkout with an empty HOME, passed in 10 min 50 s
+   * - clock-leaf-1
+     - e8ca906
+     - saft_top
+     - clock tree, baseline rebuild
+     - +1.176
+     - 0
+     - +0.122 (shift -0.249)
+     - not run
+     - not run
+     - clk port skew 0.419 ns, clock slew 105.6 ps at the tree; clock_leaf.rst
+   * - clock-leaf-2
+     - e8ca906 and a cluster diameter, not committed
+     - saft_top
+     - clock tree
+     - +1.189
+     - 0
+     - +0.122 (shift -0.089, fast)
+     - not run
+     - not run
+     - rejected: clk port skew 0.573 ns, clock slew 171.2 ps; clock_leaf.rst
+   * - clock-leaf-3
+     - b454c76 tree
+     - saft_top
+     - clock tree
+     - +1.081
+     - 0
+     - +0.122, fast +0.029 (shift -0.077, fast)
+     - not run
+     - not run
+     - clk port skew 0.313 ns (0.203 after global route), clock slew 68.5 ps; clock_leaf.rst
+   * - scan-tree-1
+     - cc1f73b tree
+     - saft_top
+     - placement
+     - +0.648
+     - 0
+     - not run
+     - not run
+     - not run
+     - scan_en 4 buffers in series, 1.61 ns; 10,382 instances after repair; scan_tree.rst
+   * - scan-tree-3
+     - cc1f73b
+     - saft_top
+     - clock tree
+     - +1.029
+     - 0
+     - func +0.053, fast +0.036 (shift -0.129, fast)
+     - not run
+     - not run
+     - 349 hold buffers; scan_tree.rst
+   * - scan-tree-4
+     - cc1f73b
+     - saft_focus
+     - placement
+     - +0.343
+     - 0
+     - not run
+     - not run
+     - not run
+     - scan_en 4 buffers in series, 1.56 ns; 10,376 instances after repair; scan_tree.rst
+   * - scan-tree-5
+     - cc1f73b
+     - both
+     - scan shift on the placed netlists
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - PASS, 8 chains intact; scan_tree.rst
+   * - scan-tree-6
+     - cc1f73b
+     - saft_focus
+     - clock tree
+     - +0.423
+     - 0
+     - +0.064, fast +0.027
+     - not run
+     - not run
+     - 142 hold buffers; scan_tree.rst
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are
