@@ -13,6 +13,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# transition
+# Every net is held to 1.0 ns, 12% of the clk period, in every mode and corner (doc/plan.rst,
+# Transition budget).
+set_max_transition 1.0 [current_design]
+
 # test controls
 # at-speed memory BIST with scan off
 set_case_analysis 0 [get_ports test_mode]

@@ -765,6 +765,34 @@ budget as recovery and removal. ``test_mode`` is static and set by case analysis
 Transition budget
 ~~~~~~~~~~~~~~~~~
 
+Every net at both levels is held to a transition of 1.0 ns in every mode and corner. Each mode's
+SDC sets ``set_max_transition 1.0`` on the design, and sign-off's slew check holds it together with
+the Liberty limits. The Liberty's own limit at the slow corner is 2.507 ns, the last point of the
+cells' delay tables (input ramps of 0.019, 0.097, 0.174, 0.329, 0.641, 1.263 and 2.507 ns) and of
+their setup and hold tables (0.019, 0.516, 1.263 and 2.507 ns). A ramp at that limit is a quarter
+of the 8.333 ns period and is read at the edge of every table it enters.
+
+The limit of 1.0 ns is 12% of the period and lies between the table points at 0.641 and 1.263 ns,
+so every arc that a data net feeds is interpolated between characterized points. A slow ramp is
+paid for in the next gate. At the slow corner an sg13g2_inv_1 driving 39 fF takes 0.196 ns after a
+ramp of 0.019 ns, about 0.60 ns after 1.0 ns and 0.939 ns after 2.507 ns, so a net at the limit
+costs the next stage about one gate delay (0.4 ns) where a net at the Liberty's limit costs
+0.74 ns. The hold figures are taken at the early ramps, which the limit keeps within the interior
+of the tables too. A net with a short ramp is also less open to crosstalk, which no check here
+analyzes.
+
+The limit applies to the clock nets as well, which the trees keep under 0.15 ns. The flow repairs
+to the limit less ``SLEW_MARGIN`` (20%, so 0.8 ns at its estimates) at placement and after the
+tree, and the route stage's passes repair to the limit on their own extraction.
+
+A partition's outputs are built for the 15 fF load that its SDC sets. At the top, every partition
+output whose net reaches more than 50 um from its pin gets an sg13g2_buf_4 below the pin after
+global placement (``flow/saft_top/partition_repeaters.tcl``), and repair_design drives the rest
+of the net from that buffer. Without it, ``u_focus1/readout_valid`` drove 737 um of wire to its
+one repeater in rel-18's top and had the top's largest data-net slew, 2.148 ns (slew-4). The last
+pass of the route stage mends a slew miss only by the next drive strength at the net's driver, so
+that it adds no buffer to route.
+
 Each partition input reaches one input buffer inside the partition, and the delay of that buffer
 follows the ramp that arrives at the pin. The partition's Liberty views hold a single setup and
 hold value for each input (``write_timing_model`` writes scalar constraints), taken at the ramp

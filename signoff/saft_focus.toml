@@ -32,6 +32,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the flops before the power grid, and the two chains are stitched after global placement. The RTL declares the scan ports and ties scan_out low."
 
+[timing]
+max_slew_ns = 1.0
+
 [[timing.port]]
 name = "clk"
 driver = "sg13g2_buf_8"

@@ -37,6 +37,9 @@ sdc = ["constraints/saft_top.shift.sdc"]
 name = "bist"
 sdc = ["constraints/saft_top.bist.sdc"]
 
+[timing]
+max_slew_ns = 1.0
+
 [[timing.port]]
 name = "tms"
 input_ns = [0.0, 10.0]

@@ -66,6 +66,7 @@ export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/place.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/place_pull.tcl
+export PARTITION_OUTPUT_REACH_UM = 50
 export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/place_release.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/supplies.tcl
 # Spares are sized for 1.25%, because later repairs add about 12% more instances.

@@ -5,3 +5,4 @@
 source [file join [file dirname [info script]] .. scripts buffer_pull.tcl]
 ::pull_all_buffers [ord::get_db_block] "" 0 1
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] partition_repeaters.tcl]

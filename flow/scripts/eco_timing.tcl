@@ -53,8 +53,9 @@ proc report_state {label} {
     [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slews $caps]
 }
 
-# A slew miss at a macro input that repair_design leaves comes from a slow ramp into its driver,
-# so the driver and the gates before it take the next drive strength.
+# A slew miss that repair_design leaves, or that the last pass mends without a buffer, takes the
+# next drive strength at its net's driver. At a macro input the miss comes from a slow ramp into
+# that driver, so the gates before it take the next size too.
 proc next_size {master} {
   if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> kind size]} {
     return ""
@@ -87,12 +88,14 @@ proc violating_pins {check} {
   return $pins
 }
 
-proc upsize_macro_feeds {} {
+proc upsize_slew_drivers {} {
   set gates {}
   foreach pin [violating_pins slew] {
-    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
-    set driver [[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst]
+    set source [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
+    if {$source eq "NULL" || [[[$source getInst] getMaster] isBlock]} continue
+    set driver [$source getInst]
     lappend gates $driver
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
     foreach iterm [$driver getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       set source [[$iterm getNet] getFirstOutput]
@@ -109,7 +112,7 @@ proc upsize_macro_feeds {} {
       incr resized
     }
   }
-  utl::info FLW 984 "$resized gates feeding macro inputs over their slew limit took the next size"
+  utl::info FLW 984 "$resized drivers of nets over their slew limit, and gates feeding them at macro inputs, took the next size"
 }
 
 # small drivers on long nets
@@ -166,7 +169,7 @@ if {$full && ($slews || $caps)} {
   repair_design
 }
 if {$slews || $caps} {
-  upsize_macro_feeds
+  upsize_slew_drivers
   upsize_capacitance_drivers
 }
 if {$setup < 0} {
