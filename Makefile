@@ -332,12 +332,8 @@ saft_top_synth_files = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/saft_
   flow/scripts/synth_keep_gates.tcl flow/scripts/synth_report.tcl
 saft_top_floorplan_files = $(addprefix flow/saft_top/,floorplan.tcl macros.tcl pdn.tcl post_pdn.tcl scan_replace.tcl \
   fastroute.tcl) flow/scripts/tracks.tcl flow/scripts/diode_spots.tcl
-<<<<<<< HEAD
-saft_top_place_files = $(addprefix flow/saft_top/,place.tcl place_pull.tcl partition_repeaters.tcl place_release.tcl scan_stitch.tcl supplies.tcl) flow/scripts/buffer_pull.tcl flow/scripts/spares.tcl flow/scripts/set_rc.tcl
-=======
-saft_top_place_files = $(addprefix flow/saft_top/,place.tcl place_pull.tcl place_release.tcl scan_stitch.tcl supplies.tcl) flow/scripts/buffer_pull.tcl flow/scripts/spares.tcl flow/scripts/set_rc.tcl \
+saft_top_place_files = $(addprefix flow/saft_top/,place.tcl place_pull.tcl partition_repeaters.tcl place_release.tcl scan_stitch.tcl supplies.tcl) flow/scripts/buffer_pull.tcl flow/scripts/spares.tcl flow/scripts/set_rc.tcl \
   flow/scripts/test_tree.tcl
->>>>>>> main
 $(eval $(call orfs_level,saft_top,top))
 $(saft_top_views) &: $(focus_view_db)
 	$(MAKE) focus-abstract
