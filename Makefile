@@ -240,7 +240,8 @@ for pass in 1 2; do \
   for mode in shift bist func; do \
     $(eco_environment) $(2) MODE=$$mode SDC=constraints/$(3).$$mode.sdc STEP=repair DB=$@ DB_OUT=$@.eco \
       ECO_SCOPE=$$([ $$last = 1 ] && echo misses || echo all) SPEF=$(1)/eco_pass$$pass.spef \
-      NOTED=$(1)/eco_noted_$$pass.txt $(openroad_run) flow/scripts/eco_timing.tcl \
+      NOTED=$(1)/eco_noted_$$pass.txt ANTENNA_REPORT=$(1)/antennas_start_$$pass.txt \
+      $(openroad_run) flow/scripts/eco_timing.tcl \
       > $(1)/eco_timing_$${mode}_$$pass.log 2>&1 || \
       { grep -E "FLW|Error" $(1)/eco_timing_$${mode}_$$pass.log; rm -f $@ $@.eco; exit 1; }; \
     grep -E "FLW-098[0-2]|FLW-099[02]" $(1)/eco_timing_$${mode}_$$pass.log; \

@@ -51,5 +51,5 @@ foreach partition [$block getInsts] {
     incr repeaters
   }
 }
-utl::info FLW 940 [format "%d partition outputs reach beyond %.0f um and got a repeater at the pin, the farthest load %.0f um away" \
+utl::info FLW 947 [format "%d partition outputs reach beyond %.0f um and got a repeater at the pin, the farthest load %.0f um away" \
   $repeaters $::env(PARTITION_OUTPUT_REACH_UM) [ord::dbu_to_microns $farthest]]

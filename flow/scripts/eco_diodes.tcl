@@ -132,7 +132,7 @@ foreach line [split [read $report] "\n"] {
       utl::error FLW 978 "cannot read the pin $pin in $::env(ANTENNA_REPORT)"
     }
     set iterm [::find_pin $block $inst_name $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net} {
       incr moved
       set pin ""
       continue

@@ -115,6 +115,46 @@ proc upsize_slew_drivers {} {
   utl::info FLW 984 "$resized drivers of nets over their slew limit, and gates feeding them at macro inputs, took the next size"
 }
 
+# On the first pass, a gate over OpenROAD's antenna rule on the pass's starting wires gets a buffer
+# beside it, so that the long wire ends at the buffer's larger gate (0.7254 um2 against 0.2418 for
+# an sg13g2_a22oi_1 input). A diode alone can fail there, because the router may join it to the
+# gate only through a higher metal: net9507 of a top route kept a ratio of 293.97 at Metal3 after
+# a diode on each of the two passes.
+proc antenna_pins {block} {
+  set report [open $::env(ANTENNA_REPORT)]
+  set lines [split [read $report] "\n"]
+  close $report
+  set net_name ""
+  set pin_name ""
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^Net:\s+(\S+)} $line -> net_name]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} continue
+    if {![string match *VIOLATED* $line] || $pin_name eq "" || [dict exists $pins $pin_name]} continue
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name terminal]} {
+      utl::error FLW 948 "cannot read the pin $pin_name in $::env(ANTENNA_REPORT)"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    set iterm [$inst findITerm $terminal]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} continue
+    dict set pins $pin_name $iterm
+  }
+  return $pins
+}
+
+proc buffer_antenna_gates {pins} {
+  set count [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] antenna_buffer_*]]
+  dict for {pin_name iterm} $pins {
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta::find_pin $pin_name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name antenna_buffer_$count -net_name antenna_net_$count
+    incr count
+  }
+  utl::info FLW 949 "[dict size $pins] gates over OpenROAD's antenna rule got a buffer"
+}
+
 # small drivers on long nets
 proc upsize_capacitance_drivers {} {
   set resized 0
@@ -146,7 +186,11 @@ if {$strays} {
 # under HOLD_FLOOR.
 set full [expr {$::env(ECO_SCOPE) eq "all"}]
 set hold_low [expr {$full ? $hold < 0 : $hold < [sta::time_ui_sta $::env(HOLD_FLOOR)]}]
-if {$setup >= 0 && !$hold_low && $caps == 0 && $strays == 0 && $slews == 0} {
+set antenna_gates {}
+if {$full && [info exists ::env(ANTENNA_REPORT)]} {
+  set antenna_gates [antenna_pins $block]
+}
+if {$setup >= 0 && !$hold_low && $caps == 0 && $strays == 0 && $slews == 0 && ![dict size $antenna_gates]} {
   utl::info FLW 982 "nothing to mend"
   exit
 }
@@ -171,6 +215,9 @@ if {$full && ($slews || $caps)} {
 if {$slews || $caps} {
   upsize_slew_drivers
   upsize_capacitance_drivers
+}
+if {[dict size $antenna_gates]} {
+  buffer_antenna_gates $antenna_gates
 }
 if {$setup < 0} {
   repair_timing -setup -repair_tns 100

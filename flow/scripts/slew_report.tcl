@@ -1,9 +1,7 @@
 # The largest slews on data nets at one corner: every pin that is not on a clock net, with its
-# slew, largest first. The Liberty limit (2.51 ns at the slow corner, 2.0 ns after the flow's 20%
-# margin) is far above a ramp that suits a 8.333 ns period, so this report shows how far from it
-# the data nets stand.
+# slew, largest first, and the pins over 1.0 ns, the SDC's limit, and over 0.5 ns.
 #
-# Environment: DB, SPEF (or none for estimates), LIBS, RC, SDC, MODE, REPORT, COUNT (lines)
+# Environment: DB, SPEF (empty for estimates), LIBS, RC, SDC, MODE, REPORT, COUNT (lines)
 source [file join [file dirname [info script]] report_load.tcl]
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $::env(MODE)
