@@ -240,7 +240,8 @@ for pass in 1 2; do \
   for mode in shift bist func; do \
     $(eco_environment) $(2) MODE=$$mode SDC=constraints/$(3).$$mode.sdc STEP=repair DB=$@ DB_OUT=$@.eco \
       ECO_SCOPE=$$([ $$last = 1 ] && echo misses || echo all) SPEF=$(1)/eco_pass$$pass.spef \
-      NOTED=$(1)/eco_noted_$$pass.txt $(openroad_run) flow/scripts/eco_timing.tcl \
+      NOTED=$(1)/eco_noted_$$pass.txt ANTENNA_REPORT=$(1)/antennas_start_$$pass.txt \
+      $(openroad_run) flow/scripts/eco_timing.tcl \
       > $(1)/eco_timing_$${mode}_$$pass.log 2>&1 || \
       { grep -E "FLW|Error" $(1)/eco_timing_$${mode}_$$pass.log; rm -f $@ $@.eco; exit 1; }; \
     grep -E "FLW-098[0-2]|FLW-099[02]" $(1)/eco_timing_$${mode}_$$pass.log; \
@@ -332,7 +333,7 @@ saft_top_synth_files = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/saft_
   flow/scripts/synth_keep_gates.tcl flow/scripts/synth_report.tcl
 saft_top_floorplan_files = $(addprefix flow/saft_top/,floorplan.tcl macros.tcl pdn.tcl post_pdn.tcl scan_replace.tcl \
   fastroute.tcl) flow/scripts/tracks.tcl flow/scripts/diode_spots.tcl
-saft_top_place_files = $(addprefix flow/saft_top/,place.tcl place_pull.tcl place_release.tcl scan_stitch.tcl supplies.tcl) flow/scripts/buffer_pull.tcl flow/scripts/spares.tcl flow/scripts/set_rc.tcl \
+saft_top_place_files = $(addprefix flow/saft_top/,place.tcl place_pull.tcl partition_repeaters.tcl place_release.tcl scan_stitch.tcl supplies.tcl) flow/scripts/buffer_pull.tcl flow/scripts/spares.tcl flow/scripts/set_rc.tcl \
   flow/scripts/test_tree.tcl
 $(eval $(call orfs_level,saft_top,top))
 $(saft_top_views) &: $(focus_view_db)

@@ -66,6 +66,8 @@ export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/place.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/place_pull.tcl
+# partition outputs beyond this reach get a repeater at the pin (15 fF of load)
+export PARTITION_OUTPUT_REACH_UM = 50
 # test control trees, built ahead of repair_design
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/test_tree.tcl
 export TEST_TREE_PORTS = scan_en test_mode

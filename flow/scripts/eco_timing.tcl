@@ -53,8 +53,9 @@ proc report_state {label} {
     [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slews $caps]
 }
 
-# A slew miss at a macro input that repair_design leaves comes from a slow ramp into its driver,
-# so the driver and the gates before it take the next drive strength.
+# A slew miss that repair_design leaves, or that the last pass mends without a buffer, takes the
+# next drive strength at its net's driver. At a macro input the miss comes from a slow ramp into
+# that driver, so the gates before it take the next size too.
 proc next_size {master} {
   if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> kind size]} {
     return ""
@@ -87,12 +88,14 @@ proc violating_pins {check} {
   return $pins
 }
 
-proc upsize_macro_feeds {} {
+proc upsize_slew_drivers {} {
   set gates {}
   foreach pin [violating_pins slew] {
-    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
-    set driver [[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst]
+    set source [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
+    if {$source eq "NULL" || [[[$source getInst] getMaster] isBlock]} continue
+    set driver [$source getInst]
     lappend gates $driver
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
     foreach iterm [$driver getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       set source [[$iterm getNet] getFirstOutput]
@@ -109,7 +112,47 @@ proc upsize_macro_feeds {} {
       incr resized
     }
   }
-  utl::info FLW 984 "$resized gates feeding macro inputs over their slew limit took the next size"
+  utl::info FLW 984 "$resized drivers of nets over their slew limit, and gates feeding them at macro inputs, took the next size"
+}
+
+# On the first pass, a gate over OpenROAD's antenna rule on the pass's starting wires gets a buffer
+# beside it, so that the long wire ends at the buffer's larger gate (0.7254 um2 against 0.2418 for
+# an sg13g2_a22oi_1 input). A diode alone can fail there, because the router may join it to the
+# gate only through a higher metal: net9507 of a top route kept a ratio of 293.97 at Metal3 after
+# a diode on each of the two passes.
+proc antenna_pins {block} {
+  set report [open $::env(ANTENNA_REPORT)]
+  set lines [split [read $report] "\n"]
+  close $report
+  set net_name ""
+  set pin_name ""
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^Net:\s+(\S+)} $line -> net_name]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} continue
+    if {![string match *VIOLATED* $line] || $pin_name eq "" || [dict exists $pins $pin_name]} continue
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name terminal]} {
+      utl::error FLW 948 "cannot read the pin $pin_name in $::env(ANTENNA_REPORT)"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    set iterm [$inst findITerm $terminal]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} continue
+    dict set pins $pin_name $iterm
+  }
+  return $pins
+}
+
+proc buffer_antenna_gates {pins} {
+  set count [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] antenna_buffer_*]]
+  dict for {pin_name iterm} $pins {
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta::find_pin $pin_name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name antenna_buffer_$count -net_name antenna_net_$count
+    incr count
+  }
+  utl::info FLW 949 "[dict size $pins] gates over OpenROAD's antenna rule got a buffer"
 }
 
 # small drivers on long nets
@@ -143,7 +186,11 @@ if {$strays} {
 # under HOLD_FLOOR.
 set full [expr {$::env(ECO_SCOPE) eq "all"}]
 set hold_low [expr {$full ? $hold < 0 : $hold < [sta::time_ui_sta $::env(HOLD_FLOOR)]}]
-if {$setup >= 0 && !$hold_low && $caps == 0 && $strays == 0 && $slews == 0} {
+set antenna_gates {}
+if {$full && [info exists ::env(ANTENNA_REPORT)]} {
+  set antenna_gates [antenna_pins $block]
+}
+if {$setup >= 0 && !$hold_low && $caps == 0 && $strays == 0 && $slews == 0 && ![dict size $antenna_gates]} {
   utl::info FLW 982 "nothing to mend"
   exit
 }
@@ -166,8 +213,11 @@ if {$full && ($slews || $caps)} {
   repair_design
 }
 if {$slews || $caps} {
-  upsize_macro_feeds
+  upsize_slew_drivers
   upsize_capacitance_drivers
+}
+if {[dict size $antenna_gates]} {
+  buffer_antenna_gates $antenna_gates
 }
 if {$setup < 0} {
   repair_timing -setup -repair_tns 100
