@@ -654,6 +654,14 @@ cluster run 1,683 um along the die. In release 1.2's tree one cluster ran from x
 and rejected, because the H-tree then reached the lone east leaf through 1.8 mm of wire and a
 repeater (runs/clock_leaf.rst).
 
+Port budgets count from the register mean, so the top's port registers on the west and east
+streams must arrive near it. After the far-register step, each leaf's port registers that stand
+more than 0.15 ns ahead of the register mean at the tree's estimates are moved below a delay of
+their own, delay cells chosen as for the root and ending in an sg13g2_buf_8 for the clock ramp,
+which brings their mean to the register mean. In rel-20, which had no such step, the west
+stream's registers were 0.343 ns ahead at the tree's estimates and 0.477 ns ahead at sign-off
+(``u_framer.west_data_q[1]``), against a port skew limit of 0.5 ns.
+
 Partition clock tree
 ~~~~~~~~~~~~~~~~~~~~
 

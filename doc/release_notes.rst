@@ -10,9 +10,48 @@ run of that commit. The newest release is described first.
 The full sign-off runs are recorded in runs/make_signoff_rel1.rst, runs/make_signoff_rel4.rst
 (rel-2 to rel-4), runs/make_signoff_rel5.rst, runs/make_signoff_rel6.rst,
 runs/make_signoff_rel8.rst, runs/make_signoff_rel9.rst, runs/make_signoff_rel13.rst,
-runs/make_signoff_rel14.rst, runs/make_signoff_rel16.rst, runs/make_signoff_rel18.rst and
-runs/make_signoff_rel19.rst. Every run is listed in runs/README.rst.
+runs/make_signoff_rel14.rst, runs/make_signoff_rel16.rst, runs/make_signoff_rel18.rst,
+runs/make_signoff_rel19.rst and runs/make_signoff_rel20.rst. Every run is listed in runs/README.rst.
 
+
+Changes since release 1.2
+-------------------------
+
+These changes are on the main branch and are not yet released. The record run rel-20 of commit
+3934f43 gave SIGNOFF PASS at both levels and passed every own check
+(runs/make_signoff_rel20.rst), but its top had a ``clk`` port skew of 0.477 ns, over the 0.352 ns
+that the next release must reach, and the flow changed after it.
+
+- Every mode's SDC at both levels sets a data-net transition limit of 1.0 ns, derived in
+  doc/plan.rst (Transition budget), and sign-off holds it. Each partition output whose top net
+  reaches more than 50 um gets a repeater at its pin, and the last route pass upsizes the driver
+  of any slew miss. In rel-20 the largest data-net slew fell from 2.148 to 0.884 ns at the top and
+  from 1.952 to 0.939 ns in the partition, with no pin over 1.0 ns (runs/transition_limit.rst).
+- ``scan_en``, ``test_mode`` and the clock gates' test enables reach their loads through planned
+  buffer trees at both levels, 4 buffers deep from each port (doc/plan.rst, Test;
+  runs/scan_tree.rst). The top's shift setup went from +2.060 to +4.207 ns in rel-20.
+- A register far from its leaf buffer gets its buffer beside the leaf, and a leaf's port
+  registers more than 0.15 ns ahead of the register mean get a delay of their own (doc/plan.rst,
+  Clock structure; runs/clock_leaf.rst). The first took ``u_egress.east_valid`` from 0.437 ns
+  behind the mean at sign-off to 0.048 ns behind on rel-20's final database. The second is
+  judged in clock-leaf-4.
+- The route stage's first pass puts a buffer beside each gate over OpenROAD's antenna rule
+  (doc/plan.rst, Route stage), after rel-20's development run limit-1 failed on a gate whose
+  diode the router had joined only through Metal4.
+- The README is short, and the release history moved here.
+
+Figures of rel-20 that are worse than release 1.2, with the cause where one was found:
+
+- partition setup +0.397 to +0.354 ns: the worst path, ``rst_n`` to the enable of
+  ``u_voxel1_collar.u_gate``, passes the route stage's ``antenna_buffer_43640`` (0.222 ns);
+- partition hold +0.090 to +0.080 ns, at the output ``readout_data[29]``, whose register is the
+  earliest port register of the partition's tree;
+- top ``clk`` port skew 0.437 to 0.477 ns (above; the port register step answers it);
+- placed cells 12,827 to 13,184 in the partition and 12,709 to 13,565 at the top, and power
+  27.37 to 27.67 mW and 126.5 to 127.8 mW: the buffers of the transition limit and the test
+  trees (runs/transition_limit.rst);
+- partition VDD drop 0.178% to 0.340%, and the whole chip's 0.470% to 0.675%: cause not
+  established.
 
 Release 1.2
 -----------

@@ -1444,6 +1444,76 @@ was then committed as that commit with the same flow inputs.
      - not run
      - not run
      - 142 hold buffers; scan_tree.rst
+   * - slew-5
+     - e8ca906
+     - both
+     - rebuild of release 1.2 in an empty folder (same GDS digests as rel-19); slew and buffer reports on the final databases
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - largest data-net slew partition 1.952 ns (700 pins over 1.0 ns), top 2.148 ns (790); buffers 2,363 and 3,130; transition_limit.rst
+   * - limit-0
+     - e8ca906 and the SDC limit, not committed
+     - both
+     - placement
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - placement repair against the 1.0 ns limit: partition 1,658 buffers (1,265 before), top 402 and 557 from timing-driven placement; transition_limit.rst
+   * - limit-1
+     - 837fc34
+     - both
+     - full build and sign-off from the partition's placement
+     - partition +0.455
+     - 0
+     - partition +0.077
+     - 0
+     - partition clean
+     - partition SIGNOFF FAIL on record only (cell area 4.4% over release 1.2's); the top's route stage failed on _11205_/B1 over OpenROAD's antenna rule; transition_limit.rst
+   * - rel-20
+     - 3934f43
+     - both
+     - record run from an empty folder
+     - partition +0.354, top +1.048
+     - 0
+     - partition +0.080, top +0.097
+     - 0
+     - partition clean (862 rules), top clean (590 rules)
+     - SIGNOFF PASS at both levels (28 and 30 checks, lock not applicable), record written (commit 950579a), final-checks PASS, 72 min 8 s; top clk port skew 0.477 ns; make_signoff_rel20.rst
+   * - ci-33
+     - 3934f43
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed in 5 min 43 s beside rel-20
+   * - rel-21
+     - 950579a
+     - both
+     - release run from an empty folder, stopped in the top's tree
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - stopped by hand once rel-20's port skew was read; partition GDS digest equal to rel-20's; make_signoff_rel20.rst
+   * - antenna-strict-7
+     - 950579a
+     - saft_focus
+     - the strict antenna deck on rel-21's partition GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - PASS, 0 markers, 4 min 46 s; make_signoff_rel20.rst
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are

@@ -27,12 +27,20 @@ release before are described in [doc/release_notes.rst](doc/release_notes.rst).
 | `saft_focus` | `SIGNOFF PASS saft_focus: 30 passed; not applicable: frozen, rebuilt, levels, faults` |
 | `saft_top` | `SIGNOFF PASS saft_top: 32 passed; not applicable: frozen, rebuilt` |
 
-Open items, described in doc/release_notes.rst (Release 1.2, Open items):
+The main branch carries changes that are not yet released: a data-net transition limit of 1.0 ns
+in every mode's SDC, planned trees for `scan_en` and the other test controls, and two rules in
+the top's clock tree step for far and early port registers. Their record run rel-20 signed off
+at both levels, with the top's `clk` port skew at 0.477 ns, which the second clock rule answers
+(doc/release_notes.rst, Changes since release 1.2; runs/make_signoff_rel20.rst).
+
+Open items of release 1.2, described in doc/release_notes.rst (Release 1.2, Open items):
 
 - The router can stall in its "guides tiles" iterations, for a cause not yet found.
 - A last ECO pass can still leave an antenna violation, and the route stage then fails.
-- `scan_en` reaches its registers through a chain of 70 buffers rather than a tree.
-- The top's largest data-net slew, 2.148 ns, is over the flow's 2.0 ns repair target.
+- `scan_en` reaches its registers through a chain of 70 buffers rather than a tree (a tree on
+  the main branch).
+- The top's largest data-net slew, 2.148 ns, is over the flow's 2.0 ns repair target (0.884 ns
+  on the main branch, rel-20).
 - The whole chip's LVS was not run, because the top's LVS takes the partition as a black box.
 - Scan capture patterns and a fault coverage figure have not been produced.
 - Dynamic IR drop has not been analysed.
