@@ -351,6 +351,65 @@ proc ::balance_delay {prefix root loads sinks reference offset masters tolerance
   }
 }
 
+# port registers
+# Port budgets count from the register mean, and a leaf of the tree can sit well ahead of it:
+# rel-20 had u_framer.west_data_q[1] 0.477 ns ahead at sign-off, against the limit of 0.5. Port
+# registers more than port_lead ahead of the mean get a delay below their leaf, ending in a
+# buffer for the clock ramp, that brings their mean to it.
+set port_lead 0.15
+set stream_inputs [get_ports {west_valid west_data[*]}]
+set stream_outputs [get_ports {east_valid east_data[*]}]
+set port_cells {}
+foreach path [find_timing_paths -from $stream_inputs -group_path_count 10000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+  dict set port_cells [get_full_name $cell] 1
+}
+foreach path [find_timing_paths -to $stream_outputs -group_path_count 10000 -endpoint_path_count 1] {
+  set pin [get_property $path startpoint]
+  if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+  dict set port_cells [get_full_name $cell] 1
+}
+set port_registers {}
+foreach pin $registers {
+  if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend port_registers $pin
+  }
+}
+
+proc ::port_offsets {registers port_registers} {
+  lassign [::mean_arrival $registers] mean
+  lassign [::mean_arrival $port_registers] port_mean earliest latest
+  return [list [expr {$earliest - $mean}] [expr {$latest - $mean}]]
+}
+
+estimate_parasitics -placement
+lassign [::port_offsets $registers $port_registers] ahead behind
+lassign [::mean_arrival $registers] mean
+set early {}
+foreach pin $port_registers {
+  set arrival [::rise_arrival $pin]
+  if {$arrival eq "" || $mean - $arrival <= $port_lead} continue
+  lassign [sta::sta_to_db_pin $pin] iterm
+  dict lappend early [$iterm getNet] [list $iterm $arrival]
+}
+set port_delays 0
+dict for {leaf entries} $early {
+  set loads [lmap entry $entries {lindex $entry 0}]
+  set arrivals [lmap entry $entries {lindex $entry 1}]
+  set wanted [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [dict get $delay_masters sg13g2_buf_4]}]
+  set chain [concat [::compose_delay $wanted $delay_masters] sg13g2_buf_8]
+  set xs [lmap iterm $loads {lindex [::center_microns [$iterm getBBox]] 0}]
+  set ys [lmap iterm $loads {lindex [::center_microns [$iterm getBBox]] 1}]
+  ::build_delay port_delay_$port_delays $chain $leaf $loads \
+    [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr port_delays
+}
+estimate_parasitics -placement
+lassign [::port_offsets $registers $port_registers] now_ahead now_behind
+utl::info FLW 959 [format "%d port registers, %d leaves delayed: from %+.3f/%+.3f to %+.3f/%+.3f ns of the register mean" \
+  [llength $port_registers] $port_delays $ahead $behind $now_ahead $now_behind]
+
 # The smallest delay cell is about 0.16 ns, so the chain is made long enough that the registers
 # are late, and the partition branch is trimmed after them.
 ::balance_delay clock_delay $root $tree_loads $registers $pin_paths [expr {$latency + $register_lag}] \
