@@ -507,12 +507,14 @@ Each pass
 6. runs one detailed route (``flow/scripts/eco_reroute.tcl``): the wires of every net whose pins
    changed are destroyed, and these nets and those with a new diode are routed again.
 
-In the first pass, each gate over OpenROAD's rule on the starting wires also gets an
-sg13g2_buf_8 beside it in the repair session, so that the long wire ends at the buffer's input
-(0.7254 um2 of gate, three times a small gate's), and that gate gets no diode in the pass. In
-run limit-1 a diode beside ``_11205_/B1`` at the top, at the end of 873 um from its driver, was
-joined to the gate only through Metal4 in both passes, the net stayed at 293.97 at Metal3, and
-the stage failed.
+In each pass, a gate over OpenROAD's rule on the starting wires gets an sg13g2_buf_8 beside it
+in the first mode's repair session instead of a diode, so that the long wire ends at the buffer's
+input (0.7254 um2 of gate, three times a small gate's). In run limit-1 a diode beside
+``_11205_/B1`` at the top, at the end of 873 um from its driver, was joined to the gate only
+through Metal4 in both passes, the net stayed at 293.97 at Metal3, and the stage failed. With
+the buffers in the first pass only, clock-leaf-4's top failed the same way on ``_09324_/C``
+(220.60 at Metal3), which first went over the rule in the first pass's route. A buffer changes
+no more wiring than a diode, since the net of a new diode is routed again whole too.
 
 A pass that changes nothing routes nothing. The stage fails if the second pass leaves a routing
 marker or a net over OpenROAD's rule, or a gate at a strict ratio of 180 or more. Every pass's

@@ -115,11 +115,12 @@ proc upsize_slew_drivers {} {
   utl::info FLW 984 "$resized drivers of nets over their slew limit, and gates feeding them at macro inputs, took the next size"
 }
 
-# On the first pass, a gate over OpenROAD's antenna rule on the pass's starting wires gets a buffer
+# On each pass, a gate over OpenROAD's antenna rule on the pass's starting wires gets a buffer
 # beside it, so that the long wire ends at the buffer's larger gate (0.7254 um2 against 0.2418 for
 # an sg13g2_a22oi_1 input). A diode alone can fail there, because the router may join it to the
-# gate only through a higher metal: net9507 of a top route kept a ratio of 293.97 at Metal3 after
-# a diode on each of the two passes.
+# gate only through a higher metal: net9507 of limit-1's top kept a ratio of 293.97 at Metal3
+# after a diode on each pass, and net7598 of clock-leaf-4's 220.60 after its diode on the last.
+# The buffer changes no more wiring than a diode, whose net is routed again whole too.
 proc antenna_pins {block} {
   set report [open $::env(ANTENNA_REPORT)]
   set lines [split [read $report] "\n"]
@@ -183,11 +184,11 @@ if {$strays} {
 # there is routed with no pass after it and a net routed again takes a new path that can break an
 # antenna rule (runs/route_passes.rst): a slew miss only by a larger driver, with no new buffer
 # (a first pass's route left SRAM inputs at 0.66 to 0.75 ns against their 0.60), and hold only
-# under HOLD_FLOOR.
+# under HOLD_FLOOR. Both scopes buffer the gates over OpenROAD's antenna rule.
 set full [expr {$::env(ECO_SCOPE) eq "all"}]
 set hold_low [expr {$full ? $hold < 0 : $hold < [sta::time_ui_sta $::env(HOLD_FLOOR)]}]
 set antenna_gates {}
-if {$full && [info exists ::env(ANTENNA_REPORT)]} {
+if {[info exists ::env(ANTENNA_REPORT)]} {
   set antenna_gates [antenna_pins $block]
 }
 if {$setup >= 0 && !$hold_low && $caps == 0 && $strays == 0 && $slews == 0 && ![dict size $antenna_gates]} {
