@@ -212,6 +212,32 @@ core tree's latest scan registers, ``u_egress.side_valid[0]`` and
 ``u_broadcast.side_bist_fail[3]``. The first of them was 0.502 ns from the mean in clock-leaf-1.
 Release 1.1's tree was not rebuilt, so why it landed at 0.422 ns was not established.
 
+Port registers ahead of the mean (clock-leaf-4)
+-----------------------------------------------
+
+The record run rel-20 (runs/make_signoff_rel20.rst), with the change above, brought
+``u_egress.east_valid`` to 0.048 ns behind the register mean on its final database, but its
+sign-off read a ``clk`` port skew of 0.477 ns at the other end: ``u_framer.west_data_q[1]`` was
+0.477 ns ahead of the mean of 3.346 ns. The west stream's registers hang on
+``clkbuf_leaf_5_core_clk_regs`` and its neighbours, 13 buffers from the root like most leaves, and
+the register mean lies later than they do. At rel-20's tree database with placement estimates the
+west registers were 0.340 to 0.343 ns ahead and ``east_valid`` 0.353 ns behind; on the final
+database with the flow's extraction, 0.495 to 0.500 ns ahead and under 0.05 ns behind.
+
+The tree step now finds the port registers of the two streams by their timing paths (98
+registers) and gives each leaf's registers more than 0.15 ns ahead of the mean a delay of their
+own below the leaf (doc/plan.rst, Clock structure). clock-leaf-4 ran the step on a copy of
+rel-20's placed top (``make top-cts``, 12 threads):
+
+.. code-block:: text
+
+   [INFO FLW-0959] 98 port registers, 11 leaves delayed: from -0.340/+0.352 to -0.091/+0.347 ns of the register mean
+
+Its top was then routed and failed in the route stage's last pass on ``_09324_/C``, a gate that
+went over OpenROAD's antenna rule in the first pass's route and whose diode in the last pass was
+joined through Metal4 (220.60 at Metal3). The buffer for such gates now runs in both passes
+(doc/plan.rst, Route stage), and the sign-off figures of the step come from the next full run.
+
 Not checked
 -----------
 
