@@ -1514,6 +1514,16 @@ was then committed as that commit with the same flow inputs.
      - not read
      - not run
      - PASS, 0 markers, 4 min 46 s; make_signoff_rel20.rst
+   * - clock-leaf-4
+     - 9789562 tree (a comment changed after the run)
+     - saft_top
+     - clock tree, then routing of a copy of rel-20's top
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - port registers from -0.340/+0.352 to -0.091/+0.347 ns of the register mean at the tree; route stage failed on _09324_/C over OpenROAD's antenna rule after its last-pass diode; clock_leaf.rst
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are

@@ -219,7 +219,7 @@ The record run rel-20 (runs/make_signoff_rel20.rst), with the change above, brou
 ``u_egress.east_valid`` to 0.048 ns behind the register mean on its final database, but its
 sign-off read a ``clk`` port skew of 0.477 ns at the other end: ``u_framer.west_data_q[1]`` was
 0.477 ns ahead of the mean of 3.346 ns. The west stream's registers hang on
-``clkbuf_leaf_5_core_clk_regs`` and its neighbours, 13 buffers from the root like most leaves, and
+``clkbuf_leaf_5_core_clk_regs`` and its neighbours, 13 buffers from the root, and
 the register mean lies later than they do. At rel-20's tree database with placement estimates the
 west registers were 0.340 to 0.343 ns ahead and ``east_valid`` 0.353 ns behind; on the final
 database with the flow's extraction, 0.495 to 0.500 ns ahead and under 0.05 ns behind.
