@@ -33,11 +33,12 @@ that the next release must reach, and the flow changed after it.
 - A register far from its leaf buffer gets its buffer beside the leaf, and a leaf's port
   registers more than 0.15 ns ahead of the register mean get a delay of their own (doc/plan.rst,
   Clock structure; runs/clock_leaf.rst). The first took ``u_egress.east_valid`` from 0.437 ns
-  behind the mean at sign-off to 0.048 ns behind on rel-20's final database. The second is
-  judged in clock-leaf-4.
-- The route stage's first pass puts a buffer beside each gate over OpenROAD's antenna rule
-  (doc/plan.rst, Route stage), after rel-20's development run limit-1 failed on a gate whose
-  diode the router had joined only through Metal4.
+  behind the mean at sign-off to 0.048 ns behind on rel-20's final database. The second moved
+  the west stream's registers from 0.340 to 0.091 ns ahead at the tree's estimates
+  (clock-leaf-4); its sign-off figure comes from the next record run.
+- Each pass of the route stage puts a buffer beside each gate over OpenROAD's antenna rule
+  (doc/plan.rst, Route stage), after limit-1 and clock-leaf-4 failed on gates whose diode the
+  router had joined only through Metal4.
 - The README is short, and the release history moved here.
 
 Figures of rel-20 that are worse than release 1.2, with the cause where one was found:
