@@ -1524,6 +1524,16 @@ was then committed as that commit with the same flow inputs.
      - 0
      - not run
      - port registers from -0.340/+0.352 to -0.091/+0.347 ns of the register mean at the tree; route stage failed on _09324_/C over OpenROAD's antenna rule after its last-pass diode; clock_leaf.rst
+   * - drc-extra-4
+     - 950579a
+     - saft_focus
+     - sign-off's drc with the PDK's extra rules on rel-21's partition GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - clean (862 rules with density, 766 s)
+     - signoff run --only drc -j 3 --out build/signoff/saft_focus.extra; make_signoff_rel20.rst
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are

@@ -102,6 +102,9 @@ stopped during the top's tree once rel-20's port skew was read, since a flow cha
 Its partition's filled GDS has the same digest as rel-20's
 (5ffeb5b6be32aa5f953c8fd9288736d758486e3cef5955f930a3ff710a6ee625), and two layout checks ran on
 it: the strict antenna deck (``make antenna-focus``, PASS, 4 min 46 s; antenna-strict-7) and
-sign-off's drc with the PDK's extra rules (drc-extra-4, below).
+sign-off's drc with the PDK's extra rules (``signoff run signoff/saft_focus.toml --only drc -j 3
+--out build/signoff/saft_focus.extra``, PASS, 862 rules with density, 766 s; drc-extra-4). The
+route stage changed after rel-21 (antenna buffers in both passes), so the next release's
+partition is a new layout and these checks must run on it again.
 
 Not run on these layouts: the top's layout checks, the whole-chip DRC, and a release run.
