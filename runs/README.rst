@@ -1534,6 +1534,16 @@ was then committed as that commit with the same flow inputs.
      - not read
      - clean (862 rules with density, 766 s)
      - signoff run --only drc -j 3 --out build/signoff/saft_focus.extra; make_signoff_rel20.rst
+   * - ci-34
+     - d2849ee
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed beside the record run rel-22
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are
