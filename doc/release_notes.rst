@@ -17,10 +17,11 @@ runs/make_signoff_rel19.rst and runs/make_signoff_rel20.rst. Every run is listed
 Changes since release 1.2
 -------------------------
 
-These changes are on the main branch and are not yet released. The record run rel-20 of commit
-3934f43 gave SIGNOFF PASS at both levels and passed every own check
-(runs/make_signoff_rel20.rst), but its top had a ``clk`` port skew of 0.477 ns, over the 0.352 ns
-that the next release must reach, and the flow changed after it.
+These changes are on the main branch and are not yet released. Their record run rel-22 of commit
+e2412c7 gave SIGNOFF PASS at both levels and passed every own check (runs/make_signoff_rel22.rst),
+and commit eea881a holds its record. An earlier record run, rel-20 of 3934f43, also signed off,
+but its top had a ``clk`` port skew of 0.477 ns, and the flow changed after it
+(runs/make_signoff_rel20.rst).
 
 - Every mode's SDC at both levels sets a data-net transition limit of 1.0 ns, derived in
   doc/plan.rst (Transition budget), and sign-off holds it. Each partition output whose top net
@@ -35,23 +36,26 @@ that the next release must reach, and the flow changed after it.
   Clock structure; runs/clock_leaf.rst). The first took ``u_egress.east_valid`` from 0.437 ns
   behind the mean at sign-off to 0.048 ns behind on rel-20's final database. The second moved
   the west stream's registers from 0.340 to 0.091 ns ahead at the tree's estimates
-  (clock-leaf-4); its sign-off figure comes from the next record run.
+  (clock-leaf-4). In rel-22 the port registers were within 0.15 ns at the tree without it, and
+  sign-off read a ``clk`` port skew of 0.313 ns and a clock slew of 72.9 ps.
 - Each pass of the route stage puts a buffer beside each gate over OpenROAD's antenna rule
   (doc/plan.rst, Route stage), after limit-1 and clock-leaf-4 failed on gates whose diode the
   router had joined only through Metal4.
 - The README is short, and the release history moved here.
 
-Figures of rel-20 that are worse than release 1.2, with the cause where one was found:
+Figures of rel-22 that are worse than release 1.2, with the cause where one was found:
 
 - partition setup +0.397 to +0.354 ns: the worst path, ``rst_n`` to the enable of
-  ``u_voxel1_collar.u_gate``, passes the route stage's ``antenna_buffer_43640`` (0.222 ns);
+  ``u_voxel1_collar.u_gate``, passes the route stage's ``antenna_buffer_43640`` (0.222 ns in
+  rel-20; rel-22 reports the same path and slack);
 - partition hold +0.090 to +0.080 ns, at the output ``readout_data[29]``, whose register is the
   earliest port register of the partition's tree;
-- top ``clk`` port skew 0.437 to 0.477 ns (above; the port register step answers it);
-- placed cells 12,827 to 13,184 in the partition and 12,709 to 13,565 at the top, and power
-  27.37 to 27.67 mW and 126.5 to 127.8 mW: the buffers of the transition limit and the test
-  trees (runs/transition_limit.rst);
-- partition VDD drop 0.178% to 0.340%, and the whole chip's 0.470% to 0.675%: cause not
+- partition ``clk`` port skew 0.233 to 0.247 ns, at the same register, 0.247 ns ahead of the
+  register mean: cause not established;
+- placed cells 12,827 to 13,189 in the partition and 12,709 to 13,814 at the top, and power
+  27.37 to 27.67 mW and 126.5 to 128.0 mW: the buffers of the transition limit, the test trees
+  and the antenna buffers (runs/transition_limit.rst);
+- partition VDD drop 0.178% to 0.340%, and the whole chip's 0.470% to 0.663%: cause not
   established.
 
 Release 1.2

@@ -1544,6 +1544,16 @@ was then committed as that commit with the same flow inputs.
      - not run
      - not run
      - clean checkout with an empty HOME, passed beside the record run rel-22
+   * - rel-22
+     - e2412c7
+     - both
+     - record run from an empty folder beside the lock
+     - partition +0.354, top +0.854
+     - 0
+     - partition +0.080, top +0.084
+     - 0
+     - partition clean (862 rules), top clean (590 rules)
+     - SIGNOFF PASS at both levels (29 and 31 checks), record written (commit eea881a), final-checks PASS, 67 min 9 s; top clk port skew 0.313 ns, clock slew 72.9 ps; make_signoff_rel22.rst
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are

@@ -236,7 +236,12 @@ rel-20's placed top (``make top-cts``, 12 threads):
 Its top was then routed and failed in the route stage's last pass on ``_09324_/C``, a gate that
 went over OpenROAD's antenna rule in the first pass's route and whose diode in the last pass was
 joined through Metal4 (220.60 at Metal3). The buffer for such gates now runs in both passes
-(doc/plan.rst, Route stage), and the sign-off figures of the step come from the next full run.
+(doc/plan.rst, Route stage). In the record run rel-22 (runs/make_signoff_rel22.rst) the
+partition's views had changed with its route stage, and the top's port registers stood at
+-0.132/+0.116 ns of the mean at the tree's estimates, so the step delayed no leaf. Sign-off read
+a ``clk`` port skew of 0.313 ns (``u_framer.west_data_q[2]``, ahead), a clock slew of 72.9 ps and a
+``tck`` port skew in shift of 0.430 ns. The step's own effect at sign-off is therefore not yet
+measured.
 
 Not checked
 -----------

@@ -147,5 +147,9 @@ the reset net, which adds 0.222 ns. Its hold fell by 0.010 ns, on ``readout_data
 register ``u_readout.readout_data[29]`` is the earliest port register of the partition's tree
 (0.246 ns ahead of the register mean at the slow corner). Both are within their limits.
 
+The record run rel-22 (runs/make_signoff_rel22.rst), with the later flow changes, gave the same
+partition figures and at the top a largest data-net slew of 0.906 ns, 0 pins over 1.0 ns, 640
+over 0.5 ns and 4,206 buffers and delay cells.
+
 Not checked: the slew report at the fast and typical corners (sign-off's slew check passed at
 all three), and crosstalk, which no tool here analyzes.

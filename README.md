@@ -28,10 +28,13 @@ release before are described in [doc/release_notes.rst](doc/release_notes.rst).
 | `saft_top` | `SIGNOFF PASS saft_top: 32 passed; not applicable: frozen, rebuilt` |
 
 The main branch carries changes that are not yet released: a data-net transition limit of 1.0 ns
-in every mode's SDC, planned trees for `scan_en` and the other test controls, and two rules in
-the top's clock tree step for far and early port registers. Their record run rel-20 signed off
-at both levels, with the top's `clk` port skew at 0.477 ns, which the second clock rule answers
-(doc/release_notes.rst, Changes since release 1.2; runs/make_signoff_rel20.rst).
+in every mode's SDC, planned trees for `scan_en` and the other test controls, two rules in the
+top's clock tree step for far and early port registers, and a buffer beside each gate over
+OpenROAD's antenna rule in the route stage's passes. Their record run rel-22, of commit e2412c7
+from an empty folder, gave SIGNOFF PASS at both levels and passed every own check; commit
+eea881a holds its record, and its release run is still to be made (runs/make_signoff_rel22.rst,
+doc/release_notes.rst, Changes since release 1.2). In rel-22 the largest data-net slew is
+0.939 ns, the top's shift setup +3.953 ns and its `clk` port skew 0.313 ns.
 
 Open items of release 1.2, described in doc/release_notes.rst (Release 1.2, Open items):
 
@@ -39,8 +42,8 @@ Open items of release 1.2, described in doc/release_notes.rst (Release 1.2, Open
 - A last ECO pass can still leave an antenna violation, and the route stage then fails.
 - `scan_en` reaches its registers through a chain of 70 buffers rather than a tree (a tree on
   the main branch).
-- The top's largest data-net slew, 2.148 ns, is over the flow's 2.0 ns repair target (0.884 ns
-  on the main branch, rel-20).
+- The top's largest data-net slew, 2.148 ns, is over the flow's 2.0 ns repair target (0.906 ns
+  on the main branch, rel-22).
 - The whole chip's LVS was not run, because the top's LVS takes the partition as a black box.
 - Scan capture patterns and a fault coverage figure have not been produced.
 - Dynamic IR drop has not been analysed.
