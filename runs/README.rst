@@ -1554,6 +1554,16 @@ was then committed as that commit with the same flow inputs.
      - 0
      - partition clean (862 rules), top clean (590 rules)
      - SIGNOFF PASS at both levels (29 and 31 checks), record written (commit eea881a), final-checks PASS, 67 min 9 s; top clk port skew 0.313 ns, clock slew 72.9 ps; make_signoff_rel22.rst
+   * - ci-35
+     - 1ce70dd
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed in 5 min 15 s
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are
