@@ -89,6 +89,34 @@ run. Timing is at the slow corner unless the row says otherwise.
 | scan chains, reset | 8 chains intact, no control output unknown | 8 chains (2,755 tck cycles), 23 of 23 control signals known | rel-19, 9f57518 |
 | CI | passes on a clean checkout, near 20 min | 10 min 50 s | ci-32, 16ec667 |
 
+The main branch's figures that differ from release 1.2's, from the record run rel-22 on commit
+e2412c7 (not a release: its release run has not been made), unless the row names another run:
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS at both levels, 29 and 31 checks, `lock` compared | rel-22, e2412c7 |
+| own checks (`make final-checks`) | all pass | all pass; flat timing worst setup +0.572 ns, hold +0.070 ns | rel-22, e2412c7 |
+| data-net transition, every mode's SDC | at most 1.0 ns at the slow corner | limit set in all six SDCs and held by sign-off; 0 pins over; largest 0.939 ns (partition), 0.906 ns (top) | rel-22, e2412c7 |
+| `scan_en` tree | about 8 buffers in series, a few ns | 4 at the top and 4 in the partition; 1.61 and 1.56 ns at placement | scan-tree-1, scan-tree-4, cc1f73b |
+| setup and hold, partition | not negative | setup +0.354 ns, hold +0.080 ns (fast) | rel-22, e2412c7 |
+| setup and hold, top | not negative; shift setup at least +2.814 ns | setup +0.854 ns, hold +0.084 ns (fast), shift setup +3.953 ns | rel-22, e2412c7 |
+| clock slew, port skew | 150 ps, 0.5 ns (`tck` 1.5 ns); top `clk` at most 0.352 ns | partition 55.7 ps, `clk` 0.247 ns; top 72.9 ps, `clk` 0.313 ns, `tck` 0.430 ns (shift) | rel-22, e2412c7 |
+| cells | partition 30,000, top 22,000 | placed: partition 13,189, top 13,814 | rel-22, e2412c7 |
+| IR drop per level | at most 0.8% | partition VDD 0.340%, VSS 0.201%; top VDD 0.191%, VSS 0.185% | rel-22, e2412c7 |
+| whole-chip IR drop, 1.25 x window power | under 2% per rail | VDD 0.663%, VSS 0.483% | rel-22, e2412c7 |
+| power in the workload window | none stated | partition 27.67 mW, top 128.0 mW | rel-22, e2412c7 |
+| route stage | two ECO routes, no overflow, no marker | 0 markers and 0 antenna nets at both levels | rel-22, e2412c7 |
+| LVS | pass | partition 66,655 instances; top 56,476 | rel-22, e2412c7 |
+| strict antenna, extra-rules DRC, whole-chip DRC | as release 1.2 | not run on rel-22's layouts | |
+| CI | passes on a clean checkout | 5 min 15 s with an empty HOME | ci-35, 1ce70dd |
+
+For release 1.3, the transition limit, the `scan_en` tree, the top's `clk` port skew and the
+short README are met on the main branch (above). Still open: the release run of eea881a, the
+layout checks on its GDS and the comparison of the two runs. The partition's VDD drop
+(0.178% to 0.340%) and its `clk` port skew (0.233 to 0.247 ns) are worse than release 1.2's with
+no cause found, and its setup (+0.397 to +0.354 ns) is worse by an antenna buffer on its worst
+path (doc/release_notes.rst).
+
 The runs are listed in [runs/README.rst](runs/README.rst). Hand-off views come from `make
 top-abstract handoff`, described in [doc/integration.rst](doc/integration.rst).
 
