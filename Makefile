@@ -88,6 +88,9 @@ focus_slow_libs = $(cell_libs)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(sram_libs)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 PDK_ROOT ?= /opt/pdk
 openroad_run = openroad -no_init -exit -threads $(NUM_CORES)
+# A report's lines that start with $(1), and its Error lines. Fails on an Error line, or when no
+# line starts with $(1), since the pipe's status is that of its last command.
+report_lines = awk '/^$(1)/ {print; found = 1} /^Error/ {print; bad = 1} END {exit bad || !found}'
 openroad_python = openroad -python -no_init -exit
 
 .PHONY: focus-timing focus-ci focus-congestion focus-abstract focus-image
@@ -189,7 +192,7 @@ focus-tree-report:
 	@status=0; $(foreach corner,slow fast, \
 	  DB=$(TREE_DB) SPEF=$(TREE_SPEF) CORNER=$(corner) SDC=constraints/saft_focus.func.sdc LIBS="$(check_libs_$(corner))" \
 	  RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl REPORT=$(focus_reports)/clock_$(TREE_TAG)_$(corner).txt \
-	  $(openroad_run) flow/scripts/clock_report.tcl | grep -E "^(CLOCK|Error)" || status=1; \
+	  $(openroad_run) flow/scripts/clock_report.tcl | $(call report_lines,CLOCK) || status=1; \
 	  $(foreach mode,$(focus_modes), \
 	  DB=$(TREE_DB) SPEF=$(TREE_SPEF) MODE=$(mode) SDC=constraints/saft_focus.$(mode).sdc LIBS="$(check_libs_$(corner))" CLOCK_TREE=1 \
 	  RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl REPORT=$(focus_reports)/$(TREE_TAG)_timing_$(mode)_$(corner).txt \
@@ -422,7 +425,7 @@ top-tree-report:
 	  DB=$(TREE_DB) SPEF=$(TREE_SPEF) CORNER=$(corner) SDC=constraints/saft_top.func.sdc LIBS="$(top_$(corner)_libs)" \
 	  FOCUS_CLOCK_REPORT=$(focus_reports)/clock_final_$(corner).txt RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
 	  REPORT=$(top_reports)/clock_$(TREE_TAG)_$(corner).txt \
-	  $(openroad_run) flow/saft_top/clock_report.tcl | grep -E "^(CLOCK|Error)" || status=1; \
+	  $(openroad_run) flow/saft_top/clock_report.tcl | $(call report_lines,CLOCK) || status=1; \
 	  $(call reset_report,$(TREE_DB),$(TREE_SPEF),$(corner),1,$(top_reports)/reset_$(TREE_TAG)_$(corner).txt) || status=1; \
 	  $(foreach mode,$(focus_modes), \
 	  DB=$(TREE_DB) SPEF=$(TREE_SPEF) MODE=$(mode) SDC=constraints/saft_top.$(mode).sdc LIBS="$(top_$(corner)_libs)" \
@@ -468,7 +471,7 @@ top-timing: $(top_placed)
 # $(1) database, $(2) SPEF or none, $(3) corner, $(4) tree built, $(5) report
 reset_report = DB=$(1) SPEF=$(2) CORNER=$(3) CLOCK_TREE=$(4) SDC=constraints/saft_top.func.sdc LIBS="$(top_$(3)_libs)" \
   RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl RESET_SOURCE='u_core_reset.stage2$$_DFF_PN0_' REPORT=$(5) \
-  $(openroad_run) flow/saft_top/reset_report.tcl | grep -E "^(RESET|Error)"
+  $(openroad_run) flow/saft_top/reset_report.tcl | $(call report_lines,RESET)
 
 # early sign-off checks
 top-early-synth: $(saft_top_results)/1_synth.odb

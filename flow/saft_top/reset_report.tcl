@@ -32,8 +32,9 @@ while {[llength $nets]} {
     set inst [$iterm getInst]
     lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
     set master [[$inst getMaster] getName]
-    # the test-mode bypass mux and the buffers carry the reset on
-    if {[regexp {^sg13g2_(buf|mux2)_[0-9]+$} $master] && ![string match hold* [$inst getName]]} {
+    # the test-mode bypass mux, the buffers and delay cells carry the reset on; hold repair can
+    # put a delay cell on the synchronizer's output, which the reset then passes too
+    if {[regexp {^sg13g2_(buf|mux2|dlygate4sd[0-9])_[0-9]+$} $master]} {
       lappend buffers $master
       lappend nets [[$inst findITerm X] getNet]
     }
@@ -61,6 +62,10 @@ foreach name $pins {
     set focus_worst $slew
     set focus_pin $name
   }
+}
+set focus_pins [lsearch -all -inline $pins u_focus*/rst_n]
+if {[llength $focus_pins] != 4} {
+  utl::error FLW 997 "the reset from $::env(RESET_SOURCE) reaches [llength $focus_pins] of the 4 partitions' rst_n pins"
 }
 set sizes {}
 foreach master [lsort -unique $buffers] {
