@@ -11,52 +11,255 @@ The full sign-off runs are recorded in runs/make_signoff_rel1.rst, runs/make_sig
 (rel-2 to rel-4), runs/make_signoff_rel5.rst, runs/make_signoff_rel6.rst,
 runs/make_signoff_rel8.rst, runs/make_signoff_rel9.rst, runs/make_signoff_rel13.rst,
 runs/make_signoff_rel14.rst, runs/make_signoff_rel16.rst, runs/make_signoff_rel18.rst,
-runs/make_signoff_rel19.rst and runs/make_signoff_rel20.rst. Every run is listed in runs/README.rst.
+runs/make_signoff_rel19.rst, runs/make_signoff_rel20.rst, runs/make_signoff_rel22.rst and
+runs/make_signoff_rel23.rst. Every run is listed in runs/README.rst.
 
 
-Changes since release 1.2
--------------------------
+Release 1.3
+-----------
 
-These changes are on the main branch and are not yet released. Their record run rel-22 of commit
-e2412c7 gave SIGNOFF PASS at both levels and passed every own check (runs/make_signoff_rel22.rst),
-and commit eea881a holds its record. An earlier record run, rel-20 of 3934f43, also signed off,
-but its top had a ``clk`` port skew of 0.477 ns, and the flow changed after it
-(runs/make_signoff_rel20.rst).
+Release 1.3 is commit eea881a. It was made as two runs at 12 threads, each from a clean checkout
+in an empty build folder beside the specification's lock, and each make ran through without a
+stop.
+
+The record run, rel-22 (runs/make_signoff_rel22.rst), cloned commit e2412c7 and ran
+``make signoff NUM_CORES=12 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record`` in 67 min 9 s. Both levels
+gave SIGNOFF PASS and the project's own checks passed. Commit eea881a adds its runs/signoff.csv
+and documents, none of which a stage hash reads.
+
+The release run, rel-23 (runs/make_signoff_rel23.rst), cloned commit eea881a into another empty
+folder and ran ``make signoff NUM_CORES=12 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release``, which ends
+with ``make final-checks``, in 67 min 32 s. Both levels gave SIGNOFF PASS with ``lock`` and
+``record`` compared, and all of the project's own checks passed. ``make final-checks`` also
+exited with 0 when it was run again on its own afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - level
+     - ``signoff run --release``, run rel-23 on commit eea881a
+   * - ``saft_focus``
+     - ``SIGNOFF PASS saft_focus: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+   * - ``saft_top``
+     - ``SIGNOFF PASS saft_top: 32 passed; not applicable: frozen, rebuilt``
+
+
+Layout checks
+~~~~~~~~~~~~~
+
+The checks below ran on rel-23's filled GDS (runs/make_signoff_rel23.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - check
+     - result
+     - run
+   * - strict antenna deck, in which a diode counts only at the layers that reach it
+       (``make antenna-focus antenna-top``, limit 200)
+     - PASS with 0 markers in the partition (31 rules) and 0 in the whole chip, which holds the
+       top's cells and the four partitions
+     - antenna-strict-8
+   * - sign-off's drc with the PDK's extra rules (``signoff run ... --only drc``, the top with
+       ``-D decks=extra_rules``)
+     - clean at both levels with 862 rules and density, in 732 s for the partition and 1,489 s
+       for the top
+     - drc-extra-5
+   * - the kit's DRC of the whole chip, with the four filled partitions flattened in (main rules
+       and density)
+     - 1,024 ``metal1_pin_Offgrid`` markers inside the kit's single-port SRAM cell, as on every
+       release, and no other marker, in 22 min 50 s
+     - drc-flat-5
+   * - layout digest of rel-22 against rel-23
+     - ``scripts/gds_digest.py`` gives the same digest for each level's filled GDS in both runs,
+       and the final netlists, DEF and databases have the same SHA-256
+     - digest-2
+
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is commit 9f57518. The RTL, the testbench, the outline, the pins, the partition's
+place in the top and the floorplan are unchanged; the changes are in the constraints and the
+flow.
 
 - Every mode's SDC at both levels sets a data-net transition limit of 1.0 ns, derived in
   doc/plan.rst (Transition budget), and sign-off holds it. Each partition output whose top net
   reaches more than 50 um gets a repeater at its pin, and the last route pass upsizes the driver
-  of any slew miss. In rel-20 the largest data-net slew fell from 2.148 to 0.884 ns at the top and
-  from 1.952 to 0.939 ns in the partition, with no pin over 1.0 ns (runs/transition_limit.rst).
+  of any slew miss. The largest data-net slew fell from 2.148 to 0.906 ns at the top and from
+  1.952 to 0.939 ns in the partition, with no pin over 1.0 ns (runs/transition_limit.rst;
+  slew-6 in runs/make_signoff_rel23.rst).
 - ``scan_en``, ``test_mode`` and the clock gates' test enables reach their loads through planned
   buffer trees at both levels, 4 buffers deep from each port (doc/plan.rst, Test;
-  runs/scan_tree.rst). The top's shift setup went from +2.060 to +4.207 ns in rel-20.
+  runs/scan_tree.rst). The top's shift setup went from +2.060 to +3.953 ns.
 - A register far from its leaf buffer gets its buffer beside the leaf, and a leaf's port
   registers more than 0.15 ns ahead of the register mean get a delay of their own (doc/plan.rst,
-  Clock structure; runs/clock_leaf.rst). The first took ``u_egress.east_valid`` from 0.437 ns
-  behind the mean at sign-off to 0.048 ns behind on rel-20's final database. The second moved
-  the west stream's registers from 0.340 to 0.091 ns ahead at the tree's estimates
-  (clock-leaf-4). In rel-22 the port registers were within 0.15 ns at the tree without it, and
-  sign-off read a ``clk`` port skew of 0.313 ns and a clock slew of 72.9 ps.
+  Clock structure; runs/clock_leaf.rst). The top's ``clk`` port skew went from 0.437 to
+  0.313 ns and its clock slew from 97.6 to 72.9 ps. In rel-22 and rel-23 the port registers
+  were within 0.15 ns at the tree, so the second rule added no delay.
 - Each pass of the route stage puts a buffer beside each gate over OpenROAD's antenna rule
-  (doc/plan.rst, Route stage), after limit-1 and clock-leaf-4 failed on gates whose diode the
-  router had joined only through Metal4.
-- The README is short, and the release history moved here.
+  (doc/plan.rst, Route stage), after two trial runs failed on gates whose diode the router had
+  joined only through Metal4. rel-23 has 6 such buffers in the partition and 39 at the top.
+- The README is short, and the release history is here.
 
-Figures of rel-22 that are worse than release 1.2, with the cause where one was found:
+The ``tck`` port skew in shift went from 0.562 to 0.430 ns. Release 1.2's, at ``u_tap.tdo``,
+had its cause found and recorded, and was not changed: the test-port balance landed 0.215 ns
+late, and ``u_tap.tdo``, the only falling-edge test-port register, is about 0.2 ns later again
+through its delay chain (runs/clock_leaf.rst). In release 1.3 the figure is set by
+``u_framer.ascan_drops[12]``, 0.430 ns after the mean of the 1,592 registers that ``tck`` clocks
+in shift (sign-off's clocks check).
 
-- partition setup +0.397 to +0.354 ns: the worst path, ``rst_n`` to the enable of
-  ``u_voxel1_collar.u_gate``, passes the route stage's ``antenna_buffer_43640`` (0.222 ns in
-  rel-20; rel-22 reports the same path and slack);
-- partition hold +0.090 to +0.080 ns, at the output ``readout_data[29]``, whose register is the
-  earliest port register of the partition's tree;
-- partition ``clk`` port skew 0.233 to 0.247 ns, at the same register, 0.247 ns ahead of the
-  register mean: cause not established;
-- placed cells 12,827 to 13,189 in the partition and 12,709 to 13,814 at the top, and power
-  27.37 to 27.67 mW and 126.5 to 128.0 mW: the buffers of the transition limit, the test trees
-  and the antenna buffers (runs/transition_limit.rst);
-- partition VDD drop 0.178% to 0.340%, and the whole chip's 0.470% to 0.663%: cause not
-  established.
+
+Figures changed from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives every figure of the README's targets table that differs between the two
+releases. Release 1.2's figures are from rel-19 on 9f57518, and release 1.3's from rel-23 on
+eea881a unless the row names another run. Timing is at the slow corner unless the row says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - placed cells, partition and top
+     - 12,827, 12,709
+     - 13,189, 13,814
+   * - placed cells, all levels
+     - 64,017
+     - 66,570 (4 x 13,189 + 13,814)
+   * - partition setup, hold (fast)
+     - +0.397 ns, +0.090 ns
+     - +0.354 ns, +0.080 ns
+   * - top setup, hold, shift setup
+     - +0.796 ns, +0.034 ns, +2.060 ns
+     - +0.854 ns, +0.084 ns (fast), +3.953 ns
+   * - largest data-net slew, partition and top
+     - 1.952 ns, 2.148 ns (slew-4), 700 and 790 pins over 1.0 ns
+     - 0.939 ns, 0.906 ns (slew-6), 0 pins over 1.0 ns
+   * - partition clock slew, ``clk`` port skew
+     - 56.1 ps, 0.233 ns
+     - 55.7 ps, 0.247 ns
+   * - top clock slew, ``clk`` port skew, ``tck`` port skew in shift
+     - 97.6 ps, 0.437 ns, 0.562 ns
+     - 72.9 ps, 0.313 ns, 0.430 ns
+   * - partition tree: SRAMs ahead of the register mean, register skew
+     - 0.368 to 0.431 ns of 1.591 ns, 0.575 ns
+     - 0.382 to 0.460 ns of 1.555 ns, 0.632 ns
+   * - partitions' registers against the top's register mean
+     - 0.026 to 0.058 ns ahead of 3.561 ns
+     - 0.047 to 0.108 ns ahead of 3.387 ns
+   * - core reset distribution, final
+     - 70 cells, worst slew 0.974 ns, 0.236 ns at ``u_focus3/rst_n``
+     - 79 cells, worst slew 0.650 ns, 0.183 ns at ``u_focus3/rst_n`` (report of 17a4651)
+   * - LVS instances, partition and top
+     - 66,896, 56,220
+     - 66,655, 56,476
+   * - IR drop, partition VDD and VSS
+     - 0.178%, 0.269%
+     - 0.340%, 0.201%
+   * - IR drop, top VDD and VSS
+     - 0.198%, 0.175%
+     - 0.191%, 0.185%
+   * - whole-chip IR drop at 1.25 times the power, VDD and VSS
+     - 0.470%, 0.556%
+     - 0.663%, 0.483%
+   * - power in the workload window, partition and top
+     - 27.37 mW, 126.5 mW
+     - 27.67 mW, 128.0 mW
+   * - partition spare cells
+     - 1.57% within 228.2 um
+     - 1.52% within 230.07 um
+   * - top gates fed by partitions with a diode within 50 um
+     - 300 of 300, worst 26.27 um
+     - 296 of 296, worst 47.33 um
+   * - flat timing, worst setup and hold
+     - +0.403 ns, +0.037 ns
+     - +0.572 ns, +0.070 ns
+   * - CI time
+     - 10 min 50 s (ci-32, 16ec667)
+     - 5 min 43 s (ci-36, 17a4651)
+
+
+Worse than release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The causes are from reports on rel-23's databases (runs/partition_worse.rst and
+runs/make_signoff_rel23.rst) unless a line names another record.
+
+- Partition setup, +0.397 to +0.354 ns: the worst path, ``rst_n`` to the enable of
+  ``u_voxel1_collar.u_gate``, passes the route stage's ``antenna_buffer_43640``, 0.222 ns
+  (runs/transition_limit.rst).
+- Partition hold, +0.090 to +0.080 ns, and its ``clk`` port skew, 0.233 to 0.247 ns: both at
+  ``u_readout.readout_data[29]``, whose register hangs with two other port registers on the
+  level-5 trunk buffer ``clkbuf_5_10_0_clk_regs`` and skips the leaf stage. 16 registers of the
+  ``clk_regs`` tree hang on level-5 buffers, 0.17 to 0.26 ns before the register mean (cause-1).
+- Partition register skew, 0.575 to 0.632 ns: from those registers (1.296 ns) to
+  ``u_sample1.a_dout[2]`` (1.927 ns).
+- Partition VDD drop, 0.178% to 0.340%, and with it the whole chip's, 0.470% to 0.663%: seven
+  clock tree buffers (two leaves, four of the trunk's level-4 and level-5 buffers and the root of
+  ``u_sweep.hold_clk``, 0.236 mW) stand on one rail between x = 800 and 898 um, whose 80 um west
+  end is fed only by the 4-cut via stack at x = 875 um. That stack's node reads 3.26 mV and the
+  rail's end 4.08 mV (cause-2, cause-3).
+- Partitions' registers against the top's register mean, 0.026 to 0.058 ns ahead, to 0.047 to
+  0.108 ns ahead: ``u_focus0`` misses the 0.1 ns of doc/plan.rst (Clock structure) by 0.008 ns.
+  The branch's trim left the partitions 0.068 to 0.092 ns ahead at the tree, against a setting of
+  0.05 ns, since a trim cell moves them 0.1 to 0.16 ns; the routed branch then spread their pins
+  from 24 to 61 ps. Flat timing met every mode at both corners.
+- Top VSS drop, 0.175% to 0.185%: the worst pin is in the spine, on a rail that is 2.13 to
+  2.22 mV down over 210 um and carries the clock root's delay cells ``delaybuf_25_clk`` to
+  ``delaybuf_27_clk`` (cause-4). Release 1.2's worst pin was not recorded.
+- Partition spare cells, 1.57% to 1.52%, and the farthest row point, 228.2 to 230.07 um: the same
+  198 spare cells against more other cells.
+- Top gates fed by partitions, worst diode distance 26.27 to 47.33 um: ``hold10212/A``, a hold
+  buffer of the route stage, has a diode on its net at 47.33 um, inside the 49 um up to which the
+  timing ECO adds none.
+- Placed cells and power: the transition limit's buffers, the test trees and the antenna buffers
+  (runs/transition_limit.rst).
+
+
+Notes on the figures
+~~~~~~~~~~~~~~~~~~~~
+
+Coverage, mutants, the benches, memory BIST (36,034 cycles), the egress latency (5 cycles), the
+core and die areas and the synthesized cells are those of release 1.2, since the RTL and
+testbench did not change; rel-23 read each of them again with the same result. The top clock
+tree's figures are from ``make top-final-timing`` and the partition tree's from ``make
+focus-final-timing`` in rel-23's folder. The core reset distribution's figures are from the
+report as corrected in commit 17a4651, on a copy of rel-23's folder (runs/make_signoff_rel23.rst):
+the report of eea881a stopped at a hold delay cell that the route stage had put on the
+synchronizer's output, and printed a distribution of one pin without failing.
+
+
+Open items
+~~~~~~~~~~
+
+- The partitions' registers are 0.108 ns ahead of the top's register mean at ``u_focus0``,
+  over the plan's 0.1 ns (above).
+- The partition's tree hangs 16 registers on level-5 trunk buffers, and its VDD drop is set by
+  seven tree buffers on one rail fed by a single narrow via stack (runs/partition_worse.rst).
+  Both figures are within their limits.
+- The top's core reset passes ``hold9861``, a delay cell that the route stage's hold repair put
+  on the synchronizer's output for the scan path to ``u_sequencer.sweep_base[3]``. Sign-off's
+  recovery and removal checks pass; the distribution's arrival was not read.
+- The router can stall in its "guides tiles" iterations, for a cause not yet found (release 1.2,
+  Open items). It did not in rel-22 or rel-23.
+- A last route pass can still leave a net over OpenROAD's rule or a gate at a strict ratio of
+  180, and the stage then fails. The antenna buffers of release 1.3 cover a gate whose diode the
+  router joined only through a higher metal, but only the passes' own nets.
+- The top's port register step added no delay in rel-22 or rel-23, and the west port registers
+  read 0.14 to 0.16 ns earlier at sign-off than at the tree's estimates; the step's 0.15 ns
+  threshold does not allow for that.
+- The whole chip's LVS was not run, because the top's LVS takes the signed-off partition as a
+  black box.
+- Scan capture patterns and a fault coverage figure have not been produced.
+- Dynamic IR drop has not been analysed.
+
 
 Release 1.2
 -----------

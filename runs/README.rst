@@ -1564,9 +1564,99 @@ was then committed as that commit with the same flow inputs.
      - not run
      - not run
      - clean checkout with an empty HOME, passed in 5 min 15 s
+   * - rel-23
+     - eea881a
+     - both
+     - release run from an empty folder beside the lock
+     - partition +0.354, top +0.854
+     - 0
+     - partition +0.080, top +0.084
+     - 0
+     - partition clean (590 rules), top clean (590 rules)
+     - SIGNOFF PASS at both levels (30 and 32 checks, lock and record compared), final-checks PASS, 67 min 32 s; release 1.3; make_signoff_rel23.rst
+   * - digest-2
+     - eea881a
+     - both
+     - rel-22 against rel-23: filled GDS, final netlist, DEF and database
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - same gds_digest and SHA-256 at both levels; make_signoff_rel23.rst
+   * - antenna-strict-8
+     - eea881a
+     - both
+     - the strict antenna deck on rel-23's filled GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 markers in the partition and the whole chip
+     - make antenna-focus antenna-top, 4 min 11 s and 12 min 11 s; make_signoff_rel23.rst
+   * - drc-extra-5
+     - eea881a
+     - both
+     - sign-off's drc with the PDK's extra rules on rel-23's filled GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - clean at both levels (862 rules with density; 732 s and 1,489 s)
+     - signoff run --only drc -j 3, the top with -D decks=extra_rules; make_signoff_rel23.rst
+   * - drc-flat-5
+     - eea881a
+     - both
+     - the kit's DRC (main rules, density) on rel-23's top GDS with the partitions flattened in
+     - not read
+     - not read
+     - not read
+     - not read
+     - 1,024 metal1_pin_Offgrid in the kit's 1P SRAM, no other
+     - 22 min 50 s; make_signoff_rel23.rst
+   * - slew-6
+     - eea881a
+     - both
+     - slew_report.tcl and buffer_count.tcl on rel-23's final databases
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - largest data-net slew 0.939 ns (partition), 0.906 ns (top), 0 over 1.0 ns; 2,839 and 4,206 buffers; make_signoff_rel23.rst
+   * - cause-1 to cause-4
+     - 17a4651 (scripts) on eea881a's databases
+     - both
+     - trunk_sinks.tcl, ir_hotspot.py and rail_vias.tcl on rel-23's sign-off databases
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 16 partition registers on level-5 trunk buffers; partition VDD drop at a rail fed by one via stack under seven tree buffers; top VSS drop along the spine; partition_worse.rst, make_signoff_rel23.rst
+   * - reset-report-1
+     - 17a4651 on a copy of rel-23's folder
+     - saft_top
+     - make top-final-timing with the corrected reset report, no stage hash changed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 79 cells, worst slew 0.650 ns, 0.183 ns at u_focus3/rst_n; the report of eea881a had stopped at hold9861; make_signoff_rel23.rst
+   * - ci-36
+     - 17a4651
+     - both
+     - CI: partition placed, top synthesized
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - clean checkout with an empty HOME, passed in 5 min 43 s
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off runs; ``signoff run
 --record`` writes it, and the record check compares later runs with it. The placement pictures are
 saft_focus_place.png and saft_top_place.png, and the pictures of the
 finished levels, drawn from their filled GDS, are saft_focus_final.png and saft_top_final.png.
-All four are drawn from rel-19's databases and GDS (release 1.2).
+All four are drawn from rel-23's databases and GDS (release 1.3).

@@ -115,7 +115,8 @@ and 39 of them antenna buffers.
 
 The partition's figures equal rel-20's, and their causes are in runs/transition_limit.rst and
 doc/release_notes.rst. The partition's VDD drop of 0.340% (release 1.2: 0.178%), worst at
-``clkbuf_leaf_2_clk`` at the foot of the logic column, has no cause established.
+``clkbuf_leaf_2_clk`` at the foot of the logic column, had no cause established at this run; it
+was found later on the release run's identical databases (runs/partition_worse.rst).
 
-Not run on these layouts: the release run, the strict antenna deck, the extra-rules DRC and the
-whole-chip DRC. They are the next steps of the release.
+Not run on these layouts: the strict antenna deck, the extra-rules DRC and the whole-chip DRC.
+They ran on the release run rel-23's layouts, which are the same (runs/make_signoff_rel23.rst).

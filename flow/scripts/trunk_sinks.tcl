@@ -13,6 +13,7 @@ load_parasitics
 
 set arrivals {}
 set trunk {}
+set latest {"" -1.0}
 foreach net [sta::find_all_clk_nets] {
   set driver ""
   set buffers 0
@@ -43,6 +44,9 @@ foreach net [sta::find_all_clk_nets] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} continue
     lappend arrivals $arrival
+    if {$arrival > [lindex $latest 1]} {
+      set latest [list [get_full_name $pin] $arrival]
+    }
     lappend registers [list [get_full_name $pin] $arrival]
   }
   if {$buffers > 0 && [llength $registers] > 0} {
@@ -58,6 +62,8 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 set report [open $::env(REPORT) w]
 puts $report [format "register clock pins %d, mean arrival %.3f ns, on trunk buffers %d" \
   [llength $arrivals] $mean [llength $trunk]]
+puts $report [format "latest %s %.3f ns (%+.3f)" [lindex $latest 0] [lindex $latest 1] \
+  [expr {[lindex $latest 1] - $mean}]]
 foreach entry [lsort -real -index 1 $trunk] {
   lassign $entry pin arrival driver net buffers
   puts $report [format "%-50s %.3f ns (%+.3f)  driver %s, %d buffers on %s" \
