@@ -3,11 +3,7 @@
 #
 # Environment: DB, SPEF (empty for estimates), LIBS, RC, SDC, MODE, REPORT, COUNT (lines)
 source [file join [file dirname [info script]] report_load.tcl]
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $::env(MODE)
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-load_parasitics
+source [file join [file dirname [info script]] report_mode.tcl]
 
 set clock_pins {}
 foreach net [sta::find_all_clk_nets] {

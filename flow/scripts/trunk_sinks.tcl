@@ -5,11 +5,7 @@
 #
 # Environment: DB, SPEF (empty for estimates), LIBS, RC, SDC, MODE, REPORT
 source [file join [file dirname [info script]] report_load.tcl]
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $::env(MODE)
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-load_parasitics
+source [file join [file dirname [info script]] report_mode.tcl]
 
 set arrivals {}
 set trunk {}
