@@ -183,7 +183,7 @@ otherwise.
      - +0.572 ns, +0.070 ns
    * - CI time
      - 10 min 50 s (ci-32, 16ec667)
-     - 5 min 43 s (ci-36, 17a4651)
+     - 5 min 48 s (ci-37, 1751384)
 
 
 Worse than release 1.2

@@ -89,7 +89,7 @@ release 1.2, and the causes of those that got worse, are in doc/release_notes.rs
 | boundary diodes | within 50 um of each partition input and each gate a partition feeds | partition 119 of 119 within 2.78 um; top 476 of 476 inputs within 23.68 um, 296 of 296 gates within 47.33 um | rel-23, eea881a |
 | flat timing across the hierarchy | no miss, parasitics on every driver | met in every mode at both corners, worst setup +0.572 ns, hold +0.070 ns | rel-23, eea881a |
 | scan chains, reset | 8 chains intact, no control output unknown | 8 chains (2,755 tck cycles), 23 of 23 control signals known | rel-23, eea881a |
-| CI | passes on a clean checkout, near 20 min | 5 min 43 s with an empty HOME | ci-36, 17a4651 |
+| CI | passes on a clean checkout, near 20 min | 5 min 48 s with an empty HOME | ci-37, 1751384 |
 
 The runs are listed in [runs/README.rst](runs/README.rst). Hand-off views come from `make
 top-abstract handoff`, described in [doc/integration.rst](doc/integration.rst).
