@@ -93,13 +93,15 @@ module saft_egress (
   end
 
   // every beat leaves east exactly three edges after the partition's south register;
-  // written without implication so that every simulator of the project reads it
+  // written without implication so that every simulator of the project reads it, and held
+  // off until three edges have passed out of reset, so that no history comes from before it
   for (genvar p = 0; p < 4; p++) begin : g_latency
     assert property (@(posedge clk) disable iff (!rst_n || test_enable)
-      !$past(readout_valid[p], 3) || (east_valid && (east_data == $past(readout_data[p], 3))));
+      !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3))
+      || !$past(readout_valid[p], 3) || (east_valid && (east_data == $past(readout_data[p], 3))));
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || test_enable)
-    !east_valid || ($past(readout_valid, 3) != 4'd0));
+    !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)) || !east_valid || ($past(readout_valid, 3) != 4'd0));
 
 endmodule

@@ -659,7 +659,8 @@ module saft_focus #(
   assign men_low[4] = !(table_a_men || table_bist_men);
 
   for (genvar m = 0; m < 5; m++) begin : g_men_check
-    assert property (@(posedge clk) disable iff (!rst_n) !$changed(macro_bist_en[m]) || (men_low[m] && $past(men_low[m])));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !$past(rst_n) || !$changed(macro_bist_en[m]) || (men_low[m] && $past(men_low[m])));
   end
 
   // slot reads never meet readout addresses on port A

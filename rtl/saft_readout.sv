@@ -153,9 +153,12 @@ module saft_readout (
 
   assign first_beat = read && beat == 4'd0;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !$past(start, 3) || first_beat);
+  // both look three edges back, so each waits until three edges have passed out of reset
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)) || !$past(start, 3) || first_beat);
 
   // readout_valid rises at readout edge 2, and at no other edge
-  assert property (@(posedge clk) disable iff (!rst_n) $rose(readout_valid) == $past(first_beat, 3));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)) || ($rose(readout_valid) == $past(first_beat, 3)));
 
 endmodule

@@ -20,6 +20,18 @@ module saft_table_load (
   output logic [63:0] table_bm
 );
 
+  // The macro's enables must change only at clk edges, also when the core reset is asserted,
+  // so the table port takes no asynchronous reset. It clears from rst_n sampled by two
+  // flip-flops, whose assertion is then synchronous too.
+  logic port_rst_n;
+
+  saft_sync u_port_reset (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (rst_n),
+    .sync_out (port_rst_n)
+  );
+
   // every half waits one cycle for the high half of its word
   logic        held_valid;
   logic [8:0]  held_word;
@@ -37,8 +49,8 @@ module saft_table_load (
   assign push_data = merge ? {write_data, held_data} : {held_data, held_data};
   assign push_mask = merge ? 2'b11 : {held_high, !held_high};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       held_valid <= 1'b0;
     end else begin
       held_valid <= write && !merge && !bist_active;
@@ -67,8 +79,8 @@ module saft_table_load (
   assign full = count == 2'd2;
   assign pop = count != 2'd0 && !sweep_read && !bist_active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       count <= 2'd0;
@@ -97,10 +109,12 @@ module saft_table_load (
   end
 
   // table port, the sweep's reads first
-  logic data_clk;
+  logic       data_clk;
+  logic [8:0] read_addr;
+  logic [8:0] pop_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       table_men <= 1'b0;
       table_wen <= 1'b0;
       table_ren <= 1'b0;
@@ -111,9 +125,14 @@ module saft_table_load (
     end
   end
 
+  // The write enable selects the address after the registers. A reset that ends a sweep read
+  // next to an edge can then turn a queued write on, but only at that write's own word.
   always_ff @(posedge clk) begin
-    table_addr <= sweep_read ? sweep_addr : entry_word[read_pointer];
+    read_addr <= sweep_addr;
+    pop_word <= entry_word[read_pointer];
   end
+
+  assign table_addr = table_wen ? pop_word : read_addr;
 
   saft_clock_gate u_data_gate (
     .clk         (clk),

@@ -4,6 +4,7 @@ module saft_tap (
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
+  input  logic        test_mode,
   output logic        mbist_request,
   input  logic        mbist_busy,
   input  logic        mbist_done,
@@ -109,12 +110,32 @@ module saft_tap (
   logic done_sync;
   logic ack_sync;
 
-  saft_sync u_busy_sync (
-    .clk      (tck),
-    .rst_n    (rst_n),
-    .async_in (mbist_busy),
-    .sync_out (busy_sync)
-  );
+  // Busy also sets the first stage directly. A core reset can end a run before any tck edge
+  // has sampled busy, and tck may be stopped, so a sampled busy alone could miss the run. The
+  // set stage stays high until a tck edge samples busy low, and two plain stages follow it.
+  logic busy_set;
+  logic busy_catch;
+  logic busy_meta;
+
+  assign busy_set = mbist_busy && !test_mode;
+
+  always_ff @(posedge tck or posedge busy_set) begin
+    if (busy_set) begin
+      busy_catch <= 1'b1;
+    end else begin
+      busy_catch <= mbist_busy;
+    end
+  end
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_meta <= 1'b0;
+      busy_sync <= 1'b0;
+    end else begin
+      busy_meta <= busy_catch;
+      busy_sync <= busy_meta;
+    end
+  end
 
   saft_sync u_done_sync (
     .clk      (tck),
@@ -130,10 +151,9 @@ module saft_tap (
     .sync_out (ack_sync)
   );
 
-  // busy and done change on the same core clock edge at the end of a run, so done
-  // is checked one cycle after busy is seen to fall, past any skew of the two synchronizers
+  // busy and done change on the same core clock edge at the end of a run, and busy's
+  // synchronizer is one stage longer than done's, so done is already seen when busy falls
   logic busy_last;
-  logic busy_fell;
   logic aborted;
   logic request_write;
 
@@ -142,14 +162,12 @@ module saft_tap (
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
       busy_last <= 1'b0;
-      busy_fell <= 1'b0;
       aborted <= 1'b0;
       mbist_request <= 1'b0;
     end else begin
       busy_last <= busy_sync;
-      busy_fell <= busy_last && !busy_sync;
 
-      if (busy_fell && !done_sync) begin
+      if (busy_last && !busy_sync && !done_sync) begin
         aborted <= 1'b1;
       end
 
