@@ -10,7 +10,8 @@
     "rtl/saft_mbist_collar.sv",
     "rtl/saft_sram_2p.sv",
     "rtl/saft_sram_1p.sv",
-    "rtl/saft_clock_gate.sv"
+    "rtl/saft_clock_gate.sv",
+    "rtl/saft_sync.sv"
   ],
   "inc": [],
   "clocks": [
@@ -36,7 +37,6 @@
       "rtl/saft_egress.sv",
       "rtl/saft_tap.sv",
       "rtl/saft_clock_mux.sv",
-      "rtl/saft_sync.sv",
       "rtl/saft_reset_sync.sv",
       "tb/saft_tb.sv"
     ],
