@@ -62,8 +62,9 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 set requests [get_cells {u_tap.mbist_request* u_tap.snapshot_request*}]
 set_max_delay 8.333 -ignore_clock_latency -from $requests -to [get_clocks clk]
 set_false_path -hold -from $requests -to [get_clocks clk]
-# busy, done and the snapshot acknowledge enter tck through two-flop synchronizers
-set synchronizers [get_pins {u_tap.*_sync.stage1*/D}]
+# busy, done and the snapshot acknowledge enter tck through synchronizers, and busy also sets the
+# first stage of its own through the stage's reset pin
+set synchronizers [get_pins {u_tap.*_sync.stage1*/D u_tap.u_busy_sync.stage1*/RESET_B}]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to $synchronizers
 set_false_path -hold -from [get_clocks clk] -to $synchronizers
 # The fail bits and the snapshot are stable when captured, after their synchronized done or acknowledge.

@@ -37,6 +37,7 @@
       "rtl/saft_egress.sv",
       "rtl/saft_tap.sv",
       "rtl/saft_clock_mux.sv",
+      "rtl/saft_sync_catch.sv",
       "rtl/saft_reset_sync.sv",
       "tb/saft_tb.sv"
     ],

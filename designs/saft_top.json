@@ -10,6 +10,7 @@
     "rtl/saft_tap.sv",
     "rtl/saft_clock_mux.sv",
     "rtl/saft_sync.sv",
+    "rtl/saft_sync_catch.sv",
     "rtl/saft_reset_sync.sv",
     "rtl/saft_focus.sv",
     "rtl/saft_sweep.sv",

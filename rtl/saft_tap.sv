@@ -110,32 +110,15 @@ module saft_tap (
   logic done_sync;
   logic ack_sync;
 
-  // Busy also sets the first stage directly. A core reset can end a run before any tck edge
-  // has sampled busy, and tck may be stopped, so a sampled busy alone could miss the run. The
-  // set stage stays high until a tck edge samples busy low, and two plain stages follow it.
-  logic busy_set;
-  logic busy_catch;
-  logic busy_meta;
-
-  assign busy_set = mbist_busy && !test_mode;
-
-  always_ff @(posedge tck or posedge busy_set) begin
-    if (busy_set) begin
-      busy_catch <= 1'b1;
-    end else begin
-      busy_catch <= mbist_busy;
-    end
-  end
-
-  always_ff @(posedge tck or negedge rst_n) begin
-    if (!rst_n) begin
-      busy_meta <= 1'b0;
-      busy_sync <= 1'b0;
-    end else begin
-      busy_meta <= busy_catch;
-      busy_sync <= busy_meta;
-    end
-  end
+  // A core reset can end a run before any tck edge has sampled busy, and tck may be stopped,
+  // so busy comes through a synchronizer whose first stage busy itself sets.
+  saft_sync_catch u_busy_sync (
+    .clk       (tck),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .async_in  (mbist_busy),
+    .sync_out  (busy_sync)
+  );
 
   saft_sync u_done_sync (
     .clk      (tck),

@@ -116,8 +116,14 @@ reason = "test_mode bypasses the reset synchronizers in scan shift and capture, 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.mbist_request*", "u_tap.snapshot_request*", "u_sequencer.mbist_busy*", "u_sequencer.mbist_done*", "u_sequencer.snapshot_ack*"]
-reason = "memory test request and status snapshot request into clk, busy, done and the snapshot acknowledge into tck, each through a two-flop synchronizer"
+from = ["u_tap.mbist_request*", "u_tap.snapshot_request*", "u_sequencer.mbist_done*", "u_sequencer.snapshot_ack*"]
+reason = "memory test request and status snapshot request into clk, done and the snapshot acknowledge into tck, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.mbist_busy*"]
+stages = 3
+reason = "memory test busy into tck through a three-flop synchronizer whose first stage busy also sets, so that a run too short for any tck edge, or one while tck is stopped, is still seen"
 
 [[crossing]]
 scheme = "qualified"

@@ -8,7 +8,7 @@ export PLATFORM = ihp-sg13g2
 # sources
 # top units only, the partition comes as views
 TOP_UNITS = saft_top saft_framer saft_position saft_sequencer saft_broadcast saft_egress saft_tap \
-  saft_clock_mux saft_clock_gate saft_sync saft_reset_sync
+  saft_clock_mux saft_clock_gate saft_sync saft_sync_catch saft_reset_sync
 TOP_VERILOG_FILES ?= $(foreach unit,$(TOP_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv)
 export VERILOG_FILES = $(TOP_VERILOG_FILES)
 export SYNTH_HDL_FRONTEND = slang
