@@ -81,7 +81,8 @@ Clocks
 
 A multiplexer at the root of the core tree (``u_mux``, sg13g2_mux2_2) passes ``tck`` to all
 scanned registers when ``test_mode`` is 1. The test access port always runs on ``tck`` and is
-not scanned. Each crossing between the two clocks goes through a two-flop synchronizer.
+not scanned. Each crossing between the two clocks goes through a synchronizer, as listed in the
+plan.
 
 The clock tree of the block starts at its ``clk`` pin. The ``clk`` pin of each partition gets a
 separate balanced branch from the root. Delay cells at the root of the top-level register tree
@@ -232,8 +233,9 @@ Neighbours
      - a valid-only 32-bit stream, registered at its output, adjacent to the west edge, with at
        least one idle cycle before each header. ``SCALE`` and the tables are written after each
        core reset and after each memory BIST run, before any A-scan. The block sustains one A-scan
-       per 1,100 cycles, plus 64 cycles for each extra column that one A-scan retires. An A-scan
-       that arrives while the sample-buffer half it needs is busy is dropped whole and counted.
+       per 1,100 cycles, plus 64 cycles for each extra column that one A-scan retires. The 64
+       cycles go into the interval after the A-scan that retires the columns. An A-scan that
+       arrives while the sample-buffer half it needs is busy is dropped whole and counted.
    * - image DMA (east)
      - takes each beat of a valid-only 64-bit stream with no back-pressure, registered at its
        input, across the die from the east edge. The DMA is reset with the engine. It tags each

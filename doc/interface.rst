@@ -146,7 +146,7 @@ Clocks and resets
 
 ``clk`` runs the engine and ``tck`` runs the test access port. In ``shift`` a multiplexer at
 the root of the core tree passes ``tck`` to all scanned registers. The two clocks are
-asynchronous, and each signal that crosses between them passes through a two-flop synchronizer.
+asynchronous, and each signal that crosses between them passes through a synchronizer.
 
 Core reset
 ~~~~~~~~~~
@@ -172,8 +172,11 @@ edges after release are numbered from the first edge at which ``rst_n`` is high.
      - earliest header. With ``west_valid`` low at edge 3, a header sampled at edge 4 is
        accepted.
 
-The partitions receive the synchronized reset on their ``rst_n`` port, with no further
-synchronization, and they leave reset at the same edge as the top level. From reset all
+The partitions receive the synchronized reset on their ``rst_n`` port, and they leave reset at
+the same edge as the top level. The table port alone samples the partition's ``rst_n`` again
+with two flip-flops and takes no asynchronous reset, so that the table's enables change only at
+``clk`` edges, also when the reset is asserted between edges. The port leaves reset two edges
+after the rest of the partition, before any table write can reach it. From reset all
 partitions report their sweep done, and the first A-scan can be swept as soon as it is loaded.
 A core reset alone has these effects:
 
@@ -189,10 +192,11 @@ A column cut by a core reset leaves the east stream short. The east neighbour mu
 reset with the engine.
 
 The SRAM contents are not cleared by a core reset. The table keeps its contents, except that
-the words addressed by a configuration packet cut by the reset are undefined. After a core
-reset in a memory BIST run the contents of all macros are undefined, because the reset can change
-``BIST_EN`` next to a macro access. The voxel contents do not matter after a reset, because the
-load A-scan marks all columns fresh.
+the words addressed by a configuration packet cut by the reset are undefined. A packet whose
+last word was sampled at one of the last eight edges before the reset is asserted also counts
+as cut. After a core reset in a memory BIST run the contents of all macros are undefined,
+because the reset can change ``BIST_EN`` next to a macro access. The voxel contents do not
+matter after a reset, because the load A-scan marks all columns fresh.
 
 Test reset
 ~~~~~~~~~~
@@ -253,8 +257,9 @@ that is dropped at its header is still framed to its end. A truncation or a miss
 a packet also counts as a framing error.
 
 A truncated A-scan is dropped whole. It changes no position, window, retire list, buffer state
-or counter other than ``FRAME_ERRORS``. A truncated configuration packet keeps the writes of the
-words that arrived.
+or counter other than ``FRAME_ERRORS``. A packet dropped at its header keeps its count in
+``ASCAN_DROPS`` or ``CONFIG_DROPS``. A truncated configuration packet keeps the writes of the
+words that arrived. The complete packet before a missing idle is kept.
 
 
 Configuration registers
@@ -638,12 +643,19 @@ A rise of the synchronized ``REQUEST`` while busy is 1 is ignored. A run always 
 its end. Done rises at the end only if the synchronized ``REQUEST`` is 1 then. Otherwise the
 result is lost, which is the outcome of a test reset in a run, because it clears ``REQUEST``.
 
-The aborted flag is in the ``tck`` domain and marks a run that ended without a result. One
-``tck`` cycle after the synchronized busy is seen to fall, the flag sets if the synchronized
-done is 0. Busy and done change at the same ``clk`` edge at the end of a run, and the extra
-cycle covers any skew between their two synchronizers. A core reset in a run sets the flag, and
-so does a run that ends after ``REQUEST`` was withdrawn, by a write of 0 or by Test-Logic-Reset.
-The flag clears when ``REQUEST`` is written from 0 to 1 and in Test-Logic-Reset.
+The aborted flag is in the ``tck`` domain and marks a run that ended without a result. Busy
+reaches the ``tck`` side through three stages. While ``test_mode`` is 0, busy sets the first
+stage directly, and a rising ``tck`` edge clears it only by sampling busy low. Two plain stages
+follow. A run that a core reset ends before any rising ``tck`` edge has sampled busy, or that
+ends while ``tck`` is stopped, is therefore still seen to rise and fall. The flag sets at the
+rising ``tck`` edge after the synchronized busy is seen to fall, if the synchronized done is 0
+then. Busy and done change at the same ``clk`` edge at the end of a run, and busy's synchronizer
+is one stage longer than done's, which covers the skew between them.
+
+A core reset while busy is 1 sets the flag, and so does a run that ends after ``REQUEST`` was
+withdrawn, by a write of 0 or by Test-Logic-Reset. A withdrawal of ``REQUEST`` or a core reset
+before the third rising ``tck`` edge after busy falls leaves aborted free. The flag clears when
+``REQUEST`` is written from 0 to 1 and in Test-Logic-Reset.
 
 The handshake takes these cycles. ``REQUEST`` changes at the rising ``tck`` edge that leaves
 Update-DR. Edge r is the ``clk`` edge at which the first synchronizer stage samples it high, and
@@ -672,16 +684,17 @@ When the engine is busy, ``bist_start`` is registered in the top level nine edge
 first edge from which three conditions hold: no sweep or readout is in flight, no configuration
 packet is being written, and no write waits in the output register of the framer. The
 partitions capture ``bist_start`` three edges later. When ``REQUEST`` is written 0, done falls two
-edges after the first synchronizer stage samples it low. The ``tck`` side sees busy and done
-change at the second or third rising ``tck`` edge after they change. After a core reset the
-first synchronizer stage first samples ``REQUEST`` at edge 3, so a ``REQUEST`` that is 0 there
-starts a run when it next rises.
+edges after the first synchronizer stage samples it low. The ``tck`` side sees busy rise and
+done change at the second or third rising ``tck`` edge after the change, and busy fall at the
+third or fourth. After a core reset the first synchronizer stage first samples ``REQUEST`` at
+edge 3, so a ``REQUEST`` that is 0 there starts a run when it next rises.
 
-An A-scan that is loading when the request is seen writes none of its remaining words and
-counts in ``ASCAN_DROPS`` at its last word, or only in ``FRAME_ERRORS`` if it is truncated. An
-A-scan that is loaded and not yet swept is discarded when ``bist_start`` is registered, and counts
-in ``ASCAN_DROPS`` although it is already counted in ``ASCANS``. A discarded A-scan is not
-swept and retires nothing.
+An A-scan whose header is sampled before r + 2 and whose last word is sampled at r + 2 or later
+writes none of its remaining words and counts in ``ASCAN_DROPS`` at its last word, or only in
+``FRAME_ERRORS`` if it is truncated. A loaded A-scan whose ``sweep_start`` the partitions
+capture at r + 5 or earlier is swept, and one due later is discarded when ``bist_start`` is
+registered. A discarded A-scan counts in ``ASCAN_DROPS`` although it is already counted in
+``ASCANS``. It is not swept and retires nothing.
 
 Memory BIST run
 ~~~~~~~~~~~~~~~
@@ -690,7 +703,7 @@ The engine in each partition tests its five macros in parallel through their BIS
 or write a cycle on each macro. It runs March C- (10N: up w0, up r0 w1, up r1 w0, down r0 w1,
 down r1 w0, up r0) over the 512 words once for each data background. The backgrounds follow
 "Research and Application of Verification Methods for Static Random Access Memory for Space Use",
-section 4.2, table 6, and the March test follows "Design of an SRAM Built-In Self-Test Circuit".
+section 4.2, table 6.
 
 .. list-table::
    :header-rows: 1
@@ -722,11 +735,13 @@ The four counters are in the ``clk`` domain and are read as one snapshot. An Upd
 loads ENGINE_STATUS sends a request across. The ``clk`` side answers by copying the four counters
 into a holding register at one edge and acknowledging. Capture-DR loads the holding register with
 valid = 1 if the acknowledge has been seen since that Update-IR, and otherwise loads valid = 0
-and zeros. Further captures without a new Update-IR return the same snapshot. While the core is
-in reset the request is not answered. The ``clk`` side copies the counters at the third ``clk``
-edge after the ``tck`` edge that ends Update-IR, with the values registered at the second. At
-120 MHz and 20 MHz one ``tck`` cycle in Run-Test/Idle between Update-IR and Select-DR-Scan is
-enough for valid = 1, and going from Update-IR straight to Select-DR-Scan returns valid = 0.
+and zeros. Further captures without a new Update-IR return the same snapshot. A core reset
+clears the holding register. Until the next Update-IR, Capture-DR then returns valid = 0 or a
+snapshot taken at or after the reset. While the core is in reset the request is not answered.
+The ``clk`` side copies the counters at the third ``clk`` edge after the ``tck`` edge that ends
+Update-IR, with the values registered at the second. At 120 MHz and 20 MHz one ``tck`` cycle in
+Run-Test/Idle between Update-IR and Select-DR-Scan is enough for valid = 1, and going from
+Update-IR straight to Select-DR-Scan returns valid = 0.
 
 
 Counters
@@ -841,7 +856,7 @@ No port accepts a transfer while the logic behind it is in reset.
      - the run ends and busy falls at once. Aborted sets at the fourth or fifth rising ``tck`` edge
        after the reset is asserted. The contents of all macros are undefined.
    * - core reset in an ENGINE_STATUS exchange
-     - Capture-DR returns valid = 0, or a snapshot taken after the Update-IR
+     - the holding register is cleared, with the outcome given in Engine status
    * - test reset in memory BIST
      - the run continues to its end and its result is lost. Busy and done read 0 afterwards,
        and aborted sets when the run ends.

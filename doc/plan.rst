@@ -109,12 +109,12 @@ for their sweeps.
    * - margin
      - 46 (4.2%)
 
-Each extra column retired by one A-scan costs 64 cycles, because the east stream carries a
-column in 64 beats. An A-scan of 258 words plus one idle cycle streams into the free half
-well within the sweep of the previous A-scan. The workload run of the testbench streams A-scans
-at the target rate with the carriage advancing one column per A-scan and prints
-``FIGURE ascan_cycles N``, the mean interval between completed A-scans in steady state. The
-goal ``bench_ascan_cycles`` is at most 1,100.
+Each extra column retired by one A-scan costs 64 cycles in the interval after that A-scan,
+because the east stream carries a column in 64 beats. An A-scan of 258 words plus one idle
+cycle streams into the free half well within the sweep of the previous A-scan. The workload run
+of the testbench streams A-scans at the target rate with the carriage advancing one column per
+A-scan and prints ``FIGURE ascan_cycles N``, the mean interval between completed A-scans in
+steady state. The goal ``bench_ascan_cycles`` is at most 1,100.
 
 
 Egress latency
@@ -868,12 +868,17 @@ Crossings
    * - crossing
      - scheme
    * - ``rst_n`` to ``clk``
-     - ``saft_reset_sync``, asynchronous assert, two-flop release
+     - ``saft_reset_sync``, asynchronous assert, two-flop release. The table port samples the
+       synchronized reset again with ``saft_sync``, so that it also enters reset at a ``clk``
+       edge.
    * - ``trst_n`` to ``tck``
      - ``saft_reset_sync`` on ``tck``
    * - ``REQUEST``, snapshot request, ``tck`` to ``clk``
      - ``saft_sync``, two flops. The ``REQUEST`` synchronizer is preset to 1 by core reset.
-   * - busy, done, snapshot acknowledge, ``clk`` to ``tck``
+   * - busy, ``clk`` to ``tck``
+     - ``saft_sync_catch``, a first stage that busy sets directly while ``test_mode`` is 0, then
+       two flops
+   * - done, snapshot acknowledge, ``clk`` to ``tck``
      - ``saft_sync``, two flops
    * - fail bits and snapshot, ``clk`` to ``tck``
      - held stable before done or the acknowledge, captured only after its synchronized copy
@@ -1122,8 +1127,8 @@ RTL freeze
 
 The RTL was frozen at commit 1635fe5 (the memory BIST collars). An RTL change since then needs a
 reason from a report, a review finding or a failing test, and the reason is named in its commit.
-The RTL files last changed at commit 346337b, the one change in the table below. The clock tree,
-routing and finishing of both levels required no RTL change.
+The RTL files last changed at commit 600c993, the last of the changes in the table below.
+The clock tree, routing and finishing of both levels required no RTL change.
 
 Changes since the freeze:
 
@@ -1140,6 +1145,14 @@ Changes since the freeze:
      - the gate-level runs of sign-off on the synthesized top level failed on the ``BIST_EN``
        assertion from one random start. With ``rst_n`` low from time zero, the collar registers
        saw no reset edge in a two-state simulation and kept a random ``MEN``.
+   * - 9bb9488, 600c993
+     - busy's synchronizer in the test access port has a first stage that busy sets directly
+       (``saft_tap``, ``saft_sync_catch``). The table port clears from ``rst_n`` sampled by two flip-flops, with no
+       asynchronous reset (``saft_table_load``). Assertions wait as many edges out of reset as
+       they look back (``saft_readout``, ``saft_egress``, ``saft_focus``).
+     - an abort was lost when a core reset came before any ``tck`` edge sampled busy, or with
+       ``tck`` stopped. The table's enables could fall inside the macro's setup or hold window at
+       a core reset. The assertions fired after a legal core reset shorter than a ``clk`` period.
 
 At both levels the testbench covers the frozen RTL above the 90% bars for line and branch
 coverage. CI runs ``signoff run --only lock,design,bench,coverage,mutants`` on each commit.
