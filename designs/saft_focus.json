@@ -57,7 +57,8 @@
       "+test=mbist",
       "+test=mbist_faults",
       "+test=bist_traffic",
-      "+test=tap"
+      "+test=tap",
+      "+test=reset_pulse"
     ]
   },
   "spec": "doc/interface.rst",

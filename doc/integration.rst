@@ -211,8 +211,9 @@ their release, and the chip needs no reset synchronizer in front of them.
        memory BIST run that has already started runs to its end, and its result is lost.
 
 In ``shift`` and capture, ``test_mode`` bypasses both reset synchronizers, and the tester drives
-the resets straight to the registers. The tester must hold ``rst_n`` and ``trst_n`` high while it
-shifts.
+the resets straight to the registers. The table port in each partition is the exception: it
+clears from two scanned flip-flops that sample ``rst_n``, at a ``tck`` edge. The tester must hold
+``rst_n`` and ``trst_n`` high while it shifts.
 
 The east stream has no column marker. The image DMA must therefore be reset with the engine, from
 the same ``rst_n``. A column cut by a core reset is short, and a DMA that kept counting beats

@@ -1116,10 +1116,15 @@ the specification. The testbench has these runs.
        same start edge at all 20 macros
    * - tap
      - instructions, IDCODE, BYPASS and engine status
+   * - reset_pulse
+     - core reset pulses shorter than a ``clk`` period at ten offsets from a retiring sweep's
+       readout, one beside a queued table write, and core resets early in memory BIST, before busy
+       rises, just after it and with ``tck`` stopped
 
 RTL assertions check the ``BIST_EN`` rule at each macro and the egress latency of each column.
 The SRAM models in the testbench check the access rule of the table (one read every two cycles,
-with no two reads at consecutive edges). They also time the first east beat of each partition
+with no two reads at consecutive edges), and that the table's ``A_MEN``, ``A_WEN`` and ``A_REN``
+change only at rising ``clk`` edges. They also time the first east beat of each partition
 from the readout in that partition, and the testbench prints this as ``FIGURE egress_cycles``.
 
 RTL freeze

@@ -10,8 +10,9 @@ sys.dont_write_bytecode = True
 
 import saft_model
 from saft_model import (CONTROL_ADDRESS, SCALE_ADDRESS, TABLE_FIRST, OP_WORD, OP_RESET_WORD, OP_IDLE,
-                        OP_RESET_IDLE, OP_BIST, OP_TAP_RESET, OP_BIST_REQUEST, OP_BIST_FINISH, OP_END, ROWS,
-                        OFFSETS, NO_DELAY, EGRESS_CYCLES)
+                        OP_RESET_PULSE, OP_RESET_IDLE, OP_BIST, OP_TAP_RESET, OP_BIST_REQUEST, OP_BIST_FINISH,
+                        OP_BIST_CUT, OP_BIST_STOPPED, OP_BIST_STATUS, OP_END, ROWS, OFFSETS, NO_DELAY,
+                        EGRESS_CYCLES)
 
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -40,6 +41,9 @@ east beats in order, 16 hex digits a line, with no timing. NAME.status.hex holds
      - as 0x1 with ``rst_n`` low
    * - 0x4
      - argument cycles with ``west_valid`` = 0 and ``rst_n`` high
+   * - 0x5
+     - one cycle as 0x4, in which ``rst_n`` falls at the falling edge of ``clk`` and rises an
+       eighth of a period before the rising edge, which is edge 1 after the release
    * - 0x6
      - as 0x4 with ``rst_n`` low
    * - 0x8
@@ -57,14 +61,28 @@ east beats in order, 16 hex digits a line, with no timing. NAME.status.hex holds
      - one idle cycle, then the testbench waits for the run of the last 0xA to end with done
        = 1, every fail bit 0 and aborted 0, writes ``REQUEST`` = 0 and waits for done to fall,
        with the west stream idle
+   * - 0xC
+     - one idle cycle, then the testbench writes ``REQUEST`` = 1 (0 first if it is 1) with the
+       engine idle. Edge r is the first ``clk`` edge after the rising ``tck`` edge that leaves
+       Update-DR. The next op must be 0x3, 0x5 or 0x6, and its core reset falls between edge
+       r + argument and the next edge, before the next rising ``tck`` edge. Busy rises at edge
+       r + 2, so argument 0 or 1 cuts the request before any run and argument 2 cuts a run.
+   * - 0xD
+     - one idle cycle, then the testbench writes ``REQUEST`` = 1 (0 first if it is 1) with the
+       engine idle and stops ``tck`` low in Run-Test/Idle right after the Update-DR. Only 0x4
+       may follow until a core reset cuts the run, 100 to 30,000 cycles after the op.
+   * - 0xE
+     - one idle cycle, then the testbench starts ``tck`` if 0xD stopped it, and reads
+       ``MBIST_STATUS`` twice, expecting busy 0, done 0 and aborted equal to the argument
    * - 0xF
      - end of the stream
 
-``rst_n`` changes only on the falling edge of ``clk``. Op 0x8 followed at once by op 0x3 or 0x6
-requests the run and applies that core reset in the middle of it. A column of the east stream
-that is still incomplete when ``rst_n`` falls is cut. The testbench discards its beats and the
-model leaves it out of NAME.east.hex. The generator writes only streams whose outcome does not
-depend on timing that the specification leaves open.
+``rst_n`` changes only on the falling edge of ``clk``, and op 0x5 raises it again before the
+rising edge. Op 0x8 followed at once by op 0x3 or 0x6 requests the run and applies that core
+reset in the middle of it. A column of the east stream that is still incomplete when ``rst_n``
+falls is cut. The testbench discards its beats and the model leaves it out of NAME.east.hex.
+The generator writes only streams whose outcome does not depend on timing that the
+specification leaves open.
 
 antenna_cases.py writes three small layouts into the build folder for ``make antenna-cases``. Each
 holds one gate joined to a Metal1 plate of 30 x 30 um. The gate has no diode in antenna_bad.gds, a
@@ -287,6 +305,18 @@ class Case:
 
     def bist_finish(self):
         self.emit(OP_BIST_FINISH, 0)
+
+    def pulse(self):
+        self.emit(OP_RESET_PULSE, 0)
+
+    def bist_cut(self, offset):
+        self.emit(OP_BIST_CUT, offset)
+
+    def bist_stopped(self):
+        self.emit(OP_BIST_STOPPED, 0)
+
+    def bist_status(self):
+        self.emit(OP_BIST_STATUS, int(self.model.aborted))
 
     def finish(self):
         self.idle_until(self.model.quiet_time())
@@ -773,7 +803,101 @@ def tap():
     return case
 
 
-CASE_BUILDERS = [workload, jumps, table, framing, restart, reset_core, mbist, mbist_faults, bist_traffic, reset_tap, tap]
+# Partition 0 registers readout_start at edge t = w + 8, where w samples the last word of the
+# A-scan, so a pulse between edges t + k and t + k + 1 is an op at cycle header + 266 + k.
+READOUT_START = 257 + 8 + 1
+
+# from the last word of a table packet to a pulse that meets one of its writes
+TABLE_PULSE_CYCLES = 6
+
+
+def reset_pulse():
+    case = Case('reset_pulse', 12)
+    case.start(0x0800, apodized_table())
+    column = 200
+    case.add_reflectors(column - 16, column + 60, 14)
+    case.ascan(centre(column))
+
+    # Each load after a pulse is read out whole once, then the next column is cut before its
+    # first beat, at the readout of each partition, or while its beats pass the spine.
+    for offset in (1, 4, 7, 8, 9, 20, 33, 41, 52, 70):
+        column += 1
+        case.ascan(between(column))
+        column += 1
+        header = case.ascan(centre(column), at=max(case.default_header(), case.model.chain[-1].done_max))
+        case.idle_until(header + READOUT_START + offset)
+        case.pulse()
+        case.idle(2)
+        case.write_scale(0x0800)
+        case.idle(8)
+        case.next_header = 0
+        column += 1
+        case.ascan(centre(column))
+
+    # A pulse after a table packet has ended, while one of its writes takes a cycle that a sweep
+    # of zeros leaves free. The packet's words are undefined after it and are written again.
+    column += 1
+    header = case.ascan(centre(column), zero=True, at=max(case.default_header(), case.model.chain[-1].done_max))
+    first = 2 * ((3 << 4) | 4)
+    values = table_words(case.entries, [0])[first:first + 8]
+    case.config(table_address(0, 3, 4), values, at=header + 400)
+    case.idle(TABLE_PULSE_CYCLES)
+    case.pulse()
+    case.idle(2)
+    case.write_scale(0x0800)
+    case.idle(8)
+    case.config(table_address(0, 3, 4), values)
+    case.idle(8)
+    case.next_header = 0
+    for index in range(3):
+        column += 1
+        case.ascan(between(column) if index % 2 else centre(column))
+
+    # a request cut before busy rises starts no run, and REQUEST held at 1 starts none after it
+    case.idle_until(case.model.quiet_time())
+    case.bist_cut(1)
+    case.reset(2)
+    case.release()
+    case.idle(100)
+    case.bist_status()
+    case.write_scale(0x0800)
+    case.idle(8)
+    case.next_header = 0
+    for index in range(2):
+        column += 1
+        case.ascan(between(column) if index % 2 else centre(column))
+
+    # a run cut before any rising tck edge sampled busy
+    case.idle_until(case.model.quiet_time())
+    case.bist_cut(2)
+    case.reset(2)
+    case.release()
+    case.idle(100)
+    case.bist_status()
+
+    # a run cut while tck is stopped
+    case.bist_stopped()
+    case.idle(3000)
+    case.reset(4)
+    case.release()
+    case.idle(100)
+    case.bist_status()
+
+    # the table is undefined after the runs
+    case.write_scale(0x0800)
+    case.idle(8)
+    case.write_table(apodized_table())
+    case.idle(16)
+    case.next_header = 0
+    for index in range(3):
+        column += 1
+        case.ascan(between(column) if index % 2 else centre(column))
+    case.finish()
+    return case
+
+
+CASE_BUILDERS = [workload, jumps, table, framing, restart, reset_core, mbist, mbist_faults, bist_traffic, reset_tap, tap,
+                 reset_pulse]
 
 
 def write_lines(path, lines):

@@ -19,12 +19,18 @@ TABLE_LAST = 0x1FFF
 OP_WORD = 0x1
 OP_RESET_WORD = 0x3
 OP_IDLE = 0x4
+OP_RESET_PULSE = 0x5
 OP_RESET_IDLE = 0x6
 OP_BIST = 0x8
 OP_TAP_RESET = 0x9
 OP_BIST_REQUEST = 0xA
 OP_BIST_FINISH = 0xB
+OP_BIST_CUT = 0xC
+OP_BIST_STOPPED = 0xD
+OP_BIST_STATUS = 0xE
 OP_END = 0xF
+RESET_OPS = (OP_RESET_WORD, OP_RESET_PULSE, OP_RESET_IDLE)
+TCK_OPS = (OP_BIST, OP_TAP_RESET, OP_BIST_REQUEST, OP_BIST_FINISH, OP_BIST_CUT, OP_BIST_STOPPED, OP_END)
 
 FRAME_ERRORS = 0
 ASCAN_DROPS = 1
@@ -43,10 +49,19 @@ RESET_QUIET_CYCLES = 400
 READOUT_SLACK_CYCLES = 100
 
 # With the engine idle, retired column k starts in the east register at edge w + 17 + 64k,
-# where w is the edge of the A-scan's last word. A core reset must fall this many cycles
-# from a column boundary to cut a known column.
+# where w is the edge of the A-scan's last word.
 EGRESS_CYCLES = 17
-CUT_MARGIN_CYCLES = 8
+
+# A configuration packet whose last word was sampled at one of the last eight edges before a
+# core reset counts as cut (doc/interface.rst, Core reset), and the words it addresses are undefined.
+TABLE_WRITE_CYCLES = 8
+
+# op 0xc asserts the core reset after edge r + argument, and busy rises at edge r + 2
+BUSY_EDGE = 2
+
+# op 0xd's run must be cut by a core reset well inside the 35,868 edges of a run
+STOPPED_RUN_MIN_CYCLES = 100
+STOPPED_RUN_MAX_CYCLES = 30000
 
 # REQUEST = 1 is written 93 to 99 clk cycles after op 0xA, and busy rises two or three edges later
 REQUEST_SEEN_MIN_CYCLES = 80
@@ -111,6 +126,12 @@ class Model:
         self.cut_columns = 0
         self.table = undefined_table()
         self.request = None
+        self.previous_op = None
+        self.request_level = False
+        self.aborted = False
+        self.cut_run = None
+        self.tck_stopped = False
+        self.written = None
         self.clear()
 
     def clear(self):
@@ -154,6 +175,14 @@ class Model:
         if not self.started and op not in (OP_RESET_WORD, OP_RESET_IDLE):
             self.fail('stream must begin with the core reset asserted')
         self.started = True
+        if self.cut_run is not None and op not in RESET_OPS:
+            name = self.cut_run[0]
+            if name == 'op 0xc' or op != OP_IDLE:
+                self.fail(f'{name} must be followed by a core reset (op 0x3, 0x5 or 0x6)')
+        if self.tck_stopped and op in TCK_OPS:
+            self.fail(f'op {op:#x} while tck is stopped, before op 0xe')
+        if self.previous_op == OP_BIST and op == OP_RESET_PULSE:
+            self.fail('op 0x8 is cut by op 0x3 or 0x6, not by a pulse')
 
         if op == OP_WORD:
             self.cycle(False, True, argument)
@@ -163,6 +192,8 @@ class Model:
             self.idle(False, argument)
         elif op == OP_RESET_IDLE:
             self.idle(True, argument)
+        elif op == OP_RESET_PULSE:
+            self.pulse(argument)
         elif op == OP_BIST:
             self.bist(argument)
         elif op == OP_TAP_RESET:
@@ -171,10 +202,17 @@ class Model:
             self.bist_request(argument)
         elif op == OP_BIST_FINISH:
             self.bist_finish(argument)
+        elif op == OP_BIST_CUT:
+            self.bist_cut(argument)
+        elif op == OP_BIST_STOPPED:
+            self.bist_stopped(argument)
+        elif op == OP_BIST_STATUS:
+            self.bist_status(argument)
         elif op == OP_END:
             self.end()
         else:
             self.fail(f'unknown operation {op:#x}')
+        self.previous_op = op
 
     def idle(self, reset, cycles):
         if cycles < 1:
@@ -189,14 +227,7 @@ class Model:
 
     def cycle(self, reset, valid, data):
         if reset:
-            if self.request is not None:
-                self.fail('core reset between a memory BIST request (op 0xa) and its end (op 0xb)')
-            if not self.in_reset:
-                self.check_reset()
-                self.cut_configuration()
-                self.note('core reset')
-            self.in_reset = True
-            self.clear()
+            self.assert_reset()
             self.time += 1
             return
 
@@ -215,6 +246,28 @@ class Model:
         self.framer(valid, data)
         self.time += 1
 
+    # rst_n falls at the falling edge before edge self.time
+    def assert_reset(self):
+        if self.request is not None:
+            self.fail('core reset between a memory BIST request (op 0xa) and its end (op 0xb)')
+        if not self.in_reset:
+            self.check_reset()
+            self.cut_configuration()
+            self.cut_written()
+            self.cut_bist()
+            self.note('core reset')
+        self.in_reset = True
+        self.clear()
+
+    # low between two edges, so the edge of this cycle is edge 1 after release
+    def pulse(self, argument):
+        if argument != 0:
+            self.fail('reset pulse takes argument 0')
+        if self.in_reset:
+            self.fail('reset pulse while the core reset is asserted')
+        self.assert_reset()
+        self.cycle(False, False, 0)
+
     def action_idle(self, name):
         if self.in_reset:
             self.fail(f'{name} while the core reset is asserted')
@@ -231,6 +284,8 @@ class Model:
         self.action_idle('memory BIST')
         if self.chain and self.time < self.chain[-1].start_max:
             self.fail('memory BIST requested before the last sweep has certainly started')
+        self.request_level = False
+        self.aborted = False
         self.bist_run()
 
     def bist_run(self):
@@ -247,6 +302,8 @@ class Model:
             self.fail('memory BIST request takes argument 0')
         if self.request is not None:
             self.fail('second memory BIST request before op 0xb')
+        if self.request_level:
+            self.fail('op 0xa needs REQUEST at 0, but an earlier op left it at 1')
         time = self.time
         self.action_idle('memory BIST request')
         seen_min = time + REQUEST_SEEN_MIN_CYCLES
@@ -265,7 +322,59 @@ class Model:
             self.fail('op 0xb before the memory BIST request is certainly seen')
         self.request = None
         self.action_idle('memory BIST end')
+        self.aborted = False
         self.bist_run()
+
+    # ops 0xc and 0xd write REQUEST = 1 with the engine idle, and a core reset follows
+    def request_before_reset(self, name):
+        if self.request is not None:
+            self.fail(f'{name} while the request of op 0xa is open')
+        self.action_idle(name)
+        if self.time < self.quiet_time():
+            self.fail(f'{name} before the last sweep and its readouts are certainly done')
+        self.request_level = True
+        self.aborted = False
+
+    def bist_cut(self, argument):
+        if argument > BUSY_EDGE:
+            self.fail(f'op 0xc puts the core reset at most {BUSY_EDGE} edges after edge r')
+        self.request_before_reset('memory BIST request cut by a core reset')
+        started = argument >= BUSY_EDGE
+        if started:
+            self.bist_run()
+        self.cut_run = ('op 0xc', started, self.time)
+
+    def bist_stopped(self, argument):
+        if argument != 0:
+            self.fail('memory BIST request with tck stopped takes argument 0')
+        self.request_before_reset('memory BIST request with tck stopped')
+        self.bist_run()
+        self.cut_run = ('op 0xd', True, self.time)
+        self.tck_stopped = True
+
+    def cut_bist(self):
+        if self.previous_op == OP_BIST:
+            self.request_level = True
+            self.aborted = True
+        if self.cut_run is None:
+            return
+        name, started, start = self.cut_run
+        if name == 'op 0xd' and not STOPPED_RUN_MIN_CYCLES <= self.time - start <= STOPPED_RUN_MAX_CYCLES:
+            self.fail(f'core reset {self.time - start} cycles after op 0xd, '
+                      f'not within {STOPPED_RUN_MIN_CYCLES} to {STOPPED_RUN_MAX_CYCLES}')
+        self.aborted = started
+        self.note('memory BIST run cut by a core reset' if started else 'memory BIST request cut before busy rose')
+        self.cut_run = None
+
+    def bist_status(self, argument):
+        if argument > 1:
+            self.fail('op 0xe takes the expected aborted flag, 0 or 1')
+        if self.request is not None:
+            self.fail('op 0xe while the request of op 0xa is open')
+        self.action_idle('memory BIST status')
+        self.tck_stopped = False
+        if argument != int(self.aborted):
+            self.fail(f'op 0xe expects aborted {argument}, but it is {int(self.aborted)}')
 
     def request_state(self, time):
         # None before the request is seen, True after it, fails in between
@@ -284,6 +393,8 @@ class Model:
         if self.request is not None:
             self.fail('TAP reset while the memory BIST request of op 0xa is open')
         self.action_idle('TAP reset')
+        self.request_level = False
+        self.aborted = False
         self.epoch += 1
         self.note('TAP reset')
 
@@ -292,6 +403,8 @@ class Model:
             self.fail('stream ends inside a packet or a reset')
         if self.request is not None:
             self.fail('stream ends with the memory BIST request of op 0xa open')
+        if self.cut_run is not None:
+            self.fail('stream ends before the core reset of op 0xc or 0xd')
         if self.chain and self.time < self.chain[-1].done_max + READOUT_SLACK_CYCLES:
             self.fail('stream ends before the last sweep is certainly done')
         self.ended = True
@@ -299,8 +412,20 @@ class Model:
     def cut_configuration(self):
         if self.state != 'config':
             return
-        for index in range(self.config_count):
-            address = (self.config_first + index) & 0x3FFF
+        self.forget(self.config_first, self.config_count)
+
+    def cut_written(self):
+        if self.written is None:
+            return
+        first, count, end_time = self.written
+        if self.time - end_time <= TABLE_WRITE_CYCLES:
+            self.forget(first, count)
+            self.note('core reset while the table writes of a configuration packet may still wait')
+        self.written = None
+
+    def forget(self, first, count):
+        for index in range(count):
+            address = (first + index) & 0x3FFF
             if TABLE_FIRST <= address <= TABLE_LAST:
                 partition = (address >> 10) & 3
                 word = (address >> 1) & 0x1FF
@@ -322,18 +447,15 @@ class Model:
             self.fail(f'core reset while the readout of the A-scan at cycle {packet.header_time} may be in flight')
 
         # rst_n falls before edge self.time, so the last beat seen is at edge self.time - 1
-        elapsed = self.time - 1 - (packet.end_time + EGRESS_CYCLES)
-        if elapsed >= BEATS * packet.retired + CUT_MARGIN_CYCLES:
+        beats = max(self.time - (packet.end_time + EGRESS_CYCLES), 0)
+        if beats >= BEATS * packet.retired:
             return
-        if elapsed < -CUT_MARGIN_CYCLES:
-            kept = 0
-        else:
-            kept, beat = divmod(elapsed, BEATS)
-            if beat < CUT_MARGIN_CYCLES or beat > BEATS - 1 - CUT_MARGIN_CYCLES:
-                self.fail(f'core reset {elapsed} cycles into the readout of the A-scan at cycle {packet.header_time}, '
-                          'too close to a column boundary')
+        kept, beat = divmod(beats, BEATS)
+        if beat:
             self.cut_columns += 1
-            self.note(f'core reset cuts column {self.columns[packet.column_first + kept]} after {beat + 1} beats')
+            self.note(f'core reset cuts column {self.columns[packet.column_first + kept]} after {beat} beats')
+        else:
+            self.note(f'core reset before column {self.columns[packet.column_first + kept]} leaves')
         del self.east[packet.east_first + BEATS * kept:]
         del self.columns[packet.column_first + kept:]
 
@@ -442,6 +564,8 @@ class Model:
         self.config_address = (self.config_address + 1) & 0x3FFF
         self.config_remaining -= 1
         if not self.config_remaining:
+            if self.config_keep:
+                self.written = (self.config_first, self.config_count, self.time)
             self.state = 'need_idle'
 
     def write(self, address, data):

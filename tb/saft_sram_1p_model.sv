@@ -27,9 +27,11 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   localparam int CELL = 63;
 
   int slot = -1;
+  string path;
 
   initial begin
-    slot = saft_fault::place($sformatf("%m"));
+    path = $sformatf("%m");
+    slot = saft_fault::place(path);
   end
 
   saft_fault::kind_t kind;
@@ -93,6 +95,8 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   // the macro never reads at two edges in a row. A write with A_REN high also reads.
   logic read_before = 1'b0;
   logic enable_before = 1'b0;
+  int edges = 0;
+  real rise_ns = 0.0;
 
   always @(posedge A_CLK) begin
     if (!A_BIST_EN && A_MEN && A_REN && read_before) begin
@@ -103,6 +107,33 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
       saft_pins::bist_enable_ns[slot] = $realtime;
     end
     enable_before = A_BIST_EN;
+    edges++;
+    rise_ns = $realtime;
+  end
+
+  // A_MEN, A_WEN and A_REN may change only at a rising A_CLK edge, also when the core reset is
+  // asserted between edges. A change can be seen before or after the edge in its time step, so
+  // each is judged at the next falling edge. The first eight edges are left to reset a random
+  // start.
+  real change_ns[$];
+
+  always @(A_MEN or A_WEN or A_REN) begin
+    if (edges >= 8) begin
+      change_ns.push_back($realtime);
+    end
+    if (slot >= 0) begin
+      saft_pins::table_enables[slot / 5] = {A_MEN, A_WEN, A_REN};
+    end
+  end
+
+  always @(negedge A_CLK) begin
+    foreach (change_ns[index]) begin
+      if (change_ns[index] != rise_ns) begin
+        saft_pins::fail($sformatf("%s A_MEN, A_WEN or A_REN changed at %0.3f ns, between rising A_CLK edges, to %b %b %b",
+                                  path, change_ns[index], A_MEN, A_WEN, A_REN));
+      end
+    end
+    change_ns.delete();
   end
 
 endmodule

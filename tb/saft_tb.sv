@@ -50,6 +50,9 @@ package saft_pins;
   // by bist_fail bit, the last edge at which BIST_EN was sampled high after being low
   real bist_enable_ns [20] = '{default: 0.0};
 
+  // by partition, the table's A_MEN, A_WEN and A_REN as they are now
+  logic [2:0] table_enables [4] = '{default: 3'b000};
+
   task automatic fail(input string message);
     $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
     $finish;
@@ -62,11 +65,15 @@ module saft_tb;
   localparam logic [3:0] OP_WORD = 4'h1;
   localparam logic [3:0] OP_WORD_IN_RESET = 4'h3;
   localparam logic [3:0] OP_IDLE = 4'h4;
+  localparam logic [3:0] OP_RESET_PULSE = 4'h5;
   localparam logic [3:0] OP_IDLE_IN_RESET = 4'h6;
   localparam logic [3:0] OP_BIST = 4'h8;
   localparam logic [3:0] OP_TAP_RESET = 4'h9;
   localparam logic [3:0] OP_BIST_REQUEST = 4'hA;
   localparam logic [3:0] OP_BIST_FINISH = 4'hB;
+  localparam logic [3:0] OP_BIST_CUT = 4'hC;
+  localparam logic [3:0] OP_BIST_STOPPED = 4'hD;
+  localparam logic [3:0] OP_BIST_STATUS = 4'hE;
   localparam logic [3:0] OP_END = 4'hF;
 
   localparam logic [3:0] IR_IDCODE = 4'h2;
@@ -156,6 +163,10 @@ module saft_tb;
     end
   end
 
+  // tck may stop low after a full low phase, as IEEE 1149.1 allows
+  bit tck_running = 1'b1;
+  bit tck_stopped = 1'b0;
+
   initial begin
     #(TCK_PHASE_NS);
     forever begin
@@ -163,6 +174,11 @@ module saft_tb;
       #(TCK_PERIOD_NS / 2.0);
       tck = 1'b0;
       #(TCK_PERIOD_NS / 2.0);
+      if (!tck_running) begin
+        tck_stopped = 1'b1;
+        wait (tck_running);
+        tck_stopped = 1'b0;
+      end
     end
   end
 
@@ -242,8 +258,8 @@ module saft_tb;
       logic [3:0] op = values[index][35:32];
       if (ended)
         fail($sformatf("west line %0d follows the end of stream", index + 1));
-      if (!(op inside {OP_WORD, OP_WORD_IN_RESET, OP_IDLE, OP_IDLE_IN_RESET, OP_BIST, OP_TAP_RESET,
-                       OP_BIST_REQUEST, OP_BIST_FINISH, OP_END}))
+      if (!(op inside {OP_WORD, OP_WORD_IN_RESET, OP_IDLE, OP_RESET_PULSE, OP_IDLE_IN_RESET, OP_BIST, OP_TAP_RESET,
+                       OP_BIST_REQUEST, OP_BIST_FINISH, OP_BIST_CUT, OP_BIST_STOPPED, OP_BIST_STATUS, OP_END}))
         fail($sformatf("west line %0d has unknown op %h", index + 1, op));
       ended = op == OP_END;
       west_lines.push_back(values[index][35:0]);
@@ -325,6 +341,28 @@ module saft_tb;
     column_beats.delete();
   endtask
 
+  // A reset pulse between two edges is low at no edge, so each fall of rst_n is noted here. The
+  // table port's state at that moment shows which resets met a table read or write.
+  bit reset_fell = 1'b0;
+  int resets_in_table_read = 0;
+  int resets_in_table_write = 0;
+
+  always @(negedge rst_n) begin
+    bit reading;
+    bit writing;
+    reset_fell = 1'b1;
+    reading = 1'b0;
+    writing = 1'b0;
+    foreach (saft_pins::table_enables[partition]) begin
+      writing |= saft_pins::table_enables[partition] ==? 3'b11?;
+      reading |= saft_pins::table_enables[partition] == 3'b101;
+    end
+    if (monitor_on && reading)
+      resets_in_table_read++;
+    if (monitor_on && writing)
+      resets_in_table_write++;
+  end
+
   // outputs are registered on the rising edge and judged a quarter period after it
   logic east_valid_seen = 1'b0;
   logic [63:0] east_data_seen = '0;
@@ -334,7 +372,8 @@ module saft_tb;
     #(period_ns / 4.0);
     east_valid_seen = east_valid;
     east_data_seen = east_data;
-    rst_n_seen = rst_n;
+    rst_n_seen = rst_n && !reset_fell;
+    reset_fell = 1'b0;
     if (monitor_on) begin
       if (!rst_n_seen) begin
         if (east_valid_seen)
@@ -362,7 +401,7 @@ module saft_tb;
   // the east port changes only at rising edges, except that rst_n clears east_valid at once
   always @(negedge clk) begin
     #(period_ns / 4.0);
-    if (monitor_on && rst_n && rst_n_seen && (east_valid !== east_valid_seen || east_data !== east_data_seen))
+    if (monitor_on && rst_n && rst_n_seen && !reset_fell && (east_valid !== east_valid_seen || east_data !== east_data_seen))
       fail($sformatf("east_valid, east_data changed from %b %h to %b %h between clk edge %0d and the next rising edge",
                      east_valid_seen, east_data_seen, east_valid, east_data, clk_edges));
   end
@@ -440,6 +479,22 @@ module saft_tb;
     west_valid = 1'b1;
     west_data = data;
     track_word(reset_level, 1'b1, data);
+  endtask
+
+  // low from the falling edge to an eighth of a period before the rising edge, which is edge 1
+  int reset_pulses = 0;
+
+  task automatic drive_reset_pulse();
+    @(negedge clk);
+    rst_n = 1'b0;
+    west_valid = 1'b0;
+    noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
+    west_data = noise;
+    track_word(1'b0, 1'b0, '0);
+    #(period_ns * 3.0 / 8.0);
+    rst_n = 1'b1;
+    track_word(1'b1, 1'b0, '0);
+    reset_pulses++;
   endtask
 
   // data is not held at zero while valid is low, so a design that reads it then shows up
@@ -788,6 +843,76 @@ module saft_tb;
     $display("memory BIST run aborted by a core reset");
   endtask
 
+  task automatic stop_tck();
+    tck_running = 1'b0;
+  endtask
+
+  // the first rising tck edge comes a quarter period after a rising clk edge, away from the clk
+  // edges and from the falling edges at which the stream changes
+  task automatic start_tck();
+    wait (tck_stopped);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    tck_running = 1'b1;
+  endtask
+
+  // Op c writes REQUEST = 1 and returns at edge r + offset, edge r being the first clk edge after
+  // the rising tck edge that leaves Update-DR. The core reset of the next op then falls before
+  // the next rising edge samples busy, which rises at edge r + 2.
+  int bist_cuts = 0;
+
+  task automatic request_bist_for_reset(input int offset);
+    real request_ns;
+    real unused_ns;
+    longint first_edge;
+    if (mbist_request)
+      write_mbist_request(1'b0, unused_ns);
+    stop_tck();
+    start_tck();
+    write_mbist_request(1'b1, unused_ns);
+    request_ns = $realtime;
+    first_edge = clk_edges + 1;
+    if (request_ns - edge_ns < period_ns / 8.0 || request_ns - edge_ns > period_ns * 7.0 / 8.0)
+      fail("the rising tck edge that writes REQUEST is too close to a clk edge to find edge r");
+    repeat (int'(first_edge + offset - clk_edges)) @(posedge clk);
+    if ($realtime + period_ns / 2.0 > request_ns + TCK_PERIOD_NS - period_ns / 4.0)
+      fail($sformatf("the core reset at edge r + %0d would not fall before the next rising tck edge", offset));
+    bist_cuts++;
+  endtask
+
+  // op d stops tck low in Run-Test/Idle right after the Update-DR that writes REQUEST = 1,
+  // before any rising tck edge has sampled busy
+  int stopped_requests = 0;
+
+  task automatic request_bist_with_tck_stopped();
+    real unused_ns;
+    if (mbist_request)
+      write_mbist_request(1'b0, unused_ns);
+    write_mbist_request(1'b1, unused_ns);
+    stop_tck();
+    stopped_requests++;
+  endtask
+
+  // op e starts tck if op d stopped it
+  int status_checks[2] = '{0, 0};
+
+  task automatic check_bist_status(input logic aborted);
+    mbist_status_t status;
+    real seen_ns;
+    string stopped = tck_running ? "" : " after tck was stopped";
+    if (!tck_running)
+      start_tck();
+    ir_scan(IR_MBIST_STATUS);
+    repeat (2) begin
+      read_mbist_status(status, seen_ns);
+      if (status.busy !== 1'b0 || status.done !== 1'b0 || status.aborted !== aborted)
+        fail($sformatf("MBIST_STATUS %b %b %b (busy done aborted)%s, expected 0 0 %b",
+                       status.busy, status.done, status.aborted, stopped, aborted));
+    end
+    status_checks[aborted]++;
+    $display("MBIST_STATUS busy 0, done 0, aborted %b%s", aborted, stopped);
+  endtask
+
   // REQUEST stays 1 from the aborted run; the traffic since the release was judged against a stream with no run
   task automatic check_request_held();
     mbist_status_t status;
@@ -1031,6 +1156,7 @@ module saft_tb;
         OP_IDLE, OP_IDLE_IN_RESET: budget_cycles += west_lines[index][31:0];
         OP_BIST, OP_BIST_FINISH: budget_cycles += 2 * BIST_TIMEOUT_CYCLES;
         OP_TAP_RESET: budget_cycles += 4000 + 6 * west_lines[index][31:0];
+        OP_BIST_CUT, OP_BIST_STOPPED, OP_BIST_STATUS: budget_cycles += 4000;
         default: budget_cycles += 1;
       endcase
     $display("test %s: %0d west lines, %0d east beats expected", test_name, west_lines.size(), east_expected.size());
@@ -1060,13 +1186,16 @@ module saft_tb;
       op = west_lines[index][35:32];
       argument = west_lines[index][31:0];
       next_op = index + 1 < west_lines.size() ? west_lines[index + 1][35:32] : OP_END;
-      if (request_open && op inside {OP_BIST, OP_TAP_RESET})
+      if (request_open && op inside {OP_BIST, OP_TAP_RESET, OP_BIST_CUT, OP_BIST_STOPPED, OP_BIST_STATUS})
         fail($sformatf("west line %0d has op %h while the request of op a is open", index + 1, op));
+      if (!tck_running && op inside {OP_BIST, OP_TAP_RESET, OP_BIST_REQUEST, OP_BIST_FINISH, OP_BIST_CUT, OP_BIST_STOPPED, OP_END})
+        fail($sformatf("west line %0d has op %h while tck is stopped", index + 1, op));
       case (op)
         OP_WORD: drive_word(1'b1, argument);
         OP_WORD_IN_RESET: drive_word(1'b0, argument);
         OP_IDLE: drive_idle(1'b1, argument);
         OP_IDLE_IN_RESET: drive_idle(1'b0, argument);
+        OP_RESET_PULSE: drive_reset_pulse();
         OP_BIST: begin
           drive_idle(1'b1, 1);
           if (next_op inside {OP_WORD_IN_RESET, OP_IDLE_IN_RESET}) begin
@@ -1092,6 +1221,20 @@ module saft_tb;
         OP_BIST_FINISH: begin
           drive_idle(1'b1, 1);
           close_bist_request();
+        end
+        OP_BIST_CUT: begin
+          drive_idle(1'b1, 1);
+          if (!(next_op inside {OP_WORD_IN_RESET, OP_RESET_PULSE, OP_IDLE_IN_RESET}))
+            fail($sformatf("west line %0d (op c) is not followed by a core reset", index + 1));
+          request_bist_for_reset(argument);
+        end
+        OP_BIST_STOPPED: begin
+          drive_idle(1'b1, 1);
+          request_bist_with_tck_stopped();
+        end
+        OP_BIST_STATUS: begin
+          drive_idle(1'b1, 1);
+          check_bist_status(argument[0]);
         end
         default: ;
       endcase
@@ -1128,6 +1271,20 @@ module saft_tb;
           fail("the case has no core reset in mid-stream followed by a header at the earliest edge");
         if (cut_columns == 0)
           fail("the case has no core reset in the middle of an east column");
+        if (resets_in_table_read == 0)
+          fail("the case has no core reset asserted while a sweep reads the table");
+        $display("%0d core resets asserted while the table is read", resets_in_table_read);
+      end
+      "reset_pulse": begin
+        if (reset_pulses == 0 || cut_columns == 0)
+          fail("the case needs reset pulses between two clk edges (op 5), one of them in the middle of an east column");
+        if (resets_in_table_read == 0 || resets_in_table_write == 0)
+          fail($sformatf("the case needs core resets asserted while the table is read and while it is written, not %0d and %0d",
+                         resets_in_table_read, resets_in_table_write));
+        $display("%0d reset pulses, %0d core resets asserted while the table is read and %0d while it is written",
+                 reset_pulses, resets_in_table_read, resets_in_table_write);
+        if (bist_cuts < 2 || stopped_requests == 0 || status_checks[0] == 0 || status_checks[1] < 2)
+          fail("the case needs memory BIST requests cut before and after busy rises (op c) and one with tck stopped (op d), each checked by op e");
       end
       "mbist":
         if (bist_runs < 2 || open_requests == 0)
