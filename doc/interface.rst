@@ -644,9 +644,8 @@ its end. Done rises at the end only if the synchronized ``REQUEST`` is 1 then. O
 result is lost, which is the outcome of a test reset in a run, because it clears ``REQUEST``.
 
 The aborted flag is in the ``tck`` domain and marks a run that ended without a result. Busy
-reaches the ``tck`` side through three stages. While ``test_mode`` is 0, busy sets the first
-stage directly, and a rising ``tck`` edge clears it only by sampling busy low. Two plain stages
-follow. A run that a core reset ends before any rising ``tck`` edge has sampled busy, or that
+reaches the ``tck`` side through three stages. Busy sets the first stage directly, and a rising
+``tck`` edge clears it only by sampling busy low. Two plain stages follow. A run that a core reset ends before any rising ``tck`` edge has sampled busy, or that
 ends while ``tck`` is stopped, is therefore still seen to rise and fall. The flag sets at the
 rising ``tck`` edge after the synchronized busy is seen to fall, if the synchronized done is 0
 then. Busy and done change at the same ``clk`` edge at the end of a run, and busy's synchronizer

@@ -1,23 +1,19 @@
 module saft_sync_catch (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
   input  logic async_in,
   output logic sync_out
 );
 
   // A high input sets the first stage at once and holds it until an edge samples the input low,
   // so a pulse that no edge sees, or one while the clock is stopped, still comes through. The
-  // two stages after it resolve both edges. Test mode turns the set off for scan.
-  logic set;
+  // two stages after it resolve both edges.
   logic stage1;
   logic stage2;
   logic stage3;
 
-  assign set = async_in && !test_mode;
-
-  always_ff @(posedge clk or posedge set) begin
-    if (set) begin
+  always_ff @(posedge clk or posedge async_in) begin
+    if (async_in) begin
       stage1 <= 1'b1;
     end else begin
       stage1 <= async_in;

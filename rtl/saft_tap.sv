@@ -4,7 +4,6 @@ module saft_tap (
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
-  input  logic        test_mode,
   output logic        mbist_request,
   input  logic        mbist_busy,
   input  logic        mbist_done,
@@ -115,7 +114,6 @@ module saft_tap (
   saft_sync_catch u_busy_sync (
     .clk       (tck),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
     .async_in  (mbist_busy),
     .sync_out  (busy_sync)
   );

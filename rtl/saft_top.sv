@@ -374,7 +374,6 @@ module saft_top (
     .tms              (tms),
     .tdi              (tdi),
     .tdo              (tdo),
-    .test_mode        (test_mode),
     .mbist_request    (mbist_request),
     .mbist_busy       (mbist_busy),
     .mbist_done       (mbist_done),
