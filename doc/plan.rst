@@ -876,8 +876,8 @@ Crossings
    * - ``REQUEST``, snapshot request, ``tck`` to ``clk``
      - ``saft_sync``, two flops. The ``REQUEST`` synchronizer is preset to 1 by core reset.
    * - busy, ``clk`` to ``tck``
-     - ``saft_sync_catch``, a first stage that busy sets directly while ``test_mode`` is 0, then
-       two flops
+     - ``saft_sync_catch``, a first stage that busy sets directly, then two flops. The test
+       access port is not scanned, so the set needs no test-mode gate.
    * - done, snapshot acknowledge, ``clk`` to ``tck``
      - ``saft_sync``, two flops
    * - fail bits and snapshot, ``clk`` to ``tck``
@@ -1132,7 +1132,7 @@ RTL freeze
 
 The RTL was frozen at commit 1635fe5 (the memory BIST collars). An RTL change since then needs a
 reason from a report, a review finding or a failing test, and the reason is named in its commit.
-The RTL files last changed at commit 600c993, the last of the changes in the table below.
+The RTL files last changed at commit 7476689, the last of the changes in the table below.
 The clock tree, routing and finishing of both levels required no RTL change.
 
 Changes since the freeze:
@@ -1150,7 +1150,7 @@ Changes since the freeze:
      - the gate-level runs of sign-off on the synthesized top level failed on the ``BIST_EN``
        assertion from one random start. With ``rst_n`` low from time zero, the collar registers
        saw no reset edge in a two-state simulation and kept a random ``MEN``.
-   * - 9bb9488, 600c993
+   * - 9bb9488, 600c993, 7476689
      - busy's synchronizer in the test access port has a first stage that busy sets directly
        (``saft_tap``, ``saft_sync_catch``). The table port clears from ``rst_n`` sampled by two flip-flops, with no
        asynchronous reset (``saft_table_load``). Assertions wait as many edges out of reset as
