@@ -126,6 +126,12 @@ stages = 3
 reason = "memory test busy into tck through a three-flop synchronizer whose first stage busy also sets, so that a run too short for any tck edge, or one while tck is stopped, is still seen"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_sequencer.mbist_busy"]
+to = ["u_tap.u_busy_sync.stage1*"]
+reason = "busy also sets that synchronizer's first stage through its asynchronous pin, and the two plain stages behind it resolve the release"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_sequencer.mbist_fail*", "u_sequencer.snapshot\\[*"]
 reason = "fail bits and status snapshot, held while the test port captures them after the synchronized done or acknowledge"
