@@ -98,22 +98,21 @@ SRAMs are clocked about 0.4 ns ahead of the partition register mean.
      - measured
      - run
    * - partition, register mean from its ``clk`` pin
-     - 1.555 ns (skew 0.632 ns)
-     - rel-23
+     - 1.506 ns (skew 0.473 ns)
+     - rel-25
    * - partition, SRAMs ahead of its register mean
-     - 0.382 to 0.460 ns
-     - rel-23
+     - 0.391 to 0.480 ns
+     - rel-25
    * - top, register mean from the block's ``clk`` pin
-     - 3.387 ns (skew 0.799 ns)
-     - rel-23
+     - 3.321 ns (skew 0.665 ns)
+     - rel-25
    * - partition registers against the top's register mean
-     - 0.047 to 0.108 ns ahead
-     - rel-23
+     - 0.027 ns ahead to 0.016 ns behind
+     - rel-25
 
-The figures are release 1.3's, from ``make focus-final-timing`` and ``make top-final-timing`` on
-the release run's final databases with the flow's extraction (runs/make_signoff_rel23.rst). The
-partition registers of ``u_focus0`` are 0.108 ns ahead, 0.008 ns beyond the 0.1 ns that the tree
-aims for (doc/release_notes.rst, Release 1.3, Open items).
+The figures are release 1.4's, from ``make focus-final-timing`` and ``make top-final-timing`` on
+the record run's final databases with the flow's extraction, which the release run repeats
+(runs/make_signoff_rel25.rst).
 
 The port budgets below count from the mean clock arrival at the registers inside the block, not
 from its ``clk`` pin. The chip clock tree must therefore deliver ``clk`` to the output registers
@@ -506,9 +505,10 @@ Not checked
 - No chip-level placement or hierarchical timing against the top's LEF and Liberty has been tried.
 - Sign-off checks each level's filled GDS with the partitions in the top as black boxes. The
   PDK's main rules and density on the top GDS with the four filled partitions flattened in ran on
-  release 1.0's layouts (runs/drc_flat_1.rst), release 1.2's (drc-flat-4) and release 1.3's
-  (drc-flat-5, runs/make_signoff_rel23.rst): only the kit SRAM's off-grid pin markers. The PDK's
-  extra rules ran on each level on its own (drc-extra-5 for release 1.3), not on the whole chip.
+  release 1.0's layouts (runs/drc_flat_1.rst), release 1.2's (drc-flat-4), release 1.3's
+  (drc-flat-5) and release 1.4's (drc-flat-6, runs/make_signoff_rel25.rst): only the kit SRAM's off-grid pin markers. The
+  PDK's extra rules ran on each level on its own (drc-extra-6 for release 1.4), not on the whole
+  chip.
 - The whole chip's LVS was not run. The top's LVS takes the signed-off partition as a black box.
 - The IR figures are static, at the typical corner, with ideal supplies at the taps. Dynamic drop
   and the drop in the chip grid are not analysed.
@@ -517,9 +517,9 @@ Not checked
   the chip clock tree against the insertion delay of the block must be checked at the chip level.
 - The PDK's antenna deck and sign-off count a driver's diffusion on every layer. The strict copy
   of the deck (``make antenna-focus antenna-top``) is recorded in runs/antenna_strict_2.rst for
-  release 1.1 (antenna-strict-3); release 1.2 (antenna-strict-6) and release 1.3
-  (antenna-strict-8, runs/make_signoff_rel23.rst) had 0 markers in the partition and in the whole
-  chip. A chip that places the partition must still protect its
+  release 1.1 (antenna-strict-3); release 1.2 (antenna-strict-6), release 1.3 (antenna-strict-8)
+  and release 1.4 (antenna-strict-9, runs/make_signoff_rel25.rst) had 0 markers in the partition
+  and in the whole chip. A chip that places the partition must still protect its
   own nets into the partition's inputs and from its outputs: each partition input has a diode
   inside the partition within 2.8 um of the pin, and the flow's strict antenna check (in the
   route stage's ECO passes) judges only the level that it routes.

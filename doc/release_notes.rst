@@ -11,8 +11,237 @@ The full sign-off runs are recorded in runs/make_signoff_rel1.rst, runs/make_sig
 (rel-2 to rel-4), runs/make_signoff_rel5.rst, runs/make_signoff_rel6.rst,
 runs/make_signoff_rel8.rst, runs/make_signoff_rel9.rst, runs/make_signoff_rel13.rst,
 runs/make_signoff_rel14.rst, runs/make_signoff_rel16.rst, runs/make_signoff_rel18.rst,
-runs/make_signoff_rel19.rst, runs/make_signoff_rel20.rst, runs/make_signoff_rel22.rst and
-runs/make_signoff_rel23.rst. Every run is listed in runs/README.rst.
+runs/make_signoff_rel19.rst, runs/make_signoff_rel20.rst, runs/make_signoff_rel22.rst,
+runs/make_signoff_rel23.rst and runs/make_signoff_rel25.rst. Every run is listed in
+runs/README.rst.
+
+
+Release 1.4
+-----------
+
+Release 1.4 is commit f4e81eb. It mends three defects of release 1.3's RTL and closes
+outcomes that the specification left open. The record run, rel-25, cloned commit 01bc086 into
+an empty folder beside the specification's lock and ran ``make signoff NUM_CORES=10
+SIGNOFF_CORES=5 SIGNOFF_ARGS=--record`` in 75 min 23 s. Both levels gave SIGNOFF PASS and the
+project's own checks passed. Commit f4e81eb adds its runs/signoff.csv. The release run, rel-26, cloned f4e81eb into another
+empty folder beside the lock and ran the same make with ``SIGNOFF_ARGS=--release`` in 78 min
+50 s. Both levels gave SIGNOFF PASS with ``lock`` and ``record`` compared, and the project's own
+checks passed. Both records are in runs/make_signoff_rel25.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - level
+     - ``signoff run --release``, run rel-26 on commit f4e81eb
+   * - ``saft_focus``
+     - ``SIGNOFF PASS saft_focus: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+   * - ``saft_top``
+     - ``SIGNOFF PASS saft_top: 32 passed; not applicable: frozen, rebuilt``
+
+No ECO of a frozen layout was made for release 1.4, and none exists from earlier releases: each
+release is a full layout run of its commit. The route stage's two ECO passes are part of that
+run.
+
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is commit eea881a. The flow, the outline, the pins and the floorplan are unchanged.
+
+- A core reset early in a memory BIST run, before any rising ``tck`` edge had sampled busy, or
+  with ``tck`` stopped, left aborted at 0 for ever. Busy now reaches the test access port through
+  ``saft_sync_catch``, whose first stage busy sets directly, so any run is seen to rise and fall
+  and aborted still sets at the fourth or fifth rising ``tck`` edge after the reset. The first
+  version gated the set with ``test_mode`` and stopped the top's placement
+  (runs/top_place_catch.rst).
+- The table's ``A_MEN``, ``A_WEN`` and ``A_REN`` were cleared by the asynchronous core reset and
+  could fall inside the macro's setup or hold window. The table port now takes no asynchronous
+  reset and clears from ``rst_n`` sampled by two flip-flops, and the write enable selects the
+  address after the registers, so a reset next to an edge can only finish a queued write at its
+  own word.
+- Three-edge assertions in ``saft_readout`` and ``saft_egress``, and the one-edge ``BIST_EN``
+  assertion in ``saft_focus``, wait as many edges out of reset as they look back, so that a legal
+  core reset shorter than a ``clk`` period no longer fires them.
+- The testbench checks the table's enables at every edge and has a twelfth run,
+  ``reset_pulse``, with short core resets at ten offsets from a readout and the early aborts
+  (runs/reset_tests.rst). Both new checks fail on release 1.3's RTL.
+- doc/interface.rst describes the busy synchronizer and the table port's reset, and gives nine
+  outcomes that were open or untrue: drop counts of a truncated dropped packet, the packet before
+  a missing idle, A-scans around the edge at which busy rises, table writes in flight at a core
+  reset, the aborted flag just after a run, and ENGINE_STATUS after a core reset. The 64 cycles
+  of an extra retired column go into the interval after the retiring A-scan (doc/integration.rst,
+  Neighbours; doc/plan.rst, Throughput), and the March test is no longer attributed to a BIST
+  design built on March C+.
+
+
+Layout checks
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - check
+     - result
+     - run
+   * - strict antenna deck, in which a diode counts only at the layers that reach it
+       (``make antenna-focus antenna-top``, limit 200)
+     - PASS with 0 markers in the partition (31 rules) and 0 in the whole chip
+     - antenna-strict-9
+   * - sign-off's drc with the PDK's extra rules (``signoff run ... --only drc``, the top with
+       ``-D decks=extra_rules``)
+     - clean at both levels with 862 rules and density, in 1,242 s for the partition and
+       2,000 s for the top at two threads
+     - drc-extra-6
+   * - the kit's DRC of the whole chip, with the four filled partitions flattened in (main rules
+       and density)
+     - 1,024 ``metal1_pin_Offgrid`` markers, all in the cell ``RM_IHPSG13_1P_512x64_c2_bm_bist``,
+       as on every release, and no other marker, in 29 min 43 s
+     - drc-flat-6
+   * - layout digest of rel-25 against rel-26
+     - ``scripts/gds_digest.py`` gives the same digest for each level's filled GDS in both runs,
+       and the final netlists, DEF and databases have the same SHA-256
+     - digest-3
+
+The checks ran on rel-25's filled GDS, which rel-26's equals (digest-3).
+
+
+Figures changed from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's figures are from rel-23 on eea881a, and release 1.4's from rel-25 on 01bc086, whose
+layout rel-26 repeats (runs/make_signoff_rel25.rst). Timing is at the slow corner unless the row
+says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - placed cells, partition and top
+     - 13,189, 13,814
+     - 13,004, 13,789
+   * - placed cells, all levels
+     - 66,570
+     - 65,805 (4 x 13,004 + 13,789)
+   * - synthesized cells, partition and top; without buffers and ties
+     - 7,526, 7,619; 7,127, 7,266
+     - 7,380, 7,668; 6,967, 7,295
+   * - partition setup, hold (fast)
+     - +0.354 ns, +0.080 ns
+     - +0.490 ns, +0.092 ns
+   * - top setup, hold (fast), shift setup
+     - +0.854 ns, +0.084 ns, +3.953 ns
+     - +0.486 ns, +0.104 ns, +4.525 ns
+   * - testbench runs, gate level
+     - 11, 22 at each level
+     - 12, 24 at each level
+   * - top line and branch coverage
+     - 98.8%, 94.3%
+     - 98.9%, 94.4%
+   * - largest data-net slew, partition and top
+     - 0.939 ns, 0.906 ns (slew-6)
+     - 0.931 ns, 0.873 ns, 0 pins over 1.0 ns (slew-7)
+   * - partition clock slew, ``clk`` port skew
+     - 55.7 ps, 0.247 ns
+     - 77.0 ps, 0.201 ns
+   * - top clock slew, ``clk`` port skew, ``tck`` port skew in shift
+     - 72.9 ps, 0.313 ns, 0.430 ns
+     - 123.0 ps, 0.265 ns, 0.465 ns
+   * - partition tree: SRAMs ahead of the register mean, register skew
+     - 0.382 to 0.460 ns of 1.555 ns, 0.632 ns
+     - 0.391 to 0.480 ns of 1.506 ns, 0.473 ns
+   * - partitions' registers against the top's register mean
+     - 0.047 to 0.108 ns ahead of 3.387 ns
+     - 0.027 ns ahead to 0.016 ns behind 3.321 ns
+   * - core reset distribution
+     - 79 cells, worst slew 0.650 ns, 0.183 ns at ``u_focus3/rst_n``
+     - 74 cells, worst slew 0.612 ns, 0.155 ns at ``u_focus2/rst_n``, no delay cell
+   * - LVS instances, partition and top
+     - 66,655, 56,476
+     - 66,560, 56,311
+   * - IR drop, partition VDD and VSS
+     - 0.340%, 0.201%
+     - 0.156%, 0.196%
+   * - IR drop, top VDD and VSS
+     - 0.191%, 0.185%
+     - 0.186%, 0.157%
+   * - whole-chip IR drop at 1.25 times the power, VDD and VSS
+     - 0.663%, 0.483%
+     - 0.428%, 0.441%
+   * - power in the workload window, partition and top
+     - 27.67 mW, 128.0 mW
+     - 27.37 mW, 126.2 mW
+   * - spare cells, partition and top
+     - 1.52% within 230.07 um, 1.05% within 229.33 um
+     - 1.55% within 231.64 um, 1.13% within 229.33 um
+   * - top gates fed by partitions with a diode within 50 um
+     - 296 of 296, worst 47.33 um
+     - 296 of 296, worst 37.81 um
+   * - flat timing, worst setup and hold
+     - +0.572 ns, +0.070 ns
+     - +0.486 ns, +0.089 ns
+   * - scan shift through the eight chains
+     - 2,755 ``tck`` cycles
+     - 2,764 ``tck`` cycles
+   * - CI time
+     - 5 min 48 s (ci-37)
+     - CI_TIME
+
+
+Worse than release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The causes were read on rel-25's databases and sign-off reports (runs/make_signoff_rel25.rst).
+Each figure is within its limit.
+
+- Top setup, +0.854 to +0.486 ns, and with it the flat timing's setup: the worst path,
+  ``u_position.high_water[0]`` to ``u_position.advance[30]``, carries two delay cells of the
+  route stage's hold repair, ``hold10016`` (0.775 ns) after the launching register and
+  ``hold10134`` (0.628 ns) before the capturing one. The two registers are clocked through
+  different clock gates of the position unit (``g_stage_gate[6]`` and ``g_stage_gate[4]``). Why
+  hold repair chose these two nets was not read.
+- Top clock slew, 72.9 to 123.0 ps: ``scan_lockup_3/GATE_N`` is on a clock net that repair
+  buffered with ``wire9582`` (sg13g2_buf_16) and that spans 1,589 um with seven loads, instead of
+  a leaf of the tree.
+- Partition clock slew, 55.7 to 77.0 ps: ``table_data_q[21]`` hangs on the level-5 trunk buffer
+  ``clkbuf_5_4_0_clk_regs``, whose net spans 633 by 250 um with six loads, the same kind of
+  trunk register as release 1.3's open item.
+- ``tck`` port skew in shift, 0.430 to 0.465 ns: at ``u_tap.tdo``, whose cause release 1.3
+  recorded (runs/clock_leaf.rst).
+
+The new layout also changed figures for the better without a change of flow: the partitions are
+within 0.027 ns of the top's register mean, so release 1.3's unmet 0.1 ns balance is met, the
+partition's VDD drop is less than half of release 1.3's, and no hold delay cell stands on the
+core reset's synchronizer output.
+
+
+Open items
+~~~~~~~~~~
+
+- The partition's tree still hangs registers on trunk buffers (above), within the slew limit.
+- The top's timing-driven global placement stopped in its rebuffering when a NAND with
+  ``test_mode`` was added in front of a pin (runs/top_place_catch.rst). The net property behind
+  the stop was not found.
+- A core reset that lands on a queued table write can leave that write's word with the previous
+  write's data. The specification allows it, since such a packet counts as cut, and the
+  reference model treats its words as undefined.
+- Test-Logic-Reset holds aborted at 0. A run cut by a test reset that ends while the test access
+  port is still in Test-Logic-Reset therefore leaves aborted at 0, although doc/interface.rst
+  (reset table) says that aborted sets when that run ends.
+- The one-slot partition's readout assertions were not simulated after a short reset, because
+  the bench cannot set ``SLOTS``.
+- The router can stall in its "guides tiles" iterations, and a last route pass can still leave
+  an antenna violation, which fails the stage (release 1.3, Open items). Neither happened in
+  rel-25 or rel-26.
+- The top's port register step's 0.15 ns threshold does not allow for the 0.14 to 0.16 ns by
+  which the west port registers read earlier at sign-off than at the tree's estimates.
+- The whole chip's LVS was not run, because the top's LVS takes the partition as a black box.
+- Scan capture patterns and a fault coverage figure have not been produced.
+- Dynamic IR drop has not been analysed.
 
 
 Release 1.3

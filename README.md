@@ -16,80 +16,83 @@ where requests meet), [doc/plan.rst](doc/plan.rst) (structure, floorplan, clocki
 
 ## Status
 
-Release 1.3 is commit eea881a, and both levels are signed off. It was made by the record run
-rel-22 on commit e2412c7 and the release run rel-23 on eea881a, each from a clean checkout in an
-empty build folder beside the specification's lock, and each make ran through without a stop.
-rel-23 gave the verdicts below with `lock` and `record` compared, all of the project's own checks
-passed, and the layout checks on its GDS passed (runs/make_signoff_rel23.rst). The two runs'
-layouts, netlists, DEF and databases are the same. The releases, their changes and their figures
-against the release before are described in [doc/release_notes.rst](doc/release_notes.rst).
+Release 1.4 is commit f4e81eb, and both levels are signed off. It was made by the record
+run rel-25 on commit 01bc086 and the release run rel-26 on f4e81eb, each from a clean
+checkout in an empty build folder beside the specification's lock. rel-26 gave the verdicts below
+with `lock` and `record` compared, all of the project's own checks passed, and the layout checks
+passed (runs/make_signoff_rel25.rst). The releases, their changes and their figures against the
+release before are described in [doc/release_notes.rst](doc/release_notes.rst).
 
-| level | `signoff run --release`, run rel-23 on commit eea881a |
+| level | `signoff run --release`, run rel-26 on commit f4e81eb |
 |---|---|
 | `saft_focus` | `SIGNOFF PASS saft_focus: 30 passed; not applicable: frozen, rebuilt, levels, faults` |
 | `saft_top` | `SIGNOFF PASS saft_top: 32 passed; not applicable: frozen, rebuilt` |
 
-Release 1.3 adds a data-net transition limit of 1.0 ns to every mode's SDC, planned trees for
-`scan_en` and the other test controls, two rules in the top's clock tree step for far and early
-port registers, and a buffer beside each gate over OpenROAD's antenna rule in the route stage's
-passes. The RTL, testbench, pins and floorplan are release 1.2's.
+Release 1.4 mends three defects of release 1.3's RTL. A core reset early in a memory BIST run, or
+with `tck` stopped, now sets the aborted flag. The table macro's enables change only at `clk`
+edges when a core reset is asserted. Assertions no longer fire after a core reset shorter than a
+`clk` period. The testbench has a check and a twelfth run for them, and the specification closes
+nine outcomes that were open or untrue. The flow, pins and floorplan are release 1.3's, and each
+release is a full layout run: no ECO of a frozen layout exists.
 
-Open items, described in doc/release_notes.rst (Release 1.3, Open items):
+Open items, described in doc/release_notes.rst (Release 1.4, Open items):
 
-- Unmet: the partitions' registers are clocked up to 0.108 ns ahead of the top's register mean
-  (`u_focus0`), against 0.1 ns in doc/plan.rst (Clock structure). Flat timing meets every mode.
-- The partition's tree hangs 16 registers on trunk buffers, which sets its hold, port skew and
-  register skew, and seven tree buffers on one rail set its VDD drop (runs/partition_worse.rst).
-- The top's core reset passes a hold delay cell that the route stage put on the synchronizer's
-  output.
+- The partition's tree hangs registers on trunk buffers, which sets its clock slew
+  (77.0 ps at `table_data_q[21]`), within the 150 ps limit.
+- The top's timing-driven placement stopped in its rebuffering when a NAND with `test_mode` stood
+  in front of a pin, for a cause not found (runs/top_place_catch.rst).
+- A run cut by a test reset that ends while the test access port is in Test-Logic-Reset leaves
+  aborted at 0, against the reset table of doc/interface.rst.
+- The one-slot partition's assertions were not simulated after a short reset.
 - The router can stall in its "guides tiles" iterations, and a last route pass can still leave an
-  antenna violation, which fails the stage. Neither happened in rel-22 or rel-23.
+  antenna violation, which fails the stage. Neither happened in rel-25 or rel-26.
 - The whole chip's LVS was not run, because the top's LVS takes the partition as a black box.
 - Scan capture patterns and a fault coverage figure have not been produced.
 - Dynamic IR drop has not been analysed.
 
-The table gives release 1.3's figures, from rel-23 on commit eea881a unless the row names another
-run. Timing is at the slow corner unless the row says otherwise. The figures that changed from
-release 1.2, and the causes of those that got worse, are in doc/release_notes.rst (Release 1.3).
+The table gives release 1.4's figures, from rel-26 on commit f4e81eb unless the row names
+another run. rel-25's folder, whose layout rel-26 repeats, gave the clock tree, reset and slew
+reports. Timing is at the slow corner unless the row says otherwise. The figures that changed from
+release 1.3, and the causes of those that got worse, are in doc/release_notes.rst (Release 1.4).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at a release | PASS at both levels, 30 and 32 checks | rel-23, eea881a |
-| own checks (`make final-checks`) | all pass | scan-shift, xcheck, flat timing, floorplan and layout checks, whole-chip IR | rel-23, eea881a |
-| partition core, utilization | 1,611,000 to 1,741,000 um2, 52% +/- 2 with the macros | 1,190 x 1,406.22 um = 1,673,402 um2, 52.1% | rel-23, eea881a |
-| die area, aspect | 7,600,000 to 8,220,000 um2, 2.8 to 3.2 | 4,890 x 1,620 um = 7,921,800 um2, 3.02 | rel-23, eea881a |
-| throughput, `bench_ascan_cycles` | at most 1,100 cycles | 1,100 | rel-23, eea881a |
-| memory BIST, 20 macros in parallel | at most 50,000 cycles | 36,034 at RTL and gate level | rel-23, eea881a |
-| egress latency, readout to first east beat | at most 6 cycles | 5 at every partition, at RTL and gate level | rel-23, eea881a |
-| testbench runs | all pass, under 40 s together | 11 of 11 at both levels, gate level 22 of 22 at each | rel-23, eea881a |
-| line and branch coverage | 90%, 90% | partition 100%, 100%; top 98.8%, 94.3% | rel-23, eea881a |
-| mutants | 85% of 30, 70% of 20 | partition 90%, 90%; top 86.7%, 85% | rel-23, eea881a |
-| cells | partition 30,000, top 22,000, all about 71,000 (estimate) | placed: partition 13,189, top 13,814, all 66,570; synthesized 7,526 and 7,619, without buffers and ties 7,127 and 7,266 (doc/plan.rst, Size) | rel-23, eea881a |
-| setup and hold, partition | not negative | setup +0.354 ns, hold +0.080 ns (fast), every mode | rel-23, eea881a |
-| setup and hold, top | not negative; shift setup at least +2.814 ns | setup +0.854 ns (func, bist), hold +0.084 ns (fast), shift setup +3.953 ns | rel-23, eea881a |
-| slew, capacitance, fanout | Liberty and SDC limits | none over at either level | rel-23, eea881a |
-| data-net transition, every mode's SDC | at most 1.0 ns at the slow corner | set in all six SDCs and held by sign-off; largest 0.939 ns (partition), 0.906 ns (top), 0 pins over | slew-6 on rel-23, eea881a |
+| sign-off verdict | SIGNOFF PASS at a release | PASS at both levels, 30 and 32 checks | rel-26, f4e81eb |
+| own checks (`make final-checks`) | all pass | scan-shift, xcheck, flat timing, floorplan and layout checks, whole-chip IR | rel-26, f4e81eb |
+| partition core, utilization | 1,611,000 to 1,741,000 um2, 52% +/- 2 with the macros | 1,190 x 1,406.22 um = 1,673,402 um2, 52.0% | rel-26, f4e81eb |
+| die area, aspect | 7,600,000 to 8,220,000 um2, 2.8 to 3.2 | 4,890 x 1,620 um = 7,921,800 um2, 3.02 | rel-26, f4e81eb |
+| throughput, `bench_ascan_cycles` | at most 1,100 cycles | 1,100 | rel-26, f4e81eb |
+| memory BIST, 20 macros in parallel | at most 50,000 cycles | 36,034 at RTL and gate level | rel-26, f4e81eb |
+| egress latency, readout to first east beat | at most 6 cycles | 5 at every partition, at RTL and gate level | rel-26, f4e81eb |
+| testbench runs | all pass, under 40 s together | 12 of 12 at both levels, gate level 24 of 24 at each | rel-26, f4e81eb |
+| line and branch coverage | 90%, 90% | partition 100%, 100%; top 98.9%, 94.4% | rel-26, f4e81eb |
+| mutants | 85% of 30, 70% of 20 | partition 90%, 90%; top 86.7%, 85% | rel-26, f4e81eb |
+| cells | partition 30,000, top 22,000, all about 71,000 (estimate) | placed: partition 13,004, top 13,789, all 65,805; synthesized 7,380 and 7,668, without buffers and ties 6,967 and 7,295 (doc/plan.rst, Size) | rel-26, f4e81eb |
+| setup and hold, partition | not negative | setup +0.490 ns, hold +0.092 ns (fast), every mode | rel-26, f4e81eb |
+| setup and hold, top | not negative; shift setup at least +2.814 ns | setup +0.486 ns (func, bist), hold +0.104 ns (fast), shift setup +4.525 ns | rel-26, f4e81eb |
+| slew, capacitance, fanout | Liberty and SDC limits | none over at either level | rel-26, f4e81eb |
+| data-net transition, every mode's SDC | at most 1.0 ns at the slow corner | set in all six SDCs and held by sign-off; largest 0.931 ns (partition), 0.873 ns (top), 0 pins over | slew-7 on rel-25, 01bc086 |
 | `scan_en` tree | about 8 buffers in series, a few ns | 4 at the top and 4 in the partition; 1.61 and 1.56 ns at placement | scan-tree-1, scan-tree-4, cc1f73b |
-| clock slew, port skew | 150 ps, 0.5 ns (`tck` 1.5 ns); top `clk` at most 0.352 ns | partition 55.7 ps, `clk` 0.247 ns; top 72.9 ps, `clk` 0.313 ns, `tck` 0.430 ns (shift) | rel-23, eea881a |
-| partition clock tree | SRAMs about 0.4 ns ahead of the register mean | SRAMs 0.382 to 0.460 ns ahead of 1.555 ns, skew 0.632 ns | rel-23's folder, eea881a |
-| top clock tree | partitions' registers within 0.1 ns of the top's mean | 0.047 to 0.108 ns ahead of 3.387 ns: `u_focus0` over by 0.008 ns | rel-23's folder, eea881a |
-| core reset distribution | within 0.5 ns at each `rst_n`, no slew miss | 79 cells, worst slew 0.650 ns, 0.183 ns at `u_focus3/rst_n`, 0 misses | rel-23's folder, report of 17a4651 |
-| route stage | two ECO routes after the main one; no overflow, no marker | two passes, 0 overflow and 0 markers at both levels | rel-23, eea881a |
-| antenna | no violation | 0 nets at both levels | rel-23, eea881a |
-| antenna, strict deck | no marker (limit 200) | 0 markers in the partition and the whole chip | antenna-strict-8, eea881a |
-| DRC of the filled GDS | no marker | clean at both levels (590 rules with density) | rel-23, eea881a |
-| DRC with the PDK's extra rules | no marker | clean at both levels (862 rules with density) | drc-extra-5, eea881a |
-| DRC of the whole chip, flat | no marker | 1,024 `metal1_pin_Offgrid` markers inside the kit's single-port SRAM cell, no other | drc-flat-5, eea881a |
-| LVS | pass | partition 66,655 instances; top 56,476, partition as a black box | rel-23, eea881a |
-| IR drop per level | at most 0.8% | partition VDD 0.340%, VSS 0.201%; top VDD 0.191%, VSS 0.185% | rel-23, eea881a |
-| whole-chip IR drop, 1.25 x window power | under 2% per rail | VDD 0.663%, VSS 0.483% of 1.20 V (`scripts/ir_total.py`) | rel-23, eea881a |
-| power in the workload window | none stated | partition 27.67 mW, top 128.0 mW with the partitions | rel-23, eea881a |
-| decap and filler | decap in all free rows | 0 empty sites at both levels | rel-23, eea881a |
-| spare cells | 1%, within 250 um | partition 1.52% within 230.07 um, top 1.05% within 229.33 um | rel-23, eea881a |
-| boundary diodes | within 50 um of each partition input and each gate a partition feeds | partition 119 of 119 within 2.78 um; top 476 of 476 inputs within 23.68 um, 296 of 296 gates within 47.33 um | rel-23, eea881a |
-| flat timing across the hierarchy | no miss, parasitics on every driver | met in every mode at both corners, worst setup +0.572 ns, hold +0.070 ns | rel-23, eea881a |
-| scan chains, reset | 8 chains intact, no control output unknown | 8 chains (2,755 tck cycles), 23 of 23 control signals known | rel-23, eea881a |
-| CI | passes on a clean checkout, near 20 min | 5 min 48 s with an empty HOME | ci-37, 1751384 |
+| clock slew, port skew | 150 ps, 0.5 ns (`tck` 1.5 ns); top `clk` at most 0.352 ns | partition 77.0 ps, `clk` 0.201 ns; top 123.0 ps, `clk` 0.265 ns, `tck` 0.465 ns (shift) | rel-26, f4e81eb |
+| partition clock tree | SRAMs about 0.4 ns ahead of the register mean | SRAMs 0.391 to 0.480 ns ahead of 1.506 ns, skew 0.473 ns | rel-25's folder, 01bc086 |
+| top clock tree | partitions' registers within 0.1 ns of the top's mean | 0.027 ns ahead to 0.016 ns behind 3.321 ns | rel-25's folder, 01bc086 |
+| core reset distribution | within 0.5 ns at each `rst_n`, no slew miss | 74 cells, worst slew 0.612 ns, 0.155 ns at `u_focus2/rst_n`, 0 misses | rel-25's folder, 01bc086 |
+| route stage | two ECO routes after the main one; no overflow, no marker | two passes, 0 overflow and 0 markers at both levels | rel-26, f4e81eb |
+| antenna | no violation | 0 nets at both levels | rel-26, f4e81eb |
+| antenna, strict deck | no marker (limit 200) | 0 markers in the partition and the whole chip | antenna-strict-9, 01bc086 |
+| DRC of the filled GDS | no marker | clean at both levels (590 rules with density) | rel-26, f4e81eb |
+| DRC with the PDK's extra rules | no marker | clean at both levels (862 rules with density) | drc-extra-6, 01bc086 |
+| DRC of the whole chip, flat | no marker | 1,024 `metal1_pin_Offgrid` markers inside the kit's single-port SRAM cell, no other | drc-flat-6, 01bc086 |
+| LVS | pass | partition 66,560 instances; top 56,311, partition as a black box | rel-26, f4e81eb |
+| IR drop per level | at most 0.8% | partition VDD 0.156%, VSS 0.196%; top VDD 0.186%, VSS 0.157% | rel-26, f4e81eb |
+| whole-chip IR drop, 1.25 x window power | under 2% per rail | VDD 0.428%, VSS 0.441% of 1.20 V (`scripts/ir_total.py`) | rel-26, f4e81eb |
+| power in the workload window | none stated | partition 27.37 mW, top 126.2 mW with the partitions | rel-26, f4e81eb |
+| decap and filler | decap in all free rows | 0 empty sites at both levels | rel-26, f4e81eb |
+| spare cells | 1%, within 250 um | partition 1.55% within 231.64 um, top 1.13% within 229.33 um | rel-26, f4e81eb |
+| boundary diodes | within 50 um of each partition input and each gate a partition feeds | partition 119 of 119 within 2.78 um; top 476 of 476 inputs within 23.68 um, 296 of 296 gates within 37.81 um | rel-26, f4e81eb |
+| flat timing across the hierarchy | no miss, parasitics on every driver | met in every mode at both corners, worst setup +0.486 ns, hold +0.089 ns | rel-26, f4e81eb |
+| scan chains, reset | 8 chains intact, no control output unknown | 8 chains (2,764 tck cycles), 23 of 23 control signals known | rel-26, f4e81eb |
+| CI | passes on a clean checkout, near 20 min | CI_ROW |
 
 The runs are listed in [runs/README.rst](runs/README.rst). Hand-off views come from `make
 top-abstract handoff`, described in [doc/integration.rst](doc/integration.rst).
@@ -123,9 +126,9 @@ netlists and layouts (`make final-checks`). `SIGNOFF_ARGS=--release` applies the
 and `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv. Sign-off takes the two only
 in separate runs, so a release is a run with `--record`, a commit of runs/signoff.csv, and a run
 with `--release` from that commit. In the same build folder the second run rebuilds nothing and
-only signs off. On this machine the command took 67 min 9 s (rel-22) and 67 min 32 s (rel-23)
-from an empty folder with these settings, rel-23 with the layout checks running beside it. Each
-run is recorded in runs/ and listed in doc/release_notes.rst.
+only signs off. On this machine the command took 75 min 23 s (rel-25) and 78 min 50 s (rel-26)
+from an empty folder with `NUM_CORES=10 SIGNOFF_CORES=5`, rel-26 with the layout checks running
+beside it. Each run is recorded in runs/ and listed in doc/release_notes.rst.
 
 | target | what it builds |
 |---|---|
