@@ -189,7 +189,7 @@ says otherwise.
      - 2,764 ``tck`` cycles
    * - CI time
      - 5 min 48 s (ci-37)
-     - CI_TIME
+     - 6 min 10 s (ci-40, 99cd95a)
 
 
 Worse than release 1.3

@@ -92,7 +92,7 @@ release 1.3, and the causes of those that got worse, are in doc/release_notes.rs
 | boundary diodes | within 50 um of each partition input and each gate a partition feeds | partition 119 of 119 within 2.78 um; top 476 of 476 inputs within 23.68 um, 296 of 296 gates within 37.81 um | rel-26, f4e81eb |
 | flat timing across the hierarchy | no miss, parasitics on every driver | met in every mode at both corners, worst setup +0.486 ns, hold +0.089 ns | rel-26, f4e81eb |
 | scan chains, reset | 8 chains intact, no control output unknown | 8 chains (2,764 tck cycles), 23 of 23 control signals known | rel-26, f4e81eb |
-| CI | passes on a clean checkout, near 20 min | CI_ROW |
+| CI | passes on a clean checkout, near 20 min | 6 min 10 s with an empty HOME | ci-40, 99cd95a |
 
 The runs are listed in [runs/README.rst](runs/README.rst). Hand-off views come from `make
 top-abstract handoff`, described in [doc/integration.rst](doc/integration.rst).
