@@ -207,7 +207,8 @@ The test access port is in Test-Logic-Reset while ``trst_n`` is low and until th
 is acted on. A test reset alone sets the instruction to IDCODE, ``REQUEST`` to 0 and the
 aborted flag to 0. It leaves the engine, its registers and its counters as they are. A memory
 BIST run that has already started continues to its end. Its result is lost, and the aborted flag
-therefore sets when that run ends.
+sets when that run ends, unless the port is still in Test-Logic-Reset at the rising ``tck`` edge
+at which the flag would set.
 
 
 West stream
@@ -858,7 +859,7 @@ No port accepts a transfer while the logic behind it is in reset.
      - the holding register is cleared, with the outcome given in Engine status
    * - test reset in memory BIST
      - the run continues to its end and its result is lost. Busy and done read 0 afterwards,
-       and aborted sets when the run ends.
+       and aborted sets when the run ends, unless the port is still in Test-Logic-Reset then.
    * - test reset in a shift
      - the shift ends in Test-Logic-Reset and the instruction is IDCODE. The engine is not
        affected.

@@ -41,8 +41,6 @@ Open items, described in doc/release_notes.rst (Release 1.4, Open items):
   (77.0 ps at `table_data_q[21]`), within the 150 ps limit.
 - The top's timing-driven placement stopped in its rebuffering when a NAND with `test_mode` stood
   in front of a pin, for a cause not found (runs/top_place_catch.rst).
-- A run cut by a test reset that ends while the test access port is in Test-Logic-Reset leaves
-  aborted at 0, against the reset table of doc/interface.rst.
 - The one-slot partition's assertions were not simulated after a short reset.
 - The router can stall in its "guides tiles" iterations, and a last route pass can still leave an
   antenna violation, which fails the stage. Neither happened in rel-25 or rel-26.
