@@ -1093,7 +1093,9 @@ the specification. The testbench has these runs.
    * - workload
      - sustained A-scans at the target rate, throughput figure and activity for power
    * - jumps
-     - carriage jumps of 1, 2, 21, 32 and 40 columns, and moves back
+     - carriage jumps of 1, 2, 21, 32 and 40 columns, and moves back, then after each of two
+       restarts half-column moves across a step of the encoder count's upper half, from 0 to 1
+       and from 0xFFFE to 0xFFFF, at a scale whose two bytes differ
    * - table
      - full table load during a sustained sweep, delay codes 1022 and 1023, zero weights
    * - framing

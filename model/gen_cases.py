@@ -417,6 +417,17 @@ def jumps():
     for step, place in moves:
         column += step
         case.ascan(place(column))
+
+    # counts across a step of their upper half
+    # At scale 0x1999 the upper half of the count steps from k - 1 to k between h = 0x1999 x k - 1
+    # and 0x1999 x k. The scale's two bytes differ, so each byte's product with the upper half
+    # must land in its own place for these half-column moves to stay small.
+    for boundary in (1, 0xFFFF):
+        case.restart()
+        position = case.scale * boundary - 6
+        case.add_reflectors((position >> 1) - 8, (position >> 1) + 8, 4)
+        for step in range(12):
+            case.ascan(position + step)
     case.finish()
     return case
 

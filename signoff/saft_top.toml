@@ -140,6 +140,10 @@ reason = "fail bits and status snapshot, held while the test port captures them 
 patch = "tests/faults/mbist_voxel1_compare.patch"
 fails = "bench:run/test=mbist"
 
+[[fault]]
+patch = "tests/faults/position_upper_scale_byte.patch"
+fails = "bench:run/test=jumps"
+
 [power]
 from_ns = "window_from_ns"
 to_ns = "window_to_ns"
