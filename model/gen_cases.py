@@ -418,10 +418,9 @@ def jumps():
         column += step
         case.ascan(place(column))
 
-    # counts across a step of their upper half
-    # At scale 0x1999 the upper half of the count steps from k - 1 to k between h = 0x1999 x k - 1
-    # and 0x1999 x k. The scale's two bytes differ, so each byte's product with the upper half
-    # must land in its own place for these half-column moves to stay small.
+    # half-column moves across a step of the count's upper half
+    # The half steps from k - 1 to k at h = 0x1999 x k. The two bytes of scale 0x1999 differ,
+    # so a scale byte taken for the other turns one of these moves into a jump.
     for boundary in (1, 0xFFFF):
         case.restart()
         position = case.scale * boundary - 6
