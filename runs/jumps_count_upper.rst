@@ -41,12 +41,22 @@ Runs
      - faults 2 of 2 caught, ``mbist_voxel1_compare`` by the mbist run and
        ``position_upper_scale_byte`` by the jumps run. A first attempt failed the check because
        the patch did not call itself a deliberate test bug in its first lines.
+   * - probe-1
+     - ab3bb79 with one fault each
+     - as bench-jumps-1, for six other one-line faults in the same products: a scale byte or count
+       half taken for the other in ``partial[1]``, ``partial[2]`` and ``partial[3]``,
+       ``partial[0]`` for ``partial[1]`` in ``low_upper``, ``partial[3]`` for ``partial[2]`` in
+       ``high_product``, and ``low_upper`` left out of ``half_column``
+     - each fails at least one run. The two that change only the upper half's products
+       (``partial[2]`` with the high scale byte, ``partial[3]`` for ``partial[2]``) fail only
+       the jumps run, and the other four fail 11 of the 12 runs
 
 From faults-1::
 
     caught by bench:run/test=jumps: BENCH FAIL test=jumps at 240046.648 ns: east beat 6080
     (column 95, row 0) expected 21a9228225e9264a, got 201220eb274e27af at clk edge 28744
 
+ci-45 on ab3bb79, which changes only a comment in the generator, passed in 10 min 9 s.
 ci-43, the CI command on a clean checkout of d10ca91 with an empty HOME, passed in 10 min 21 s.
 Its function checks of the top gave the same figures as release 1.4: lines 98.9% (871 of 881),
 branches 94.4% (337 of 357), mutants 26 of 30 and 17 of 20 in control logic. ci-44, the same

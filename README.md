@@ -38,7 +38,7 @@ release is a full layout run: no ECO of a frozen layout exists.
 Since release 1.4 the jumps run ends with half-column moves across a step of the encoder count's
 upper half, and the top's sign-off plants a second deliberate fault, in the products of that half
 (runs/jumps_count_upper.rst). The RTL, constraints and flow are release 1.4's. Sign-off's faults
-check caught both faults in faults-1, and CI passed in ci-43, but no full sign-off run has been
+check caught both faults in faults-1, and CI passed in ci-45, but no full sign-off run has been
 made since release 1.4.
 
 Open items, described in doc/release_notes.rst (Release 1.4, Open items):
@@ -96,7 +96,7 @@ release 1.3, and the causes of those that got worse, are in doc/release_notes.rs
 | boundary diodes | within 50 um of each partition input and each gate a partition feeds | partition 119 of 119 within 2.78 um; top 476 of 476 inputs within 23.68 um, 296 of 296 gates within 37.81 um | rel-26, f4e81eb |
 | flat timing across the hierarchy | no miss, parasitics on every driver | met in every mode at both corners, worst setup +0.486 ns, hold +0.089 ns | rel-26, f4e81eb |
 | scan chains, reset | 8 chains intact, no control output unknown | 8 chains (2,764 tck cycles), 23 of 23 control signals known | rel-26, f4e81eb |
-| CI | passes on a clean checkout, near 20 min | 10 min 21 s with an empty HOME (ci-44, the commit before, 9 min 57 s on the same machine) | ci-43, d10ca91 |
+| CI | passes on a clean checkout, near 20 min | 10 min 9 s with an empty HOME (ci-44 on 3a47bf7, before the longer jumps run, 9 min 57 s on the same machine) | ci-45, ab3bb79 |
 
 The runs are listed in [runs/README.rst](runs/README.rst). Hand-off views come from `make
 top-abstract handoff`, described in [doc/integration.rst](doc/integration.rst).
